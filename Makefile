@@ -7,8 +7,9 @@ CONFIG  := signoff/vfv.toml
 JOBS    ?= 8
 
 include flow/flow.mk
+-include scripts/gate_sim.mk scripts/checks.mk scripts/views.mk
 
-.PHONY: all bench mutants coverage ci early model picture signoff views clean
+.PHONY: all bench mutants coverage ci early model picture signoff cases check-final clean
 
 all: bench
 
@@ -53,8 +54,26 @@ picture:
 # Full sign-off
 # -----------------------------------------------------------------------------
 
+# Every stage from the committed files, the whole sign-off run, then the
+# project's own checks on the final database. Each check runs even when an
+# earlier one fails, and the target fails when any did.
+SIGNOFF_ARGS ?=
+OWN_CHECKS    = check-final scan-sim xprop-sim slvt-share clock-arrival ir-map views
+
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/vfv
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/vfv || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
+
+# bad inputs that each own check must fail on
+cases: check-floorplan-case scan-sim-case xprop-sim-case slvt-share-case clock-arrival-case ir-map-case views-case
+
+check-final:
+	$(MAKE) --no-print-directory check-floorplan VFV_CHECK_DB=$(VFV_RESULTS)/6_final.odb
 
 clean:
 	rm -rf build/flow build/signoff

@@ -28,7 +28,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Functional mode: scan shift is off, so the scan-flop muxes pass D and the
 # clock gates follow their functional enables.
-set_case_analysis 0 [get_ports scan_en]
+#
+# The layout flow sets VFV_SCAN_ENABLE_FREE and leaves the enable free, so
+# that it also repairs hold on the chain links, which only the shift mode
+# uses. Setup from scan_en is cut there because the enable is constant in
+# this mode and has a whole shift cycle in the other, so repair must not
+# spend area on its tree. Sign-off never sets the variable.
+if {[info exists ::env(VFV_SCAN_ENABLE_FREE)]} {
+    set_false_path -setup -from [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # -----------------------------------------------------------------------------
 # Drivers, loads and derates

@@ -53,6 +53,9 @@ export VFV_SDC_FUNC  = $(VFV_ROOT)/constraints/vfv_func.sdc
 export VFV_SDC_SHIFT = $(VFV_ROOT)/constraints/vfv_shift.sdc
 export SDC_FILE      = $(VFV_SDC_FUNC)
 
+# scan enable left free in the flow's timing, held only by sign-off's modes
+export VFV_SCAN_ENABLE_FREE = 1
+
 # Slow corner for mapping. LVT gives the flops and clock buffers, and SLVT
 # is there for repair.
 export CORNER       = WC
@@ -112,6 +115,8 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
+export PRE_GLOBAL_ROUTE_TCL  = $(VFV_ROOT)/flow/pre_global_route.tcl
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
@@ -119,6 +124,7 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(VFV_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(VFV_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(VFV_ROOT)/flow/place_repair.tcl
 export TNS_END_PERCENT        = 100

@@ -68,3 +68,9 @@ utl::info FLW 908 "Arm below the notch held to $arm_density% density."
 
 source $::env(VFV_ROOT)/flow/macros.tcl
 source $::env(VFV_ROOT)/flow/pins.tcl
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+
+source $::env(VFV_ROOT)/flow/scan_swap.tcl

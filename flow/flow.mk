@@ -83,11 +83,24 @@ check-floorplan:
 	$(VFV_ORFS) run RUN_SCRIPT=$(VFV_REPO)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    VFV_CHECK_DB=$(VFV_CHECK_DB)
 
-# The check must fail on a placed design with a pin moved onto the notch.
-VFV_CASE_DB = $(VFV_RESULTS)/case_pin_on_notch.odb
+# The check must fail on a placed design with a pin moved onto the notch, and
+# on one with a scan link cut.
+VFV_CASE_DB       = $(VFV_RESULTS)/case_pin_on_notch.odb
+VFV_CHAIN_CASE_DB = $(VFV_RESULTS)/case_broken_chain.odb
 
 check-floorplan-case:
 	@echo "Floorplan check on a bad input: m_axis_tready moved onto the notch edge, must fail"
 	$(VFV_ORFS) run RUN_SCRIPT=$(VFV_REPO)/tests/cases/floorplan_pin_on_notch.tcl RUN_LOG_NAME_STEM=case_pin_on_notch \
 	    VFV_CASE_SOURCE=$(VFV_CHECK_DB) VFV_CHECK_DB=$(VFV_CASE_DB)
 	! $(MAKE) -f $(VFV_REPO)/flow/flow.mk check-floorplan VFV_CHECK_DB=$(VFV_CASE_DB)
+	@echo "Floorplan check on a bad input: one scan link of chain 3 cut, must fail"
+	$(VFV_ORFS) run RUN_SCRIPT=$(VFV_REPO)/tests/cases/floorplan_broken_chain.tcl RUN_LOG_NAME_STEM=case_broken_chain \
+	    VFV_CASE_SOURCE=$(VFV_CHECK_DB) VFV_CHECK_DB=$(VFV_CHAIN_CASE_DB)
+	! $(MAKE) -f $(VFV_REPO)/flow/flow.mk check-floorplan VFV_CHECK_DB=$(VFV_CHAIN_CASE_DB)
+
+# -----------------------------------------------------------------------------
+# Any ORFS target, such as orfs-do-route to redo a stage from its saved input
+# -----------------------------------------------------------------------------
+
+orfs-%:
+	$(VFV_ORFS) $*

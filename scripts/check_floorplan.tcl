@@ -303,5 +303,136 @@ foreach inst [$block getInsts] {
 }
 check supplies [expr {![llength $bad]}] "[llength $bad] supply pins unconnected [lrange $bad 0 3]"
 
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+proc is_repeater {inst} {
+    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
+# Scan inputs and scan outputs reached from a net through buffers.
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Port or clock port behind a pin, through repeaters and clock gates.
+proc source_port {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; break }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[is_repeater $inst]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+set scan_flops 0
+set plain {}
+set enables {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL)} $master]} { lappend plain [$inst getName] }
+    if {![regexp {^(SDFH|ICG)} $master]} continue
+    if {[string match SDFH* $master]} { incr scan_flops }
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [source_port $net] ne "scan_en"} { lappend enables [$inst getName] }
+}
+check scan_flops [expr {![llength $plain] && $scan_flops > 0}] \
+    "$scan_flops scan flops, [llength $plain] flops without scan [lrange $plain 0 3]"
+check scan_enables [expr {![llength $enables]}] \
+    "every scan flop and clock gate enabled from scan_en, [llength $enables] not [lrange $enables 0 3]"
+
+# Each chain from scan_in to scan_out, one scan input at every step.
+set chain_file [file join [file dirname $::env(VFV_CHECK_DB)] scan_chains.txt]
+set listed {}
+if {[file exists $chain_file]} {
+    set handle [open $chain_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lassign [regexp -all -inline {\S+} $line] chain position clock name
+        dict lappend listed $chain $name
+    }
+    close $handle
+}
+
+set visited {}
+set lengths {}
+set bad {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set clock [expr {$chain == 15 ? "axil_clk" : "clk"}]
+    set members {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while 1 {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend bad "chain $chain: [llength $loads] scan loads after [llength $members] flops"
+            break
+        }
+        lassign [lindex $loads 0] kind target
+        if {$kind eq "port"} {
+            if {$target ne "scan_out\[$chain\]"} { lappend bad "chain $chain ends at $target" }
+            break
+        }
+        set name [$target getName]
+        if {[dict exists $visited $name]} {
+            lappend bad "chain $chain: $name already on chain [dict get $visited $name]"
+            break
+        }
+        dict set visited $name $chain
+        if {[source_port [[$target findITerm CLK] getNet]] ne $clock} {
+            lappend bad "chain $chain: $name not clocked from $clock"
+        }
+        lappend members $name
+        set net [[$target findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend bad "chain $chain: $name has no QN net"
+            break
+        }
+    }
+    lappend lengths [llength $members]
+    if {[dict exists $listed $chain] && [dict get $listed $chain] ne $members} {
+        lappend bad "chain $chain differs from [file tail $chain_file]"
+    }
+}
+if {![dict size $listed]} { lappend bad "no chain list at $chain_file" }
+if {[dict size $visited] != $scan_flops} {
+    lappend bad "[expr {$scan_flops - [dict size $visited]}] scan flops on no chain"
+}
+set core_lengths [lrange $lengths 0 14]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+if {$spread > 1} { lappend bad "clk chains differ by $spread flops" }
+check scan_chains [expr {![llength $bad]}] "16 chains of $lengths flops [lrange $bad 0 3]"
+
 puts [expr {$failed ? "Floorplan check: FAIL" : "Floorplan check: PASS"}]
 exit $failed

@@ -1,6 +1,14 @@
 # -----------------------------------------------------------------------------
-# flow/pre_global_route.tcl   constraints on the built tree for routing
+# flow/pre_global_route.tcl   routing layer use and constraints for routing
 # -----------------------------------------------------------------------------
+
+# The platform derates every layer by a quarter, which left M2 51% full and
+# M7 nearly empty in the trial route, and the detailed router then spent
+# most of its time on M2 (two thirds of 30,276 violations after its first
+# pass). Tighter limits low down move the long wires up.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
 
 # The stage loads the SDC written after the tree, whose port budgets hold
 # the clock arrivals of that moment as numbers. Sourcing the SDC again makes

@@ -9,10 +9,14 @@ patience = 4
 # axil_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "axil_clk"]]
 
+# flow variant whose results are judged (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/vfv/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/vfv/base/6_final.odb"
-gds   = "build/flow/results/asap7/vfv/base/6_final.gds"
+synth = "build/flow/results/asap7/vfv/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/vfv/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/vfv/$variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -77,6 +81,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "mux-D scan flops are swapped in and stitched after synthesis"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite access is answered OKAY (interface, section 2.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is 32 bits wide at a word address (interface, section 6)"
 
 # -----------------------------------------------------------------------------
 # Macros

@@ -6,6 +6,8 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/vfv.toml
 JOBS    ?= 8
 
+.DEFAULT_GOAL := all
+
 include flow/flow.mk
 -include scripts/gate_sim.mk scripts/checks.mk scripts/views.mk
 
@@ -76,4 +78,4 @@ check-final:
 	$(MAKE) --no-print-directory check-floorplan VFV_CHECK_DB=$(VFV_RESULTS)/6_final.odb
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/gatesim build/checks build/views

@@ -1,0 +1,36 @@
+// -----------------------------------------------------------------------------
+// tb/gate/fakeram7_256x32.v   256x32 SRAM model, contents unknown at start
+// -----------------------------------------------------------------------------
+
+module fakeram7_256x32 (clk, ce_in, we_in, addr_in, wd_in, rd_out);
+  input             clk;
+  input             ce_in;
+  input             we_in;
+  input      [7:0]  addr_in;
+  input      [31:0] wd_in;
+  output reg [31:0] rd_out;
+
+  reg [31:0] memory [0:255];
+  integer    index;
+
+  // Read data is held for one cycle only, so an idle cycle makes it unknown
+  // and a design that uses stale read data shows X.
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      rd_out <= {32{1'bx}};
+    end else if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
+      rd_out <= memory[addr_in];
+    end else if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
+      rd_out <= memory[addr_in];
+      memory[addr_in] <= wd_in;
+    end else begin
+      rd_out <= {32{1'bx}};
+      if (we_in !== 1'b0 && ^addr_in !== 1'bx)
+        memory[addr_in] <= {32{1'bx}};
+      else if (we_in !== 1'b0)
+        for (index = 0; index < 256; index = index + 1)
+          memory[index] <= {32{1'bx}};
+    end
+  end
+
+endmodule

@@ -136,10 +136,17 @@ export TNS_END_PERCENT        = 100
 export PRE_CTS_TCL            = $(VFV_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(VFV_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# strong buffers only: BUFx8 stages on the trunk took 40 to 46 ps at SS
-export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Strong SLVT buffers only. BUFx8 stages on the trunk took 40 to 46 ps at SS,
+# and SLVT takes about 10% off each stage for a few hundred cells.
+export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# Delay chains after the tree (flow/cts_skew.tcl). The gate's skew is capped
+# so that its registers stay 4 ps inside the 44 ps port window.
+export VFV_CTS_DELAY_CELL     = BUFx4_ASAP7_75t_L
+export VFV_CTS_GATE_SKEW      = u_egress.u_out_gate.u_icg 40
+export VFV_CTS_PORT_WINDOW    = 40
 
 # -----------------------------------------------------------------------------
 # Final report

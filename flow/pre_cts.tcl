@@ -8,8 +8,8 @@ set_wire_rc -clock -layer M5
 
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # before their registers. Their clock pins come off the net here, with the
-# registers that shared it, and post_cts.tcl hangs them on a leaf of the
-# register tree.
+# registers that shared it, and cts_sram_clocks.tcl puts them back beside
+# the nearest register's leaf once the tree is built.
 set ::vfv_sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

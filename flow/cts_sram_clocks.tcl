@@ -1,0 +1,55 @@
+# -----------------------------------------------------------------------------
+# flow/cts_sram_clocks.tcl  SRAM clock pins back on the register tree
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# An SRAM clock pin loads 25 fF, more than a whole leaf of registers, so it
+# gets a buffer of its own. The buffer is a copy of the leaf buffer of the
+# nearest register that shared the SRAM's clock net, driven from that leaf
+# buffer's input and placed at the SRAM pin, so the SRAM is clocked with the
+# leaf and the leaf keeps its own load.
+dict for {name source} $::vfv_sram_clocks {
+    lassign $source net_name registers
+    set inst [$block findInst $name]
+    set pin  [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+
+    set best {}
+    foreach register $registers {
+        set clock_pin [[$block findInst $register] findITerm CLK]
+        lassign [$clock_pin getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [$clock_pin getNet]]
+        }
+    }
+    if {$best eq ""} {
+        utl::warn FLW 906 "$name: no register shared $net_name, so it stays on that net"
+        $pin connect [$block findNet $net_name]
+        continue
+    }
+    lassign $best distance leaf_net
+
+    set leaf_driver [$leaf_net getFirstOutput]
+    set leaf_buffer [expr {$leaf_driver eq "NULL" ? "NULL" : [$leaf_driver getInst]}]
+    if {$leaf_buffer eq "NULL" || ![[$leaf_buffer getMaster] isCore] ||
+        ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        $pin connect $leaf_net
+        utl::info FLW 907 [format "%s on leaf %s, %.1f um from its register" $name \
+            [$leaf_net getName] [ord::dbu_to_microns $distance]]
+        continue
+    }
+
+    set branch_net [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clkbuf]
+    set sram_net [odb::dbNet_create $block ${name}_clk]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch_net
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 907 [format "%s on its own %s from %s, %.1f um from its register" $name \
+        [[$leaf_buffer getMaster] getName] [$branch_net getName] [ord::dbu_to_microns $distance]]
+}

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow/pre_global_route.tcl   routing layer use and constraints for routing
+# flow/pre_global_route.tcl   routing layer use
 # -----------------------------------------------------------------------------
 
 # The platform derates every layer by a quarter, which left M2 51% full and
@@ -9,9 +9,3 @@
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
-
-# The stage loads the SDC written after the tree, whose port budgets hold
-# the clock arrivals of that moment as numbers. Sourcing the SDC again makes
-# them follow the tree as it is now, after hold repair.
-set ::clock_tree_built 1
-source $::env(VFV_SDC_FUNC)

@@ -21,39 +21,151 @@ specification.
 2. Hand-off views
 =================
 
-The views below are to be built by make from the final routed database into
-``build/handoff/``. The block has not been routed yet, so neither the views nor
-their make target exist at this revision, and the list states what they will
-hold.
+2.1 Views
+---------
 
-==================  ======================  ===============================================
-View                File                    Content
-==================  ======================  ===============================================
-Layout              ``vfv.gds``             Routed layout with the supply pads
-Netlist             ``vfv.v``               Final netlist with scan chains stitched
-Abstract            ``vfv.lef``             256 x 160 um bounding box, pins, M9 supply
-                                            pads, the notch as an obstruction on every
-                                            metal layer
-Timing models       ``vfv_ss.lib``,         Liberty models at SS 0.63 V 100 C and at FF
-                    ``vfv_ff.lib``
-Parasitics          ``vfv.spef``            Extracted parasitics of the routed block
-Constraints         ``vfv_func.sdc``,       Clocks, case analysis and port delays, one
-                    ``vfv_shift.sdc``       file a mode
-Bump map            ``vfv.bumps``           Used bumps: name, net, centre and pad
-Static IR map       ``vfv_ir_vdd.rpt``,     Drop of each rail at 1.25 times the peak
-                    ``vfv_ir_vss.rpt``      power (estimate)
-==================  ======================  ===============================================
+The views are written by ``make views`` into ``build/views/`` from the final
+database of a flow variant (``VFV_VARIANT``, default ``base``), that is from
+its ``6_final.odb``, ``6_final.gds`` and ``6_final.v``. They are listed below.
 
-The fakeram macros have abstract and typical timing views only, so the Liberty
-arcs through them, their power and the IR map are estimates. In the GDS the
-macros are references to cells whose layout the kit does not provide. The
-hand-off SDC files give every port delay as a number, so they can be read
-without any script of the block.
+==================  ==========================  ==============================================
+View                File                        Source
+==================  ==========================  ==============================================
+Layout              ``vfv.gds``                 Copy of the final GDS
+Netlist             ``vfv.v``                   Copy of the final netlist, without the
+                                                physical-only cells
+Abstract            ``vfv.lef``                 ``write_abstract_lef`` on the final database,
+                                                obstructions cut back to the L
+Timing models       ``vfv_ss.lib``,             ``write_timing_model``, one OpenROAD session
+                    ``vfv_ff.lib``              a corner
+Parasitics          ``vfv_ss.spef``,            OpenRCX with the platform's extraction rules,
+                    ``vfv_ff.spef``             in the session of the corner
+Constraints         ``vfv_func.sdc``,           The block's own constraints, one file a mode
+                    ``vfv_shift.sdc``
+Resolved SDC        ``vfv_func_ss.sdc``,        ``write_sdc`` of each mode at each corner on
+                    ``vfv_func_ff.sdc``,        the final tree, port delays as numbers
+                    ``vfv_shift_ss.sdc``,
+                    ``vfv_shift_ff.sdc``
+Bump map            ``vfv.bumps``               The bump map of the outline settings
+Static IR map       ``ir/``                     Copy of the IR check's output
+                                                (``build/checks/ir/``)
+Manifest            ``MANIFEST.txt``            Each file with its size, the source database
+                                                and the commit
+==================  ==========================  ==============================================
+
+The target empties ``build/views/`` first, writes every view it can, and then
+fails if any view is missing or empty, naming each. The manifest is written
+only when every view is present. It gives the commit the views were built
+from and states whether the work tree had local changes. ``make views-case``
+runs the target on a variant that has no final database and expects it to
+fail.
+
+2.2 Corners
+-----------
+
+The timing views are written at the two corners below, each in an OpenROAD
+session that loads that corner alone. With both corners loaded, OpenROAD gives
+the fast view the slow clock-to-output delay, which would hide hold violations
+at the chip level.
+
+======  ========================  ==============================================
+Corner  Conditions                Libraries
+======  ========================  ==============================================
+SS      0.63 V, 100 C             ASAP7 WC NLDM, LVT and SLVT
+FF      0.77 V, 0 C               ASAP7 BC NLDM, LVT and SLVT
+======  ========================  ==============================================
+
+Both corners also read the fakeram views, which are typical only, and the RVT
+buffer library of the corner for the port drivers of the constraints.
+
+2.3 Timing models
+-----------------
+
+Each Liberty view holds one cell, ``vfv``, with setup and hold arcs from the
+inputs and clock-to-output arcs to the outputs, against ``clk`` and
+``axil_clk``. It is extracted from the routed block with its extracted
+parasitics, in the functional mode (``scan_en`` held at 0), so the clock tree
+insertion delays are inside the arcs. The notes below apply.
+
+* The models are written without ``set_driving_cell``, because
+  ``write_timing_model`` counts the clock port's driving cell into every arc.
+  The chip's own clock driver is timed at the chip level.
+* The arcs include the block's 5% OCV derate and the 10% derate of the
+  fakeram, so the chip should not derate the ``vfv`` cell again.
+* The scan ports have no arcs in the functional mode. Shift timing at the
+  chip level needs the netlist, the parasitics and ``vfv_shift.sdc``.
+* ``VDD`` and ``VSS`` appear as input pins without arcs.
+* The arcs that pass through a fakeram are estimates.
+
+2.4 Parasitics
+--------------
+
+The parasitics are extracted by OpenRCX from the routed database with the
+platform's rules, which hold a single process corner. Both SPEF files
+therefore carry the same resistance and capacitance, and the corners differ
+only in their cells.
+
+2.5 Constraints
+---------------
+
+``vfv_func.sdc`` and ``vfv_shift.sdc`` are the files that the flow and
+sign-off read. They give each port budget against the clock arrival at a
+register near the mean arrival, which a script of the sign-off tool finds on
+the built tree, so they cannot be read without that script.
+
+The four resolved files need no script. Each gives every port delay of its
+mode as a number at its corner: the budget of section 7, plus the clock
+arrival at the reference register for an input or minus it for an output, late
+for ``-max`` and early for ``-min``. These are the values that sign-off
+applies, so block-level timing with such a file matches sign-off at the
+ports. The files also hold the clocks, case analysis, driving cells, loads and
+derates. The arrivals are those of the database that the views were written
+from, so the files must be written again after any change to the clock tree.
+
+2.6 Abstract
+------------
+
+The abstract is 256 x 160 um, the bounding box of the L. It holds the signal
+pins on the three edges of section 6.1 and the ``VDD`` and ``VSS`` pads on M9
+at the bumps of the bump map. ``write_abstract_lef -bloat_occupied_layers``
+obstructs the whole bounding box on every layer that the block uses. The
+obstructions are then cut back to the two rectangles of the L, so that the
+chip can place the MAC in the notch and route to it there.
 
 The block contains no rows, cells, pins or metal in the notch, from
-x = 145.6 um and y = 77 um to the corner of the bounding box, so the MAC can be
-placed there. The chip's placement check must allow that overlap with the
-block's bounding box.
+x = 166.4 um and y = 88 um to the corner of the bounding box, and the
+floorplan check holds this on the final database. The kit's
+technology LEF defines no overlap layer, so the abstract cannot state the L as
+its outline, and the chip's placement check must allow the MAC to overlap the
+block's bounding box there.
+
+2.7 Layout and netlist
+----------------------
+
+The netlist is the flow's final netlist, in which the taps, fillers and decaps
+are left out because they have no function. The GDS holds them. In the GDS the
+fakeram macros are references to cells whose layout the kit does not provide.
+
+2.8 Bump map and IR map
+-----------------------
+
+The bump map lists each used bump with its net, centre and pad corners in um
+from the die origin. It is written from the same outline settings as the
+supply pads of the layout.
+
+The IR map is copied as the IR check wrote it, and the target fails when the
+check's folder is empty, so the check must be run on the same database first.
+The drop figures rest on the power estimate and on the typical-only fakeram
+views, so they are estimates.
+
+2.9 Views before routing
+------------------------
+
+``VFV_VIEWS_STEM`` selects another stage of the variant, and
+``VFV_VIEWS_PARASITICS=placement`` takes the parasitics from placement
+estimates in place of extraction. Views made so from a database that is not
+routed are for trial only, and the target still fails there for want of the
+GDS and the final netlist.
 
 3. Clocks
 =========

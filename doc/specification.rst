@@ -463,11 +463,20 @@ shift    1 (case)      10 ns on both ports,   Functional budgets against the
 =======  ============  =====================  ==================================
 
 Full scan uses the SDFH mux-D flops. They are swapped in after synthesis,
-because the flow cannot replace flops with scan flops on ASAP7. There are 16
-chains, each ordered by placement. Chains 0 to 14 are on ``clk`` and chain 15
-on ``axil_clk``, which holds the AXI4-Lite flops. Every clock gate is an ICG
-cell whose SE pin is driven by ``scan_en``, so all gates are open in shift. The
-SRAM clocks are not gated.
+because the flow cannot replace flops with scan flops on ASAP7. The swap is
+made at the floorplan, so that placement sees the scan flop's size and the
+enable's load. There are 16 chains, ordered along a Hilbert curve over the
+placement after global placement, with the registers of each small clock gate
+kept together. Chains 0 to 14 are on ``clk``, of 1,250 or 1,251 flops, and
+chain 15 on ``axil_clk`` holds its 189 flops. The flow writes the chain list
+(``scan_chains.txt``, one flop a line in shift order) beside the database. The
+SDFH flop has QN only, so each stage inverts and a chain of odd length inverts
+its pattern. Every clock gate is an ICG cell whose SE pin is driven by
+``scan_en``, so all gates are open in shift. The SRAM clocks are not gated.
+
+The layout flow times ``scan_en`` as free, with setup from it cut, so that
+hold repair covers the chain links in the functional clocks' tree. Sign-off
+holds ``scan_en`` by case analysis in each mode.
 
 7. Floorplan
 ============
@@ -723,6 +732,15 @@ The ``clk`` tree is built from the south edge with an insertion delay under
 300 ps. The port registers lie within 44 ps of the mean arrival. The
 ``axil_clk`` tree is matched to the ``clk`` tree within 30 ps, because every
 path between them is timed over one core period.
+
+The tree uses the strong SLVT buffers (BUFx16f, BUFx12f and BUFx12). After
+the tree is built, the flow adds BUFx4 stages at the ``axil_clk`` root one at
+a time until its registers' mean arrival is within half a stage of the
+``clk`` mean at SS. Each SRAM clock pin gets its own copy of the leaf buffer
+of its nearest register, driven from that leaf's input, so that the SRAM is
+clocked with its registers. The cells between ``m_axis_tready`` and the
+egress clock-gate enables are moved to the gates before repair, because the
+gates are clocked ahead of the registers' mean.
 
 Hold is checked with 8 ps of uncertainty. Each fakeram input needs about 55 ps
 of hold (50 ps plus the 10% derate, an estimate). A scan flop at FF gives about

@@ -117,6 +117,12 @@ export MAX_ROUTING_LAYER     = M7
 
 export PRE_GLOBAL_ROUTE_TCL  = $(VFV_ROOT)/flow/pre_global_route.tcl
 
+# No repair at global route. On the scan netlist, hold repair there gained
+# about one endpoint a second out of 7,348 (run A), and setup repair moved
+# -107 ps to -104 in six minutes. The tree stage has already repaired both;
+# what remains is repaired on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------

@@ -59,14 +59,16 @@ picture:
 # Every stage from the committed files, the whole sign-off run, then the
 # project's own checks on the final database. Each check runs even when an
 # earlier one fails, and the target fails when any did.
-SIGNOFF_ARGS ?=
-OWN_CHECKS    = check-final scan-sim xprop-sim slvt-share clock-arrival ir-map views
+SIGNOFF_ARGS    ?=
+SIGNOFF_VARIANT ?= $(VFV_ECO_VARIANT)
+OWN_CHECKS       = check-final scan-sim xprop-sim slvt-share clock-arrival ir-map views
 
-signoff: final
+signoff: eco
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/vfv || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) --out build/signoff/vfv \
+	    || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check VFV_VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"

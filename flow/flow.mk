@@ -37,7 +37,7 @@ VFV_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan grid-drop place cts route final ci-place check-floorplan check-floorplan-case
+.PHONY: synth floorplan grid-drop place cts route final eco ci-place check-floorplan check-floorplan-case
 
 synth:
 	$(VFV_ORFS) synth
@@ -64,6 +64,28 @@ route:
 
 final:
 	$(VFV_ORFS) finish
+
+# -----------------------------------------------------------------------------
+# Hold repair on the routed database
+# -----------------------------------------------------------------------------
+
+# A copy of the routed results as variant VFV_ECO_VARIANT, repaired by
+# flow/eco_hold.tcl into its 6_1_fill.odb, then the stock final report and GDS.
+VFV_ECO_VARIANT ?= eco
+VFV_ECO_RESULTS  = $(VFV_WORK)/results/asap7/vfv/$(VFV_ECO_VARIANT)
+VFV_ORFS_ECO     = $(subst FLOW_VARIANT=$(VFV_VARIANT),FLOW_VARIANT=$(VFV_ECO_VARIANT),$(VFV_ORFS))
+
+eco: final
+	$(MAKE) -f $(VFV_REPO)/flow/flow.mk $(VFV_ECO_RESULTS)/6_final.gds
+
+$(VFV_ECO_RESULTS)/6_final.gds: $(VFV_RESULTS)/6_final.gds $(VFV_REPO)/flow/eco_hold.tcl
+	rm -rf $(VFV_ECO_RESULTS)
+	mkdir -p $(VFV_ECO_RESULTS)
+	cp -p $(VFV_RESULTS)/1_* $(VFV_RESULTS)/5_route.* $(VFV_RESULTS)/scan_chains.txt \
+	    $(VFV_RESULTS)/clock_period.txt $(VFV_RESULTS)/mem.json $(VFV_RESULTS)/vfv.bumps $(VFV_ECO_RESULTS)/
+	$(VFV_ORFS_ECO) run RUN_SCRIPT=$(VFV_REPO)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold
+	$(VFV_ORFS_ECO) do-6_final.sdc do-6_report
+	$(VFV_ORFS_ECO) do-gds
 
 # -----------------------------------------------------------------------------
 # Continuous integration

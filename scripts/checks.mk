@@ -1,0 +1,97 @@
+# -----------------------------------------------------------------------------
+# scripts/checks.mk    own physical checks on a layout database
+# -----------------------------------------------------------------------------
+
+# Included after flow/flow.mk, whose VFV_ORFS runs each script in OpenROAD
+# with the platform's settings, at NUM_CORES threads.
+
+CHECK_DB     ?= build/flow/results/asap7/vfv/$(VFV_VARIANT)/6_final.odb
+CHECK_ROOT   ?= $(VFV_REPO)/build/checks
+CHECK_TARGET  = $(abspath $(CHECK_DB))
+
+CHECK_RUN  = $(VFV_ORFS) run
+CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: slvt-share slvt-share-case clock-arrival clock-arrival-case ir-map ir-map-case
+
+# -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+
+SLVT_MAX_PCT = 28
+
+slvt-share:
+	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=check_slvt_share \
+	    VFV_CHECK_DB=$(CHECK_TARGET) VFV_SLVT_MAX_PCT=$(SLVT_MAX_PCT)
+
+SLVT_CASE_DB = $(CHECK_ROOT)/slvt/case_slvt_swap.odb
+
+slvt-share-case:
+	@echo "SLVT share on a bad input: 40% of the logic swapped to SLVT, must fail"
+	@mkdir -p $(dir $(SLVT_CASE_DB))
+	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/tests/cases/slvt_swap.tcl RUN_LOG_NAME_STEM=case_slvt_swap \
+	    VFV_CASE_SOURCE=$(CHECK_TARGET) VFV_CHECK_DB=$(SLVT_CASE_DB)
+	! $(CHECK_MAKE) slvt-share CHECK_DB=$(SLVT_CASE_DB)
+
+# -----------------------------------------------------------------------------
+# Clock arrival at the registers
+# -----------------------------------------------------------------------------
+
+CLOCK_DIR              = $(CHECK_ROOT)/clock/$(notdir $(basename $(CHECK_DB)))
+CLOCK_INSERTION_MAX_PS = 300
+CLOCK_MATCHING_MAX_PS  = 30
+
+clock-arrival-%:
+	@mkdir -p $(CLOCK_DIR)
+	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/scripts/clock_arrival.tcl RUN_LOG_NAME_STEM=check_clock_arrival_$* \
+	    VFV_CHECK_DB=$(CHECK_TARGET) VFV_CORNER=$* VFV_CLOCK_DIR=$(CLOCK_DIR)/$* \
+	    VFV_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) VFV_MATCHING_MAX_PS=$(CLOCK_MATCHING_MAX_PS)
+
+# Both corners run, so that each has its report even when the first fails.
+clock-arrival:
+	@status=0; \
+	for corner in ss ff; do $(CHECK_MAKE) clock-arrival-$$corner || status=1; done; \
+	exit $$status
+
+CLOCK_CASE_DB = $(CHECK_ROOT)/clock/case_axil_clk_late.odb
+
+clock-arrival-case:
+	@echo "Clock arrival on a bad input: axil_clk delayed at its root, must fail"
+	@mkdir -p $(dir $(CLOCK_CASE_DB))
+	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/tests/cases/clock_axil_late.tcl RUN_LOG_NAME_STEM=case_axil_clk_late \
+	    VFV_CASE_SOURCE=$(CHECK_TARGET) VFV_CHECK_DB=$(CLOCK_CASE_DB)
+	! $(CHECK_MAKE) clock-arrival-ss CHECK_DB=$(CLOCK_CASE_DB)
+	grep -q "^FAIL  *axil_clk_matching" $(CHECK_ROOT)/clock/$(notdir $(basename $(CLOCK_CASE_DB)))/ss/clock_arrival.rpt
+
+# -----------------------------------------------------------------------------
+# Static IR map
+# -----------------------------------------------------------------------------
+
+IR_DIR       = $(CHECK_ROOT)/ir
+IR_WORK      = $(CHECK_ROOT)/ir_work/$(notdir $(basename $(CHECK_DB)))
+IR_SCALE     = 1.25
+IR_LIMIT_PCT = 3
+IR_ACTIVITY ?= $(VFV_REPO)/build/signoff/vfv/activity/activity.tcl
+
+# The pictures are drawn whatever the verdict, so that a failing map can be
+# read.
+ir-map:
+	rm -rf $(IR_DIR) $(IR_WORK)
+	@mkdir -p $(IR_DIR) $(IR_WORK)
+	@status=0; \
+	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/scripts/ir_map.tcl RUN_LOG_NAME_STEM=check_ir_map \
+	    VFV_CHECK_DB=$(CHECK_TARGET) VFV_IR_DIR=$(abspath $(IR_DIR)) VFV_IR_WORK=$(abspath $(IR_WORK)) \
+	    VFV_IR_SCALE=$(IR_SCALE) VFV_IR_LIMIT_PCT=$(IR_LIMIT_PCT) VFV_IR_ACTIVITY=$(IR_ACTIVITY) || status=1; \
+	python3 $(VFV_REPO)/scripts/ir_map.py $(IR_DIR) $(IR_WORK) || status=1; \
+	exit $$status
+
+IR_CASE_DB  = $(CHECK_ROOT)/ir_case/case_thin_arm.odb
+IR_CASE_DIR = $(CHECK_ROOT)/ir_case/map
+
+ir-map-case:
+	@echo "IR map on a bad input: VDD straps on M6 and M7 removed from the arm below the notch, must fail"
+	@mkdir -p $(dir $(IR_CASE_DB))
+	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/tests/cases/ir_thin_arm.tcl RUN_LOG_NAME_STEM=case_ir_thin_arm \
+	    VFV_CASE_SOURCE=$(CHECK_TARGET) VFV_CHECK_DB=$(IR_CASE_DB)
+	! $(CHECK_MAKE) ir-map CHECK_DB=$(IR_CASE_DB) IR_DIR=$(IR_CASE_DIR)
+	grep -q "^VDD .* FAIL " $(IR_CASE_DIR)/summary.txt

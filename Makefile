@@ -60,10 +60,10 @@ picture:
 # project's own checks on the final database. Each check runs even when an
 # earlier one fails, and the target fails when any did.
 SIGNOFF_ARGS    ?=
-SIGNOFF_VARIANT ?= $(VFV_ECO_VARIANT)
+SIGNOFF_VARIANT ?= $(VFV_VARIANT)
 OWN_CHECKS       = check-final scan-sim xprop-sim slvt-share clock-arrival ir-map views
 
-signoff: eco
+signoff: final
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) --out build/signoff/vfv \
 	    || failed="$$failed signoff"; \

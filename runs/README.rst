@@ -13,8 +13,9 @@ Every run of the flow that decided something is listed below, failed ones too.
 Timing is the ``func`` mode at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
 and 25 ps of setup uncertainty, from the flow's own report. Hold is the fast
 corner read back after the stage. Overflow is that of a global route of the
-placed design. No run has reached detailed routing, so no DRC count exists yet.
-Area is the standard-cell area without macros.
+placed design. The DRC count of a route is the detailed router's count of
+violations after its last pass. Area is the standard-cell area without
+macros.
 
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 Run        Commit    Stage    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC   Cells (um2)  Record
@@ -26,6 +27,11 @@ rtl1       (before)  cts      -68.1       -4,231     -123.2                     
 base       762f6fd   cts      -56.4       -9,480     -47.5                                   clock_tree.rst
 cts2       (trial)   cts      -40.8       -19,177    (stopped)                               clock_tree_2.rst
 ci         a25e207   place    +1.6        0                                     11,162       placement.rst
+rt0        (trial)   grt      -86.3       -20,582    met        0                           route_trial.rst
+rt0        (trial)   route                                                5,294             route_trial.rst
+scan1      44f370e   place    -0.1        -0.1                                    12,842       scan.rst
+ct1        (trial)   cts      -5.9        -12.5      +0.2                                    clock_tree_3.rst
+A          a77c35c   cts      -14.7       -5,182     -59.4                                   signoff_pass_1.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit

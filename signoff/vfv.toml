@@ -9,10 +9,9 @@ patience = 4
 # axil_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "axil_clk"]]
 
-# flow variant whose results are judged (-D variant=NAME): the routed
-# database after its hold repair
+# flow variant whose results are judged (-D variant=NAME)
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/vfv/$variant/1_2_yosys.v"

@@ -474,8 +474,9 @@ package vfv_bench_pkg;
       vif.m_axis_tready = m_ready;
       if (!checking)
         return;
+      // m_axis_tvalid is low from the second edge that samples rst_n low
       if (!rst_sampled) begin
-        if (vif.m_axis_tvalid)
+        if (!rst_sampled_before && vif.m_axis_tvalid)
           fail("m_axis_tvalid high while rst_n is asserted");
         hold_previous = 1'b0;
         return;

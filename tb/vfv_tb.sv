@@ -10,26 +10,26 @@ module vfv_tb;
 
   vfv_tb_if bus ();
 
-  // Design inputs
-  logic rst_n_in;
-  logic axil_rst_n_in;
-  logic [255:0] s_axis_tdata_in;
-  logic [31:0]  s_axis_tkeep_in;
-  logic s_axis_tlast_in;
-  logic s_axis_tvalid_in;
-  logic [112:0] s_axis_tuser_in;
-  logic m_axis_tready_in;
-  logic [11:0]  s_axil_awaddr_in;
-  logic s_axil_awvalid_in;
-  logic [31:0]  s_axil_wdata_in;
-  logic [3:0]   s_axil_wstrb_in;
-  logic s_axil_wvalid_in;
-  logic s_axil_bready_in;
-  logic [11:0]  s_axil_araddr_in;
-  logic s_axil_arvalid_in;
-  logic s_axil_rready_in;
-  logic scan_en_in;
-  logic [15:0]  scan_in_in;
+  // Design inputs, at the interface's reset values until the first copy
+  logic rst_n_in = '0;
+  logic axil_rst_n_in = '0;
+  logic [255:0] s_axis_tdata_in = '0;
+  logic [31:0]  s_axis_tkeep_in = '0;
+  logic s_axis_tlast_in = '0;
+  logic s_axis_tvalid_in = '0;
+  logic [112:0] s_axis_tuser_in = '0;
+  logic m_axis_tready_in = '0;
+  logic [11:0]  s_axil_awaddr_in = '0;
+  logic s_axil_awvalid_in = '0;
+  logic [31:0]  s_axil_wdata_in = '0;
+  logic [3:0]   s_axil_wstrb_in = '0;
+  logic s_axil_wvalid_in = '0;
+  logic s_axil_bready_in = '0;
+  logic [11:0]  s_axil_araddr_in = '0;
+  logic s_axil_arvalid_in = '0;
+  logic s_axil_rready_in = '0;
+  logic scan_en_in = '0;
+  logic [15:0]  scan_in_in = '0;
 
   // The bench class writes the port signals through a virtual interface at the
   // falling edge of clk. The simulator does not wake continuous assignments of

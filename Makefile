@@ -57,17 +57,26 @@ picture:
 # -----------------------------------------------------------------------------
 
 # Every stage from the committed files, the whole sign-off run, then the
-# project's own checks on the final database. Each check runs even when an
-# earlier one fails, and the target fails when any did.
+# project's own checks on the final database. The checks that need nothing
+# from the sign-off run go beside it; the IR map reads its activity, and the
+# views take the IR map. Each check runs even when another fails, and the
+# target fails when any did.
 SIGNOFF_ARGS    ?=
 SIGNOFF_VARIANT ?= $(VFV_VARIANT)
-OWN_CHECKS       = check-final scan-sim xprop-sim slvt-share clock-arrival ir-map views
+SIGNOFF_LOG      = build/signoff/vfv.log
+OWN_BESIDE       = check-final scan-sim xprop-sim slvt-share clock-arrival
+OWN_AFTER        = ir-map views
 
 signoff: final
-	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) --out build/signoff/vfv \
-	    || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do \
+	@mkdir -p build/signoff; failed=""; \
+	( $(SIGNOFF) run $(CONFIG) -j $(JOBS) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) --out build/signoff/vfv \
+	    > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status ) & \
+	for check in $(OWN_BESIDE); do \
+	    $(MAKE) --no-print-directory $$check VFV_VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed $$check"; \
+	done; \
+	wait; cat $(SIGNOFF_LOG); \
+	[ "$$(cat $(SIGNOFF_LOG).status)" = 0 ] || failed="$$failed signoff"; \
+	for check in $(OWN_AFTER); do \
 	    $(MAKE) --no-print-directory $$check VFV_VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

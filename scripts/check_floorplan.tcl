@@ -22,6 +22,23 @@ proc check {name ok detail} {
     if {!$ok} { set failed 1 }
 }
 
+# Layer, kind and box of every segment and via of a routed wire
+proc wire_shapes {wire} {
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set item  [odb::dbWirePathShape]
+    set found {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            lappend found [list [$item cget -layer] [$shape isVia] \
+                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $found
+}
+
 proc overlaps {box x1 y1 x2 y2} {
     expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
 }
@@ -98,9 +115,10 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [$wire getBBox] $notch_x $notch_y $die_x $die_y]} {
-        foreach shape [odb::getWireShapes $wire] {
-            if {[overlaps $shape $notch_x $notch_y $die_x $die_y]} { incr bad }
+    if {$wire ne "NULL"} {
+        foreach item [wire_shapes $wire] {
+            lassign $item layer via x1 y1 x2 y2
+            if {$x1 < $die_x && $x2 > $notch_x && $y1 < $die_y && $y2 > $notch_y} { incr bad }
         }
     }
 }
@@ -277,9 +295,10 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [odb::getWireShapes $wire] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > 7} { incr bad }
+    foreach item [wire_shapes $wire] {
+        lassign $item layer via
+        if {$via} continue
+        if {[$layer getRoutingLevel] > 7} { incr bad }
     }
 }
 check routing_layers [expr {$ok && $bad == 0}] \

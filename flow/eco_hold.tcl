@@ -15,8 +15,8 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_before.spef
-foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $::env(RESULTS_DIR)/eco_before.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
 }
 report_worst_slack -min
 report_tns -min

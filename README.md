@@ -19,37 +19,42 @@ edge in green and egress pins on the east edge below the notch in orange.
 
 ## Status
 
-The design is **not signed off**. It has been taken from its specification to a
-placed database; the clock tree, routing, GDS and the whole sign-off run have
-not been done. RTL freeze has not been declared. Every open item is listed in
-`signoff/pending` or below.
+The design is **not signed off**. Every stage from synthesis to GDS has run
+once from a clean checkout (run `A` of `runs/README.rst`), with full scan,
+both clock trees, routing on M2 to M7 and the whole sign-off run in both
+modes. What it missed is listed in `signoff/pending` with its figure, and
+summarized under open items below.
 
-The targets of the specification against the measured results are given in the
-table below. Figures name the run that made them. The bench, coverage and
-mutant figures come from `make ci` at commit `a25e207` (run `ci` of
-`runs/README.rst`), and the flow figures from runs `base` and `ci`, which give
-the same placement from the RTL of `762f6fd` (unchanged since).
+«STATUS_TABLE»
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | bench `test=workload` | met |
-| RTP verdict, not behind a SIP verdict | 10 cycles | 9 | bench `test=workload` | met |
-| SIP verdict after the last beat | 14 cycles | 14 | bench `test=workload` | met |
-| Bench runs | all pass | 12 of 12 | `make bench` | met |
-| Coverage, lines and branches | 90% | passes | `make mutants` | met |
-| Mutants, all modules | 26 of 30 | 26 of 30 | `make mutants` | met |
-| Mutants, control logic | 14 of 20 | 19 of 20 | `make mutants` | met |
-| Placed instances | about 50,000 | 84,346 at D = 8 | flow `base` | over the estimate |
-| Setup WNS, `func`, SS, placed | about -44 ps | +1.6 ps | flow `base` | met |
-| Setup and hold, both modes, SS and FF, routed | no negative slack | not routed | | open |
-| SLVT share of cells | at most 28% | 6.5% of logic, placed | flow `base` | met (placed) |
-| Starting utilization of the L | 54% | 52.3% at synthesis, 54.7% placed | flow `base` | met |
-| Static IR drop at 1.25 times peak, each rail | 3% | VDD 1.39%, VSS 2.01% at the floorplan, 163 mA by area (estimate) | flow `base` | met at the floorplan |
-| Signal layers | M1 to M7 | M2 to M7, none above | floorplan check | met (placed) |
+## RTL freeze
 
-The IR figure spreads the planned 163 mA by area, and rests on the fakeram
-power estimates of the specification, so it is an estimate until the
-workload's own power is used.
+RTL freeze is declared with this pass. The frozen RTL is that of commit
+`81f8be2`, unchanged since. Later RTL changes need a reason from a report, a
+review or a failing test. The outline that the frozen RTL gives is listed
+below, with its bump map.
+
+| Figure | Value |
+|---|---|
+| Bounding box | 256 x 160 um (40,960 um2) |
+| Notch (the MAC's) | from (166.4, 88) to the northeast corner |
+| L area | 34,509 um2 (33,585 um2 inside the core margin) |
+| Design area at the floorplan, without scan | 18,182 um2, 54.1% of the L core |
+| Design area placed, with scan | 19,862 um2, 59.1% of the L core (run `A`) |
+| Bumps | 13 on M9, 20 um pads on a 50 um checkerboard |
+
+The bump map that `scripts/bump_map.tcl` writes for this outline is given
+below (centres in um from the die origin).
+
+| Bump | Net | x | y | Bump | Net | x | y |
+|---|---|---|---|---|---|---|---|
+| VDD_0_0 | VDD | 25 | 15 | VSS_0_1 | VSS | 25 | 65 |
+| VDD_0_2 | VDD | 25 | 115 | VSS_1_0 | VSS | 75 | 15 |
+| VDD_1_1 | VDD | 75 | 65 | VSS_1_2 | VSS | 75 | 115 |
+| VDD_2_0 | VDD | 125 | 15 | VSS_2_1 | VSS | 125 | 65 |
+| VDD_2_2 | VDD | 125 | 115 | VSS_3_0 | VSS | 175 | 15 |
+| VDD_3_1 | VDD | 175 | 65 | VSS_4_1 | VSS | 225 | 65 |
+| VDD_4_0 | VDD | 225 | 15 | | | | |
 
 ## Layout of the repository
 
@@ -57,20 +62,22 @@ workload's own power is used.
 |---|---|
 | `doc/` | Specification, interface, design review, integration notes (reStructuredText) |
 | `rtl/` | SystemVerilog, one module per file, `rtl/filelist.f` in compile order |
-| `tb/`, `tests/cases/` | Self-checking testbench and reference model, SIP texts |
+| `tb/`, `tests/cases/` | Self-checking testbench and reference model, gate-level benches (`tb/gate/`), SIP texts and bad inputs of the checks |
 | `model/` | Murphi models of the dialog messages and of the table pipeline |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | OpenROAD-flow-scripts settings and Tcl hooks |
-| `scripts/` | Bump map, floorplan check, placement picture |
+| `flow/` | OpenROAD-flow-scripts settings and Tcl hooks (scan, clock tree, routing, hold repair) |
+| `scripts/` | Own checks, bump map, hand-off views, pictures |
 | `signoff/` | Sign-off configuration, the locked limits and the open items |
-| `runs/` | Table and records of the runs |
+| `runs/` | Table and records of the runs, pictures and report excerpts |
 
 ## Tools
 
 `signoff` (the installed sign-off command) is required, together with the
 tools it drives. The flow needs OpenROAD-flow-scripts in `/opt/orfs/flow` (or
-`FLOW_HOME`) with its ASAP7 platform, Yosys with `read_slang`, OpenROAD and
-Verilator. `make model` needs Rumur (Debian package `rumur`).
+`FLOW_HOME`) with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
+KLayout and Verilator. The gate-level simulations need Icarus Verilog 13 and
+Verilator, the IR pictures Python 3 with NumPy and ImageMagick (`convert`).
+`make model` needs Rumur (Debian package `rumur`).
 
 ## Commands
 
@@ -79,18 +86,23 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/vfv.toml --only lock,design,bench,coverage,mutants`,
-the flow from synthesis through detailed placement with the floorplan check
-(`scripts/check_floorplan.tcl`, which fails on a bad input as
-`tests/cases/floorplan_pin_on_notch.tcl` shows), and `signoff run --early` on
-the placed database. Other targets:
+the flow from synthesis through detailed placement with the floorplan and scan
+check (`scripts/check_floorplan.tcl`, which must fail on two bad inputs: a pin
+on the notch and a cut scan link), and `signoff run --early` on the placed
+database. It takes about 20 minutes at 8 threads. Other targets are listed
+below.
 
 | Target | Action |
 |---|---|
 | `make bench` | Bench runs on the RTL under `signoff` |
 | `make model` | Both Murphi models (about 3 minutes, outside CI) |
-| `make synth`, `floorplan`, `place`, `cts` | Flow stages, results under `build/flow` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, results under `build/flow` |
+| `make signoff` | Every stage from the committed files, the whole sign-off run, then the own checks (about 4 hours at 8 threads) |
+| `make check-final`, `scan-sim`, `xprop-sim`, `slvt-share`, `clock-arrival`, `ir-map` | Own checks on the final database or netlist |
+| `make cases` | Every own check on its bad input, each of which must fail |
+| `make views` | Hand-off views into `build/views` (integration notes) |
+| `make eco` | Hold repair on a copy of the routed database, as variant `eco` |
 | `make picture` | Placement picture `runs/placed.png` from the placed database |
-| `make signoff` | Every stage and the whole sign-off run (not yet able to pass) |
 
 `build/` is created by the flow. A link to a folder outside the checkout works
 as well.

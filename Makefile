@@ -11,7 +11,7 @@ JOBS    ?= 8
 include flow/flow.mk
 -include scripts/gate_sim.mk scripts/checks.mk scripts/views.mk
 
-.PHONY: all bench mutants coverage ci early model picture signoff cases check-final clean
+.PHONY: all bench mutants coverage ci early model picture layout-picture signoff cases check-final clean
 
 all: bench
 
@@ -51,6 +51,11 @@ picture:
 	VFV_PICTURE_DB=$(PICTURE_DB) VFV_PICTURE_BOXES=build/picture_boxes.txt \
 	  openroad -no_splash -exit scripts/placement_picture.tcl
 	python3 scripts/placement_picture.py build/picture_boxes.txt runs/placed.png 166.4 88
+
+# routed layout, M2 to M7, from the final GDS
+layout-picture:
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(VFV_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=runs/routed.png
 
 # -----------------------------------------------------------------------------
 # Full sign-off

@@ -755,8 +755,10 @@ the cells.
 
 The size of each unit, from a synthesis of the unit alone with the ASAP7 LVT
 library at SS (no repair), is given below at D = 8. The whole block
-synthesizes flat to 79,433 cells and places as 84,346 instances with taps and
-repair buffers (run ``base`` of the run records).
+synthesizes flat to 79,421 cells and places as 85,229 instances with scan,
+taps and repair buffers (run ``A`` of the run records). The tree, hold
+buffers and fill bring the routed block to 209,073 instances, of which
+104,578 are fill cells.
 
 ===========================  ======================================  ======  ======
 Unit                         Main storage                            Flops   Cells
@@ -778,15 +780,19 @@ excess lies in the egress buffer, whose 20 beats hold the backlog behind a SIP
 verdict at one segment a cycle, and in the media valid bits with their set
 queries, which the way choice at the SIP decision needs.
 
-11. Open after trial synthesis
-==============================
+11. Open items
+==============
 
-The items below remain open after the first synthesis and placement.
+The first whole pass (run ``A``) met every function, logic and layout check
+but five. They are listed below, with their figures in the run record.
 
-* The clock tree. The stock tree builder places the clock gates on a branch of
-  their own, so gated registers see up to 487 ps of insertion against 198 ps
-  at the ``axil_clk`` registers, and setup and hold miss after the tree.
-* The outline, fixed again at RTL freeze from the final synthesis.
-* The logic and clock power, from the workload run, which replaces the 60 mW
-  estimate. The grid is solved again with it.
-* Scan insertion, and the hold repair of the shift mode that follows it.
+* Setup misses by 205.5 ps on the dialog table's decision path, and hold by
+  87.3 ps at FF, mostly on scan links between the leaves of different clock
+  gates. No repair has run on the routed database yet.
+* Slew after routing (129 pins over 320 ps) and at 45 register clock pins
+  at TT (80 ps against 60 ps), and six scan inputs without a port buffer.
+* The static drop at the workload is VDD 3.34% and VSS 4.14% against 2.4%,
+  worst along the north edge, above the last bump row.
+* The bump pads, drawn as 20 um M9 squares, break M9's 2 um width rule.
+* The ``clk`` tree reaches 420 ps at its latest register at SS against
+  300 ps, and ``axil_clk`` is 31.5 ps early at FF against 30 ps.

@@ -10,12 +10,13 @@ macros: four dialog ways and four media ways of 256x64, and four rate banks of
 256x32. AXI4-Lite on a clock of half the core rate holds the limits, the hash
 seed and the counters.
 
-![Placement of the L-shaped outline](runs/placed.png)
+![Routed layout of the L-shaped outline](runs/routed.png)
 
-The picture shows the placed design (run `base` of `runs/README.rst`, drawn by `make picture`): cell
-density in blue, the dialog and rate macros along the north edge, the media
-macros along the south edge, the MAC's notch in grey, ingress pins on the west
-edge in green and egress pins on the east edge below the notch in orange.
+The picture shows the routed design of run `A` (M2 to M7 from its GDS, drawn
+by `scripts/layout_picture.py`). The dialog and rate macros lie along the
+north edge and the media macros along the south edge, and the MAC's notch is
+the empty northeast corner. The placement picture of an earlier run is in
+`runs/placed.png`.
 
 ## Status
 
@@ -25,7 +26,43 @@ both clock trees, routing on M2 to M7 and the whole sign-off run in both
 modes. What it missed is listed in `signoff/pending` with its figure, and
 summarized under open items below.
 
-«STATUS_TABLE»
+The targets of the specification against the measured results are given in
+the table below. Flow and sign-off figures come from run `A` (routed and
+signed off from a clean clone, stages at commits `44f370e` to `4e35f30`, the
+sign-off run and own checks at `51f2a11`, record `runs/signoff_pass_1.rst`),
+the bench figures from the same sign-off run.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | bench `test=workload` | met |
+| RTP verdict, not behind a SIP verdict | 10 cycles | 9 | bench `test=workload` | met |
+| SIP verdict after the last beat | 14 cycles | 14 | bench `test=workload` | met |
+| Bench, gate simulation, coverage, mutants | pass | pass | sign-off run | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | sign-off run | met |
+| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS), 305 endpoints | sign-off run | **missed** |
+| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints, mostly scan links | sign-off run | **missed** |
+| Slew | Liberty's 320 ps | 129 pins over, worst 459 ps | sign-off run | **missed** |
+| Clock pin slew | 60 ps | 80.3 ps at TT, 45 pins | sign-off run | **missed** |
+| Port buffers | every port | 6 scan inputs without | sign-off run | **missed** |
+| Static IR drop at the workload (3% at 1.25 times peak) | 2.4% | VDD 3.34%, VSS 4.14% | sign-off run | **missed** |
+| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | sign-off run | **missed** |
+| Routing, antenna, LVS, placement, grid, macros | pass | pass, M2 to M7, 0 antenna violations | sign-off run | met |
+| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 ps | `make clock-arrival` | **missed** |
+| axil_clk against clk | within 30 ps | -12.2 ps at SS, -31.5 ps at FF | `make clock-arrival` | **missed at FF** |
+| Port registers near the mean arrival | 5% of the period | pass | sign-off run (`clocks`) | met |
+| Scan chains, shift simulation | every chain intact | 16 chains intact | `make scan-sim` | met |
+| No control output unknown after reset | none | none | `make xprop-sim` | met |
+| SLVT share of cells | at most 28% | 8.77% of logic | `make slvt-share` | met |
+| Utilization of the L | 54% at the start | 54.1% at the floorplan, 65.3% routed | floorplan check | met |
+| Pins, notch, layers | as planned | pass | `make check-final` | met |
+| Power at the workload | | 93.7 mW (SRAM figures estimates) | sign-off run | recorded |
+| Placed instances | about 50,000 | 85,229 at D = 8 | run `A` | over the estimate |
+
+The sign-off verdict of run `A` was SIGNOFF FAIL, because the checks that
+passed still had pending rows from before the run. With those rows removed,
+every check that fails is one of the five open ones in `signoff/pending`.
+The clock tree, IR and slew figures rest on the typical-only fakeram views
+and the specification's SRAM power estimates.
 
 ## RTL freeze
 
@@ -102,25 +139,30 @@ below.
 | `make cases` | Every own check on its bad input, each of which must fail |
 | `make views` | Hand-off views into `build/views` (integration notes) |
 | `make eco` | Hold repair on a copy of the routed database, as variant `eco` |
-| `make picture` | Placement picture `runs/placed.png` from the placed database |
+| `make picture`, `layout-picture` | Placement picture `runs/placed.png`, routed picture `runs/routed.png` |
 
 `build/` is created by the flow. A link to a folder outside the checkout works
 as well.
 
 ## Open items
 
-* Mutants: 26 of 30 caught, the bar. The four survivors are in the media
-  table's count and window logic; packet counts reach no port or register, so
-  two of them can never be caught by a bench, and two more were not reached.
-* Clock tree: the tree reaches 370 to 420 ps of insertion at SS, against
-  under 300 ps, and `axil_clk` runs about 160 ps ahead of the gated `clk`
-  leaves, so paths between the clocks miss hold; setup after repair misses by
-  about 41 ps at the `m_axis_tready` clock-gate enable
-  (`runs/clock_tree.rst`, `runs/clock_tree_2.rst`). The tree needs the clock
-  gates on a trunk of their own and a matched `axil_clk` before routing.
-* Scan insertion (and with it the chain checks of the floorplan script), the
-  scan shift simulation, the four-state reset simulation, the SLVT, skew and
-  IR scripts on the final layout, and the hand-off views are not built yet.
-* Size: the design places as about 84,000 instances against the estimate of
-  50,000. The egress buffer (20 beats of 404 bits) and the media valid bits
-  with their queries are the largest parts, section 10 of the specification.
+* Timing: setup misses by 205.5 ps on the dialog table's decision path, and
+  hold by 87.3 ps, mostly on scan links between clock gates' leaves. The
+  routed database has had no repair since the tree stage, because repair at
+  global route was too slow at this size. `make eco` (repair on the routed
+  database) is written but has not run. The next steps are in
+  `runs/signoff_pass_1.rst`, section 5.
+* Slew after routing (129 pins) and clock pin slew at TT (45 pins), and six
+  scan inputs without a port buffer.
+* IR drop: the north edge lies above the last bump row, and VSS reaches
+  4.14% against 2.4%. The bump pads break M9's 2 um width rule. Both need a
+  change to the grid and the bump pads.
+* Clock insertion is 420 ps at the latest register against under 300 ps,
+  and `axil_clk` is 31.5 ps early at FF against 30 ps.
+* Clock-path slew is not limited by the SDC, so the project has no own
+  clock slew script; the sign-off command's `clocks` check holds it to 60 ps.
+* Mutants: five survivors, all in the media table's count and window logic;
+  packet counts reach no port or register, so some can never be caught by a
+  bench.
+* Size: about 85,000 placed instances against the estimate of 50,000,
+  section 10 of the specification.

@@ -27,12 +27,23 @@ rtl1       (before)  cts      -68.1       -4,231     -123.2                     
 base       762f6fd   cts      -56.4       -9,480     -47.5                                   clock_tree.rst
 cts2       (trial)   cts      -40.8       -19,177    (stopped)                               clock_tree_2.rst
 ci         a25e207   place    +1.6        0                                     11,162       placement.rst
-rt0        (trial)   grt      -86.3       -20,582    met        0                           route_trial.rst
-rt0        (trial)   route                                                5,294             route_trial.rst
-scan1      44f370e   place    -0.1        -0.1                                    12,842       scan.rst
+rt0        (trial)   grt      -86.3       -20,582    met        0                            route_trial.rst
+rt0        (trial)   route                                                5294               route_trial.rst
+scan1      44f370e   place    -0.1        -0.1                                  12,842       scan.rst
 ct1        (trial)   cts      -5.9        -12.5      +0.2                                    clock_tree_3.rst
 A          a77c35c   cts      -14.7       -5,182     -59.4                                   signoff_pass_1.rst
+A          4e35f30   grt                                        0                            signoff_pass_1.rst
+A          4e35f30   route                                                0                  signoff_pass_1.rst
+A          51f2a11   signoff  -205.5      -15,005    -87.3                      14,758       signoff_pass_1.rst
+ecotry     (trial)   route    -258.8      -23,622    +10.0                                   signoff_pass_1.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
+
+Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
+run. Its sign-off row gives the sign-off command's figures with extracted
+parasitics (TNS from the flow's final report), and its area the cell area
+that the sign-off run reports. ``ecotry`` is the first half of the hold
+repair stage on the routed database of ``A``, timed with extracted
+parasitics and not routed again.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

@@ -13,15 +13,15 @@ later stages were pulled into the clone before those stages began, so each
 stage ran from the files of the commit listed below, and no stage's inputs
 changed after it ran.
 
-=========================  ==========  ===========================================
-Stages                     Commit      Time
-=========================  ==========  ===========================================
-Synthesis to placement     ``44f370e`` 2 + 1.5 + 16.5 min
-Clock tree                 ``a77c35c`` 16.1 min
-Global route               ``4e35f30`` 11.6 min (pin access 7 min)
-Detailed route, fill, GDS  ``4e35f30`` 119 min, then 6 min
-Sign-off and own checks    ``51f2a11`` 22.4 min for the sign-off run
-=========================  ==========  ===========================================
+=========================  ============  ===========================================
+Stages                     Commit        Time
+=========================  ============  ===========================================
+Synthesis to placement     ``44f370e``   2 + 1.5 + 16.5 min
+Clock tree                 ``a77c35c``   16.1 min
+Global route               ``4e35f30``   11.6 min (pin access 7 min)
+Detailed route, fill, GDS  ``4e35f30``   119 min, then 6 min
+Sign-off and own checks    ``51f2a11``   22.4 min for the sign-off run
+=========================  ============  ===========================================
 
 The first global route (with the flow's repair) was stopped after 20
 minutes, when its hold repair gained about one endpoint a second out of
@@ -95,6 +95,22 @@ ir            open    VDD 3.34%, VSS 4.14% (limit 2.4%)
 drc           open    M9.W.5 at 11 bump pads
 ============  ======  ===============================================================
 
+The worst slack of each mode and corner, from the sign-off command's timing
+with its own extraction, is given below in ps. Setup misses only at SS. Hold
+misses at every corner, on the same scan link, and the shift mode repeats
+the functional figures because the tree is the same.
+
+=====  ======  =========  ========  =====================================================
+Mode   Corner  Setup      Hold      Hold endpoints missed (of 38,820)
+=====  ======  =========  ========  =====================================================
+func   SS      -205.5     -66.6     425
+func   TT      +27.2      -78.9     1,560
+func   FF      +147.6     -87.3     3,169
+shift  SS      +4,720     -66.6     425
+shift  TT      +4,787     -78.9     1,560
+shift  FF      +4,818     -87.3     3,169
+=====  ======  =========  ========  =====================================================
+
 The worst setup path runs inside the dialog table::
 
    u_dialog_table.pending_index[4]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)   0.4507
@@ -109,8 +125,17 @@ The worst hold path is a scan link, the same in both modes::
 
 The IR drop is worst at the SRAM clock buffers along the north edge
 (VDD 23.4 mV at (84.2, 158.5), VSS 29 mV at (150.4, 158.8)), above the last
-row of bumps at y = 115 um. The M9 bump pads are 20 um squares, and the deck
-allows M9 at most 2 um wide.
+row of bumps at y = 115 um. The own map at 1.25 times the peak
+(``runs/ir_vss.png``, ``runs/ir_vdd.png``, from ``make ir-map``) shows VSS over
+its limit across the rate banks in the northeast of the arm, where the
+nearest VSS bump is VSS_1_2 at (75, 115)::
+
+   rail   drop mV  limit mV  drop % instances verdict  worst instance (x, y um)
+   VDD      34.53     21.00    4.93    209073    FAIL  FILLER_582_1529 (84.2400, 158.4900)
+   VSS      37.04     21.00    5.29    209073    FAIL  u_dialog_table.u_way3.u_macro_clkbuf (150.4440, 158.7600)
+
+The M9 bump pads are 20 um squares, and the deck allows M9 at most 2 um
+wide.
 
 3. Own checks
 =============
@@ -127,11 +152,17 @@ xprop-sim           pass    no control output unknown after reset
 slvt-share          pass    8.77% of logic cells (limit 28%)
 clock-arrival       fail    clk latest 420.1 ps, mean 341.1 ps at SS (300);
                             axil_clk -12.2 ps at SS, -31.5 ps at FF (30)
-ir-map              «IR»
-views               «VIEWS»
+ir-map              fail    VDD 4.93%, VSS 5.29% at 1.25 times the peak (3%)
+views               pass    21 files in ``build/views``, listed in its manifest
 ==================  ======  ====================================================
 
-The floorplan check stopped on the first routed database::
+``make signoff`` ended with::
+
+   make signoff: failed: check-final clock-arrival signoff ir-map
+
+The sign-off entry fails on the stale pending rows of section 2, and
+clock-arrival and ir-map on the misses above. The floorplan check stopped on
+the first routed database::
 
    Error: check_floorplan.tcl, 106 invalid command name "_30f0f3ecc8550000_p_std__optionalT_odb__Rect_t"
 
@@ -161,8 +192,11 @@ Each is listed below.
 * Repair on the routed database (``make eco``, written but not yet run):
   ``repair_design`` for the slew misses, port buffers on the scan inputs, and
   hold repair allowed past drivers with setup misses. A trial of its first
-  half on run A found 7,367 hold endpoints (TNS -35.4 ns) with extracted
-  parasitics. «ECO»
+  half on run A's routed database (no routing of the repair) found 7,367
+  hold endpoints (-87.3 ps, TNS -35.4 ns) with extracted parasitics, and
+  repaired all of them to +10 ps for 3.5% more area, but setup fell from
+  -205.5 ps to -258.8 ps (TNS -23.6 ns). Setup must be repaired first, and
+  hold then without passing setup-critical drivers.
 * Setup: the dialog table's decision path reaches 1.36 ns against 1.16 ns.
   Repair at global route, stopped in this run, was the stage that should have
   closed it, and the path needs placement that keeps the table's logic

@@ -44,7 +44,8 @@ the bench figures from the same sign-off run.
 | Slew | Liberty's 320 ps | 129 pins over, worst 459 ps | sign-off run | **missed** |
 | Clock pin slew | 60 ps | 80.3 ps at TT, 45 pins | sign-off run | **missed** |
 | Port buffers | every port | 6 scan inputs without | sign-off run | **missed** |
-| Static IR drop at the workload (3% at 1.25 times peak) | 2.4% | VDD 3.34%, VSS 4.14% | sign-off run | **missed** |
+| Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | sign-off run | **missed** |
+| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (maps in `runs/ir_vdd.png`, `runs/ir_vss.png`) | `make ir-map` | **missed** |
 | DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | sign-off run | **missed** |
 | Routing, antenna, LVS, placement, grid, macros | pass | pass, M2 to M7, 0 antenna violations | sign-off run | met |
 | clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 ps | `make clock-arrival` | **missed** |

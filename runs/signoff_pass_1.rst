@@ -58,9 +58,16 @@ TNS -15.0 ns.
 ===========
 
 The run's checks are listed below. Its verdict was SIGNOFF FAIL, because ten
-checks that passed still had rows in ``signoff/pending``. Those rows have
-been removed since, and the five checks that missed are listed there with
-their figures. The figures went to ``runs/signoff.csv`` (``--record``).
+checks that passed still had rows in ``signoff/pending``. Those rows were
+removed, and the five checks that missed are listed there with their
+figures. The figures went to ``runs/signoff.csv`` (``--record``). The sign-off
+command run again on the same database at commit ``68410f9`` (without
+``--record``) gave::
+
+   SIGNOFF OPEN vfv (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the record check passed (every figure within 2% of the file). There the
+antenna check was not applicable, because the kit has no antenna rules.
 
 ============  ======  ===============================================================
 Check         Result  Figure or note

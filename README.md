@@ -60,8 +60,12 @@ the bench figures from the same sign-off run.
 | Placed instances | about 50,000 | 85,229 at D = 8 | run `A` | over the estimate |
 
 The sign-off verdict of run `A` was SIGNOFF FAIL, because the checks that
-passed still had pending rows from before the run. With those rows removed,
-every check that fails is one of the five open ones in `signoff/pending`.
+passed still had pending rows from before the run. Run again on the same
+database with those rows removed (commit `68410f9`), it gave:
+
+    SIGNOFF OPEN vfv (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and its figures matched `runs/signoff.csv` (the record check passed).
 The clock tree, IR and slew figures rest on the typical-only fakeram views
 and the specification's SRAM power estimates.
 
@@ -139,7 +143,7 @@ below.
 | `make check-final`, `scan-sim`, `xprop-sim`, `slvt-share`, `clock-arrival`, `ir-map` | Own checks on the final database or netlist |
 | `make cases` | Every own check on its bad input, each of which must fail |
 | `make views` | Hand-off views into `build/views` (integration notes) |
-| `make eco` | Hold repair on a copy of the routed database, as variant `eco` |
+| `make eco` | Hold repair on a copy of the routed database, as variant `eco` (written, not yet run as a whole) |
 | `make picture`, `layout-picture` | Placement picture `runs/placed.png`, routed picture `runs/routed.png` |
 
 `build/` is created by the flow. A link to a folder outside the checkout works

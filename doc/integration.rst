@@ -53,6 +53,10 @@ Manifest            ``MANIFEST.txt``            Each file with its size, the sou
                                                 and the commit
 ==================  ==========================  ==============================================
 
+The views were first written from the final database of run ``A`` of the
+run records, at commit ``68410f9``, as 21 files in about 7 minutes. That
+database is not signed off, and its open items are listed in the README.
+
 The target empties ``build/views/`` first, writes every view it can, and then
 fails if any view is missing or empty, naming each. The manifest is written
 only when every view is present. It gives the commit the views were built

@@ -131,7 +131,8 @@ It runs `signoff run signoff/vfv.toml --only lock,design,bench,coverage,mutants`
 the flow from synthesis through detailed placement with the floorplan and scan
 check (`scripts/check_floorplan.tcl`, which must fail on two bad inputs: a pin
 on the notch and a cut scan link), and `signoff run --early` on the placed
-database. It takes about 20 minutes at 8 threads. Other targets are listed
+database. It took 24 minutes at 8 threads in a clean clone with an empty HOME
+(commit `9e2c0f9`). Other targets are listed
 below.
 
 | Target | Action |

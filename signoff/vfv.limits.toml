@@ -19,10 +19,21 @@ cells = 100000
 [limits]
 ir_drop_pct = 2.4
 
-# SRAM power estimates, each macro accessed every cycle
-[power]
-macro_mw.fakeram_256x64  = 3.0
-macro_mw.fakeram7_256x32 = 1.8
+# No macro power is added here. The fakeram Liberty views already draw
+# about 3.2 mW a macro with a clock edge every cycle (1.345 pJ each edge,
+# 129 uW leakage), which is at least the specification's estimate for
+# either size (3.0 and 1.8 mW). Adding the estimates on top counted the
+# SRAM power twice.
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Bounding box of the L outline frozen with the RTL, 256 x 160 um, which
+# gives the 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 40960
 
 # -----------------------------------------------------------------------------
 # Routing layers
@@ -104,7 +115,7 @@ load_ff   = 4
 figure = "bench_throughput_pct"
 min    = 100
 
-# worst RTP verdict, first beat in to last beat out, not behind a SIP verdict
+# worst RTP verdict, first beat in to its verdict beat out, not behind a SIP verdict
 [[goal]]
 figure = "bench_rtp_verdict_cycles"
 max    = 10

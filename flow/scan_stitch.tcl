@@ -181,6 +181,16 @@ for {set chain 0} {$chain <= $chain_axil} {incr chain} {
 
     # scan input to the first flop, then each QN to the next SI
     set previous [vfv_input_net $block "scan_in\[$chain\]"]
+
+    # An input that was unread at synthesis has no port buffer yet.
+    if {[llength [$previous getBTerms]]} {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "scan_in_net_$chain"]
+        [$buffer findITerm Y] connect $previous
+        $buffer setLocation $in_x [expr {[ord::microns_to_dbu 2.0]}]
+        $buffer setPlacementStatus PLACED
+    }
     set position 0
     foreach inst $members {
         [$inst findITerm SI] connect $previous

@@ -108,6 +108,12 @@ export VFV_SUPPLY_MA      = 163
 export VFV_DROP_LIMIT_PCT = 3
 
 # -----------------------------------------------------------------------------
+# Parasitic estimates
+# -----------------------------------------------------------------------------
+
+export LAYER_PARASITICS_FILE = $(VFV_ROOT)/flow/parasitics.tcl
+
+# -----------------------------------------------------------------------------
 # Routing layers
 # -----------------------------------------------------------------------------
 
@@ -117,11 +123,17 @@ export MAX_ROUTING_LAYER     = M7
 
 export PRE_GLOBAL_ROUTE_TCL  = $(VFV_ROOT)/flow/pre_global_route.tcl
 
-# No repair at global route. On the scan netlist, hold repair there gained
-# about one endpoint a second out of 7,348 (run A), and setup repair moved
-# -107 ps to -104 in six minutes. The tree stage has already repaired both;
-# what remains is repaired on the routed database.
+# The stock repair at global route repairs hold as well, which gained about
+# one endpoint a second on the scan netlist (run A). Slew and setup are
+# repaired in the hook instead, and hold on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(VFV_ROOT)/flow/post_global_route.tcl
+export VFV_GRT_TNS_PERCENT     = 100
+
+# Routed slew ran up to 43% over its global-route estimate on long nets
+# (run A), so repair aims below the Liberty limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
 
 # -----------------------------------------------------------------------------
 # Placement

@@ -36,7 +36,28 @@ model:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: mutants ci-place early
+# The function checks need nothing from the flow, so they run beside it, and
+# the early sign-off run goes beside the floorplan check once the design is
+# placed. Both background runs keep a log, printed at the end. Every part runs
+# even when another fails, and the target fails when any did.
+CI_LOGS = build/ci
+
+ci:
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); failed=""; \
+	( $(MAKE) --no-print-directory mutants > $(CI_LOGS)/mutants.log 2>&1; echo $$? > $(CI_LOGS)/mutants.status ) & \
+	if $(MAKE) --no-print-directory ci-placed; then \
+	    ( $(MAKE) --no-print-directory early > $(CI_LOGS)/early.log 2>&1; echo $$? > $(CI_LOGS)/early.status ) & \
+	    $(MAKE) --no-print-directory ci-floorplan || failed="$$failed ci-floorplan"; \
+	else \
+	    failed="$$failed ci-placed"; \
+	fi; \
+	wait; \
+	for part in mutants early; do \
+	    if [ -f $(CI_LOGS)/$$part.log ]; then cat $(CI_LOGS)/$$part.log; fi; \
+	    [ "$$(cat $(CI_LOGS)/$$part.status 2>/dev/null)" = 0 ] || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
+	echo "make ci: every check passed"
 
 early:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(VFV_RESULTS)/3_place.odb --out build/signoff/early
@@ -52,10 +73,14 @@ picture:
 	  openroad -no_splash -exit scripts/placement_picture.tcl
 	python3 scripts/placement_picture.py build/picture_boxes.txt runs/placed.png 166.4 88
 
-# routed layout, M2 to M7, from the final GDS
+# routed layout from the final database: macros, notch, pins, bumps and cell
+# density, with the caption on the terminal
+LAYOUT_PICTURE_DB  ?= $(VFV_RESULTS)/6_final.odb
+LAYOUT_PICTURE_PNG ?= runs/routed.png
+
 layout-picture:
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(VFV_RESULTS)/6_final.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=runs/routed.png
+	VFV_PICTURE_DB=$(LAYOUT_PICTURE_DB) VFV_PICTURE_PNG=$(LAYOUT_PICTURE_PNG) \
+	  openroad -python -exit scripts/layout_picture.py
 
 # -----------------------------------------------------------------------------
 # Full sign-off

@@ -37,7 +37,7 @@ VFV_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan grid-drop place cts route final eco ci-place check-floorplan check-floorplan-case
+.PHONY: synth floorplan grid-drop place cts route final eco ci-place ci-placed ci-floorplan check-floorplan check-floorplan-case
 
 synth:
 	$(VFV_ORFS) synth
@@ -94,8 +94,16 @@ $(VFV_ECO_RESULTS)/6_final.gds: $(VFV_RESULTS)/6_final.gds $(VFV_REPO)/flow/eco_
 # Synthesis through detailed placement, then the floorplan targets and their
 # bad-input case. The check reads the legalized database, because global
 # placement still leaves a few cells over the notch for the legalizer to move.
-ci-place:
-	$(VFV_ORFS) $(VFV_RESULTS)/3_place.odb
+ci-place: ci-placed
+	$(MAKE) -f $(VFV_REPO)/flow/flow.mk ci-floorplan
+
+# The stage reports took about six of the sixteen minutes from synthesis to
+# the placed design, and nothing in CI reads them, so they are skipped. They
+# only read the design, so every stage's database stays the same.
+ci-placed:
+	$(VFV_ORFS) SKIP_REPORT_METRICS=1 $(VFV_RESULTS)/3_place.odb
+
+ci-floorplan:
 	$(MAKE) -f $(VFV_REPO)/flow/flow.mk check-floorplan VFV_CHECK_DB=$(VFV_RESULTS)/3_place.odb
 	$(MAKE) -f $(VFV_REPO)/flow/flow.mk check-floorplan-case VFV_CHECK_DB=$(VFV_RESULTS)/3_place.odb
 

@@ -12,196 +12,146 @@ VFV slice integration notes
 The VFV slice sits between the parser and the queue manager of one 200GbE
 port, and the chip has eight of them. It marks every packet admit, drop or
 rate-limited in ``m_axis_tuser`` and passes the packet on unchanged, so the
-queue manager acts on the verdict. The slice is a flat ASAP7 block with a
-target of about 50,000 instances and 12 fakeram macros, on an L-shaped outline
-whose northeast corner belongs to the port's MAC. Its ports and behaviour are
-given in VFV slice interface and behaviour, and its design in the VFV slice
-specification.
+queue manager acts on the verdict. The slice is a flat ASAP7 block with 12
+fakeram macros on an L-shaped outline whose northeast corner belongs to the
+port's MAC. Its ports and behaviour are given in VFV slice interface and
+behaviour, and its design in the VFV slice specification.
 
-2. Hand-off views
-=================
+Every figure below is taken from the views of run A, the last complete run of
+the flow and of sign-off. Run A is not signed off (SIGNOFF OPEN), and its open
+items are listed in the README. The views and these figures will change with
+the closure work still under way, in particular the supply grid, the bump
+phase and the clock trees.
 
-2.1 Views
----------
+2. Placement in the chip
+========================
 
-The views are written by ``make views`` into ``build/views/`` from the final
-database of a flow variant (``VFV_VARIANT``, default ``base``), that is from
-its ``6_final.odb``, ``6_final.gds`` and ``6_final.v``. They are listed below.
+2.1 Outline and orientation
+---------------------------
 
-==================  ==========================  ==============================================
-View                File                        Source
-==================  ==========================  ==============================================
-Layout              ``vfv.gds``                 Copy of the final GDS
-Netlist             ``vfv.v``                   Copy of the final netlist, without the
-                                                physical-only cells
-Abstract            ``vfv.lef``                 ``write_abstract_lef`` on the final database,
-                                                obstructions cut back to the L
-Timing models       ``vfv_ss.lib``,             ``write_timing_model``, one OpenROAD session
-                    ``vfv_ff.lib``              a corner
-Parasitics          ``vfv_ss.spef``,            OpenRCX with the platform's extraction rules,
-                    ``vfv_ff.spef``             in the session of the corner
-Constraints         ``vfv_func.sdc``,           The block's own constraints, one file a mode
-                    ``vfv_shift.sdc``
-Resolved SDC        ``vfv_func_ss.sdc``,        ``write_sdc`` of each mode at each corner on
-                    ``vfv_func_ff.sdc``,        the final tree, port delays as numbers
-                    ``vfv_shift_ss.sdc``,
-                    ``vfv_shift_ff.sdc``
-Bump map            ``vfv.bumps``               The bump map of the outline settings
-Static IR map       ``ir/``                     Copy of the IR check's output
-                                                (``build/checks/ir/``)
-Manifest            ``MANIFEST.txt``            Each file with its size, the source database
-                                                and the commit
-==================  ==========================  ==============================================
+The block is placed in orientation R0 only. The pin edges, the notch and the
+bump phase of the views all assume it, and a mirrored or rotated slice would
+need its own views. The outline is given below.
 
-The views were first written from the final database of run ``A`` of the
-run records, at commit ``68410f9``, as 21 files in about 7 minutes. That
-database is not signed off, and its open items are listed in the README.
+=============================  ===========================================
+Item                           Run A
+=============================  ===========================================
+Bounding box                   256 x 160 um
+Notch (MAC)                    (166.4, 88) to (256, 160) um
+Area of the L                  34,509 um2
+Orientation                    R0
+=============================  ===========================================
 
-The target empties ``build/views/`` first, writes every view it can, and then
-fails if any view is missing or empty, naming each. The manifest is written
-only when every view is present. It gives the commit the views were built
-from and states whether the work tree had local changes. ``make views-case``
-runs the target on a variant that has no final database and expects it to
-fail.
+2.2 Notch and MAC keep-out
+--------------------------
 
-2.2 Corners
------------
+The block contains no rows, cells, pins or metal in the notch, and the
+floorplan check holds this on the final database. The abstract obstructs M1
+to M7 over the two rectangles of the L only, so the chip can place the MAC in
+the notch and route to it there. The kit's technology LEF defines no overlap
+layer, so the abstract cannot state the L as its outline, and the chip's
+placement check must allow the MAC to overlap the block's bounding box in the
+notch. The block uses no bump over the MAC.
 
-The timing views are written at the two corners below, each in an OpenROAD
-session that loads that corner alone. With both corners loaded, OpenROAD gives
-the fast view the slow clock-to-output delay, which would hide hold violations
-at the chip level.
-
-======  ========================  ==============================================
-Corner  Conditions                Libraries
-======  ========================  ==============================================
-SS      0.63 V, 100 C             ASAP7 WC NLDM, LVT and SLVT
-FF      0.77 V, 0 C               ASAP7 BC NLDM, LVT and SLVT
-======  ========================  ==============================================
-
-Both corners also read the fakeram views, which are typical only, and the RVT
-buffer library of the corner for the port drivers of the constraints.
-
-2.3 Timing models
------------------
-
-Each Liberty view holds one cell, ``vfv``, with setup and hold arcs from the
-inputs and clock-to-output arcs to the outputs, against ``clk`` and
-``axil_clk``. It is extracted from the routed block with its extracted
-parasitics, in the functional mode (``scan_en`` held at 0), so the clock tree
-insertion delays are inside the arcs. The notes below apply.
-
-* The models are written without ``set_driving_cell``, because
-  ``write_timing_model`` counts the clock port's driving cell into every arc.
-  The chip's own clock driver is timed at the chip level.
-* The arcs include the block's 5% OCV derate and the 10% derate of the
-  fakeram, so the chip should not derate the ``vfv`` cell again.
-* The scan ports have no arcs in the functional mode. Shift timing at the
-  chip level needs the netlist, the parasitics and ``vfv_shift.sdc``.
-* ``VDD`` and ``VSS`` appear as input pins without arcs.
-* The arcs that pass through a fakeram are estimates.
-
-2.4 Parasitics
+2.3 Bump phase
 --------------
 
-The parasitics are extracted by OpenRCX from the routed database with the
-platform's rules, which hold a single process corner. Both SPEF files
-therefore carry the same resistance and capacitance, and the corners differ
-only in their cells.
+Supply enters only from the package's 50 um bump array, in a VDD and VSS
+checkerboard. The bump map gives the phase at which the chip must place the
+slice: a bump of the named net must sit at the block origin plus the phase,
+and every other bump position follows at the pitch. The values below are those
+of the bump map written from run A's database. The closure work may change the
+phase, and the bump map of the views is the reference.
 
-2.5 Constraints
----------------
+=========================  =============================  =======
+Item                       Value                          Run
+=========================  =============================  =======
+Pitch                      50 um                          A
+Phase                      (25, 15) um, VDD               A
+Bumps used                 7 VDD, 6 VSS                   A
+Pads                       20 um squares on M9            A
+=========================  =============================  =======
 
-``vfv_func.sdc`` and ``vfv_shift.sdc`` are the files that the flow and
-sign-off read. They give each port budget against the clock arrival at a
-register near the mean arrival, which a script of the sign-off tool finds on
-the built tree, so they cannot be read without that script.
+The integrator's check of section 10 places the block in a top level whose VDD
+bumps lie at (50 I, 50 J) um with I + J even. With run A's phase the block
+origin goes to (25, 35) um there.
 
-The four resolved files need no script. Each gives every port delay of its
-mode as a number at its corner: the budget of section 7, plus the clock
-arrival at the reference register for an input or minus it for an output, late
-for ``-max`` and early for ``-min``. These are the values that sign-off
-applies, so block-level timing with such a file matches sign-off at the
-ports. The files also hold the clocks, case analysis, driving cells, loads and
-derates. The arrivals are those of the database that the views were written
-from, so the files must be written again after any change to the clock tree.
+3. Pins
+=======
 
-2.6 Abstract
-------------
+The signal pins lie on three edges of the L, and none on the notch edges.
+Signals use M1 to M7, and M8 and M9 carry supply only. The table below gives
+the edges and layers of run A's abstract.
 
-The abstract is 256 x 160 um, the bounding box of the L. It holds the signal
-pins on the three edges of section 6.1 and the ``VDD`` and ``VSS`` pads on M9
-at the bumps of the bump map. ``write_abstract_lef -bloat_occupied_layers``
-obstructs the whole bounding box on every layer that the block uses. The
-obstructions are then cut back to the two rectangles of the L, so that the
-chip can place the MAC in the notch and route to it there.
+=======================================  ==========================  ======  =====
+Ports                                    Edge                        Layers  Pins
+=======================================  ==========================  ======  =====
+``s_axis_*``                             West                        M4, M6  404
+``m_axis_*``                             East, below the notch       M4, M6  411
+``s_axil_*``, ``axil_clk``,              South, west of the media    M5, M7  109
+``axil_rst_n``, ``irq``                  macros
+``clk``, ``rst_n``, ``scan_*``           South, under the arm        M5, M7  35
+=======================================  ==========================  ======  =====
 
-The block contains no rows, cells, pins or metal in the notch, from
-x = 166.4 um and y = 88 um to the corner of the bounding box, and the
-floorplan check holds this on the final database. The kit's
-technology LEF defines no overlap layer, so the abstract cannot state the L as
-its outline, and the chip's placement check must allow the MAC to overlap the
-block's bounding box there.
+Stream pins are in byte-lane order, the eight data bits of a lane followed by
+its keep bit, in the same order on both edges. ``m_axis_tready`` is at the
+middle of the east edge. The parser should abut the west edge and the queue
+manager's registers should lie near the east edge, within the budgets of
+section 6.
 
-2.7 Layout and netlist
-----------------------
+``VDD`` and ``VSS`` are pins of the abstract on M9 at the bump pads, and on
+the M8 and M9 straps of the grid, which the chip may connect to but must not
+cut.
 
-The netlist is the flow's final netlist, in which the taps, fillers and decaps
-are left out because they have no function. The GDS holds them. In the GDS the
-fakeram macros are references to cells whose layout the kit does not provide.
-
-2.8 Bump map and IR map
------------------------
-
-The bump map lists each used bump with its net, centre and pad corners in um
-from the die origin. It is written from the same outline settings as the
-supply pads of the layout.
-
-The IR map is copied as the IR check wrote it, and the target fails when the
-check's folder is empty, so the check must be run on the same database first.
-The drop figures rest on the power estimate and on the typical-only fakeram
-views, so they are estimates.
-
-2.9 Views before routing
-------------------------
-
-``VFV_VIEWS_STEM`` selects another stage of the variant, and
-``VFV_VIEWS_PARASITICS=placement`` takes the parasitics from placement
-estimates in place of extraction. Views made so from a database that is not
-routed are for trial only, and the target still fails there for want of the
-GDS and the final netlist.
-
-3. Clocks
+4. Clocks
 =========
 
-The block takes the two clocks below. Both trees are inside the block.
+The block takes the two clocks below, and both trees are inside the block.
 
 ============  ===========  ====================================================
-Port          Period       Requirement on the chip
+Port          Period       Requirement on the chip's clock unit
 ============  ===========  ====================================================
-``clk``       888.8 ps     Core clock from the chip clock unit
-``axil_clk``  1777.6 ps    ``clk`` divided by two outside the block, with its
-                           rising edges aligned to those of ``clk``
+``clk``       888.8 ps     Core clock, 1.125 GHz
+``axil_clk``  1777.6 ps    ``clk`` divided by two, rising edges aligned with
+                           those of ``clk`` at the block's pins
 ============  ===========  ====================================================
 
 The two clocks are synchronous. Every path between them is timed over one core
-period, and the block has no synchronizer, so ``axil_clk`` must not be taken
-from an unrelated source. The ``clk`` insertion delay is under 300 ps, and the
-``axil_clk`` tree is matched to it within 30 ps, which leaves the skew between
-the two clock pins to the chip. That skew counts against the paths between the
-clocks. The insertion delays are in the Liberty models.
+period, and the block has no synchronizer, so ``axil_clk`` must never be taken
+from an unrelated source. The constraints assume a 50% duty cycle on both and
+rising edges that reach the two clock pins together. Any skew between the pins
+that the chip delivers counts against the paths between the clocks, so the
+clock unit must keep it small and the chip must time it. In scan shift both
+clock ports carry the same 100 MHz shift clock in phase, so the divider must
+be bypassed in that mode.
 
-In scan shift both clock ports carry the same 100 MHz shift clock in phase, so
-the chip's divider must be bypassed in that mode.
+The insertion delays of run A are listed below. The ranges are those of the
+Liberty models (``min_clock_tree_path`` and ``max_clock_tree_path``), and the
+means are taken over every register of the clock in the sessions that wrote
+the models.
 
-4. Resets
+=======  ==================  ===========  ==================  ===========
+Corner   ``clk`` range (ps)  Mean (ps)    ``axil_clk`` range  Mean (ps)
+                                          (ps)
+=======  ==================  ===========  ==================  ===========
+SS       254.4 to 404.1      341.1        283.0 to 318.2      328.9
+TT       202.5 to 337.0      265.3        213.3 to 241.4      243.1
+FF       175.6 to 305.1      226.7        173.9 to 198.2      195.2
+=======  ==================  ===========  ==================  ===========
+
+The latest ``clk`` arrival of run A is over the 300 ps of the specification,
+and at FF the ``axil_clk`` mean is 31.5 ps before the ``clk`` mean, against
+the 30 ps to which the trees are to be matched. Both are open items of the
+clock-tree work.
+
+5. Resets
 =========
 
 Both resets are synchronous to their own clock and active low. Their minimum
-lengths are given below.
+lengths are given below, with the reasons in the specification.
 
 ================  ==========  ========================  ============================
-Reset             Clock       Minimum length            Input delay (func)
+Reset             Clock       Minimum length            Input budget (func)
 ================  ==========  ========================  ============================
 ``rst_n``         clk         4 core cycles             445 ps
 ``axil_rst_n``    axil_clk    2 ``axil_clk`` cycles     890 ps
@@ -223,91 +173,17 @@ beat of a packet.
 It returns every AXI4-Lite register to its reset value, including
 ``TOKEN_PERIOD``, ``BURST``, ``IDLE_LIMIT`` and ``HASH_SEED``, and ends any
 transfer in progress without a response. The core uses the reset values of the
-limits within 4 core cycles, so software must write the limits again. The core keeps its own copy of the
-hash seed until the next clear, which loads ``HASH_SEED``, so the seed must
-also be written again before any clear.
+limits within 4 core cycles, so software must write the limits again. The core
+keeps its own copy of the hash seed until the next clear, which loads
+``HASH_SEED``, so the seed must also be written again before any clear.
 
-5. Scan
-=======
-
-The scan ports are listed below. They are declared in the RTL so that the port
-list does not change when the chains are stitched.
-
-===============  =========  =====  ==============================================
-Port             Direction  Width  Function
-===============  =========  =====  ==============================================
-``scan_en``      in         1      Shift enable, 0 in functional operation
-``scan_in``      in         16     Chain inputs, bits 0 to 14 on ``clk``, bit 15
-                                   on ``axil_clk``
-``scan_out``     out        16     Chain outputs, same clocks
-===============  =========  =====  ==============================================
-
-The block has two modes. In ``func`` the constraints hold ``scan_en`` at 0 and
-in ``shift`` at 1, with both clocks at 100 MHz. Every clock gate is open while
-``scan_en`` is 1. The chains are ordered by placement, and their lengths are
-in the netlist.
-
-6. Pins and supply
-==================
-
-6.1 Pin edges
--------------
-
-The pins lie on three edges of the L, and none on the notch edges. Their edges
-and layers are given below.
-
-=======================================  ==========================  ======  =====
-Ports                                    Edge                        Layers  Pins
-=======================================  ==========================  ======  =====
-``s_axis_*``                             West                        M4, M6  404
-``m_axis_*``                             East, below the notch       M4, M6  411
-``s_axil_*``, ``axil_clk``,              South, west of the media    M5, M7  109
-``axil_rst_n``, ``irq``                  macros
-``clk``, ``rst_n``, ``scan_*``           South, under the arm        M5, M7  35
-=======================================  ==========================  ======  =====
-
-Stream pins are in byte-lane order, the eight data bits of a lane followed by
-its keep bit, in the same order on both edges. ``m_axis_tready`` is at the
-middle of the east edge. The parser should abut the west edge and the queue
-manager's registers should lie near the east edge, within the budgets of
-section 7. Signals use M1 to M7 and the block reserves M8 and M9 for supply.
-
-6.2 Bumps and power
--------------------
-
-Supply enters only from the package's 50 um bump array. The block is placed so
-that bump centres lie at (25 + 50i, 15 + 50j) um from its origin, VDD where
-i + j is even. It uses the bumps whose centres are at least 10 um inside the L,
-seven VDD and six VSS at the outline in use (256 x 160 um, notch from
-(166.4, 88) um), as 20 um square M9 pads. The arm below the notch uses VSS at
-(175, 15) and (225, 65) um and VDD at (175, 65) and (225, 15) um. No bump over the
-MAC is used. The bump map gives the positions for the final outline.
-
-The power figures are given below. All are estimates, and the SRAM figures rest
-on typical-only views.
-
-=================================  ==========
-Item                               Value
-=================================  ==========
-SRAM, 12 macros accessed each      31.2 mW
-cycle
-Logic and clock                    60 mW
-Peak                               91.2 mW
-Grid sizing, 1.25 times the peak   114 mW
-Supply current at 0.7 V            163 mA
-Static IR drop limit at the peak   2.4% a rail
-=================================  ==========
-
-The drop limit is 3% a rail at 1.25 times the peak, which is 2.4% at the peak.
-The chip's share of the IR drop adds to the block's.
-
-7. Port timing budgets
+6. Port timing budgets
 ======================
 
 The budgets below are the external delays that the block is built to, measured
 from the mean arrival of the clock at the block's registers. The neighbours
 must meet them at the SS corner. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and
-outputs carry 4 fF in the constraints.
+outputs carry 4 fF.
 
 =============================  ==========  ===========  ============  ==========
 Ports                          Clock       Input        Output        In shift
@@ -326,3 +202,316 @@ short because the parser abuts the west edge. The egress budget is longer
 because the queue manager is farther away. ``m_axis_tready`` enables the egress
 output register through one gate level, and its 445 ps includes the queue
 manager's own ready logic.
+
+The hand-off SDC gives each budget as a number at its corner, the budget plus
+the clock arrival at a reference register near the mean. The reference
+arrivals of run A are given below (early for ``-min``, late for ``-max``).
+
+=======  =====================  =====================
+Corner   ``clk`` (ps)           ``axil_clk`` (ps)
+=======  =====================  =====================
+SS       317.0, 365.2           305.3, 352.5
+TT       244.4, 286.1           225.9, 260.3
+FF       209.4, 244.0           181.5, 208.8
+=======  =====================  =====================
+
+7. Scan
+=======
+
+The block has 16 mux-D scan chains, stitched in placement order after global
+placement. The scan ports are listed below.
+
+===============  =========  =====  ==============================================
+Port             Direction  Width  Function
+===============  =========  =====  ==============================================
+``scan_en``      in         1      Shift enable, 0 in functional operation
+``scan_in``      in         16     Chain inputs, bits 0 to 14 on ``clk``, bit 15
+                                   on ``axil_clk``
+``scan_out``     out        16     Chain outputs, same clocks
+===============  =========  =====  ==============================================
+
+In run A chains 0 to 14 hold 1,250 or 1,251 flops each and chain 15 holds 189,
+which with a 100 MHz shift clock gives 12.5 us a load. Every clock gate is
+open while ``scan_en`` is 1. The chip's test controller must:
+
+* drive ``scan_en`` low in functional operation, because the functional
+  constraints hold it at 0,
+* drive ``clk`` and ``axil_clk`` from one 100 MHz shift clock in phase, with
+  the divider bypassed,
+* connect each ``scan_in`` and ``scan_out`` bit to a channel of its
+  compressor or to a chip pin,
+* meet the shift budgets of section 6, 5 ns on each scan port.
+
+8. Power
+========
+
+The grid is sized for the planned estimate below, 1.25 times the peak.
+
+=================================  ==========
+Item                               Plan
+=================================  ==========
+SRAM, 12 macros accessed each      31.2 mW
+cycle (estimate)
+Logic and clock (estimate)         60 mW
+Peak                               91.2 mW
+Grid sizing, 1.25 times the peak   114 mW
+Supply current at 0.7 V            163 mA
+=================================  ==========
+
+The grid takes the supply from the M9 bump pads through M8 and M9 straps down
+to the rails. The static IR map of run A, at 1.25 times the peak of the
+testbench's sustained workload, gave the results below. The SRAM power rests
+on the specification's estimates and the typical-only fakeram views, so every
+figure that includes it is an estimate.
+
+=================================  ====================================
+Item                               Run A
+=================================  ====================================
+Logic and clock at the peak        24.4 mW
+SRAM at the peak                   31.2 mW (estimate)
+Peak                               55.6 mW (estimate)
+Solved at 1.25 times the peak      69.6 mW, 99.4 mA (estimate)
+VDD drop                           34.5 mV, 4.93% (estimate)
+VSS drop                           37.0 mV, 5.29% (estimate)
+Limit                              3% a rail, 21 mV
+=================================  ====================================
+
+Run A misses the 3% limit on both rails, and sign-off's own IR check of the
+same database gives 3.34% (VDD) and 4.14% (VSS) at the peak against 2.4%. The
+worst drop lies over the SRAM clock buffers along the north edge, where the
+bump array has no row. The new
+grid may change every figure here. The chip's share of the IR drop adds to the
+block's, so the chip must budget its own drop beside the 3% of the block.
+
+9. Hand-off views
+=================
+
+9.1 Views
+---------
+
+``make views`` writes the views into ``build/views/`` from the final database
+of a flow variant (``VFV_VARIANT``, default ``base``). The run that signed the
+database off is named by ``VFV_VIEWS_RUN_NAME``, and ``VFV_VIEWS_REPORT``
+points to its sign-off report (default ``build/signoff/vfv/report.json``). The
+views are listed below.
+
+==================  ==========================  ==============================================
+View                File                        Contents
+==================  ==========================  ==============================================
+Layout              ``vfv.gds``                 Final GDS, merged with the standard cells
+Netlist             ``vfv.v``                   Final netlist with scan, without the taps,
+                                                fillers and decaps
+LVS netlist         ``vfv_lvs.v``               Same, with the physical-only cells and the
+                                                supply pins
+Abstract            ``vfv.lef``                 L outline, signal pins by edge, obstructions
+                                                on M1 to M7, ``VDD`` and ``VSS`` on M8 and M9
+Timing models       ``vfv_ss.lib``,             One cell ``vfv`` at SS, TT and FF, both
+                    ``vfv_tt.lib``,             clocks and every port
+                    ``vfv_ff.lib``
+Parasitics          ``vfv_ss.spef``,            OpenRCX extraction of the final database
+                    ``vfv_tt.spef``,
+                    ``vfv_ff.spef``
+Constraints         ``vfv_func_<corner>.sdc``,  Each mode as signed off, port budgets as
+                    ``vfv_shift_<corner>.sdc``  numbers at the corner
+Bump map            ``vfv.bumps``               Each bump with net, centre and pad, and the
+                                                phase
+IR map              ``ir/``                     Pictures and data of the static IR map, with
+                                                the power figures
+Manifest            ``MANIFEST.txt``            Each file with size and SHA-256, the
+                                                database, the commit and the run
+==================  ==========================  ==============================================
+
+The target empties ``build/views/`` first, writes every view it can, and then
+fails if any view is missing or empty, naming each. The manifest is written
+only when every view is present, a run name is given, and the sign-off report
+records for ``6_final.odb`` the SHA-256 of the database that the views came
+from. ``make views-case`` runs the target on a variant that has
+no final database and expects it to fail.
+
+For run A, ``make views`` wrote 24 files in 3 minutes (3 jobs, one thread
+each), and the manifest names run A with SIGNOFF OPEN.
+
+9.2 Timing models
+-----------------
+
+Each model is written by ``write_timing_model`` from the routed database with
+its extracted parasitics, in the functional mode (``scan_en`` held at 0), in an
+OpenROAD session that loads that corner alone. With several corners loaded,
+OpenROAD gives the fast model the slow clock-to-output delay. The corners are
+listed below.
+
+======  ========================  ==============================================
+Corner  Conditions                Libraries
+======  ========================  ==============================================
+SS      0.63 V, 100 C             ASAP7 SS NLDM, LVT and SLVT
+TT      0.7 V, 25 C               ASAP7 TT NLDM, LVT and SLVT
+FF      0.77 V, 0 C               ASAP7 FF NLDM, LVT and SLVT
+======  ========================  ==============================================
+
+The following conventions apply, and the library comment of each file repeats
+the first and the last.
+
+* The arcs include the block's 5% OCV derate (0.95 early, 1.05 late) and the
+  10% derate of the fakeram, so the chip must not derate the ``vfv`` cell
+  again.
+* The models are written from an SDC without ``set_driving_cell``, because
+  ``write_timing_model`` counts the clock port's driving cell into every arc.
+* The clock insertion delays of section 4 are inside the arcs and are also
+  given as ``min_clock_tree_path`` and ``max_clock_tree_path``. With ideal
+  clocks, OpenSTA removes them again and refers the ports to the block's
+  registers.
+* The scan ports are timed in the functional mode only. Shift timing at the
+  chip level needs the netlist, the parasitics and the shift SDC.
+* ``VDD`` and ``VSS`` appear as pins without arcs.
+* Hold at the inputs is less pessimistic than sign-off's, by 22 to 42 ps in
+  run A (section 10.2).
+* The fakeram views are typical only, so the arcs through a macro are
+  estimates, at SS and FF most of all.
+
+9.3 Parasitics
+--------------
+
+The parasitics are extracted by OpenRCX with the platform's rules, which hold
+a single process corner. The three SPEF files therefore carry the same
+resistance and capacitance, and the corners differ only in their cells.
+
+9.4 Constraints
+---------------
+
+The constraint views are written by ``write_sdc`` in the sessions of the
+timing models, one for each mode and corner. They hold what sign-off reads
+and nothing that the layout flow sets for itself (the flow leaves
+``scan_en`` free, and the functional views hold it at 0). Each port delay is
+its budget plus the reference arrival of section 6, as sign-off applies it,
+so block-level timing with such a file matches sign-off at the ports. The
+files also hold the clocks, case analysis, driving cells, loads and derates.
+The arrivals are those of the database that the views were written from, so
+the files must be written again after any change to the clock trees.
+
+9.5 Layout and netlists
+-----------------------
+
+The GDS is the stock flow's final GDS, in which the standard cells are
+merged. The kit has no layout for the fakeram macros, so the GDS holds them
+as references to empty cells (``fakeram_256x64``, ``fakeram7_256x32``), and
+the chip must merge their layout. Both netlists are written from the final
+database. ``vfv.v`` leaves out the taps, fillers and decaps, which have no
+function. ``vfv_lvs.v`` keeps them, with the supply pins of every cell, for
+LVS. In run A the GDS and ``vfv_lvs.v`` hold 209,073 instances, and ``vfv.v``
+holds 99,405.
+
+9.6 Bump map and IR map
+-----------------------
+
+The bump map takes each bump centre from the flow's own bump map and each pad
+from the supply pins of the database. The target fails when a bump is on no
+pad or on a pad of the other net, when a pad carries no bump, or when the
+bumps are off one checkerboard array. The IR map is copied as the IR check
+wrote it, and the target fails when the check's folder is empty, so the check
+must be run on the same database first.
+
+9.7 Views before routing
+------------------------
+
+``VFV_VIEWS_STEM`` selects another stage of the variant, and
+``VFV_VIEWS_PARASITICS=placement`` takes the parasitics from placement
+estimates in place of extraction. Views made so from a database that is not
+routed are for trial only, and the target still fails there for want of the
+GDS and a sign-off report of that database.
+
+10. Integrator's check
+======================
+
+10.1 Items
+----------
+
+``make integrator-check`` reads the views as the chip would, in OpenROAD and
+OpenSTA, and fails on any of the items below. It checks that the views agree
+with one another and with the budgets, and replaces no check of sign-off.
+
+====  ===========================================================================
+Item  Check
+====  ===========================================================================
+a     LEF, Liberty and a small top level. The LEF holds macro ``vfv`` alone and
+      the Liberty cell ``vfv``. Every pin is in both with the same direction,
+      and every layer is one of the technology. Signal pins are on M1 to M7 and
+      on an outer edge of the L, supply pins on M8 and M9. The block is placed
+      in a top level at the bump phase of the bump map, and every bump must
+      then fall on the top's array, on a bump of its own net, and on the M9 of
+      its net in the abstract.
+b     Port timing of each Liberty model, one OpenSTA session a corner, against
+      the port budgets of the sign-off configuration. The delays are those of
+      the SDC of the corner, moved by the model's clock insertion so that
+      OpenSTA's ideal-clock reading of the model matches sign-off's reference.
+      No port may have a budget looser than the configuration's, and a port
+      without arcs must be one that the configuration leaves unread, constant
+      or inserted for scan.
+c     Each SDC view read against ``vfv.v``. Every object query of each file
+      must match in the netlist, and the functional files must hold
+      ``scan_en`` at 0.
+d     Cells of the GDS against the netlists. The GDS has the one top cell
+      ``vfv``. Its instances of each cell must equal those of ``vfv_lvs.v``,
+      and those of ``vfv.v`` must be the same in ``vfv_lvs.v``. A cell without
+      layout must be a macro of the configuration.
+====  ===========================================================================
+
+10.2 Results on run A
+---------------------
+
+Items a, c and d pass on run A's views. Item b fails on hold at input ports
+at every corner, as summed up below. Every port that it reports is also among
+sign-off's hold misses of run A, which the hold repair on the routed database
+is meant to remove.
+
+=======  ====================  ====================  ==================  ==================
+Corner   Worst setup (ps)      Worst hold (ps)       Ports over budget   Sign-off, input
+                                                                         ports with hold
+                                                                         below 0
+=======  ====================  ====================  ==================  ==================
+SS       +34.6                 -21.7 (scan_in[13])   1                   112
+TT       +134.3                -34.7 (scan_in[13])   25                  380
+FF       +187.0                -38.0 (scan_in[13])   74                  448
+=======  ====================  ====================  ==================  ==================
+
+The models are less pessimistic than sign-off for hold at the inputs. At
+``scan_in[13]`` sign-off gives -64.1, -63.7 and -60.3 ps at SS, TT and FF, and
+the models 22 to 42 ps more. At ``m_axis_tready`` setup agrees within 3 ps at
+TT and FF, and the SS model is 18 ps more pessimistic (+34.6 against
++52.2 ps). Item b therefore holds the models to the budgets, but does not stand
+in for sign-off's port timing, and the chip must not take the models' hold
+slack at the block's inputs as final.
+
+The check took 32 seconds on run A's views, and the bad inputs 54 seconds.
+
+10.3 Bad inputs
+---------------
+
+``make integrator-check-case`` makes each bad input below from a copy of the
+good views, with a script in ``tests/cases``, and expects the check to fail on
+it with the fault named. Each of them failed as expected on run A's views.
+
+======================================  ====  =================================================
+Bad input                               Item  Fault reported
+======================================  ====  =================================================
+LEF pin ``irq`` renamed ``irq_alarm``   a     LEF pin ``irq_alarm`` is not in ``vfv_ss.lib``
+Bump ``VSS_1_0`` moved 10 um east       a     Bump off the top's bump array
+``irq`` clock-to-output 1 ns longer     b     ``irq`` misses its budget by 247.9 ps (SS, setup)
+at SS
+SDC naming port ``m_axis_tspare``       c     The query matches nothing in ``vfv.v``
+One ``BUFx16f_ASAP7_75t_SL`` left out   d     2,499 instances in the GDS, 2,500 in
+of the GDS                                    ``vfv_lvs.v``
+======================================  ====  =================================================
+
+11. Not checked
+===============
+
+The following were not checked for the hand-off of run A.
+
+* Shift timing at the chip level. The models hold the functional mode only.
+* The chip's own placement rules for the notch, which the abstract cannot
+  state without an overlap layer.
+* LVS of the GDS against ``vfv_lvs.v`` at the chip level, and the layout of
+  the fakeram macros, which the kit does not provide.
+* Slow and fast extraction corners. The platform's extraction rules hold one.
+* The SRAM timing and power at SS and FF, which rest on typical-only views.
+* Placement of the slice in any orientation but R0.

@@ -1,15 +1,53 @@
 # -----------------------------------------------------------------------------
-# scripts/write_abstract.tcl     LEF abstract and bump map
+# scripts/write_abstract.tcl     LEF abstract, bump map and netlists
 # -----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
 
 set views $::env(VFV_VIEWS_DIR)
 
 read_db $::env(VFV_VIEWS_DB)
-set die [[ord::get_db_block] getDieArea]
+set block  [ord::get_db_block]
+set tech   [[ord::get_db] getTech]
+set die    [$block getDieArea]
 set width  [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
 set notch_x $::env(VFV_NOTCH_X)
 set notch_y $::env(VFV_NOTCH_Y)
+
+proc microns {box} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}
+}
+
+# -----------------------------------------------------------------------------
+# Supply pads and straps
+# -----------------------------------------------------------------------------
+
+# Pads are the M9 pins of VDD and VSS. Straps are the M8 and M9 stripes.
+set supply_layers {M8 M9}
+set pads   {}
+set straps {}
+foreach net {VDD VSS} {
+    set port [$block findBTerm $net]
+    if {$port eq "NULL"} {
+        error "views: no $net pin in $::env(VFV_VIEWS_DB)"
+    }
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend pads [list $net [[$box getTechLayer] getName] {*}[microns $box]]
+        }
+    }
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] in $supply_layers} {
+                lappend straps [list $net [[$box getTechLayer] getName] {*}[microns $box]]
+            }
+        }
+    }
+}
+if {![llength $pads] || ![llength $straps]} {
+    error "views: [llength $pads] supply pads and [llength $straps] M8 and M9 straps in $::env(VFV_VIEWS_DB)"
+}
 
 # -----------------------------------------------------------------------------
 # Abstract
@@ -18,41 +56,175 @@ set notch_y $::env(VFV_NOTCH_Y)
 set lef $views/vfv.lef
 write_abstract_lef -bloat_occupied_layers $lef.full
 
-# The bloated obstructions cover the whole bounding box. Each is cut back to
-# the two rectangles of the L, so that the chip can place and route the MAC in
-# the notch, where the block has no metal.
+# Signal layers up to the top routing layer are obstructed over the two
+# rectangles of the L, so that the chip can place and route the MAC in the
+# notch. The bloated obstructions on other layers are dropped, and M8 and M9
+# are given exactly by the supply pins below.
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set signal_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+        lappend signal_layers [$layer getName]
+    }
+}
+
 set source [open $lef.full]
 set out    [open $lef w]
-set in_obstruction 0
-set cut 0
+set section ""
+set obstructed {}
 while {[gets $source line] >= 0} {
-    if {[string trim $line] eq "OBS"} {
-        set in_obstruction 1
-    } elseif {[string trim $line] eq "END"} {
-        set in_obstruction 0
-    }
-    if {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
-        if {$x1 != 0 || $y1 != 0 || $x2 != $width || $y2 != $height} {
-            error "views: obstruction $x1 $y1 $x2 $y2 is not the bounding box"
+    set word [string trim $line]
+    if {$section eq "" && [regexp {^PIN (VDD|VSS)$} $word]} {
+        set section supply
+    } elseif {$section eq "" && $word eq "OBS"} {
+        set section obstruction
+    } elseif {$section eq "obstruction" && [regexp {^LAYER (\S+) ;} $word -> layer]} {
+        if {$layer in $signal_layers} {
+            lappend obstructed $layer
         }
-        puts $out [format "%sRECT  0 0 %g %g ;" $indent $width $notch_y]
-        puts $out [format "%sRECT  0 %g %g %g ;" $indent $notch_y $notch_x $height]
-        incr cut
+    } elseif {$section eq "obstruction" && $word eq "END"} {
+        set section ""
         continue
+    } elseif {$section eq "supply" && [regexp {^END (VDD|VSS)$} $word]} {
+        set section ""
+        continue
+    } elseif {$section eq "" && $word eq "END vfv"} {
+
+        # supply pins
+        foreach net {VDD VSS} use {POWER GROUND} {
+            puts $out "  PIN $net"
+            puts $out "    DIRECTION INOUT ;"
+            puts $out "    USE $use ;"
+            foreach shape [concat $pads $straps] {
+                lassign $shape shape_net layer x1 y1 x2 y2
+                if {$shape_net eq $net} {
+                    puts $out "    PORT"
+                    puts $out "      LAYER $layer ;"
+                    puts $out [format "        RECT  %g %g %g %g ;" $x1 $y1 $x2 $y2]
+                    puts $out "    END"
+                }
+            }
+            puts $out "  END $net"
+        }
+
+        # obstructions
+        puts $out "  OBS"
+        foreach layer $signal_layers {
+            if {$layer in $obstructed} {
+                puts $out "    LAYER $layer ;"
+                puts $out [format "     RECT  0 0 %g %g ;" $width $notch_y]
+                puts $out [format "     RECT  0 %g %g %g ;" $notch_y $notch_x $height]
+            }
+        }
+        puts $out "  END"
     }
-    puts $out $line
+    if {$section eq ""} {
+        puts $out $line
+    }
 }
 close $source
 close $out
 file delete $lef.full
-if {$cut == 0} {
-    error "views: $lef has no obstruction to cut to the L"
+
+set missing {}
+foreach layer $signal_layers {
+    if {$layer ni $obstructed} {
+        lappend missing $layer
+    }
 }
-utl::info FLW 962 "Views: $cut obstruction layers cut to the L."
+if {[llength $missing]} {
+    error "views: write_abstract_lef left no obstruction on $missing"
+}
+utl::info FLW 962 [format "Views: obstructions on %s, %d pads and %d straps on %s." \
+    [join $signal_layers ,] [llength $pads] [llength $straps] [join $supply_layers ,]]
 
 # -----------------------------------------------------------------------------
 # Bump map
 # -----------------------------------------------------------------------------
 
-source $::env(VFV_ROOT)/scripts/bump_map.tcl
-vfv_write_bump_map $views/vfv.bumps
+# Bump centres come from the flow's own bump map, pads from the database.
+# Every bump must sit on exactly one pad of its net, and every pad must carry
+# one bump.
+set pitch $::env(VFV_BUMP_PITCH)
+set flow_map $::env(VFV_VIEWS_BUMPS)
+set bumps {}
+set source [open $flow_map]
+while {[gets $source line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {![regexp {^\s*(\S+)\s+(VDD|VSS)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name net x y]} {
+        error "views: can't read '$line' in $flow_map"
+    }
+    lappend bumps [list $name $net $x $y]
+}
+close $source
+if {![llength $bumps]} {
+    error "views: no bump in $flow_map"
+}
+
+set used {}
+set rows {}
+foreach bump $bumps {
+    lassign $bump name net x y
+    set found {}
+    foreach pad $pads {
+        lassign $pad pad_net layer x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            lappend found $pad
+        }
+    }
+    if {[llength $found] != 1 || [lindex $found 0 0] ne $net} {
+        error "views: bump $name ($net at $x $y) is on [llength $found] pads ([join [lmap pad $found {lindex $pad 0}]])"
+    }
+    lappend used [lindex $found 0]
+    lappend rows [list $name $net $x $y {*}[lrange [lindex $found 0] 2 end]]
+}
+foreach pad $pads {
+    if {$pad ni $used} {
+        error "views: pad $pad carries no bump of $flow_map"
+    }
+}
+
+# The phase is the array position nearest the block origin, with the net
+# that the checkerboard puts there.
+lassign [lindex $bumps 0] name net x y
+set phase_x [expr {fmod($x, $pitch)}]
+set phase_y [expr {fmod($y, $pitch)}]
+foreach bump $bumps {
+    lassign $bump name other bump_x bump_y
+    set steps_x [expr {($bump_x - $phase_x) / $pitch}]
+    set steps_y [expr {($bump_y - $phase_y) / $pitch}]
+    if {abs($steps_x - round($steps_x)) > 1e-6 || abs($steps_y - round($steps_y)) > 1e-6} {
+        error "views: bump $name at $bump_x $bump_y is off the $pitch um array through $x $y"
+    }
+    set parity [expr {(round($steps_x) + round($steps_y)) % 2}]
+    set phase_net [expr {$parity == 0 ? $other : ($other eq "VDD" ? "VSS" : "VDD")}]
+    if {[info exists origin_net] && $phase_net ne $origin_net} {
+        error "views: bump $name breaks the VDD and VSS checkerboard"
+    }
+    set origin_net $phase_net
+}
+
+set out [open $views/vfv.bumps w]
+puts $out "# vfv bump map, generated by scripts/write_abstract.tcl"
+puts $out "# database $::env(VFV_VIEWS_DB)"
+puts $out "# um from the block origin, pads on M9"
+puts $out [format "pitch %8.3f" $pitch]
+puts $out [format "phase %8.3f %8.3f %s" $phase_x $phase_y $origin_net]
+puts $out [format "# %-10s %-4s %8s %8s %8s %8s %8s %8s" name net x y x1 y1 x2 y2]
+foreach row $rows {
+    puts $out [format "bump  %-10s %-4s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" {*}$row]
+}
+close $out
+utl::info FLW 963 [format "Views: %d bumps, phase (%.3f, %.3f) %s at %g um pitch." \
+    [llength $rows] $phase_x $phase_y $origin_net $pitch]
+
+# -----------------------------------------------------------------------------
+# Netlists
+# -----------------------------------------------------------------------------
+
+# The functional netlist leaves out taps, fillers and decaps. The LVS netlist
+# keeps them with their supply pins.
+write_verilog -remove_cells [find_physical_only_masters] $views/vfv.v
+write_verilog -include_pwr_gnd $views/vfv_lvs.v

@@ -465,9 +465,13 @@ shift    1 (case)      10 ns on both ports,   Functional budgets against the
 Full scan uses the SDFH mux-D flops. They are swapped in after synthesis,
 because the flow cannot replace flops with scan flops on ASAP7. The swap is
 made at the floorplan, so that placement sees the scan flop's size and the
-enable's load. There are 16 chains, ordered along a Hilbert curve over the
-placement after global placement, with the registers of each small clock gate
-kept together. Chains 0 to 14 are on ``clk``, of 1,250 or 1,251 flops, and
+enable's load. There are 16 chains. They are first stitched along a Hilbert
+curve over the placement after global placement, so that placement sees the
+links. After the clock tree is built, they are stitched again leaf by leaf,
+so that each link stays on one leaf net where the chain lengths allow, and a
+link between leaves runs from a later to an earlier leaf where possible.
+The SI pins that still miss hold are then given delay buffers of their own,
+and no driver of a functional path is touched. Chains 0 to 14 are on ``clk``, of 1,250 or 1,251 flops, and
 chain 15 on ``axil_clk`` holds its 189 flops. The flow writes the chain list
 (``scan_chains.txt``, one flop a line in shift order) beside the database. The
 SDFH flop has QN only, so each stage inverts and a chain of odd length inverts

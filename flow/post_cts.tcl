@@ -25,6 +25,17 @@ estimate_parasitics -placement
 source $::env(VFV_SDC_FUNC)
 
 # -----------------------------------------------------------------------------
+# Scan chains on the built tree
+# -----------------------------------------------------------------------------
+
+# Links joined flops of leaves up to 60 ps apart at FF when stitched before
+# the tree. They are stitched again along the leaf nets, and the SI pins
+# that still miss hold get delay buffers of their own, off the functional
+# paths.
+source $::env(VFV_ROOT)/flow/scan_reorder.tcl
+source $::env(VFV_ROOT)/flow/scan_hold.tcl
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 

@@ -92,12 +92,13 @@ layout-picture:
 # views take the IR map. Each check runs even when another fails, and the
 # target fails when any did.
 SIGNOFF_ARGS    ?=
-SIGNOFF_VARIANT ?= $(VFV_VARIANT)
+SIGNOFF_VARIANT ?= $(VFV_ECO_VARIANT)
 SIGNOFF_LOG      = build/signoff/vfv.log
+SIGNOFF_RUN     ?= make signoff at $(shell git rev-parse --short HEAD 2>/dev/null)
 OWN_BESIDE       = check-final scan-sim xprop-sim slvt-share clock-arrival
 OWN_AFTER        = ir-map views integrator-check
 
-signoff: final
+signoff: eco
 	@mkdir -p build/signoff; failed=""; \
 	( $(SIGNOFF) run $(CONFIG) -j $(JOBS) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) --out build/signoff/vfv \
 	    > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status ) & \
@@ -107,7 +108,8 @@ signoff: final
 	wait; cat $(SIGNOFF_LOG); \
 	[ "$$(cat $(SIGNOFF_LOG).status)" = 0 ] || failed="$$failed signoff"; \
 	for check in $(OWN_AFTER); do \
-	    $(MAKE) --no-print-directory $$check VFV_VARIANT=$(SIGNOFF_VARIANT) || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check VFV_VARIANT=$(SIGNOFF_VARIANT) VFV_VIEWS_RUN_NAME="$(SIGNOFF_RUN)" \
+	        || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
@@ -120,4 +122,4 @@ check-final:
 	$(MAKE) --no-print-directory check-floorplan VFV_CHECK_DB=$(VFV_RESULTS)/6_final.odb
 
 clean:
-	rm -rf build/flow build/signoff build/gatesim build/checks build/views
+	rm -rf build/flow build/signoff build/gatesim build/checks build/views build/ci

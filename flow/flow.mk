@@ -70,20 +70,21 @@ final:
 # -----------------------------------------------------------------------------
 
 # A copy of the routed results as variant VFV_ECO_VARIANT, repaired by
-# flow/eco_hold.tcl into its 6_1_fill.odb, then the stock final report and GDS.
+# flow/eco.tcl into its 6_1_fill.odb, then the stock final report and GDS.
 VFV_ECO_VARIANT ?= eco
 VFV_ECO_RESULTS  = $(VFV_WORK)/results/asap7/vfv/$(VFV_ECO_VARIANT)
 VFV_ORFS_ECO     = $(subst FLOW_VARIANT=$(VFV_VARIANT),FLOW_VARIANT=$(VFV_ECO_VARIANT),$(VFV_ORFS))
 
-eco: final
+eco:
+	$(VFV_ORFS) $(VFV_RESULTS)/5_route.odb
 	$(MAKE) -f $(VFV_REPO)/flow/flow.mk $(VFV_ECO_RESULTS)/6_final.gds
 
-$(VFV_ECO_RESULTS)/6_final.gds: $(VFV_RESULTS)/6_final.gds $(VFV_REPO)/flow/eco_hold.tcl
+$(VFV_ECO_RESULTS)/6_final.gds: $(VFV_RESULTS)/5_route.odb $(VFV_REPO)/flow/eco.tcl $(VFV_REPO)/flow/scan_hold.tcl
 	rm -rf $(VFV_ECO_RESULTS)
 	mkdir -p $(VFV_ECO_RESULTS)
 	cp -p $(VFV_RESULTS)/1_* $(VFV_RESULTS)/5_route.* $(VFV_RESULTS)/scan_chains.txt \
 	    $(VFV_RESULTS)/clock_period.txt $(VFV_RESULTS)/mem.json $(VFV_RESULTS)/vfv.bumps $(VFV_ECO_RESULTS)/
-	$(VFV_ORFS_ECO) run RUN_SCRIPT=$(VFV_REPO)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold
+	$(VFV_ORFS_ECO) run RUN_SCRIPT=$(VFV_REPO)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(VFV_ORFS_ECO) do-6_final.sdc do-6_report
 	$(VFV_ORFS_ECO) do-gds
 

@@ -11,7 +11,7 @@ related_clocks = [["clk", "axil_clk"]]
 
 # flow variant whose results are judged (-D variant=NAME)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/vfv/$variant/1_2_yosys.v"

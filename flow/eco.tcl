@@ -1,31 +1,48 @@
 # -----------------------------------------------------------------------------
-# flow/eco_hold.tcl    hold repair on the routed database
+# flow/eco.tcl         slew, setup and hold repair on the routed database
 # -----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 
 # -----------------------------------------------------------------------------
 # Extracted parasitics at both corners
 # -----------------------------------------------------------------------------
 
+# Cut resistances as the platform's estimates give them, in ohms, so that
+# extraction here matches the sign-off's.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+        [$tech findLayer $via] setResistance [expr {$kohm * 1000.0}]
+    }
+}
+close $rc_file
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_before.spef
+
+# Changed nets take global-route estimates, the rest the extraction.
+estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
 }
+report_worst_slack -max
+report_tns -max
 report_worst_slack -min
 report_tns -min
+report_check_types -max_slew -max_capacitance -violators
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
-# pins of every net before repair, to find the nets to route again
 proc vfv_net_pins {block} {
     set pins {}
     foreach net [$block getNets] {
@@ -41,13 +58,17 @@ proc vfv_net_pins {block} {
 
 remove_fillers
 set before [vfv_net_pins $block]
-
-# Hold repair refuses a buffer on any pin whose driver also has a setup
-# miss, and most scan links start at flops on such paths. The buffers go
-# at the scan inputs, on paths with a whole shift cycle of setup slack, so
-# the repair may proceed.
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+
+repair_design_helper
+
+# Setup first. Hold repair may then not take back what setup gained, so it
+# runs without -allow_setup_violations, after the scan links have their own
+# delay cells at the SI pins.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -verbose
+source $::env(VFV_ROOT)/flow/scan_hold.tcl
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
 detailed_placement
 check_placement -verbose
 
@@ -57,21 +78,27 @@ set after [vfv_net_pins $block]
 set rerouted 0
 dict for {name terms} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr rerouted
     }
 }
-utl::info FLW 940 "Hold repair: $rerouted routed nets to route again."
+utl::info FLW 940 "Routed ECO: $rerouted routed nets to route again."
 global_route -end_incremental
 
 # -----------------------------------------------------------------------------
 # Routing and fill
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rule again.
+if {[repair_antennas]} {
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

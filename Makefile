@@ -26,6 +26,53 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # -----------------------------------------------------------------------------
+# Table comparison
+# -----------------------------------------------------------------------------
+
+# The comparison binds probes to the SRAM models, which the design's own bench
+# may not do, so it is built here with tb/vfv_table_probe.sv added. The SRAM
+# models are the gate-level ones, because the kit's ORs each write into the
+# old word.
+TABLE_WORK   = build/tables
+TABLE_JOBS  ?= 3
+TABLE_MODELS = tb/gate/fakeram_256x64.v tb/gate/fakeram7_256x32.v tb/gate/asap7_icg.v
+TABLE_BENCH  = tb/vfv_ref.sv tb/vfv_stim.sv tb/vfv_axil_request.sv tb/vfv_tb_if.sv \
+               tb/vfv_bench.sv tb/vfv_tb.sv tb/vfv_table_probe.sv
+TABLE_RUNS   = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# $(call table_build,RUN_DIR,RTL_DIR)
+table_build = verilator --binary --timing --timescale 1ns/1ps -j $(TABLE_JOBS) --build-jobs $(TABLE_JOBS) \
+                -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+                --Mdir $(1)/obj -o ../bench --top-module vfv_tb $(TABLE_MODELS) \
+                $(patsubst rtl/%,$(2)/%,$(shell cat rtl/filelist.f)) $(TABLE_BENCH) > $(1)/build.log 2>&1
+
+.PHONY: table-compare table-compare-case
+
+# every bench run with the comparison at its end and after the drains
+table-compare:
+	rm -rf $(TABLE_WORK)/rtl && mkdir -p $(TABLE_WORK)/rtl
+	$(call table_build,$(TABLE_WORK)/rtl,rtl)
+	@rm -f $(TABLE_WORK)/rtl/failed; $(TABLE_RUNS) | while read -r run; do \
+	  log=$(TABLE_WORK)/rtl/$$(echo $$run | tr -d '+' | tr ' =' '_-').log; \
+	  if timeout 120 $(TABLE_WORK)/rtl/bench +verilator+seed+1 $$run +tables > $$log 2>&1 \
+	     && grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    echo "table-compare: $$run passed"; \
+	  else \
+	    echo "table-compare: $$run failed, see $$log"; touch $(TABLE_WORK)/rtl/failed; \
+	  fi; \
+	done; [ ! -f $(TABLE_WORK)/rtl/failed ]
+
+# a count fault that no port shows, which the comparison must catch
+table-compare-case:
+	rm -rf $(TABLE_WORK)/case && mkdir -p $(TABLE_WORK)/case && cp -r rtl $(TABLE_WORK)/case/rtl
+	patch -s -d $(TABLE_WORK)/case -p1 < tests/cases/media_count_bit4.patch
+	$(call table_build,$(TABLE_WORK)/case,$(TABLE_WORK)/case/rtl)
+	-timeout 120 $(TABLE_WORK)/case/bench +verilator+seed+1 +test=media +tables > $(TABLE_WORK)/case/run.log 2>&1
+	grep -q 'table comparison at the end of the run: .* entries differ' $(TABLE_WORK)/case/run.log
+	grep -q 'BENCH FAIL' $(TABLE_WORK)/case/run.log
+	@echo "table-compare-case: the comparison failed on the count fault, as it must"
+
+# -----------------------------------------------------------------------------
 # Protocol models, outside CI
 # -----------------------------------------------------------------------------
 

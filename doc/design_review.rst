@@ -12,7 +12,7 @@ VFV slice design review
 The specification was reviewed against the requirements alone before any RTL
 was written, and the findings R1 to R12 below were fixed in it. The in-order
 engine of the VFV slice specification, section 4, was reviewed in the same
-way, and its findings are S1 to S4. Each row gives the failing case, its severity, the fix
+way, and its findings are S1 to S5. Each row gives the failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Bench runs are
 named by their ``test=`` argument.
 
@@ -157,7 +157,8 @@ named by their ``test=`` argument.
      - Murphi model of the table pipeline, which covers the count case too.
        ``test=bucket`` with requests of one dialog at every spacing from
        back to back upwards. Packet counts reach no port or register, so the
-       bench cannot check the count case.
+       count case is checked by ``make table-compare``, which compares every
+       table with the reference model at the end of each run.
    * - S2
      - A repeated SDP answer (183, then 200 OK with the same SDP) left an
        orphan media entry that still admitted RTP after the BYE.
@@ -186,6 +187,20 @@ named by their ``test=`` argument.
        then the seed is loaded and the sweep runs (VFV slice interface and
        behaviour, section 5.3).
      - ``test=seed``, with clear commands under SIP and RTP traffic.
+   * - S5
+     - An endpoint is entered again in place (a re-INVITE or a repeated SDP
+       answer) while RTP to it flows. Its insert drains after the count
+       writes of the RTP behind it are made, and writing a count of zero
+       would erase them.
+     - None
+     - None needed. The rule of M1 covers it. A count write waits for every
+       older pending update of its way and is computed from a merge that
+       already holds the insert, so the later counts land after it. Counts of
+       RTP decided before the message are replaced by the insert, as VFV slice
+       interface and behaviour, section 3.6, states.
+     - ``test=ways``, with RTP before and behind each rewrite. ``make
+       table-compare``, which compares the counts with the reference model
+       after the drain.
 
 2. Findings of the protocol models
 ==================================
@@ -211,7 +226,7 @@ its counterexample is a bench case.
      - Every write, count writes included, is coalesced per location in one
        ordered window.
      - Pipeline model. ``test=ways``, with RTP at the minimum spacing right
-       after inserts.
+       after inserts, and ``make table-compare`` on its counts.
    * - M2
      - A 183 overtaken by the 200 OK was admitted in ``ESTABLISHED`` as an
        answer, moved the answer back to a stale endpoint and removed the live

@@ -24,6 +24,7 @@ package vfv_bench_pkg;
   localparam int COMMIT_SLACK      = 160;
   localparam int MAX_ERRORS        = 20;
   localparam int WAY_SETS          = 8;
+  localparam int TABLE_PROBES      = 12;
   localparam int WAY_POOL          = 8;
 
   localparam bit [11:0] REG_ID            = 12'h000;
@@ -88,6 +89,8 @@ package vfv_bench_pkg;
     int        errors       = 0;
     bit        running      = 1'b0;
     bit        trace        = 1'b0;
+    bit        tables       = 1'b0;
+    int        table_checks = 0;
     bit        checking     = 1'b0;
     longint    watchdog     = 80000;
     event      step_done;
@@ -1304,6 +1307,95 @@ package vfv_bench_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Table comparison
+    // -------------------------------------------------------------------------
+
+    // Slots 0 to 3 are the dialog ways, 4 to 7 the rate banks and 8 to 11 the
+    // media ways, as the table probes number them. The reference numbers the
+    // dialog states from CALLING, the design from FREE.
+    function bit [63:0] dialog_word(dialog_t entry);
+      return {entry.valid, entry.tag, 3'(entry.state + 1), entry.offer_valid, entry.offer_way,
+              entry.offer_index, entry.answer_valid, entry.answer_way, entry.answer_index,
+              entry.activity};
+    endfunction
+
+    // The way and index of an invalid media pointer are left undefined.
+    function bit [63:0] dialog_care(dialog_t entry);
+      bit [63:0] care;
+      care = '1;
+      if (!entry.offer_valid)
+        care[34:25] = '0;
+      if (!entry.answer_valid)
+        care[23:14] = '0;
+      return care;
+    endfunction
+
+    // The reference takes its tick from an estimate that can sit one tick
+    // early at a tick boundary, so a refill time one tick later is accepted.
+    function bit [63:0] bucket_seen(bit [63:0] word, bit [19:0] last);
+      if (word[31:12] == last + 20'd1)
+        word[31:12] = last;
+      return word;
+    endfunction
+
+    function bit [63:0] media_word(media_t entry);
+      return entry.valid ? {entry.valid, entry.addr, entry.port, entry.count} : 64'd0;
+    endfunction
+
+    function bit table_differs(string where, string table_name, int set, int way,
+                               bit [63:0] seen, bit [63:0] expected, bit [63:0] care,
+                               ref int mismatches);
+      if ((seen & care) === (expected & care))
+        return 1'b0;
+      mismatches++;
+      if (mismatches <= 4)
+        fail($sformatf("table comparison %s: %s set %0d way %0d holds %h, the reference %h",
+                       where, table_name, set, way, seen, expected & care));
+      return 1'b1;
+    endfunction
+
+    // A valid dialog is compared with its bucket, an invalid one by its valid
+    // bit alone, since a removal leaves the rest. An invalid media entry must
+    // be zero, because removals and the sweep write zero.
+    task compare_tables(string where);
+      int        mismatches;
+      bit [63:0] bucket;
+      if (!tables)
+        return;
+      if (vif.table_probes != TABLE_PROBES) begin
+        fail($sformatf("table comparison %s: %0d of %0d SRAM probes bound", where,
+                       vif.table_probes, TABLE_PROBES));
+        return;
+      end
+
+      // window drains
+      step(64);
+
+      mismatches = 0;
+      for (int s = 0; s < 256; s++)
+        for (int w = 0; w < 4; w++) begin
+          if (model.dialogs[s][w].valid) begin
+            void'(table_differs(where, "dialog", s, w, vif.table_word[w][s],
+                                dialog_word(model.dialogs[s][w]), dialog_care(model.dialogs[s][w]),
+                                mismatches));
+            bucket = bucket_seen(vif.table_word[4 + w][s], model.dialogs[s][w].last);
+            void'(table_differs(where, "bucket", s, w, bucket,
+                                {32'd0, model.dialogs[s][w].last, model.dialogs[s][w].tokens}, '1,
+                                mismatches));
+          end else begin
+            void'(table_differs(where, "dialog", s, w, vif.table_word[w][s], 64'd0,
+                                64'h8000_0000_0000_0000, mismatches));
+          end
+          void'(table_differs(where, "media", s, w, vif.table_word[8 + w][s],
+                              media_word(model.media[s][w]), '1, mismatches));
+        end
+      if (mismatches > 0)
+        fail($sformatf("table comparison %s: %0d entries differ from the reference", where,
+                       mismatches));
+      table_checks++;
+    endtask
+
+    // -------------------------------------------------------------------------
     // Run frame
     // -------------------------------------------------------------------------
 
@@ -1319,6 +1411,9 @@ package vfv_bench_pkg;
 
     task finish_up();
       drain();
+      compare_tables("at the end of the run");
+      if (tables)
+        $display("vfv_tb: %0d table comparisons", table_checks);
       check_counters();
       check_irq();
       if (errors == 0) begin
@@ -1336,6 +1431,7 @@ package vfv_bench_pkg;
         test_name = name;
       void'($value$plusargs("seed=%d", seed_value));
       trace = $test$plusargs("trace");
+      tables      = $test$plusargs("tables");
       random_state = random_state ^ (64'(seed_value) * 64'h0000_0100_0000_01b3);
       foreach (test_name[i])
         random_state = (random_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01b3;
@@ -2528,6 +2624,148 @@ package vfv_bench_pkg;
       end
     endtask
 
+    // An endpoint entered again in place gets a count of zero at its decision.
+    // RTP decided before it loses its counts, and RTP decided after it keeps
+    // every count, though the insert drains after those count writes are made:
+    // the RTP behind the message issues back to back and holds the SRAM port.
+    task rewrite_counts();
+      bit [31:0] addrs[$];
+      bit [15:0] ports[$];
+      bit [7:0]  index;
+      string     callid;
+      string     message;
+      int        side;
+      int        busy;
+
+      for (int round = 0; round < 16; round++) begin
+        index = free_media_set();
+        media_set_endpoints(index, 2, shadow_seed, addrs, ports);
+        callid  = short_callid();
+        side    = round % 2;
+        message = side ? "short_200_sdp.sip" : "short_invite_sdp.sip";
+        send(sip_packet("short_invite_sdp.sip", callid, addrs[0], ports[0], ADMIT_SIP, 28));
+        if (side)
+          send(sip_packet("short_183_sdp.sip", callid, addrs[1], ports[1], ADMIT_SIP, 28));
+        repeat (random_range(1, 5))
+          send(rtp_packet(addrs[side], ports[side], 64, ADMIT_RTP));
+        if (round % 4 == 3)
+          drain();
+
+        // the same endpoint again, then RTP behind it
+        send(sip_packet(message, callid, addrs[side], ports[side], -1, 28));
+        for (int i = 0; i < 2 + round % 5; i++) begin
+          send(rtp_packet(addrs[side], ports[side], 64, ADMIT_RTP));
+          if (round % 8 >= 4) begin
+            busy = random_range(0, pool_addr.size() - 1);
+            send(rtp_packet(pool_addr[busy], pool_port[busy], 64));
+          end
+        end
+      end
+      drain();
+      compare_tables("after the rewrites in place");
+    endtask
+
+    // A BYE removes both sides of a call, the second side in lane 2 of its
+    // window row. RTP to the set's third endpoint queues behind the BYE and is
+    // looked up while the row is live. The rounds take every row of the window,
+    // with the kept endpoint in way 1 and with a removal in way 1.
+    task removal_lanes();
+      bit [31:0] addrs[$];
+      bit [15:0] ports[$];
+      bit [7:0]  index;
+      string     first;
+      string     second;
+      int        kept;
+
+      for (int round = 0; round < 24; round++) begin
+        index = free_media_set();
+        media_set_endpoints(index, 3, shadow_seed, addrs, ports);
+        first  = short_callid();
+        second = short_callid();
+        kept   = (round % 2 == 0) ? 1 : 2;
+        send(sip_packet("short_invite_sdp.sip", first, addrs[0], ports[0], ADMIT_SIP, 28));
+        if (kept == 1)
+          send(sip_packet("short_invite_sdp.sip", second, addrs[1], ports[1], ADMIT_SIP, 28));
+        send(sip_packet("short_200_sdp.sip", first, addrs[3 - kept], ports[3 - kept], ADMIT_SIP, 28));
+        send(sip_packet("short_ack.sip", first, 0, 0, ADMIT_SIP, 28));
+        if (kept == 2)
+          send(sip_packet("short_invite_sdp.sip", second, addrs[2], ports[2], ADMIT_SIP, 28));
+        if (round % 3 == 0)
+          drain();
+
+        // one more row a round, so that every row meets the BYE
+        repeat (round % 2)
+          send(sip_packet("short_invite_sdp.sip", second, addrs[kept], ports[kept], -1, 28));
+
+        // The kept endpoint's first lookup must see the BYE's row, before a
+        // count entry of its own hides the row.
+        send(sip_packet("short_bye.sip", first, 0, 0, ADMIT_SIP, 28));
+        repeat (1 + round % 4)
+          send(rtp_packet(addrs[3 - kept], ports[3 - kept], 64, UNKNOWN_MEDIA));
+        send(rtp_packet(addrs[kept], ports[kept], 64, ADMIT_RTP));
+        send(rtp_packet(addrs[0], ports[0], 64, UNKNOWN_MEDIA));
+        send(rtp_packet(addrs[kept], ports[kept], 64, ADMIT_RTP));
+        send(sip_packet("short_cancel.sip", second, 0, 0, ADMIT_SIP, 28));
+      end
+      drain();
+      compare_tables("after the removals of both sides");
+    endtask
+
+    // Eight RTP packets to distinct endpoints queue behind a SIP message and
+    // issue back to back until the count entries are full, so the seventh
+    // entry is still live when the next packets issue. Those go to way 1 of
+    // the set whose way 0 took one of the eight counts.
+    task count_entries();
+      bit [31:0] addrs[$];
+      bit [15:0] ports[$];
+      bit [31:0] filler_addr[$];
+      bit [15:0] filler_port[$];
+      bit [31:0] extra_addr[$];
+      bit [15:0] extra_port[$];
+      bit [7:0]  index;
+      int        place;
+      int        next;
+
+      index = free_media_set();
+      media_set_endpoints(index, 2, shadow_seed, addrs, ports);
+      send(sip_packet("short_invite_sdp.sip", short_callid(), addrs[0], ports[0], ADMIT_SIP, 28));
+      send(sip_packet("short_invite_sdp.sip", short_callid(), addrs[1], ports[1], ADMIT_SIP, 28));
+      drain();
+      for (int s = 0; s < 256; s++)
+        for (int w = 0; w < 4; w++)
+          if (w == 0 && model.media[s][w].valid && s != index && filler_addr.size() < 7) begin
+            filler_addr.push_back(model.media[s][w].addr);
+            filler_port.push_back(model.media[s][w].port);
+          end
+      if (filler_addr.size() < 7)
+        fail($sformatf("count entries: %0d endpoints entered, 7 needed", filler_addr.size()));
+
+      for (int round = 0; round < 20; round++) begin
+        place = 3 + round % 5;
+        next  = 0;
+        for (int i = 0; i < 4; i++) begin
+          media_set_endpoints(free_media_set(), 1, shadow_seed, extra_addr, extra_port);
+          send(sip_packet("short_invite_sdp.sip", short_callid(), extra_addr[0], extra_port[0],
+                          ADMIT_SIP, 28));
+        end
+        for (int k = 0; k < 8; k++) begin
+          if (k == place) begin
+            send(rtp_packet(addrs[0], ports[0], 64, ADMIT_RTP));
+          end else begin
+            send(rtp_packet(filler_addr[next % filler_addr.size()],
+                            filler_port[next % filler_addr.size()], 64, ADMIT_RTP));
+            next++;
+          end
+        end
+        repeat (4 + round % 3)
+          send(rtp_packet(addrs[1], ports[1], 64, ADMIT_RTP));
+        if (round % 4 == 3)
+          drain();
+      end
+      drain();
+      compare_tables("after the full count entries");
+    endtask
+
     task test_ways();
       bit [31:0] addrs[$];
       bit [15:0] ports[$];
@@ -2565,9 +2803,16 @@ package vfv_bench_pkg;
         send(rtp_packet(pool_addr[i], pool_port[i], 64,
                         (i % WAY_POOL < 2 + (i / WAY_POOL) % 3) ? ADMIT_RTP : UNKNOWN_MEDIA));
       drain();
+      compare_tables("after the pool offers");
       way_one_flood();
+      compare_tables("after the way 1 flood");
       way_reuse();
+      compare_tables("after the way reuse");
       reset_rows();
+      compare_tables("after the resets with live rows");
+      rewrite_counts();
+      removal_lanes();
+      count_entries();
 
       // RTP flood over sets and ways, media changes at the minimum spacing
       for (int round = 0; round < 600; round++) begin
@@ -2590,6 +2835,7 @@ package vfv_bench_pkg;
           send(pool_rtp(random_range(0, WAY_SETS - 1)));
       end
       drain();
+      compare_tables("after the RTP flood");
       check_counters();
       check_irq();
     endtask

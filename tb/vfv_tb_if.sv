@@ -52,4 +52,8 @@ interface vfv_tb_if;
   logic [15:0]  scan_in        = '0;
   logic [15:0]  scan_out;
 
+  // SRAM words, written by the table probes where that bench binds them
+  int           table_probes   = 0;
+  logic [63:0]  table_word [12][256];
+
 endinterface

@@ -163,7 +163,7 @@ signoff: eco
 
 # bad inputs that each own check must fail on
 cases: check-floorplan-case scan-sim-case xprop-sim-case slvt-share-case clock-arrival-case ir-map-case views-case \
-       integrator-check-case
+       integrator-check-case table-compare-case
 
 check-final:
 	$(MAKE) --no-print-directory check-floorplan VFV_CHECK_DB=$(VFV_RESULTS)/6_final.odb

@@ -13,6 +13,17 @@ related_clocks = [["clk", "axil_clk"]]
 [vars]
 variant = "eco"
 
+# The design's bench with probes on the SRAM pins, which compares every table
+# with the reference model after the drains and at the end of each run.
+# Packet counts reach no port, so only this bench sees them.
+[[extra_bench]]
+top       = "vfv_tb"
+files     = ["tb/vfv_ref.sv", "tb/vfv_stim.sv", "tb/vfv_axil_request.sv", "tb/vfv_tb_if.sv",
+             "tb/vfv_bench.sv", "tb/vfv_tb.sv", "tb/vfv_table_probe.sv"]
+plusargs  = ["+test=workload +tables", "+test=media +tables", "+test=window +tables",
+             "+test=ways +tables"]
+timescale = "1ns/1ps"
+
 [files]
 synth = "build/flow/results/asap7/vfv/$variant/1_2_yosys.v"
 odb   = "build/flow/results/asap7/vfv/$variant/6_final.odb"

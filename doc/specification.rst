@@ -186,9 +186,11 @@ Cycle  SIP step
 1-3    Scanner stages: window matches, lane state, fold and field conversion
 4-5    Call-ID mix to dialog index and tag, media hash of the SDP endpoint
 6      Scan result registered, issue (R), dialog ways and rate banks read
-7      Read data (R+1)
-8      X1 (R+2): merge with the dialog and rate windows, tag compare, way
-       choice, media valid bits of the SDP set and of the dialog's pointers
+7      Read data (R+1): tag and idle compares of the dialog set, against the
+       read ways and the dialog writes pending and posted in this cycle
+8      X1 (R+2): merge with the dialog and rate windows, way choice from
+       the compares, media valid bits of the SDP set and of the dialog's
+       pointers
 9      X2 (R+3): state machine, bucket refill and charge, media way choice
        and decision, with the dialog, rate and media writes posted
 10     Verdict issued in order
@@ -251,6 +253,19 @@ A merge takes, for each way, the pending or recently drained write of that
 index and way, else the SRAM read data. The dialog and rate merge is at X1
 (R+2). The media merge of a lookup runs in R+1 and R+2. Every merge at R+2
 includes the writes posted up to R+1.
+
+The dialog merge takes its compares one cycle early. In R+1 the tag and idle
+of every way are compared as read, as the pending write and as the write that
+X2 posts in that cycle, and the free, closing and hit ways are found for each
+of the four sets that those two writes can make. X1 selects one set once the
+post is known and makes the way choice from the selected compares. A pending
+write that drains in R+1 and one that stays pending to R+2 give the same set,
+and the older write drains no later than the cycle of a new post, so the
+choice is the one that a merge of the whole set at X1 would make. The pipeline
+model (section 4.7) merges the dialog set in R+1 and the write posted in R+1 at
+X1 in the same way. The idle compares use the stored activity without a
+subtraction. An activity above the current tick has wrapped, and its idle time
+is longer than that of any activity that has not.
 
 The media valid flops are updated in the cycle in which the media updates are
 posted, and are read by the next SIP message at its X1.

@@ -82,6 +82,7 @@ type
   -- posted writes of one table, coalesced per way of the one index
   dialog_window_t : array [way_t] of record
     pending : boolean;
+    posted  : boolean;
     data    : dialog_t;
   end;
   rate_window_t   : array [way_t] of record
@@ -476,6 +477,8 @@ end;
 -- Window merge
 -- -----------------------------------------------------------------------------
 
+-- The dialog merge is taken with the read data, and only a write posted in
+-- that same cycle is merged one cycle later, at X1.
 procedure merge_dialog(var data : dialog_set_t);
 begin
   for w : way_t do
@@ -483,6 +486,17 @@ begin
       data[w] := dialog_window[w].data;
     elsif !isundefined(dialog_drained[w].age) then
       data[w] := dialog_drained[w].data;
+    end;
+  end;
+end;
+
+procedure merge_dialog_posted(var data : dialog_set_t);
+begin
+  for w : way_t do
+    if dialog_window[w].pending then
+      if dialog_window[w].posted then
+        data[w] := dialog_window[w].data;
+      end;
     end;
   end;
 end;
@@ -703,8 +717,13 @@ begin
           slots[s].dialogs := dialog_sram;
           slots[s].rates   := rate_sram;
         case 1:
-        case 2:
           merge_dialog(slots[s].dialogs);
+        case 2:
+          cover "dialog write posted in the read-data cycle"
+            exists w : way_t do
+              dialog_window[w].pending & dialog_window[w].posted
+            end;
+          merge_dialog_posted(slots[s].dialogs);
           merge_rate(slots[s].rates);
         case 3:
           assert isundefined(valid[0]) "two SIP decisions in one cycle";
@@ -824,10 +843,16 @@ begin
   end;
 
   -- posted writes, visible from the next cycle
+  for w : way_t do
+    if dialog_window[w].pending then
+      dialog_window[w].posted := false;
+    end;
+  end;
   if !isundefined(valid[0]) then
     for w : way_t do
       if dialog_written[w] then
         dialog_window[w].pending := true;
+        dialog_window[w].posted  := true;
         dialog_window[w].data    := dialogs[w];
       end;
       if rate_written[w] then

@@ -46,6 +46,22 @@ module vfv_dialog_table
   localparam logic [1:0] MEDIA_ANSWER = 2'd2;
   localparam logic [1:0] MEDIA_REMOVE = 2'd3;
 
+  // Greater-than written as a balanced tree, for the compares on the SRAM
+  // read path
+  function automatic logic exceeds(input logic [13:0] a, input logic [13:0] b);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    greater = {2'b00, a} & ~{2'b00, b};
+    equal   = ~({2'b00, a} ^ {2'b00, b});
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 0; i + span < 16; i = i + 2 * span) begin
+        greater[i] = greater[i + span] || (equal[i + span] && greater[i]);
+        equal[i]   = equal[i + span] && equal[i];
+      end
+    end
+    return greater[0];
+  endfunction
+
   // Dialog entry without tag and activity, which a decision rewrites from
   // the message
   typedef struct packed {
@@ -199,12 +215,11 @@ module vfv_dialog_table
   // ---------------------------------------------------------------------------
 
   // A write that drains in the read-data cycle missed the read, so it
-  // replaces the read word as it is captured. Tag compare and idle time are
-  // taken here, off the X1 path.
+  // replaces the read word as it is captured. No SIP issues in this cycle,
+  // so the drain condition leaves out the issue.
+  dialog_entry_t stored [4];
   dialog_entry_t read_word [4];
   dialog_state_t captured [4];
-  logic [3:0]    captured_match;
-  logic [13:0]   captured_idle [4];
   logic [13:0]   now_coarse;
   logic          capture_clk;
   logic          drain_hit;
@@ -214,12 +229,154 @@ module vfv_dialog_table
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
+      stored[w]    = way_rdata[w];
       read_word[w] = way_rdata[w];
-      if (drain_way[w] && drain_hit) begin
+      if (pending_valid && !sweep_valid && (pending_way == 2'(w)) && drain_hit) begin
         read_word[w] = pending_entry;
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Read data: compares for the set that X1 sees
+  // ---------------------------------------------------------------------------
+
+  // The set that X1 sees is the SRAM read word with up to two ways replaced:
+  // first by the write pending now, when it is for this index, then by the
+  // write that X2 posts in this cycle, when it is for this index. A pending
+  // write that drains here or stays pending to X1 gives the same set, and a
+  // post finds the window drained. The tag and idle compares are taken here
+  // against all six sources (ways 0 to 3 as read, 4 the pending write, 5 the
+  // posted one), and X1 picks them by way.
+  localparam int VIEWS = 4;
+
+  logic [3:0]  as_pending;
+  logic [3:0]  as_posted;
+  logic        pending_match;
+  logic        posted_match;
+  logic        pending_closing;
+  logic        posted_closing;
+  logic        pending_seen;
+  logic        posted_seen;
+
+  assign pending_match   = (pending_entry.tag == issued.tag);
+  assign posted_match    = (post_entry.tag == issued.tag);
+  assign pending_closing = (pending_entry.state == STATE_CLOSING);
+  assign posted_closing  = (post_entry.state == STATE_CLOSING);
+  assign pending_seen    = pending_valid && drain_hit;
+  assign posted_seen     = post && (post_index == issued.dialog_index);
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      as_posted[w]  = posted_seen && (post_way == 2'(w));
+      as_pending[w] = pending_seen && (pending_way == 2'(w)) && !as_posted[w];
+    end
+  end
+
+  // Idle time is now_coarse - activity, modulo 2^14. The compares below use
+  // the activity directly, so that no subtraction sits in front of them on
+  // the SRAM read path. An activity above now_coarse has wrapped, and its
+  // idle time is longer than that of any activity that has not.
+  logic [13:0] limit_edge;
+  logic        limit_reached;
+  logic [13:0] source_activity [6];
+  logic [5:0]  source_wrapped;
+  logic [5:0]  source_eligible;
+  logic [5:0]  source_longer [6];
+
+  assign limit_edge    = now_coarse - idle_limit;
+  assign limit_reached = (now_coarse >= idle_limit);
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      source_activity[w] = stored[w].activity;
+    end
+    source_activity[4] = pending_entry.activity;
+    source_activity[5] = post_entry.activity;
+
+    for (int a = 0; a < 6; a++) begin
+      source_wrapped[a]  = exceeds(source_activity[a], now_coarse);
+      source_eligible[a] = (limit_reached && (source_wrapped[a] || !exceeds(source_activity[a], limit_edge)))
+                           || (!limit_reached && source_wrapped[a] && !exceeds(source_activity[a], limit_edge));
+    end
+
+    // idle time of source a longer than that of source b
+    for (int a = 0; a < 6; a++) begin
+      for (int b = 0; b < 6; b++) begin
+        source_longer[a][b] = (source_wrapped[a] && !source_wrapped[b])
+                              || ((source_wrapped[a] == source_wrapped[b]) && exceeds(source_activity[b], source_activity[a]));
+      end
+    end
+  end
+
+  // Hit, free and closing ways are taken for each of the four views (bit 0
+  // replaces by the pending write, bit 1 by the posted one), because the
+  // post is known late in this cycle.
+  logic       view_hit          [VIEWS];
+  logic [1:0] view_hit_way      [VIEWS];
+  logic       view_free         [VIEWS];
+  logic [1:0] view_free_way     [VIEWS];
+  logic       view_closing      [VIEWS];
+  logic [1:0] view_closing_way  [VIEWS];
+
+  always_comb begin
+    logic [3:0] valid;
+    logic [3:0] closing;
+    logic [3:0] match;
+
+    for (int view = 0; view < VIEWS; view++) begin
+      for (int w = 0; w < 4; w++) begin
+        valid[w]    = stored[w].valid;
+        closing[w]  = (stored[w].state == STATE_CLOSING);
+        match[w]    = stored[w].valid && (stored[w].tag == issued.tag);
+        if (view[0] && (pending_way == 2'(w))) begin
+          valid[w]    = 1'b1;
+          closing[w]  = pending_closing;
+          match[w]    = pending_match;
+        end
+        if (view[1] && (post_way == 2'(w))) begin
+          valid[w]    = 1'b1;
+          closing[w]  = posted_closing;
+          match[w]    = posted_match;
+        end
+      end
+
+      view_hit_way[view]     = 2'd3;
+      view_free_way[view]    = 2'd3;
+      view_closing_way[view] = 2'd3;
+      for (int w = 3; w >= 0; w--) begin
+        if (match[w]) begin
+          view_hit_way[view] = 2'(w);
+        end
+        if (!valid[w]) begin
+          view_free_way[view] = 2'(w);
+        end
+        if (closing[w]) begin
+          view_closing_way[view] = 2'(w);
+        end
+      end
+      view_hit[view]     = (match != 4'd0);
+      view_free[view]    = (valid != 4'hf);
+      view_closing[view] = (closing != 4'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data registers
+  // ---------------------------------------------------------------------------
+
+  logic       captured_hit          [VIEWS];
+  logic [1:0] captured_hit_way      [VIEWS];
+  logic       captured_free         [VIEWS];
+  logic [1:0] captured_free_way     [VIEWS];
+  logic       captured_closing      [VIEWS];
+  logic [1:0] captured_closing_way  [VIEWS];
+  logic [5:0] captured_longer       [6];
+  logic [5:0] captured_eligible;
+  logic [3:0] captured_as_pending;
+  logic [3:0] captured_as_posted;
+  logic [3:0] captured_view;
+  logic       captured_replaces;
 
   vfv_clock_gate u_gate_capture (
     .clk       (clk),
@@ -234,52 +391,81 @@ module vfv_dialog_table
       captured[w].state  <= read_word[w].state;
       captured[w].offer  <= read_word[w].offer;
       captured[w].answer <= read_word[w].answer;
-      captured_match[w]  <= read_word[w].valid && (read_word[w].tag == issued.tag);
-      captured_idle[w]   <= now_coarse - read_word[w].activity;
     end
+    for (int view = 0; view < VIEWS; view++) begin
+      captured_hit[view]         <= view_hit[view];
+      captured_hit_way[view]     <= view_hit_way[view];
+      captured_free[view]        <= view_free[view];
+      captured_free_way[view]    <= view_free_way[view];
+      captured_closing[view]     <= view_closing[view];
+      captured_closing_way[view] <= view_closing_way[view];
+    end
+    for (int a = 0; a < 6; a++) begin
+      captured_longer[a] <= source_longer[a];
+    end
+    captured_eligible   <= source_eligible;
+    captured_as_pending <= as_pending;
+    captured_as_posted  <= as_posted;
+    captured_view       <= 4'd1 << {posted_seen, pending_seen};
+    captured_replaces   <= post ? posted_seen : pending_seen;
   end
 
   // ---------------------------------------------------------------------------
-  // X1: merge and way choice
+  // X1: view select, way choice and merge
   // ---------------------------------------------------------------------------
 
+  // The pending write replaces the captured word of its way when it is the
+  // one posted in the read-data cycle, or else when the compares saw it. A
+  // write that drained into the read word is the same data.
   dialog_state_t merged [4];
-  logic          pending_here;
-  logic          pending_match;
-  logic [13:0]   pending_idle;
-  logic [13:0]   idle [4];
-  logic [3:0]    match;
-  logic [3:0]    free;
-  logic [3:0]    closing;
-  logic [3:0]    eligible;
+  logic [3:0]    as_read;
+  logic [5:0]    longer;
   logic [3:0]    oldest;
+  logic [1:0]    oldest_way;
+  logic          free;
+  logic [1:0]    free_way;
+  logic          closing;
+  logic [1:0]    closing_way;
+  logic          aged;
   logic          hit;
   logic [1:0]    hit_way;
   logic          allocate;
   logic [1:0]    allocate_way;
   logic [1:0]    chosen_way;
 
-  // A posted entry is always valid.
-  assign pending_here  = pending_valid && (pending_index == issued.dialog_index);
-  assign pending_match = (pending_entry.tag == issued.tag);
-  assign pending_idle  = now_coarse - pending_entry.activity;
-
+  // one-hot view select
   always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      merged[w] = captured[w];
-      match[w]  = captured_match[w];
-      idle[w]   = captured_idle[w];
-      if (pending_here && (pending_way == 2'(w))) begin
-        merged[w].valid  = 1'b1;
-        merged[w].state  = pending_entry.state;
-        merged[w].offer  = pending_entry.offer;
-        merged[w].answer = pending_entry.answer;
-        match[w]         = pending_match;
-        idle[w]          = pending_idle;
+    hit         = 1'b0;
+    hit_way     = 2'd0;
+    free        = 1'b0;
+    free_way    = 2'd0;
+    closing     = 1'b0;
+    closing_way = 2'd0;
+    for (int view = 0; view < VIEWS; view++) begin
+      hit         = hit         | (captured_view[view] & captured_hit[view]);
+      hit_way     = hit_way     | ({2{captured_view[view]}} & captured_hit_way[view]);
+      free        = free        | (captured_view[view] & captured_free[view]);
+      free_way    = free_way    | ({2{captured_view[view]}} & captured_free_way[view]);
+      closing     = closing     | (captured_view[view] & captured_closing[view]);
+      closing_way = closing_way | ({2{captured_view[view]}} & captured_closing_way[view]);
+    end
+  end
+
+  // Idle time of way w longer than that of way v, for v < w, packed in the
+  // order (1,0) (2,0) (2,1) (3,0) (3,1) (3,2)
+  always_comb begin
+    as_read = ~captured_as_pending & ~captured_as_posted;
+    longer  = '0;
+    for (int w = 1; w < 4; w++) begin
+      for (int v = 0; v < w; v++) begin
+        longer[(w * (w - 1)) / 2 + v] = (as_read[w] && as_read[v] && captured_longer[w][v])
+                                        || (captured_as_pending[w] && as_read[v] && captured_longer[4][v])
+                                        || (captured_as_posted[w] && as_read[v] && captured_longer[5][v])
+                                        || (as_read[w] && captured_as_pending[v] && captured_longer[w][4])
+                                        || (as_read[w] && captured_as_posted[v] && captured_longer[w][5])
+                                        || (captured_as_pending[w] && captured_as_posted[v] && captured_longer[4][5])
+                                        || (captured_as_posted[w] && captured_as_pending[v] && captured_longer[5][4]);
       end
-      free[w]     = !merged[w].valid;
-      closing[w]  = (merged[w].state == STATE_CLOSING);
-      eligible[w] = (idle[w] >= idle_limit);
     end
   end
 
@@ -289,50 +475,47 @@ module vfv_dialog_table
       oldest[w] = 1'b1;
       for (int v = 0; v < 4; v++) begin
         if (v < w) begin
-          oldest[w] = oldest[w] && (idle[w] > idle[v]);
+          oldest[w] = oldest[w] && longer[(w * (w - 1)) / 2 + v];
         end else if (v > w) begin
-          oldest[w] = oldest[w] && (idle[w] >= idle[v]);
+          oldest[w] = oldest[w] && !longer[(v * (v - 1)) / 2 + w];
         end
       end
     end
   end
+
+  // Exactly one way is oldest, so its number is encoded without priority,
+  // and some way is old enough exactly when the oldest one is.
+  assign oldest_way = {oldest[3] || oldest[2], oldest[3] || oldest[1]};
+  assign aged       = ((as_read & captured_eligible[3:0]) != 4'd0)
+                      || ((captured_as_pending != 4'd0) && captured_eligible[4])
+                      || ((captured_as_posted != 4'd0) && captured_eligible[5]);
 
   always_comb begin
-    hit_way = 2'd3;
-    for (int w = 3; w >= 0; w--) begin
-      if (match[w]) begin
-        hit_way = 2'(w);
-      end
+    allocate_way = oldest_way;
+    if (closing) begin
+      allocate_way = closing_way;
+    end
+    if (free) begin
+      allocate_way = free_way;
     end
   end
 
-  always_comb begin
-    allocate_way = 2'd3;
-    for (int w = 3; w >= 0; w--) begin
-      if (oldest[w]) begin
-        allocate_way = 2'(w);
-      end
-    end
-    if (closing != 4'd0) begin
-      for (int w = 3; w >= 0; w--) begin
-        if (closing[w]) begin
-          allocate_way = 2'(w);
-        end
-      end
-    end
-    if (free != 4'd0) begin
-      for (int w = 3; w >= 0; w--) begin
-        if (free[w]) begin
-          allocate_way = 2'(w);
-        end
-      end
-    end
-  end
-
-  assign hit             = (match != 4'd0);
-  assign allocate        = (free != 4'd0) || (closing != 4'd0) || ((oldest & eligible) != 4'd0);
+  assign allocate        = free || closing || aged;
   assign chosen_way      = hit ? hit_way : allocate_way;
   assign rate_select_way = hit_way;
+
+  // A posted entry is always valid.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      merged[w] = captured[w];
+      if (captured_replaces && (pending_way == 2'(w))) begin
+        merged[w].valid  = 1'b1;
+        merged[w].state  = pending_entry.state;
+        merged[w].offer  = pending_entry.offer;
+        merged[w].answer = pending_entry.answer;
+      end
+    end
+  end
 
   // Media valid bits of the SDP endpoint's set. Updates are posted in X2 and
   // the previous X2 is one cycle back, so the bits are final here.

@@ -581,32 +581,49 @@ fans out to the whole egress register. No pin lies on a notch edge.
 
 Supply enters only from the package's 50 um bump array, in a VDD and VSS
 checkerboard. The block is placed on the array so that bump centres lie at
-(25 + 50i, 15 + 50j) um from the die origin, VDD where i + j is even. Only bumps
-whose centres are at least 10 um inside the L are used. Each bump is a 20 um
-square M9 pin of its net, clipped to the L and kept 2 um back from the notch
-edges. The bump map is generated from the outline and is a hand-off view.
+(25 + 50i, 25 + 50j) um from the die origin, VDD where i + j is even. Only bumps
+whose centres are at least 10 um inside the L are used, and none lies over the
+MAC. The bump map is generated from the outline and is a hand-off view.
 
-The bumps used at the first outline are listed below, six VDD and five VSS,
-with the distance from each centre to the nearest edge of the L. None of their
-pads needs clipping at this outline. At the outline in use (256 x 160 um) the
-same rule adds VDD_4_0 at (225, 15) and VSS_4_1 at (225, 65), 13 bumps in all,
-so the arm below the notch has two bumps of each rail.
+The phase of the array was chosen from the drop map of run A, whose worst
+points lay along the north edge, at the north-arm macros and in the top row
+strip from x = 125 to 166 um. The first phase, (25, 15) um, left the top bump
+row 45 um below the north edge. Rows at y = 25, 75 and 125 um bring it to
+35 um, and keep two bumps of each rail in the arm below the notch, 13 um under
+the notch edge. A row at y = 135 um would bring the top row to 25 um, but the
+arm's upper row would then lie 3 um from the notch edge and be lost, leaving
+that arm two bumps.
+
+The 13 bumps at the outline in use (256 x 160 um) are listed below, seven VDD
+and six VSS, with the distance from each centre to the nearest edge of the L.
 
 =========  ====  ==============  =================  ==========================
 Bump       Net   Centre (um)     Clearance (um)     Nearest edge
 =========  ====  ==============  =================  ==========================
-VDD_0_0    VDD   (25, 15)        15.0               South
-VSS_0_1    VSS   (25, 65)        25.0               West
-VDD_0_2    VDD   (25, 115)       25.0               West, north
-VSS_1_0    VSS   (75, 15)        15.0               South
-VDD_1_1    VDD   (75, 65)        65.0               South
-VSS_1_2    VSS   (75, 115)       25.0               North
-VDD_2_0    VDD   (125, 15)       15.0               South
-VSS_2_1    VSS   (125, 65)       23.8               Notch corner
-VDD_2_2    VDD   (125, 115)      20.6               Notch, west edge
-VSS_3_0    VSS   (175, 15)       15.0               South
-VDD_3_1    VDD   (175, 65)       12.0               Notch, south edge
+VDD_0_0    VDD   (25, 25)        25.0               West, south
+VSS_1_0    VSS   (75, 25)        25.0               South
+VDD_2_0    VDD   (125, 25)       25.0               South
+VSS_3_0    VSS   (175, 25)       25.0               South
+VDD_4_0    VDD   (225, 25)       25.0               South
+VSS_0_1    VSS   (25, 75)        25.0               West
+VDD_1_1    VDD   (75, 75)        75.0               South
+VSS_2_1    VSS   (125, 75)       43.4               Notch corner
+VDD_3_1    VDD   (175, 75)       13.0               Notch, south edge
+VSS_4_1    VSS   (225, 75)       13.0               Notch, south edge
+VDD_0_2    VDD   (25, 125)       25.0               West
+VSS_1_2    VSS   (75, 125)       35.0               North
+VDD_2_2    VDD   (125, 125)      35.0               North
 =========  ====  ==============  =================  ==========================
+
+Each bump has a 20 um square footprint, clipped to the L and kept 2 um back
+from the notch edges. A 20 um M9 pad would break the 2 um maximum width of M9,
+so the bump is drawn as the M9 straps of its net that lie inside the
+footprint, two or three strips of 2 um by up to 20 um. These strips are the
+bump's block pins in the layout and in the abstract, and the package bump
+must land on them only, because the straps of the other rail pass between
+them. The grid ends some strips short of the footprint near the notch
+(VDD_3_1 at y = 84.1 um, VSS_4_1 at y = 80.9 um). Sign-off feeds every strip
+at points 4 um apart along its length.
 
 8.2 Power estimate
 ------------------
@@ -626,9 +643,34 @@ Grid sizing                    1.25 x 91.2 mW                114 mW
 Supply current at 0.7 V        114 mW / 0.7 V                163 mA
 =============================  ============================  =========
 
-The grid is sized for 163 mA and is not thinned afterwards.
+The grid is sized for 163 mA and is not thinned afterwards. The workload run
+on the netlist of run A gave 24.4 mW of logic and clock at the typical corner,
+so the estimate above holds a margin of more than 30 mW.
 
-8.3 Drop budget
+8.3 Grid
+--------
+
+The straps of the grid are listed below. Each layer carries both rails side by
+side, so the pitch is that of one rail.
+
+=====  =========  =========  ===========  ==================================
+Layer  Width      Pitch      Direction    Extent
+=====  =========  =========  ===========  ==================================
+M1     0.018 um   0.54 um    Horizontal   Rails on the rows
+M2     0.018 um   0.54 um    Horizontal   Rails on the rows
+M5     0.12 um    2.7 um     Vertical     Whole L, over the macros
+M6     0.288 um   5.4 um     Horizontal   Whole L, twice as dense in the arm
+M7     0.544 um   10.8 um    Vertical     Whole L, twice as dense in the arm
+M8     2.0 um     6.4 um     Horizontal   Whole L
+M9     2.0 um     6.4 um     Vertical     Whole L, bump strips
+=====  =========  =========  ===========  ==================================
+
+The rails reach M5 over via stacks at every M5 strap. The fakeram supply pins
+are M4 bars, so only M5 and the layers above reach the macros, through V4 at
+each M5 strap that crosses them. M5 runs at half the pitch of M6 because the
+drop split below found the rails between the stacks over their share.
+
+8.4 Drop budget
 ---------------
 
 The limit is 3% a rail at 1.25 times the peak, 21 mV at 0.7 V. Static drop is
@@ -639,18 +681,54 @@ between the layers as given below.
 ============  ==================================================  =======
 Layers        Structure                                           Share
 ============  ==================================================  =======
-M9, M8        Wide straps over the whole L, fed by the bump pads  13 mV
+M9, M8        Wide straps over the whole L, fed at the bumps      13 mV
 M7 to M5      Straps, with M5 over the fakeram M4 supply pins     4 mV
 M4 to M1      Rails on M1 and M2, and the vias                    4 mV
 ============  ==================================================  =======
 
-The arm below the notch (78.4 x 77 um) has one bump of each rail. At the
-average current density a first-order spreading estimate gives about 13 mV in
-M9 and M8 there, the whole of their share. The arm's current density is held to
-about half the average by keeping the egress buffer out of it, and dense M6
-and M7 straps are added across it. The grid is solved at the floorplan with
-163 mA spread by area, before any placement work depends on it, and again at
-sign-off with the workload's power.
+The grid is solved at the floorplan with 163 mA spread by area, before any
+placement work depends on it, and again at sign-off with the workload's
+power. The drop of the worst pin is split between the bands by solving again
+with M9 and M8 made ideal, then M7 to M5 as well, so that the shares add up
+to the drop. Note that OpenROAD's solver adds the power that OpenSTA gives
+every Liberty cell to the power set on the instance, so the drop map solves
+in a session that reads no Liberty. Both solvers use the kit's resistances,
+with M8 and M9 at 0.401 ohm a square.
+
+8.5 Drop results
+----------------
+
+The split below was solved on the routed database of run A at the workload's
+power as sign-off takes it (62.5 mW, of which 38 mW is the fakeram Liberty
+power), once as built and once with the grid and bumps above rebuilt on it.
+At this power each share is 0.8 times the one in the budget (10.4, 3.2 and
+3.2 mV).
+
+=========================  ==========  ==========  ==========  ==========
+Band                       VDD before  VDD after   VSS before  VSS after
+=========================  ==========  ==========  ==========  ==========
+M9, M8                     8.39 mV     5.01 mV     13.95 mV    9.45 mV
+M7 to M5                   1.35 mV     1.21 mV     1.06 mV     0.92 mV
+M4 to M1, vias             7.43 mV     2.64 mV     4.55 mV     1.48 mV
+Worst pin                  17.17 mV    8.86 mV     19.56 mV    11.86 mV
+=========================  ==========  ==========  ==========  ==========
+
+The worst pins are the clock buffers of the north-arm macros in the top row
+(84.2, 158.5) and (150.4, 158.8) um. The new bump phase alone took the M9
+and M8 share of VSS from 13.95 to 10.12 mV, and the M5 pitch took the rail
+share of VDD from 7.43 to 2.64 mV. The results of both solvers on the rebuilt
+grid are given below. The signal wiring of run A overlaps some of the new M5
+straps in that database, which does not change the drop.
+
+=====================================  =========  ========  ========  =======
+Solve                                  Power      VDD       VSS       Limit
+=====================================  =========  ========  ========  =======
+Sign-off ``ir``, workload              62.5 mW    1.28%     1.73%     2.4%
+Drop map, 1.25 x peak (estimate)       69.5 mW    1.35%     1.74%     3%
+=====================================  =========  ========  ========  =======
+
+The drop map uses the SRAM estimates of section 8.2 in place of the fakeram
+Liberty power, so its figures are estimates.
 
 9. Timing budgets
 =================

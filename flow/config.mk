@@ -35,7 +35,7 @@ export CORE_AREA = $(VFV_CORE_MARGIN) $(VFV_CORE_MARGIN) \
 # bump array of the package, centres at (x0 + pitch i, y0 + pitch j)
 export VFV_BUMP_PITCH  = 50
 export VFV_BUMP_X0     = 25
-export VFV_BUMP_Y0     = 15
+export VFV_BUMP_Y0     = 25
 export VFV_BUMP_SIZE   = 20
 export VFV_BUMP_INSET  = 10
 export VFV_BUMP_NOTCH_CLEARANCE = 2
@@ -100,7 +100,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 # channel between the pin edges of a macro pair
 export VFV_MACRO_CHANNEL = 8
 
-export PRE_PDN_TCL  = $(VFV_ROOT)/flow/bumps.tcl
+export POST_PDN_TCL = $(VFV_ROOT)/flow/bumps.tcl
 export PDN_TCL      = $(VFV_ROOT)/flow/pdn.tcl
 
 # peak supply current at 1.25 times the estimated peak, and the drop limit

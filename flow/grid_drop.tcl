@@ -20,10 +20,7 @@ if {![llength [get_libs -quiet *]]} {
     read_liberty $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
 }
 
-# M8 and M9 carry no resistance in the platform, values from the extraction
-# rules
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+source $::env(VFV_ROOT)/flow/supply_rc.tcl
 
 # -----------------------------------------------------------------------------
 # Loads
@@ -71,8 +68,8 @@ dict for {inst area} $served {
 set_pdnsim_net_voltage -net VDD -voltage $volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-# A band's share is the drop that goes when its layers and vias are made
-# ideal, held against its part of the budget.
+# The bands are made ideal from the top down, and a band's share is the drop
+# that goes with it at the worst pin, so that the shares add up to the drop.
 set bands {
     "M9-M8" {M8 M9 V8}             13
     "M7-M5" {M5 M6 M7 V5 V6 V7}    4
@@ -81,25 +78,35 @@ set bands {
 
 proc vfv_layer_rc {ideal} {
     source $::env(PLATFORM_DIR)/setRC.tcl
-    set_layer_rc -layer M8 -resistance 8.4e-3
-    set_layer_rc -layer M9 -resistance 8.9e-3
+    source $::env(VFV_ROOT)/flow/supply_rc.tcl
     foreach layer $ideal {
         set kind [expr {[string match V* $layer] ? "-via" : "-layer"}]
         set_layer_rc $kind $layer -resistance 1e-9
     }
 }
 
-# worst drop in mV over the instance supply pins of the last solve
-proc vfv_worst_drop {file ideal} {
+# worst drop in mV over the instance supply pins of the last solve, and its
+# instance, or the drop at one instance
+proc vfv_worst_drop {file ideal {instance ""}} {
     set worst 0.0
+    set where ""
     set data [open $file r]
     gets $data
     while {[gets $data line] >= 0} {
-        set voltage [lindex [split $line ,] end]
-        set worst [expr {max($worst, abs($ideal - $voltage) * 1e3)}]
+        set fields [split $line ,]
+        set drop [expr {abs($ideal - [lindex $fields end]) * 1e3}]
+        if {$instance ne ""} {
+            if {[lindex $fields 0] eq $instance} {
+                set worst $drop
+                break
+            }
+        } elseif {$drop > $worst} {
+            set worst $drop
+            set where [lindex $fields 0]
+        }
     }
     close $data
-    return $worst
+    return [list $worst $where]
 }
 
 set limit [expr {$::env(VFV_DROP_LIMIT_PCT) * $volts * 10}]
@@ -119,14 +126,23 @@ foreach net {VDD VSS} {
 
     vfv_layer_rc {}
     analyze_power_grid -net $net -voltage_file $file
-    set full [vfv_worst_drop $file $ideal]
+    lassign [vfv_worst_drop $file $ideal] full instance
     if {$full > $limit} { set status FAIL }
     puts $out [format "%-4s %-8s %9.2f %9.2f %8.2f" $net all $full $limit [expr {$full / ($volts * 10)}]]
 
+    set left  $full
+    set ideal_layers {}
     foreach {band layers budget} $bands {
-        vfv_layer_rc $layers
-        analyze_power_grid -net $net -voltage_file $file.band
-        set drop [expr {$full - [vfv_worst_drop $file.band $ideal]}]
+        lappend ideal_layers {*}$layers
+        if {$band eq [lindex $bands end-2]} {
+            set drop $left
+        } else {
+            vfv_layer_rc $ideal_layers
+            analyze_power_grid -net $net -voltage_file $file.band
+            set rest [lindex [vfv_worst_drop $file.band $ideal $instance] 0]
+            set drop [expr {$left - $rest}]
+            set left $rest
+        }
         puts $out [format "%-4s %-8s %9.2f %9.2f %8.2f" $net $band $drop $budget [expr {$drop / ($volts * 10)}]]
     }
     file delete $file.band

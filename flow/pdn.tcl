@@ -22,14 +22,17 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# straps, M5 across the fakeram M4 supply pins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+# Straps, M5 across the fakeram M4 supply pins. M5 runs at half the pitch of
+# M6 because the rails between the M2 to M5 via stacks gave most of the drop
+# at the clock buffers along the north edge.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 10.8 -offset 2.0
 
-# The arm below the notch has the fewest bumps, so extra M6 straps run
-# between the others up to the notch edge, and extra M7 straps across the
-# arm's width.
+# Extra M6 straps run between the others in the arm below the notch, up to
+# the notch edge, and extra M7 straps across the arm's width. They were sized
+# when the arm had one bump of each rail, and stay because the grid is not
+# thinned after the floorplan.
 set width   [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
 set notch_x $::env(VFV_NOTCH_X)
 set notch_y $::env(VFV_NOTCH_Y)

@@ -55,7 +55,7 @@ proc vfv_bump_map {} {
 
 proc vfv_write_bump_map {file} {
     set out [open $file w]
-    puts $out "# vfv bump map, M9 pads, um from the die origin"
+    puts $out "# vfv bump map, 20 um footprints whose M9 strips are the pins, um from the die origin"
     puts $out [format "# %-10s %-4s %8s %8s %8s %8s %8s %8s" name net x y x1 y1 x2 y2]
     foreach bump [vfv_bump_map] {
         puts $out [format "  %-10s %-4s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" {*}$bump]

@@ -12,7 +12,7 @@ CHECK_TARGET  = $(abspath $(CHECK_DB))
 CHECK_RUN  = $(VFV_ORFS) run
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: slvt-share slvt-share-case clock-arrival clock-arrival-case ir-map ir-map-case
+.PHONY: slvt-share slvt-share-case clock-arrival clock-arrival-case ir-map ir-map-case ir-map-case-arm ir-map-case-pad
 
 # -----------------------------------------------------------------------------
 # SLVT share
@@ -79,19 +79,36 @@ ir-map:
 	rm -rf $(IR_DIR) $(IR_WORK)
 	@mkdir -p $(IR_DIR) $(IR_WORK)
 	@status=0; \
-	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/scripts/ir_map.tcl RUN_LOG_NAME_STEM=check_ir_map \
-	    VFV_CHECK_DB=$(CHECK_TARGET) VFV_IR_DIR=$(abspath $(IR_DIR)) VFV_IR_WORK=$(abspath $(IR_WORK)) \
-	    VFV_IR_SCALE=$(IR_SCALE) VFV_IR_LIMIT_PCT=$(IR_LIMIT_PCT) VFV_IR_ACTIVITY=$(IR_ACTIVITY) || status=1; \
+	for step in power solve; do \
+	    $(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/scripts/ir_map.tcl RUN_LOG_NAME_STEM=check_ir_map_$$step \
+	        VFV_CHECK_DB=$(CHECK_TARGET) VFV_IR_DIR=$(abspath $(IR_DIR)) VFV_IR_WORK=$(abspath $(IR_WORK)) \
+	        VFV_IR_STEP=$$step VFV_IR_SCALE=$(IR_SCALE) VFV_IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
+	        VFV_IR_ACTIVITY=$(IR_ACTIVITY) || { status=1; break; }; \
+	done; \
 	python3 $(VFV_REPO)/scripts/ir_map.py $(IR_DIR) $(IR_WORK) || status=1; \
 	exit $$status
 
 IR_CASE_DB  = $(CHECK_ROOT)/ir_case/case_thin_arm.odb
 IR_CASE_DIR = $(CHECK_ROOT)/ir_case/map
 
-ir-map-case:
+ir-map-case: ir-map-case-arm ir-map-case-pad
+
+ir-map-case-arm:
 	@echo "IR map on a bad input: VDD straps on M6 and M7 removed from the arm below the notch, must fail"
 	@mkdir -p $(dir $(IR_CASE_DB))
 	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/tests/cases/ir_thin_arm.tcl RUN_LOG_NAME_STEM=case_ir_thin_arm \
 	    VFV_CASE_SOURCE=$(CHECK_TARGET) VFV_CHECK_DB=$(IR_CASE_DB)
 	! $(CHECK_MAKE) ir-map CHECK_DB=$(IR_CASE_DB) IR_DIR=$(IR_CASE_DIR)
 	grep -q "^VDD .* FAIL " $(IR_CASE_DIR)/summary.txt
+
+IR_PAD_DB  = $(CHECK_ROOT)/ir_case/case_wide_pad.odb
+IR_PAD_DIR = $(CHECK_ROOT)/ir_case/pad
+
+ir-map-case-pad:
+	@echo "IR map on a bad input: one VDD bump drawn as a 20 um M9 pad, must fail"
+	@mkdir -p $(dir $(IR_PAD_DB))
+	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/tests/cases/ir_wide_pad.tcl RUN_LOG_NAME_STEM=case_ir_wide_pad \
+	    VFV_CASE_SOURCE=$(CHECK_TARGET) VFV_CHECK_DB=$(IR_PAD_DB)
+	! $(CHECK_MAKE) ir-map CHECK_DB=$(IR_PAD_DB) IR_DIR=$(IR_PAD_DIR) IR_WORK=$(CHECK_ROOT)/ir_case/pad_work
+	grep -q "^FAIL .* not an M9 strip" $(VFV_WORK)/logs/asap7/vfv/$(VFV_VARIANT)/check_ir_map_power.log
+

@@ -143,7 +143,7 @@ def draw(folder, net, tile, bumps, width, height, notch_x, notch_y, limit_mv, vo
                            (width - 0.25, 0, width, notch_y), (notch_x - 0.25, notch_y, notch_x, height)):
         image[box(x1, y1, x2, y2)] = (0, 0, 0)
 
-    # bump pads, own rail solid, other rail thin
+    # bump footprints, own rail solid, other rail thin
     labels = []
     for name, bump_net, x, y, x1, y1, x2, y2 in bumps:
         line = 0.75 if bump_net == net else 0.25

@@ -5,11 +5,19 @@
 # The hand-off views go to VFV_IR_DIR, everything else to VFV_IR_WORK.
 set out    $::env(VFV_IR_DIR)
 set work   $::env(VFV_IR_WORK)
+set step   $::env(VFV_IR_STEP)
 set volts  0.7
 set scale  $::env(VFV_IR_SCALE)
 set limit  [expr {$::env(VFV_IR_LIMIT_PCT) / 100.0 * $volts}]
+set loads  [file join $work loads.tcl]
 file mkdir $out $work
 cd $work
+
+# The solver adds the power that OpenSTA gives every Liberty cell to the
+# power set on the instance, which counted the logic and the SRAMs twice.
+# So the loads are found in one session (step power), and solved in a second
+# one that reads no Liberty (step solve).
+if {$step eq "power"} {
 
 # Typical corner, at the 0.7 V supply. The RVT buffers are the SDC's port
 # drivers only.
@@ -25,12 +33,16 @@ set block [ord::get_db_block]
 # Bumps
 # -----------------------------------------------------------------------------
 
-# The solver feeds each net over its block pins, so those must be exactly
-# the pads of the bump map.
+# The solver feeds each net over its block pins. Every bump of the map must
+# be drawn as M9 strips of its net, each within the 2 um width rule and
+# inside the pad footprint, and no other supply pin may exist.
 source $::env(VFV_ROOT)/scripts/bump_map.tcl
 vfv_write_bump_map [file join $out vfv.bumps]
 
-set pads {}
+set strips {}
+foreach bump [vfv_bump_map] {
+    dict set strips [lindex $bump 0] 0
+}
 foreach net {VDD VSS} {
     set port [$block findBTerm $net]
     if {$port eq "NULL"} {
@@ -39,20 +51,29 @@ foreach net {VDD VSS} {
     }
     foreach pin [$port getBPins] {
         foreach box [$pin getBoxes] {
-            lappend pads [list $net [[$box getTechLayer] getName] \
-                {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]]
+            set layer [[$box getTechLayer] getName]
+            lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x1 y1 x2 y2
+            set owner ""
+            foreach bump [vfv_bump_map] {
+                lassign $bump name bump_net x y pad_x1 pad_y1 pad_x2 pad_y2
+                if {$bump_net eq $net && $x1 >= $pad_x1 - 1e-3 && $x2 <= $pad_x2 + 1e-3 &&
+                    $y1 >= $pad_y1 - 1e-3 && $y2 <= $pad_y2 + 1e-3} {
+                    set owner $name
+                }
+            }
+            if {$layer ne "M9" || $owner eq "" || min($x2 - $x1, $y2 - $y1) > 2.0 + 1e-3} {
+                puts "FAIL   $net pin $layer ($x1 $y1 $x2 $y2) is not an M9 strip of at most 2 um inside a $net pad of the bump map"
+                exit 1
+            }
+            dict incr strips $owner
         }
     }
 }
-set wanted [lmap bump [vfv_bump_map] {
-    lassign $bump name net x y x1 y1 x2 y2
-    list $net M9 {*}[lmap value [list $x1 $y1 $x2 $y2] {ord::dbu_to_microns [ord::microns_to_dbu $value]}]
-}]
-if {[lsort $pads] ne [lsort $wanted]} {
-    puts "FAIL   the supply pins of the layout are not the pads of the bump map"
-    puts "       layout: [lsort $pads]"
-    puts "       map:    [lsort $wanted]"
-    exit 1
+dict for {name count} $strips {
+    if {$count == 0} {
+        puts "FAIL   bump $name has no strip in the layout"
+        exit 1
+    }
 }
 
 # A cell whose supply pins are on no net would drop out of the solve.
@@ -160,27 +181,114 @@ if {$logic <= 0.0} {
 }
 set peak [expr {$logic + $sram}]
 
-# Every instance gets its own figure, so the solver computes none of its own.
+# -----------------------------------------------------------------------------
+# Loads for the solve
+# -----------------------------------------------------------------------------
+
+set table [open [file join $work instances.csv] w]
+puts $table "instance,x1_um,y1_um,x2_um,y2_um,power_mw"
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set name [string map {\\ {}} [$inst getName]]
+    set power [expr {[dict exists $watts $name] ? $scale * [dict get $watts $name] * 1e3 : 0.0}]
+    puts $table [join [list $name {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        format %.3f [ord::dbu_to_microns $value]}] [format %.6g $power]] ,]
+}
+close $table
+
+set summary [open $loads w]
+foreach name {logic sram peak assumption parasitics} {
+    puts $summary [list set $name [set $name]]
+}
+close $summary
+exit 0
+}
+
+# -----------------------------------------------------------------------------
+# Solve, with no Liberty read
+# -----------------------------------------------------------------------------
+
+if {![file isfile $loads]} {
+    puts "FAIL   no loads in $work; the power step has not run"
+    exit 1
+}
+source $loads
+set_cmd_units -resistance kOhm -capacitance fF -distance um
+read_db $::env(VFV_CHECK_DB)
+set block [ord::get_db_block]
+source $::env(VFV_ROOT)/scripts/bump_map.tcl
+
+# -----------------------------------------------------------------------------
+# Loads and resistances
+# -----------------------------------------------------------------------------
+
+set milliwatts {}
+set data [open [file join $work instances.csv] r]
+gets $data
+while {[gets $data line] >= 0} {
+    dict set milliwatts [lindex [split $line ,] 0] [lindex [split $line ,] end]
+}
+close $data
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    set power [expr {[dict exists $watts $name] ? $scale * [dict get $watts $name] : 0.0}]
-    psm::set_inst_power $inst [sta::cmd_scene] $power
+    if {[dict exists $milliwatts $name]} {
+        psm::set_inst_power $inst [sta::cmd_scene] [expr {[dict get $milliwatts $name] * 1e-3}]
+    }
 }
+
+# The kit's layer values, and M8 and M9 as sign-off takes them. Only the
+# set_layer_rc lines of setRC.tcl are read, because set_wire_rc needs the
+# Liberty units that this session does not have.
+set data [open $::env(PLATFORM_DIR)/setRC.tcl r]
+set kit_rc [lsearch -all -inline [split [read $data] \n] "set_layer_rc *"]
+close $data
+proc vfv_supply_rc {ideal} {
+    foreach command $::kit_rc {
+        eval $command
+    }
+    source $::env(VFV_ROOT)/flow/supply_rc.tcl
+    foreach layer $ideal {
+        set kind [expr {[string match V* $layer] ? "-via" : "-layer"}]
+        set_layer_rc $kind $layer -resistance 1e-9
+    }
+}
+set_pdnsim_net_voltage -net VDD -voltage $volts
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # -----------------------------------------------------------------------------
 # Solve
 # -----------------------------------------------------------------------------
 
-source $::env(VFV_ROOT)/flow/supply_rc.tcl
-set_pdnsim_net_voltage -net VDD -voltage $volts
-set_pdnsim_net_voltage -net VSS -voltage 0.0
+proc vfv_pin_drop {file ideal instance} {
+    set data [open $file r]
+    gets $data
+    while {[gets $data line] >= 0} {
+        set fields [split $line ,]
+        if {[string map {\\ {}} [lindex $fields 0]] eq $instance} {
+            close $data
+            return [expr {abs($ideal - [lindex $fields end])}]
+        }
+    }
+    close $data
+    return -1
+}
+
+# The worst pin's drop is split by solving again with the bands made ideal
+# from the top down, so that the shares add up to the drop.
+set bands {
+    "M9, M8"              {M9 M8 V8}                       13
+    "M7 to M5"            {M7 M6 M5 V7 V6 V5}              4
+    "M4 to M1, vias"      {M4 M3 M2 M1 V4 V3 V2 V1}        4
+}
 
 set worst {}
+set split {}
 foreach net {VDD VSS} {
     set ideal [expr {$net eq "VDD" ? $volts : 0.0}]
     set file  [file join $out $net.voltage.csv]
     file delete $file
-    analyze_power_grid -net $net -voltage_file $file
+    vfv_supply_rc {}
+    analyze_power_grid -net $net -voltage_file $file -enable_em -em_outfile [file join $work $net.current.csv]
     if {![file isfile $file]} {
         puts "FAIL   analyze_power_grid wrote no voltages for $net"
         exit 1
@@ -205,22 +313,29 @@ foreach net {VDD VSS} {
         exit 1
     }
     dict set worst $net [list $drop $where $rows]
+
+    set left  $drop
+    set made  {}
+    foreach {band layers budget} [lrange $bands 0 end-3] {
+        lappend made {*}$layers
+        vfv_supply_rc $made
+        set band_file [file join $work $net.band.csv]
+        analyze_power_grid -net $net -voltage_file $band_file
+        set rest [vfv_pin_drop $band_file $ideal [lindex $where 0]]
+        if {$rest < 0} {
+            puts "FAIL   [lindex $where 0] is missing from the solve with $band ideal"
+            exit 1
+        }
+        dict set split $net $band [expr {$left - $rest}]
+        set left $rest
+    }
+    dict set split $net [lindex $bands end-2] $left
 }
+vfv_supply_rc {}
 
 # -----------------------------------------------------------------------------
-# Instance table for the map
+# Outline for the map
 # -----------------------------------------------------------------------------
-
-set table [open [file join $work instances.csv] w]
-puts $table "instance,x1_um,y1_um,x2_um,y2_um,power_mw"
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set name [string map {\\ {}} [$inst getName]]
-    set power [expr {[dict exists $watts $name] ? $scale * [dict get $watts $name] * 1e3 : 0.0}]
-    puts $table [join [list $name {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-        format %.3f [ord::dbu_to_microns $value]}] [format %.6g $power]] ,]
-}
-close $table
 
 set outline [open [file join $work outline.csv] w]
 puts $outline "width_um,height_um,notch_x_um,notch_y_um,volts,limit_mv"
@@ -245,12 +360,13 @@ line ""
 line [format "%-34s %s" "Activity" $assumption]
 line [format "%-34s %s" "Parasitics" $parasitics]
 line [format "%-34s %s" "Corner" "typical, $volts V"]
+line [format "%-34s %s" "Resistances" "the kit's (setRC.tcl), M8 and M9 at 0.401 ohm a square"]
 line [format "%-34s %.2f mW" "Logic and clock at peak" [expr {$logic * 1e3}]]
 line [format "%-34s %.2f mW (estimate)" "SRAM at peak" [expr {$sram * 1e3}]]
 line [format "%-34s %.2f mW (estimate, SRAM included)" "Peak" [expr {$peak * 1e3}]]
 line [format "%-34s %.2f mW, %.1f mA (estimate)" "Solved at $scale x peak" [expr {$scale * $peak * 1e3}] \
     [expr {$scale * $peak / $volts * 1e3}]]
-line [format "%-34s %d VDD, %d VSS, M9 pads of the bump map" "Sources" \
+line [format "%-34s %d VDD, %d VSS, M9 strips of the bump map" "Sources" \
     [llength [lsearch -all -index 1 $bumps VDD]] [llength [lsearch -all -index 1 $bumps VSS]]]
 line ""
 line [format "%-5s %8s %9s %7s %9s %7s  %s" rail "drop mV" "limit mV" "drop %" instances verdict "worst instance (x, y um)"]
@@ -263,6 +379,15 @@ foreach net {VDD VSS} {
     line [format "%-5s %8.2f %9.2f %7.2f %9d %7s  %s (%s, %s)" $net [expr {$drop * 1e3}] [expr {$limit * 1e3}] \
         [expr {100.0 * $drop / $volts}] $rows $verdict $name $x $y]
     if {$drop > $limit} { set failed 1 }
+}
+line ""
+line [format "%-5s %-16s %9s %9s" rail "layers" "share mV" "budget mV"]
+foreach net {VDD VSS} {
+    foreach {band layers budget} $bands {
+        set share [dict get $split $net $band]
+        line [format "%-5s %-16s %9.2f %9.2f%s" $net $band [expr {$share * 1e3}] [expr {$budget * $scale / 1.25}] \
+            [expr {$share * 1e3 > $budget * $scale / 1.25 ? "  over" : ""}]]
+    }
 }
 line ""
 line "Every figure rests on the SRAM estimates, so the drop is an estimate."

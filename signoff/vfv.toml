@@ -107,14 +107,49 @@ name = "fakeram_256x64"
 name = "fakeram7_256x32"
 
 # -----------------------------------------------------------------------------
-# Power: package bumps inside the L outline, 50 um checkerboard, as the
-# bump map of scripts/bump_map.tcl gives them at 256 x 160 um
+# Power
 # -----------------------------------------------------------------------------
 
+# Package bumps inside the L outline, 50 um checkerboard from (25, 25) um, as
+# scripts/bump_map.tcl gives them at 256 x 160 um. The bump lands on the M9
+# strips that flow/bumps.tcl draws as its pin, so each strip is fed at five
+# points 4 um apart along its length (four where the grid ends the strip
+# short of the notch). A row below is one strip.
 [power]
 mode = "func"
-sources.VDD = [["M9",  25.0,  15.0], ["M9", 125.0,  15.0], ["M9", 225.0,  15.0],
-               ["M9",  75.0,  65.0], ["M9", 175.0,  65.0], ["M9",  25.0, 115.0],
-               ["M9", 125.0, 115.0]]
-sources.VSS = [["M9",  75.0,  15.0], ["M9", 175.0,  15.0], ["M9",  25.0,  65.0],
-               ["M9", 125.0,  65.0], ["M9", 225.0,  65.0], ["M9",  75.0, 115.0]]
+sources.VDD = [["M9",  19.08,  17.0], ["M9",  19.08,  21.0], ["M9",  19.08,  25.0], ["M9",  19.08,  29.0], ["M9",  19.08,  33.0],
+              ["M9",  25.48,  17.0], ["M9",  25.48,  21.0], ["M9",  25.48,  25.0], ["M9",  25.48,  29.0], ["M9",  25.48,  33.0],
+              ["M9",  31.88,  17.0], ["M9",  31.88,  21.0], ["M9",  31.88,  25.0], ["M9",  31.88,  29.0], ["M9",  31.88,  33.0],
+              ["M9", 121.48,  17.0], ["M9", 121.48,  21.0], ["M9", 121.48,  25.0], ["M9", 121.48,  29.0], ["M9", 121.48,  33.0],
+              ["M9", 127.88,  17.0], ["M9", 127.88,  21.0], ["M9", 127.88,  25.0], ["M9", 127.88,  29.0], ["M9", 127.88,  33.0],
+              ["M9", 217.48,  17.0], ["M9", 217.48,  21.0], ["M9", 217.48,  25.0], ["M9", 217.48,  29.0], ["M9", 217.48,  33.0],
+              ["M9", 223.88,  17.0], ["M9", 223.88,  21.0], ["M9", 223.88,  25.0], ["M9", 223.88,  29.0], ["M9", 223.88,  33.0],
+              ["M9", 230.28,  17.0], ["M9", 230.28,  21.0], ["M9", 230.28,  25.0], ["M9", 230.28,  29.0], ["M9", 230.28,  33.0],
+              ["M9",  70.28,  67.0], ["M9",  70.28,  71.0], ["M9",  70.28,  75.0], ["M9",  70.28,  79.0], ["M9",  70.28,  83.0],
+              ["M9",  76.68,  67.0], ["M9",  76.68,  71.0], ["M9",  76.68,  75.0], ["M9",  76.68,  79.0], ["M9",  76.68,  83.0],
+              ["M9",  83.08,  67.0], ["M9",  83.08,  71.0], ["M9",  83.08,  75.0], ["M9",  83.08,  79.0], ["M9",  83.08,  83.0],
+              ["M9", 166.28,  67.0], ["M9", 166.28,  71.0], ["M9", 166.28,  75.0], ["M9", 166.28,  79.0], ["M9", 166.28,  83.0],
+              ["M9", 172.68,  67.0], ["M9", 172.68,  71.0], ["M9", 172.68,  75.0], ["M9", 172.68,  79.0], ["M9", 172.68,  83.0],
+              ["M9", 179.08,  67.0], ["M9", 179.08,  71.0], ["M9", 179.08,  75.0], ["M9", 179.08,  79.0], ["M9", 179.08,  83.0],
+              ["M9",  19.08, 117.0], ["M9",  19.08, 121.0], ["M9",  19.08, 125.0], ["M9",  19.08, 129.0], ["M9",  19.08, 133.0],
+              ["M9",  25.48, 117.0], ["M9",  25.48, 121.0], ["M9",  25.48, 125.0], ["M9",  25.48, 129.0], ["M9",  25.48, 133.0],
+              ["M9",  31.88, 117.0], ["M9",  31.88, 121.0], ["M9",  31.88, 125.0], ["M9",  31.88, 129.0], ["M9",  31.88, 133.0],
+              ["M9", 121.48, 117.0], ["M9", 121.48, 121.0], ["M9", 121.48, 125.0], ["M9", 121.48, 129.0], ["M9", 121.48, 133.0],
+              ["M9", 127.88, 117.0], ["M9", 127.88, 121.0], ["M9", 127.88, 125.0], ["M9", 127.88, 129.0], ["M9", 127.88, 133.0]]
+sources.VSS = [["M9",  67.08,  17.0], ["M9",  67.08,  21.0], ["M9",  67.08,  25.0], ["M9",  67.08,  29.0], ["M9",  67.08,  33.0],
+              ["M9",  73.48,  17.0], ["M9",  73.48,  21.0], ["M9",  73.48,  25.0], ["M9",  73.48,  29.0], ["M9",  73.48,  33.0],
+              ["M9",  79.88,  17.0], ["M9",  79.88,  21.0], ["M9",  79.88,  25.0], ["M9",  79.88,  29.0], ["M9",  79.88,  33.0],
+              ["M9", 169.48,  17.0], ["M9", 169.48,  21.0], ["M9", 169.48,  25.0], ["M9", 169.48,  29.0], ["M9", 169.48,  33.0],
+              ["M9", 175.88,  17.0], ["M9", 175.88,  21.0], ["M9", 175.88,  25.0], ["M9", 175.88,  29.0], ["M9", 175.88,  33.0],
+              ["M9", 182.28,  17.0], ["M9", 182.28,  21.0], ["M9", 182.28,  25.0], ["M9", 182.28,  29.0], ["M9", 182.28,  33.0],
+              ["M9",  22.28,  67.0], ["M9",  22.28,  71.0], ["M9",  22.28,  75.0], ["M9",  22.28,  79.0], ["M9",  22.28,  83.0],
+              ["M9",  28.68,  67.0], ["M9",  28.68,  71.0], ["M9",  28.68,  75.0], ["M9",  28.68,  79.0], ["M9",  28.68,  83.0],
+              ["M9", 118.28,  67.0], ["M9", 118.28,  71.0], ["M9", 118.28,  75.0], ["M9", 118.28,  79.0], ["M9", 118.28,  83.0],
+              ["M9", 124.68,  67.0], ["M9", 124.68,  71.0], ["M9", 124.68,  75.0], ["M9", 124.68,  79.0], ["M9", 124.68,  83.0],
+              ["M9", 131.08,  67.0], ["M9", 131.08,  71.0], ["M9", 131.08,  75.0], ["M9", 131.08,  79.0], ["M9", 131.08,  83.0],
+              ["M9", 220.68,  67.0], ["M9", 220.68,  71.0], ["M9", 220.68,  75.0], ["M9", 220.68,  79.0],
+              ["M9", 227.08,  67.0], ["M9", 227.08,  71.0], ["M9", 227.08,  75.0], ["M9", 227.08,  79.0],
+              ["M9", 233.48,  67.0], ["M9", 233.48,  71.0], ["M9", 233.48,  75.0], ["M9", 233.48,  79.0],
+              ["M9",  67.08, 117.0], ["M9",  67.08, 121.0], ["M9",  67.08, 125.0], ["M9",  67.08, 129.0], ["M9",  67.08, 133.0],
+              ["M9",  73.48, 117.0], ["M9",  73.48, 121.0], ["M9",  73.48, 125.0], ["M9",  73.48, 129.0], ["M9",  73.48, 133.0],
+              ["M9",  79.88, 117.0], ["M9",  79.88, 121.0], ["M9",  79.88, 125.0], ["M9",  79.88, 129.0], ["M9",  79.88, 133.0]]

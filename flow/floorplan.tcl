@@ -54,9 +54,9 @@ foreach layer [$tech getLayers] {
 # Arm below the notch
 # -----------------------------------------------------------------------------
 
-# The arm has the fewest bumps a unit of area. A partial blockage holds it to
-# half the target utilization, so the egress buffer body stays west of the
-# notch and only the verdict merge and the egress registers sit in the arm.
+# A partial blockage holds the arm to half the target utilization, so the
+# egress buffer body stays west of the notch and only the verdict merge and
+# the egress registers sit in the arm.
 set arm_density [expr {$::env(VFV_TARGET_UTIL) / 2.0}]
 set arm [odb::dbBlockage_create $block $keep_x 0 $die_x $keep_y]
 $arm setMaxDensity $arm_density

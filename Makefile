@@ -69,7 +69,7 @@ layout-picture:
 SIGNOFF_ARGS    ?=
 SIGNOFF_VARIANT ?= $(VFV_VARIANT)
 SIGNOFF_LOG      = build/signoff/vfv.log
-OWN_BESIDE       = check-final scan-sim xprop-sim slvt-share clock-arrival
+OWN_BESIDE       = check-final scan-sim xprop-sim slvt-share clock-arrival clock-slew
 OWN_AFTER        = ir-map views
 
 signoff: final
@@ -88,7 +88,8 @@ signoff: final
 	echo "make signoff: every check passed"
 
 # bad inputs that each own check must fail on
-cases: check-floorplan-case scan-sim-case xprop-sim-case slvt-share-case clock-arrival-case ir-map-case views-case
+cases: check-floorplan-case scan-sim-case xprop-sim-case slvt-share-case clock-arrival-case clock-slew-case \
+       ir-map-case views-case
 
 check-final:
 	$(MAKE) --no-print-directory check-floorplan VFV_CHECK_DB=$(VFV_RESULTS)/6_final.odb

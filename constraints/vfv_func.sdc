@@ -18,6 +18,9 @@ create_clock -name axil_clk -period 1777.6 -waveform {0 888.8} [get_ports axil_c
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Tree buffers, gates and clock pins, at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -733,14 +733,29 @@ The ``clk`` tree is built from the south edge with an insertion delay under
 ``axil_clk`` tree is matched to the ``clk`` tree within 30 ps, because every
 path between them is timed over one core period.
 
-The tree uses the strong SLVT buffers (BUFx16f, BUFx12f and BUFx12). After
-the tree is built, the flow adds BUFx4 stages at the ``axil_clk`` root one at
-a time until its registers' mean arrival is within half a stage of the
-``clk`` mean at SS. Each SRAM clock pin gets its own copy of the leaf buffer
-of its nearest register, driven from that leaf's input, so that the SRAM is
-clocked with its registers. The cells between ``m_axis_tready`` and the
+The tree uses the strong SLVT buffers (BUFx16f, BUFx12f and BUFx12). A clock
+gate whose registers spread over more than 60 um, or number more than 200, is
+copied before the tree is built, one copy for each group of its registers,
+with the same clock, enable and scan enable, and every gate is placed at the
+centroid of its registers. The egress output and skid gates stay whole,
+because ``m_axis_tready`` reaches their enables within its port budget.
+After the tree is built, the flow adds BUFx12f stages at the ``axil_clk``
+root one at a time until its registers' mean arrival is within half a stage
+of the ``clk`` mean at SS. The stages are tree buffers, so that the chain
+scales with the ``clk`` tree at FF. Each SRAM clock pin gets its own copy of
+the leaf buffer of its nearest register, driven from that leaf's input and
+placed beside it, so that the SRAM is clocked with its registers. The cells between ``m_axis_tready`` and the
 egress clock-gate enables are moved to the gates before repair, because the
 gates are clocked ahead of the registers' mean.
+
+Every pin of both clock trees (buffers, gates, muxes, and register and SRAM
+clock pins) must have a slew under 60 ps at every corner. The SDC states this
+as a clock-path transition limit, so that the tree builder and repair see it,
+and the tree is built to it at SS. After the tree is built, the flow splits
+any clock net whose slew at SS is over 50 ps, which leaves 10 ps for the
+routed wires. The project's own clock slew check reads the slew at every pin
+of each tree at SS, TT and FF in both modes on the final layout, with its
+extracted parasitics, and fails when any pin is over the limit.
 
 Hold is checked with 8 ps of uncertainty. Each fakeram input needs about 55 ps
 of hold (50 ps plus the 10% derate, an estimate). A scan flop at FF gives about

@@ -145,14 +145,26 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Strong SLVT buffers only. BUFx8 stages on the trunk took 40 to 46 ps at SS,
 # and SLVT takes about 10% off each stage for a few hundred cells.
 export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# Clock gates are copied until each copy's registers lie within this span
+# and count (flow/pre_cts.tcl).
+export VFV_CTS_GATE_SPAN      = 60
+export VFV_CTS_GATE_SINKS     = 200
+export VFV_CTS_GATE_CLUSTER   = 8 30
+# left whole, since m_axis_tready reaches their enables within its budget
+export VFV_CTS_GATE_KEEP      = u_egress.u_out_gate.u_icg u_egress.u_skid_gate.u_icg
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
-# Delay chains after the tree (flow/cts_skew.tcl). The gate's skew is capped
-# so that its registers stay 4 ps inside the 44 ps port window.
-export VFV_CTS_DELAY_CELL     = BUFx4_ASAP7_75t_L
+# Delay chains after the tree (flow/cts_skew.tcl), in a tree buffer so that
+# they track the tree across corners. The gate's skew is capped so that its
+# registers stay 4 ps inside the 44 ps port window.
+export VFV_CTS_DELAY_CELL     = BUFx12f_ASAP7_75t_SL
 export VFV_CTS_GATE_SKEW      = u_egress.u_out_gate.u_icg 40
 export VFV_CTS_PORT_WINDOW    = 40
+
+# typical corner, read only by the clock slew check
+export TT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(filter-out %_SS_nldm_220122.lib.gz,$(ADDITIONAL_LIBS)) \
+                      $(call VFV_DRIVER_LIB,TT)
 
 # -----------------------------------------------------------------------------
 # Final report

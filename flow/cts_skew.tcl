@@ -114,3 +114,9 @@ foreach load [[[$block findBTerm axil_clk] getNet] getITerms] {
 vfv_delay_pins $roots axil_clk $before axil_clk_root
 set after [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival axil_clk ss]}]
 utl::info FLW 908 [format "axil_clk mean %.1f ps before clk at SS, %.1f before the chain" $after $before]
+
+# The chain is sized at SS. Its cells are the tree's own SLVT buffers, so
+# that it scales with the clk tree at FF, where the LVT BUFx4 chain left
+# axil_clk 31.5 ps early against 12.2 at SS.
+set fast [expr {[mean_clock_arrival clk ff] - [mean_clock_arrival axil_clk ff]}]
+utl::info FLW 922 [format "axil_clk mean %.1f ps before clk at FF" $fast]

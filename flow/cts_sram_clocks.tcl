@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 # An SRAM clock pin loads 25 fF, more than a whole leaf of registers, so it
 # gets a buffer of its own. The buffer is a copy of the leaf buffer of the
 # nearest register that shared the SRAM's clock net, driven from that leaf
-# buffer's input and placed at the SRAM pin, so the SRAM is clocked with the
-# leaf and the leaf keeps its own load.
+# buffer's input, so the SRAM is clocked with the leaf and the leaf keeps its
+# own load. The copy is placed beside the leaf buffer. At the SRAM pin its
+# input wire lengthened the branch net by up to 40 um a macro, and the
+# branch feeding four SRAMs reached 185 ps of slew at SS.
 dict for {name source} $::vfv_sram_clocks {
     lassign $source net_name registers
     set inst [$block findInst $name]
@@ -48,7 +50,8 @@ dict for {name source} $::vfv_sram_clocks {
     [$buffer findITerm A] connect $branch_net
     [$buffer findITerm Y] connect $sram_net
     $pin connect $sram_net
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
     $buffer setPlacementStatus PLACED
     utl::info FLW 907 [format "%s on its own %s from %s, %.1f um from its register" $name \
         [[$leaf_buffer getMaster] getName] [$branch_net getName] [ord::dbu_to_microns $distance]]

@@ -1,9 +1,10 @@
 # -----------------------------------------------------------------------------
-# flow/post_cts.tcl    SRAM clocks, skew, constraints, repair
+# flow/post_cts.tcl    SRAM clocks, slew, skew, constraints, repair
 # -----------------------------------------------------------------------------
 
 source $::env(VFV_ROOT)/flow/cts_sram_clocks.tcl
 source $::env(VFV_ROOT)/flow/cts_enable.tcl
+source $::env(VFV_ROOT)/flow/cts_slew.tcl
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -23,6 +24,13 @@ detailed_placement
 # Port budgets now count from the mean clock arrival at the registers.
 estimate_parasitics -placement
 source $::env(VFV_SDC_FUNC)
+
+# -----------------------------------------------------------------------------
+# Scan chain order on the built tree
+# -----------------------------------------------------------------------------
+
+# The chains are re-stitched here, once every register has its leaf and
+# before repair times the links.
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -12,7 +12,7 @@ CHECK_TARGET  = $(abspath $(CHECK_DB))
 CHECK_RUN  = $(VFV_ORFS) run
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: slvt-share slvt-share-case clock-arrival clock-arrival-case ir-map ir-map-case
+.PHONY: slvt-share slvt-share-case clock-arrival clock-arrival-case clock-slew clock-slew-case ir-map ir-map-case
 
 # -----------------------------------------------------------------------------
 # SLVT share
@@ -62,6 +62,49 @@ clock-arrival-case:
 	    VFV_CASE_SOURCE=$(CHECK_TARGET) VFV_CHECK_DB=$(CLOCK_CASE_DB)
 	! $(CHECK_MAKE) clock-arrival-ss CHECK_DB=$(CLOCK_CASE_DB)
 	grep -q "^FAIL  *axil_clk_matching" $(CHECK_ROOT)/clock/$(notdir $(basename $(CLOCK_CASE_DB)))/ss/clock_arrival.rpt
+
+# -----------------------------------------------------------------------------
+# Clock tree slew
+# -----------------------------------------------------------------------------
+
+# A routed database is read with its SPEF, the flow's one extraction for
+# every corner unless CLOCK_SPEF_DIR holds one per corner (SS.spef, TT.spef,
+# FF.spef). A placed database is read with estimated parasitics.
+CLOCK_SLEW_MAX_PS = 60
+CLOCK_SPEF       ?= $(abspath $(basename $(CHECK_DB)).spef)
+CLOCK_SPEF_DIR   ?=
+CLOCK_SLEW_DIR    = $(CHECK_ROOT)/clock_slew/$(notdir $(basename $(CHECK_DB)))
+
+clock_spef = $(if $(CLOCK_SPEF_DIR),$(abspath $(CLOCK_SPEF_DIR))/$(call upper,$(1)).spef,$(CLOCK_SPEF))
+upper      = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+clock-slew-%:
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=check_clock_slew_$* \
+	    VFV_CHECK_DB=$(CHECK_TARGET) VFV_CORNER=$(word 1,$(subst -, ,$*)) VFV_MODE=$(word 2,$(subst -, ,$*)) \
+	    VFV_SPEF=$(call clock_spef,$(word 1,$(subst -, ,$*))) \
+	    VFV_CLOCK_DIR=$(CLOCK_SLEW_DIR)/$* VFV_SLEW_MAX_PS=$(CLOCK_SLEW_MAX_PS)
+
+# Every corner and mode runs, so that each has its report even when one fails.
+clock-slew:
+	@status=0; \
+	for corner in ss tt ff; do for mode in func shift; do \
+	    $(CHECK_MAKE) clock-slew-$$corner-$$mode || status=1; \
+	done; done; \
+	exit $$status
+
+CLOCK_SLEW_CASE_DB = $(CHECK_ROOT)/clock_slew/case_weak_buffer.odb
+
+clock-slew-case:
+	@echo "Clock slew on a bad input: the clock buffer with the most sinks downsized to BUFx2, must fail"
+	@mkdir -p $(dir $(CLOCK_SLEW_CASE_DB))
+	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/tests/cases/clock_weak_buffer.tcl RUN_LOG_NAME_STEM=case_clock_weak_buffer \
+	    VFV_CASE_SOURCE=$(CHECK_TARGET) VFV_CHECK_DB=$(CLOCK_SLEW_CASE_DB)
+	! $(CHECK_MAKE) clock-slew-ss-func CHECK_DB=$(CLOCK_SLEW_CASE_DB) \
+	    CLOCK_SPEF=$(call clock_spef,ss) CLOCK_SPEF_DIR=
+	grep -q "^FAIL  *clock_slew" $(CHECK_ROOT)/clock_slew/$(notdir $(basename $(CLOCK_SLEW_CASE_DB)))/ss-func/clock_slew.rpt
+	grep -q " $$(cat $(CLOCK_SLEW_CASE_DB).buffer) (" \
+	    $(CHECK_ROOT)/clock_slew/$(notdir $(basename $(CLOCK_SLEW_CASE_DB)))/ss-func/clock_slew.rpt
 
 # -----------------------------------------------------------------------------
 # Static IR map

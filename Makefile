@@ -142,7 +142,7 @@ SIGNOFF_ARGS    ?=
 SIGNOFF_VARIANT ?= $(VFV_ECO_VARIANT)
 SIGNOFF_LOG      = build/signoff/vfv.log
 SIGNOFF_RUN     ?= make signoff at $(shell git rev-parse --short HEAD 2>/dev/null)
-OWN_BESIDE       = check-final scan-sim xprop-sim slvt-share clock-arrival
+OWN_BESIDE       = check-final scan-sim xprop-sim slvt-share clock-arrival clock-slew
 OWN_AFTER        = ir-map views integrator-check
 
 signoff: eco
@@ -162,8 +162,8 @@ signoff: eco
 	echo "make signoff: every check passed"
 
 # bad inputs that each own check must fail on
-cases: check-floorplan-case scan-sim-case xprop-sim-case slvt-share-case clock-arrival-case ir-map-case views-case \
-       integrator-check-case table-compare-case
+cases: check-floorplan-case scan-sim-case xprop-sim-case slvt-share-case clock-arrival-case clock-slew-case \
+       ir-map-case views-case integrator-check-case table-compare-case
 
 check-final:
 	$(MAKE) --no-print-directory check-floorplan VFV_CHECK_DB=$(VFV_RESULTS)/6_final.odb

@@ -1,9 +1,10 @@
 # -----------------------------------------------------------------------------
-# flow/post_cts.tcl    SRAM clocks, skew, constraints, repair
+# flow/post_cts.tcl    SRAM clocks, slew, skew, constraints, repair
 # -----------------------------------------------------------------------------
 
 source $::env(VFV_ROOT)/flow/cts_sram_clocks.tcl
 source $::env(VFV_ROOT)/flow/cts_enable.tcl
+source $::env(VFV_ROOT)/flow/cts_slew.tcl
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------

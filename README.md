@@ -12,11 +12,11 @@ seed and the counters.
 
 ![Routed layout of the L-shaped outline](runs/routed.png)
 
-The picture shows the routed design of run `A` (M2 to M7 from its GDS, drawn
-by `scripts/layout_picture.py`). The dialog and rate macros lie along the
-north edge and the media macros along the south edge, and the MAC's notch is
-the empty northeast corner. The placement picture of an earlier run is in
-`runs/placed.png`.
+The picture shows the routed design of run `A` (from its final database, by
+`scripts/layout_picture.py`): standard-cell density per 2.16 um bin, the
+twelve macros, the MAC's notch, pins by edge and the 13 supply bumps as run
+`A` placed them. The supply straps are left out on purpose; the IR maps show
+the grid.
 
 ## Status
 
@@ -127,25 +127,27 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/vfv.toml --only lock,design,bench,coverage,mutants`,
-the flow from synthesis through detailed placement with the floorplan and scan
-check (`scripts/check_floorplan.tcl`, which must fail on two bad inputs: a pin
-on the notch and a cut scan link), and `signoff run --early` on the placed
-database. It took 24 minutes at 8 threads in a clean clone with an empty HOME
-(commit `9e2c0f9`). Other targets are listed
-below.
+It runs `signoff run signoff/vfv.toml --only lock,design,bench,coverage,mutants`
+(with the table comparison bench) beside the flow from synthesis through
+detailed placement, then the floorplan and scan check
+(`scripts/check_floorplan.tcl`, which must fail on two bad inputs: a pin on the
+notch and a cut scan link) beside `signoff run --early` on the placed
+database. It took 13 minutes (4 threads for the flow, 4 for the checks beside
+it) in a clean clone with an empty HOME (commit `472aa0f`). Other targets are
+listed below.
 
 | Target | Action |
 |---|---|
 | `make bench` | Bench runs on the RTL under `signoff` |
 | `make model` | Both Murphi models (about 3 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, results under `build/flow` |
-| `make signoff` | Every stage from the committed files, the whole sign-off run, then the own checks (about 4 hours at 8 threads) |
-| `make check-final`, `scan-sim`, `xprop-sim`, `slvt-share`, `clock-arrival`, `ir-map` | Own checks on the final database or netlist |
+| `make signoff` | Every stage from the committed files, the routed ECO (variant `eco`), the whole sign-off run, then the own checks and the views (about 4.5 hours at 8 threads) |
+| `make eco` | Slew, setup and hold repair on a copy of the routed database with extracted parasitics, routed again, as variant `eco` |
+| `make check-final`, `scan-sim`, `xprop-sim`, `slvt-share`, `clock-arrival`, `clock-slew`, `ir-map` | Own checks on the final database or netlist |
+| `make table-compare` | Bench runs with every table compared with the reference model (also an extra bench of the sign-off run) |
 | `make cases` | Every own check on its bad input, each of which must fail |
-| `make views` | Hand-off views into `build/views` (integration notes) |
-| `make eco` | Hold repair on a copy of the routed database, as variant `eco` (written, not yet run as a whole) |
-| `make picture`, `layout-picture` | Placement picture `runs/placed.png`, routed picture `runs/routed.png` |
+| `make views`, `integrator-check` | Hand-off views into `build/views`, and the integrator's consistency check of them (integration notes) |
+| `make picture`, `layout-picture` | Placement picture `runs/placed.png`, layout picture `runs/routed.png` from the final database |
 
 `build/` is created by the flow. A link to a folder outside the checkout works
 as well.

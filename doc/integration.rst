@@ -57,24 +57,37 @@ notch. The block uses no bump over the MAC.
 --------------
 
 Supply enters only from the package's 50 um bump array, in a VDD and VSS
-checkerboard. The bump map gives the phase at which the chip must place the
-slice: a bump of the named net must sit at the block origin plus the phase,
-and every other bump position follows at the pitch. The values below are those
-of the bump map written from run A's database. The closure work may change the
-phase, and the bump map of the views is the reference.
+checkerboard. The block is placed so that bump centres lie at (25 + 50 i,
+25 + 50 j) um from its origin, VDD where i + j is even. It uses the bumps whose
+centres are at least 10 um inside the L: seven VDD and six VSS at the outline in
+use. The arm below the notch uses VDD at (225, 25) and (175, 75) um and VSS at
+(175, 25) and (225, 75) um, and no bump over the MAC is used. The phase was
+chosen from the IR map: rows at y = 25, 75 and 125 um put the last row 35 um
+from the north edge, where the worst drop lay, instead of 45 um, and keep four
+bumps in the arm. A row at 135 um would have left the arm two.
 
-=========================  =============================  =======
-Item                       Value                          Run
-=========================  =============================  =======
-Pitch                      50 um                          A
-Phase                      (25, 15) um, VDD               A
-Bumps used                 7 VDD, 6 VSS                   A
-Pads                       20 um squares on M9            A
-=========================  =============================  =======
+Each bump is drawn as the M9 supply straps of its net inside its 20 um
+footprint, two or three strips 2 um wide. These strips are the bump's pins in
+the layout and the abstract, one port a bump. The other rail's M9 straps pass
+between them inside the footprint, so the package bump must contact the pin
+strips only. The bump map of the views gives each footprint for the final
+outline and is the reference.
 
-The integrator's check of section 10 places the block in a top level whose VDD
-bumps lie at (50 I, 50 J) um with I + J even. With run A's phase the block
-origin goes to (25, 35) um there.
+=========================  =============================  ======================
+Item                       Value                          Source
+=========================  =============================  ======================
+Pitch                      50 um                          flow settings
+Phase                      (25, 25) um, VDD               flow settings
+Bumps used                 7 VDD, 6 VSS                   flow settings
+Pins                       2 um M9 strips in a 20 um      flow settings
+                           footprint
+=========================  =============================  ======================
+
+Run A was built with the earlier phase of (25, 15) um and 20 um square pads,
+which broke M9's width rule. The integrator's check of section 10 places the
+block in a top level whose VDD bumps lie at (50 I, 50 J) um with I + J even.
+With the phase of (25, 25) um the block origin goes to (25, 25) um there (with
+run A's, (25, 35) um).
 
 3. Pins
 =======
@@ -276,11 +289,16 @@ VSS drop                           37.0 mV, 5.29% (estimate)
 Limit                              3% a rail, 21 mV
 =================================  ====================================
 
-Run A misses the 3% limit on both rails, and sign-off's own IR check of the
-same database gives 3.34% (VDD) and 4.14% (VSS) at the peak against 2.4%. The
-worst drop lies over the SRAM clock buffers along the north edge, where the
-bump array has no row. The new
-grid may change every figure here. The chip's share of the IR drop adds to the
+Run A's own map counted the cells' Liberty power twice (the solver adds
+OpenSTA's power to the power that the script set), so its figures above are
+about 1.9 times too high per mW. Sign-off's IR check of the same database gave
+3.34% (VDD) and 4.14% (VSS) at the workload against 2.4%, with the SRAM
+estimates then added on top of the fakeram views' own power. The committed
+grid (M5 straps at half the pitch, the new phase, strip pins) was solved on a
+test database made from run A's final database with its supply wiring rebuilt:
+sign-off's IR check gave 1.28% (VDD) and 1.73% (VSS) at 62.5 mW, and the
+corrected own map 1.35% and 1.74% at 69.5 mW (estimate). These figures are not
+yet from a routed run of the new grid. The chip's share of the IR drop adds to the
 block's, so the chip must budget its own drop beside the 3% of the block.
 
 9. Hand-off views

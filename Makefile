@@ -46,7 +46,7 @@ table_build = verilator --binary --timing --timescale 1ns/1ps -j $(TABLE_JOBS) -
                 --Mdir $(1)/obj -o ../bench --top-module vfv_tb $(TABLE_MODELS) \
                 $(patsubst rtl/%,$(2)/%,$(shell cat rtl/filelist.f)) $(TABLE_BENCH) > $(1)/build.log 2>&1
 
-.PHONY: table-compare table-compare-case
+.PHONY: table-compare table-compare-case way-choice-case
 
 # every bench run with the comparison at its end and after the drains
 table-compare:
@@ -71,6 +71,21 @@ table-compare-case:
 	grep -q 'table comparison at the end of the run: .* entries differ' $(TABLE_WORK)/case/run.log
 	grep -q 'BENCH FAIL' $(TABLE_WORK)/case/run.log
 	@echo "table-compare-case: the comparison failed on the count fault, as it must"
+
+# way choice faults that the dialog and media runs must catch
+way-choice-case:
+	@for fault in dialog_closing_view3:dialogs dialog_oldest_way0:media; do \
+	  name=$${fault%%:*}; test=$${fault##*:}; work=$(TABLE_WORK)/$$name; \
+	  rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/rtl || exit 1; \
+	  patch -s -d $$work -p1 < tests/cases/$$name.patch || exit 1; \
+	  $(call table_build,$$work,$$work/rtl) || exit 1; \
+	  timeout 120 $$work/bench +verilator+seed+1 +test=$$test > $$work/run.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$work/run.log && grep -q '^ERROR.*verdict expected' $$work/run.log; then \
+	    echo "way-choice-case: test=$$test failed on $$name, as it must"; \
+	  else \
+	    echo "way-choice-case: test=$$test missed $$name, see $$work/run.log"; exit 1; \
+	  fi; \
+	done
 
 # -----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -163,7 +178,7 @@ signoff: eco
 
 # bad inputs that each own check must fail on
 cases: check-floorplan-case scan-sim-case xprop-sim-case slvt-share-case clock-arrival-case ir-map-case views-case \
-       integrator-check-case table-compare-case
+       integrator-check-case table-compare-case way-choice-case
 
 check-final:
 	$(MAKE) --no-print-directory check-floorplan VFV_CHECK_DB=$(VFV_RESULTS)/6_final.odb

@@ -1183,6 +1183,20 @@ package vfv_bench_pkg;
         fail($sformatf("found only %0d Call-IDs for dialog set %0d", callids.size(), index));
     endfunction
 
+    // Call-IDs of one dialog set of at most 12 characters, so that each short
+    // message of theirs takes two beats and back-to-back messages issue two
+    // cycles apart
+    function void two_beat_callids(bit [7:0] index, int count, ref string callids[$]);
+      string found[$];
+      callids.delete();
+      while (callids.size() < count && errors == 0) begin
+        dialog_set_callids(index, count, shadow_seed, 1, found);
+        foreach (found[i])
+          if (found[i].len() <= 12 && callids.size() < count)
+            callids.push_back(found[i]);
+      end
+    endfunction
+
     // -------------------------------------------------------------------------
     // Configuration, tick and registers
     // -------------------------------------------------------------------------
@@ -1719,6 +1733,40 @@ package vfv_bench_pkg;
       send(sip_packet("ack.sip", callids[0], 0, 0, OUT_OF_STATE));
       send(sip_packet("cancel.sip", callids[3], 0, 0, UNKNOWN_DIALOG));
       send(sip_packet("options.sip", callids[4], 0, 0, ADMIT_SIP));
+
+      // Full set, three messages back to back: a new INVITE that sees one write
+      // pending and another just posted takes the way that one of them closed.
+      drain();
+      two_beat_callids(free_dialog_set(), 7, callids);
+      for (int i = 0; i < 4; i++)
+        send(sip_packet("short_invite.sip", callids[i], 0, 0, ADMIT_SIP, 28));
+      drain();
+
+      // way 2 closed by the pending write
+      send(sip_packet("short_cancel.sip", callids[2], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_options.sip", callids[1], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_invite.sip", callids[4], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_options.sip", callids[0], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_options.sip", callids[2], 0, 0, UNKNOWN_DIALOG, 28));
+      drain();
+
+      // way 3 closed by the pending write
+      send(sip_packet("short_cancel.sip", callids[3], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_options.sip", callids[0], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_invite.sip", callids[5], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_options.sip", callids[1], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_options.sip", callids[3], 0, 0, UNKNOWN_DIALOG, 28));
+      drain();
+
+      // way 3 closed by the posted write
+      send(sip_packet("short_options.sip", callids[1], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_cancel.sip", callids[5], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_invite.sip", callids[6], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_options.sip", callids[1], 0, 0, ADMIT_SIP, 28));
+      send(sip_packet("short_options.sip", callids[5], 0, 0, UNKNOWN_DIALOG, 28));
+      for (int i = 0; i < 7; i++)
+        if (i != 2 && i != 3 && i != 5)
+          send(sip_packet("short_options.sip", callids[i], 0, 0, ADMIT_SIP, 28));
       drain();
       check_counters();
     endtask
@@ -1884,6 +1932,7 @@ package vfv_bench_pkg;
       bit [15:0] other_port;
       vfv_packet packet;
       int        victim;
+      int        age_order[4] = '{1, 0, 3, 2};
 
       configure(FROZEN_TICKS, 12'd4095, 14'h3fff);
       drain();
@@ -2069,6 +2118,41 @@ package vfv_bench_pkg;
         if (i != 2 && i != 4)
           send(rtp_packet(addrs[i], ports[i], 64, ADMIT_RTP));
       drain();
+
+      // Full dialog set, every way idle, refreshed in the order 1, 0, 3, 2
+      // more than one activity unit apart. Each new INVITE replaces the oldest
+      // way, which RTP to the old offers shows. The refreshes and the INVITEs
+      // are spaced so that the way choice uses the set as read. A tick of 16
+      // cycles keeps the estimated tick within the one tick that the bucket
+      // comparison allows.
+      configure(24'd16, 12'd4095, 14'd1);
+      drain();
+      dialog_set_callids(free_dialog_set(), 8, shadow_seed, 1, callids);
+      addrs.delete();
+      ports.delete();
+      for (int i = 0; i < 8; i++) begin
+        new_endpoint(addr, port);
+        addrs.push_back(addr);
+        ports.push_back(port);
+      end
+      for (int i = 0; i < 4; i++)
+        send(sip_packet("short_invite_sdp.sip", callids[i], addrs[i], ports[i], ADMIT_SIP, 28));
+      drain();
+      foreach (age_order[k]) begin
+        step(1100);
+        send(sip_packet("short_options.sip", callids[age_order[k]], 0, 0, ADMIT_SIP, 28));
+        drain();
+      end
+      step(1100);
+      foreach (age_order[k]) begin
+        send(sip_packet("short_invite_sdp.sip", callids[4 + k], addrs[4 + k], ports[4 + k], ADMIT_SIP, 28));
+        drain();
+        send(rtp_packet(addrs[age_order[k]], ports[age_order[k]], 64, UNKNOWN_MEDIA));
+        send(rtp_packet(addrs[4 + k], ports[4 + k], 64, ADMIT_RTP));
+        for (int j = k + 1; j < 4; j++)
+          send(rtp_packet(addrs[age_order[j]], ports[age_order[j]], 64, ADMIT_RTP));
+        drain();
+      end
       configure(FROZEN_TICKS, 12'd4095, 14'h3fff);
       check_counters();
       check_irq();

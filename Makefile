@@ -79,6 +79,26 @@ table-compare-case:
 model:
 	$(MAKE) -f model/Makefile
 
+# planted faults in the early dialog compare, which the pipeline model must catch
+MODEL_CASES = model_early_without_post:early.set.differs model_wrapped_always_idle:idle.compares.disagree
+
+.PHONY: model-case
+model-case:
+	@command -v rumur > /dev/null || { echo "rumur not found (apt package rumur)"; exit 1; }
+	@for case in $(MODEL_CASES); do \
+	  name=$${case%%:*}; expect=$${case#*:}; work=build/model-case/$$name; \
+	  rm -rf $$work && mkdir -p $$work/model && cp model/pipeline.m $$work/model/ || exit 1; \
+	  patch -s -d $$work -p1 < tests/cases/$$name.patch || exit 1; \
+	  rumur --threads 2 --deadlock-detection stuttering $$work/model/pipeline.m -o $$work/pipeline.c || exit 1; \
+	  $(CC) -O2 -mcx16 -o $$work/pipeline $$work/pipeline.c -lpthread || exit 1; \
+	  timeout 600 $$work/pipeline > $$work/run.log 2>&1; \
+	  if grep -q "$$expect" $$work/run.log && ! grep -q 'No error found' $$work/run.log; then \
+	    echo "model-case: $$name failed as it must"; \
+	  else \
+	    echo "model-case: $$name was not caught, see $$work/run.log"; exit 1; \
+	  fi; \
+	done
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------

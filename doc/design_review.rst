@@ -251,3 +251,152 @@ its counterexample is a bench case.
      - ``test=dialogs``, with the late INVITE dropped while the dialog is
        still ``CLOSING``.
 
+
+3. Review of the early dialog compare
+=====================================
+
+The dialog table's tag and idle compares were moved from X1 to the read-data
+cycle (VFV slice design specification, sections 3.3 and 4.2). The change was
+reviewed against the requirements and the changed sections alone, and its
+findings are E1 to E13 below. The fixes are in VFV slice design
+specification, sections 4.1, 4.2, 4.5, 4.7 and 9.2, and no RTL change was
+needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The width and period of the tick counter and its link to the 14-bit
+       activity were not given. With a 20-bit now, an activity above now
+       would never be seen as wrapped past 16,383.
+     - Serious
+     - None needed in the RTL. The tick counts every ``TOKEN_PERIOD``
+       cycles and wraps at 2^20 (VFV slice interface and behaviour, section
+       3.5), and the activity holds its bits 19:6 (section 3.4 there).
+       Section 4.2 of the specification now states that the compares use
+       the same bits of the message's own tick.
+     - Pipeline model, idle compares at two bits against the subtraction.
+       ``test=media``, full dialog set with ``TOKEN_PERIOD`` 4 and
+       ``IDLE_LIMIT`` 2.
+   * - E2
+     - Wrapped was taken to mean old enough. With ``IDLE_LIMIT`` 100, now 5
+       and activity 16,380 the way has been idle for 9 units and must not be
+       replaced.
+     - Serious
+     - None needed in the RTL, which tests the activity against
+       ``now - IDLE_LIMIT`` modulo 2^14 and treats now below the limit
+       apart. Section 4.2 of the specification gives the test, which is the
+       rule of VFV slice interface and behaviour, section 3.4.
+     - Pipeline model, idle compares for every activity, now and limit.
+       ``make model-case`` with wrapped taken as idle. Bench case of a set
+       filled just before the wrap and a fifth INVITE after it, with limits
+       100 and 9: open, test to be written.
+   * - E3
+     - A dialog idle for 2^14 units or more looks young again.
+     - Moderate
+     - None. Idle time is modulo 2^14 units (VFV slice interface and
+       behaviour, section 3.4). Section 4.5 of the specification gives the
+       wrap time, 2^20 ticks or 1.05 s at the reset ``TOKEN_PERIOD``.
+     - Pipeline model, idle compares through every wrap. Bench case of a
+       dialog idle for 2^14 units and more: open, test to be written. The
+       tick cannot be preset, so the case needs 2^20 cycles at
+       ``TOKEN_PERIOD`` 1.
+   * - E4
+     - The outcome at ``IDLE_LIMIT`` 0, 16,383 and above was not stated.
+     - Moderate
+     - None. The register holds bits 13:0 only (VFV slice interface and
+       behaviour, section 6), so no larger limit exists. At 0 every way is
+       old enough, and at 16,383 only a way idle for exactly 16,383 units,
+       by the rule of section 3.4 there.
+     - Pipeline model, limits 0 and 3 at two bits. ``test=backpressure``
+       reads back 0x3FFF after a write of all ones. Bench cases at the
+       borderline ages for limits 0 and 16,383: open, test to be written.
+   * - E5
+     - The sample points of now and ``IDLE_LIMIT`` were not defined, for a
+       write or an ``axil_rst_n`` that lands while a message is decided.
+     - Moderate
+     - Section 4.2 of the specification now states them. Now is the tick of
+       the message's last beat. ``IDLE_LIMIT`` is taken in R+1 and changes
+       at the edge that raises ``s_axil_bvalid``, so a message already
+       accepted at the write response can take either value.
+     - ``test=resets``, ``IDLE_LIMIT`` read back after ``axil_rst_n``. Bench
+       case stepping the write and the reset across R-1 to R+3 of a message
+       at the borderline age: open, test to be written.
+   * - E6
+     - The four sets of the early compare were not named. An older BYE that
+       makes way w ``CLOSING`` in the younger INVITE's R+1, and an older
+       INVITE that takes way w with the younger message's tag, were open.
+     - Moderate
+     - Section 4.2 of the specification now names the four sets and the
+       fields that each write gives. Both cases select the set with the
+       posted write, so the INVITE takes the ``CLOSING`` way and the message
+       hits way w.
+     - Pipeline model, early set and choice equal to the whole-set merge at
+       X1 in every state. ``make model-case`` with the posted write left
+       out. ``test=media``, CANCEL and then an INVITE into the full set back
+       to back. ``test=bucket``, four new dialogs of one set back to back.
+   * - E7
+     - Tie-breaks between free ways, ``CLOSING`` ways and equal activities
+       were not in the changed text.
+     - Moderate
+     - None. VFV slice interface and behaviour, section 3.4, takes the
+       lowest-numbered way in each case, and the compares keep that order.
+     - Pipeline model, equal activities at two bits. Bench cases of four
+       INVITEs in one tick and a fifth at ``IDLE_LIMIT`` 0, and of two
+       ``CLOSING`` ways in one set: open, test to be written.
+   * - E8
+     - Nothing said that an issued job never waits between R and X2 under
+       ``m_axis_tready`` backpressure or a full verdict queue.
+     - Moderate
+     - Section 4.1 of the specification now states that issue is the only
+       point at which a job waits. The verdict queue has an entry for every
+       beat of the egress buffer, so it needs no issue condition.
+     - ``test=backpressure``, with SIP and RTP traffic under a toggling,
+       random and long-stopped ``m_axis_tready``. Bench case with the ready
+       low at each offset from R to R+3 of a message whose set has a
+       colliding post: open, test to be written.
+   * - E9
+     - A post that coalesces into an entry that drains in the same cycle had
+       no stated outcome (messages of one dialog issued at R, R+2 and R+4).
+     - Minor
+     - Section 4.2 of the specification now states it. The post becomes the
+       new pending write, the older one reaches the SRAM, and a merge takes
+       the pending write first.
+     - Pipeline model. ``test=bucket``, one dialog at every spacing with
+       exact token counts. ``make table-compare`` on the final tables.
+   * - E10
+     - None. The ordering holds when at most one dialog write is pending at
+       any SIP message's R+1.
+     - None
+     - The pipeline model checks that invariant, and the dialog table
+       asserts that a post never meets an undrained write.
+     - Pipeline model, invariant of one pending dialog write. A bench build
+       with the RTL assertions enabled: open.
+   * - E11
+     - The pipeline model carried the new scheme without checking it
+       against the merge of the whole set at X1.
+     - Minor
+     - The model now compares the early set and way choice with the
+       whole-set merge at X1, and the idle compares with the subtraction at
+       two bits of activity for every limit.
+     - ``make model``. ``make model-case`` with two planted faults.
+   * - E12
+     - None. The latency targets are still met.
+     - None
+     - None needed. No cycle was added (VFV slice design specification,
+       section 3.3).
+     - ``test=workload``, which measures 14 cycles for the SIP verdict.
+   * - E13
+     - No timing budget was given for the new R+1 logic.
+     - Minor
+     - Section 9.2 of the specification now gives it as an estimate, 408 ps
+       of logic on the synthesized netlist at SS against the 590 ps left
+       after the fakeram.
+     - Setup of the synthesized netlist at SS with ideal clocks. Sign-off
+       timing of the next routed run.

@@ -240,6 +240,12 @@ does not issue a SIP message unless the media window has room for three updates
 and the count writes in flight, nor an RTP packet without room for its count
 write.
 
+Issue is the only point at which a job waits. From R on, every stage of a job
+advances each cycle, and its verdict needs no room downstream, because the
+verdict beat entered the egress buffer in cycle 1 and the verdict queue has an
+entry for every beat of the buffer. ``m_axis_tready`` stops only the egress,
+and reaches the engine through the ingress stall of section 3.4.
+
 4.2 Write windows and forwarding
 --------------------------------
 
@@ -247,25 +253,62 @@ Each table has a write window. Posted writes (index, way and data) are kept in
 decision order and coalesced per location, so a later write to an index and way
 replaces the data of the pending one. A pending write drains to its SRAM in any
 cycle in which that table does not read, and after its drain it stays visible
-for forwarding for two more cycles.
+for forwarding for two more cycles. In the dialog and rate windows, a write
+posted in the cycle in which the pending write of its location drains becomes
+the new pending write, and the older one still reaches the SRAM. A merge takes
+the pending write ahead of a drained copy of the same location.
 
 A merge takes, for each way, the pending or recently drained write of that
 index and way, else the SRAM read data. The dialog and rate merge is at X1
 (R+2). The media merge of a lookup runs in R+1 and R+2. Every merge at R+2
 includes the writes posted up to R+1.
 
-The dialog merge takes its compares one cycle early. In R+1 the tag and idle
-of every way are compared as read, as the pending write and as the write that
-X2 posts in that cycle, and the free, closing and hit ways are found for each
-of the four sets that those two writes can make. X1 selects one set once the
-post is known and makes the way choice from the selected compares. A pending
-write that drains in R+1 and one that stays pending to R+2 give the same set,
-and the older write drains no later than the cycle of a new post, so the
-choice is the one that a merge of the whole set at X1 would make. The pipeline
-model (section 4.7) merges the dialog set in R+1 and the write posted in R+1 at
-X1 in the same way. The idle compares use the stored activity without a
-subtraction. An activity above the current tick has wrapped, and its idle time
-is longer than that of any activity that has not.
+The dialog merge takes its compares one cycle early. In R+1 the valid bit,
+tag, state and activity of every way are taken from the read word, from the
+pending write and from the write that X2 posts in that cycle, each write only
+when it is for the message's index. Four sets can result: the ways as read,
+the read ways with the pending write in its way, the read ways with the posted
+write in its way, and the read ways with both, where the posted write takes a
+shared way. A written entry is always valid, because only an admitted message
+posts a dialog write. For each set the hit way and the lowest free and lowest
+``CLOSING`` ways are found, and the idle order of every pair of ways and the
+idle limit of every way are compared. Whether each write is for the index is
+also known in R+1, so X1 selects one set and makes the way choice from its
+compares. The state and media pointers of the chosen way come from the read
+word, in which a pending write for the index has replaced its way, and from the
+posted write, which X1 takes from the window.
+
+The dialog window holds at most one write. SIP issues are two cycles apart and
+a write drains in any cycle without a read, so an older write drains no later
+than the cycle of a new post. A pending write that drains in R+1 and one that
+stays pending to R+2 therefore give the same set, and the choice is the one
+that a merge of the whole set at X1 would make. The pipeline model (section
+4.7) checks both statements in every state that it reaches.
+
+The idle compares take now as bits 19:6 of the message's own tick, which its
+scan result carries, and ``IDLE_LIMIT`` as it stands in R+1. They use the
+stored activity without a subtraction. An activity above now has wrapped, and
+its idle time is longer than that of any activity that has not. Between two
+activities on the same side of now, the lower one has been idle longer. A way
+has been idle for at least ``IDLE_LIMIT`` in the cases below.
+
+=========================  ==================================================
+Now                        Activity
+=========================  ==================================================
+``now >= IDLE_LIMIT``      Wrapped, or at most ``now - IDLE_LIMIT``
+``now < IDLE_LIMIT``       Wrapped, and at most ``now - IDLE_LIMIT + 2^14``
+=========================  ==================================================
+
+This is the rule ``(now - activity) mod 2^14 >= IDLE_LIMIT`` of VFV slice
+interface and behaviour, section 3.4. A wrapped activity is therefore not
+always old enough. With ``IDLE_LIMIT`` at 100 and now at 5, an activity of
+16,380 has been idle for 9 units and its way is not replaced.
+
+``IDLE_LIMIT`` changes at the ``axil_clk`` edge that raises ``s_axil_bvalid``,
+and returns to 0x3FFF during ``axil_rst_n``. A message whose R+1 falls after
+that edge uses the new value. R+1 comes at least 7 cycles after the last beat,
+and later when older jobs queue, so a message whose last beat is accepted
+before the write response can take either value.
 
 The media valid flops are updated in the cycle in which the media updates are
 posted, and are read by the next SIP message at its X1.
@@ -361,8 +404,11 @@ must implement them in one decision.
 A new INVITE that finds its dialog set full replaces a ``CLOSING`` dialog, or
 else the dialog whose last activity is oldest, provided that it has been idle
 for at least ``IDLE_LIMIT``. The replaced dialog's media entries are removed in
-the same decision, so that decision makes up to three media updates. Otherwise the
-INVITE is dropped with ``DIALOG_FULL`` (S3).
+the same decision, so that decision makes up to three media updates. Otherwise
+the INVITE is dropped with ``DIALOG_FULL`` (S3). Idle time is counted modulo
+2^14 units of 64 ticks, that is 2^20 ticks or 1.05 s at the reset value of
+``TOKEN_PERIOD``, so a dialog idle for longer is seen as idle for the remainder
+only.
 
 When a side's media pointer is valid and its media index equals that of the new
 endpoint, the entry is rewritten in place. Otherwise the old entry is removed
@@ -397,7 +443,9 @@ and D = 2. In the dialog model a message that a state does not expect is an
 error. The pipeline model steps cycle by cycle with all three tables and only
 the stalls and forwarding stated in sections 4.1 and 4.2. Both models check
 ownership, data, order and deadlock. ``make model`` runs them outside CI, and
-each counterexample becomes a bench test.
+each counterexample becomes a bench test. The pipeline model also checks the
+dialog table's idle compares against the subtraction for four ways and every
+activity, now and limit at a width of two bits, so that every wrap is reached.
 
 5. Clocks and resets
 ====================
@@ -785,6 +833,14 @@ Register to fakeram        888.8   25     10     76.7       50     727    692
 
 All figures are in ps. The fakeram rows are estimates. Launch is the clock to
 output time with its derate.
+
+The read-data cycle of the dialog table (R+1) is a fakeram to register path.
+Its logic is a 24-bit tag equality and a 14-bit compare tree for each pair of
+the six activity sources (four ways as read, the pending and the posted
+write), with the encode of the four sets behind them. On the synthesized
+netlist at SS, with ideal clocks and no wire load, this logic takes 408 ps of
+the 590 ps left, which leaves 182 ps for wire and buffers. X1 then takes
+486 ps from its registers. Both figures are estimates.
 
 9.3 Port budgets
 ----------------

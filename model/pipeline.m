@@ -11,6 +11,8 @@
 const
   REQUESTS        : 7;
   BURST           : 2;
+  ACTIVITY        : 4;
+  IDLE_LIMIT      : ACTIVITY - 1;   -- reset value, the largest
   WINDOW_MESSAGES : 2;
   WINDOW_ENTRIES  : 4;
   VISIBLE         : 2;
@@ -27,6 +29,9 @@ type
   seq_t      : 0..REQUESTS - 1;
   count_t    : 0..3;
   tick_t     : 0..1;
+  activity_t : 0..ACTIVITY - 1;
+  compare_t  : 0..3;
+  activity_list_t : array [compare_t] of activity_t;
   age_t      : 0..3;
   update_t   : 0..2;
 
@@ -49,11 +54,12 @@ type
   end;
 
   dialog_t   : record
-    valid  : boolean;
-    id     : dialog_id;
-    state  : state_t;
-    offer  : pointer_t;
-    answer : pointer_t;
+    valid    : boolean;
+    id       : dialog_id;
+    state    : state_t;
+    offer    : pointer_t;
+    answer   : pointer_t;
+    activity : activity_t;
   end;
 
   rate_t     : record
@@ -106,6 +112,13 @@ type
   rate_drained_t   : array [way_t] of record age : age_t; data : rate_t;   end;
   media_drained_t  : array [way_t] of record age : age_t; data : media_t;  end;
 
+  -- way choice of a SIP message, taken in the read-data cycle
+  choice_t   : record
+    hit      : boolean;
+    allocate : boolean;
+    way      : way_t;
+  end;
+
   slot_t     : record
     busy     : boolean;
     request  : request_t;
@@ -113,6 +126,9 @@ type
     done     : boolean;
     expected : reason_t;
     reason   : reason_t;
+    read     : dialog_set_t;
+    view     : dialog_set_t;
+    early    : choice_t;
     dialogs  : dialog_set_t;
     rates    : rate_set_t;
     media    : media_set_t;
@@ -164,6 +180,7 @@ function dialog_equal(a : dialog_t; b : dialog_t) : boolean;
 begin
   return a.valid = b.valid
          & (!a.valid | (a.id = b.id & a.state = b.state
+                        & a.activity = b.activity
                         & pointer_equal(a.offer, b.offer)
                         & pointer_equal(a.answer, b.answer)));
 end;
@@ -269,6 +286,130 @@ begin
   end;
 end;
 
+-- -----------------------------------------------------------------------------
+-- Dialog way choice
+-- -----------------------------------------------------------------------------
+
+function idle_time(now : activity_t; activity : activity_t) : activity_t;
+begin
+  return (now + ACTIVITY - activity) % ACTIVITY;
+end;
+
+-- Oldest of the first count ways by idle time, lowest on a tie, and whether it
+-- has been idle for the limit
+procedure oldest_by_age(now : activity_t; limit : activity_t;
+                        activity : activity_list_t; count : 1..4;
+                        var way : compare_t; var eligible : boolean);
+begin
+  way := 0;
+  for w : compare_t do
+    if w < count then
+      if idle_time(now, activity[w]) > idle_time(now, activity[way]) then
+        way := w;
+      end;
+    end;
+  end;
+  eligible := idle_time(now, activity[way]) >= limit;
+end;
+
+-- The same as the dialog table takes it, on the stored activity without a
+-- subtraction. An activity above now has wrapped.
+procedure oldest_by_compare(now : activity_t; limit : activity_t;
+                            activity : activity_list_t; count : 1..4;
+                            var way : compare_t; var eligible : boolean);
+var reached : boolean;
+    edge    : activity_t;
+    wrapped : array [compare_t] of boolean;
+    oldest  : boolean;
+    longer  : boolean;
+    found   : boolean;
+begin
+  reached  := now >= limit;
+  edge     := (now + ACTIVITY - limit) % ACTIVITY;
+  eligible := false;
+  for w : compare_t do
+    if w < count then
+      wrapped[w] := activity[w] > now;
+      eligible   := eligible
+                    | (reached & (wrapped[w] | !(activity[w] > edge)))
+                    | (!reached & wrapped[w] & !(activity[w] > edge));
+    end;
+  end;
+
+  -- longer than every lower way and not shorter than any higher one
+  found := false;
+  for w : compare_t do
+    if w < count then
+      oldest := true;
+      for v : compare_t do
+        if v < count & v != w then
+          if v < w then
+            longer := (wrapped[w] & !wrapped[v])
+                      | (wrapped[w] = wrapped[v] & activity[v] > activity[w]);
+            oldest := oldest & longer;
+          else
+            longer := (wrapped[v] & !wrapped[w])
+                      | (wrapped[v] = wrapped[w] & activity[w] > activity[v]);
+            oldest := oldest & !longer;
+          end;
+        end;
+      end;
+      if oldest then
+        assert !found "two oldest ways";
+        found := true;
+        way   := w;
+      end;
+    end;
+  end;
+  assert found "no oldest way";
+end;
+
+-- Way choice on the whole set: the hit way, else the lowest free way, else the
+-- lowest CLOSING way, else the oldest way when it has been idle for the limit
+function choose(request : request_t; dialogs : dialog_set_t) : choice_t;
+var choice   : choice_t;
+    activity : activity_list_t;
+    oldest   : compare_t;
+    eligible : boolean;
+begin
+  undefine choice;
+  choice.hit      := false;
+  choice.allocate := false;
+  for w : way_t do
+    if !choice.hit & dialogs[w].valid & dialogs[w].id = request.dialog then
+      choice.hit := true;
+      choice.way := w;
+    end;
+  end;
+  if choice.hit then return choice; end;
+
+  for w : way_t do
+    if !choice.allocate & !dialogs[w].valid then
+      choice.allocate := true;
+      choice.way      := w;
+    end;
+  end;
+  for w : way_t do
+    if !choice.allocate & dialogs[w].state = CLOSING then
+      choice.allocate := true;
+      choice.way      := w;
+    end;
+  end;
+  if choice.allocate then return choice; end;
+
+  activity[2] := 0;
+  activity[3] := 0;
+  for w : way_t do
+    activity[w] := dialogs[w].activity;
+  end;
+  oldest_by_age(request.now, IDLE_LIMIT, activity, 2, oldest, eligible);
+  if eligible then
+    choice.allocate := true;
+    choice.way      := oldest;
+  end;
+  return choice;
+end;
+
 procedure decide(request : request_t;
                  var dialogs : dialog_set_t; var rates : rate_set_t;
                  var valid : valid_set_t; var reason : reason_t;
@@ -276,12 +417,12 @@ procedure decide(request : request_t;
                  var updates : update_list_t);
 var hit     : boolean;
     way     : way_t;
+    choice  : choice_t;
     level   : 0..BURST + 1;
     entry   : dialog_t;
     flops   : valid_set_t;
     full    : boolean;
     admit   : boolean;
-    found   : boolean;
 begin
   for w : way_t do
     dialog_written[w] := false;
@@ -294,13 +435,11 @@ begin
   full  := false;
   flops := valid;
 
-  -- tag compare
-  hit := false;
-  for w : way_t do
-    if dialogs[w].valid & dialogs[w].id = request.dialog then
-      hit := true;
-      way := w;
-    end;
+  -- tag compare and way allocation
+  choice := choose(request, dialogs);
+  hit    := choice.hit;
+  if hit | choice.allocate then
+    way := choice.way;
   end;
 
   -- new dialog
@@ -310,20 +449,7 @@ begin
       return;
     end;
 
-    found := false;
-    for w : way_t do
-      if !found & !dialogs[w].valid then
-        found := true;
-        way := w;
-      end;
-    end;
-    for w : way_t do
-      if !found & dialogs[w].state = CLOSING then
-        found := true;
-        way := w;
-      end;
-    end;
-    if !found then
+    if !choice.allocate then
       reason := DIALOG_FULL;
       return;
     end;
@@ -334,9 +460,10 @@ begin
       remove_pointer(entry.answer, flops, updates);
     end;
     undefine entry;
-    entry.valid := true;
-    entry.id    := request.dialog;
-    entry.state := CALLING;
+    entry.valid    := true;
+    entry.id       := request.dialog;
+    entry.state    := CALLING;
+    entry.activity := request.now;
     entry.offer.valid  := false;
     entry.answer.valid := false;
     enter(request.endpoint, entry.offer, flops, updates, full);
@@ -415,6 +542,7 @@ begin
   rate_written[way] := true;
   if admit then
     reason := ADMIT_SIP;
+    entry.activity      := request.now;
     dialogs[way]        := entry;
     dialog_written[way] := true;
     valid               := flops;
@@ -499,6 +627,73 @@ begin
       end;
     end;
   end;
+end;
+
+-- The set that the dialog table compares in the read-data cycle: the ways as
+-- read, replaced by the pending write and then by the write posted in that
+-- cycle
+procedure early_view(read : dialog_set_t; posted : dialog_set_t;
+                     written : written_t; var view : dialog_set_t);
+begin
+  for w : way_t do
+    view[w] := read[w];
+    if dialog_window[w].pending then
+      view[w] := dialog_window[w].data;
+    end;
+    if written[w] then
+      view[w] := posted[w];
+    end;
+  end;
+end;
+
+-- Way choice on that set, with the idle compares of the dialog table
+function early_choice(request : request_t; view : dialog_set_t) : choice_t;
+var choice   : choice_t;
+    activity : activity_list_t;
+    oldest   : compare_t;
+    eligible : boolean;
+begin
+  undefine choice;
+  choice.hit      := false;
+  choice.allocate := false;
+  for w : way_t do
+    if !choice.hit & view[w].valid & view[w].id = request.dialog then
+      choice.hit := true;
+      choice.way := w;
+    end;
+  end;
+  if choice.hit then return choice; end;
+  for w : way_t do
+    if !choice.allocate & !view[w].valid then
+      choice.allocate := true;
+      choice.way      := w;
+    end;
+  end;
+  for w : way_t do
+    if !choice.allocate & view[w].state = CLOSING then
+      choice.allocate := true;
+      choice.way      := w;
+    end;
+  end;
+  if choice.allocate then return choice; end;
+
+  activity[2] := 0;
+  activity[3] := 0;
+  for w : way_t do
+    activity[w] := view[w].activity;
+  end;
+  oldest_by_compare(request.now, IDLE_LIMIT, activity, 2, oldest, eligible);
+  if eligible then
+    choice.allocate := true;
+    choice.way      := oldest;
+  end;
+  return choice;
+end;
+
+function choice_equal(a : choice_t; b : choice_t) : boolean;
+begin
+  return a.hit = b.hit & a.allocate = b.allocate
+         & ((!a.hit & !a.allocate) | a.way = b.way);
 end;
 
 procedure merge_rate(var data : rate_set_t);
@@ -633,7 +828,40 @@ begin
   tick    := 0;
 end;
 
+-- The idle compares of the dialog table against idle times taken by
+-- subtraction, for four ways, every activity, every now and every limit. Two
+-- bits of activity reach every wrap.
+procedure check_idle_compares();
+var activity : activity_list_t;
+    by_age   : compare_t;
+    by_tree  : compare_t;
+    aged     : boolean;
+    compared : boolean;
+begin
+  for now : activity_t do
+    for limit : activity_t do
+      for a0 : activity_t do
+        for a1 : activity_t do
+          for a2 : activity_t do
+            for a3 : activity_t do
+              activity[0] := a0;
+              activity[1] := a1;
+              activity[2] := a2;
+              activity[3] := a3;
+              oldest_by_age(now, limit, activity, 4, by_age, aged);
+              oldest_by_compare(now, limit, activity, 4, by_tree, compared);
+              assert by_age = by_tree "idle compares pick another oldest way";
+              assert aged = compared "idle compares disagree on the limit";
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
 startstate "tables cleared"
+  check_idle_compares();
   clear_all();
 end;
 
@@ -659,6 +887,7 @@ var seq            : seq_t;
     count_way      : way_t;
     count_post     : boolean;
     count_data     : media_t;
+    whole          : dialog_set_t;
 begin
   -- issue
   if issue then
@@ -714,9 +943,21 @@ begin
         case 0:
           assert !dialog_read "dialog port read twice";
           dialog_read := true;
+          slots[s].read    := dialog_sram;
           slots[s].dialogs := dialog_sram;
           slots[s].rates   := rate_sram;
         case 1:
+          -- an older decision in this cycle has already run, since its slot
+          -- comes first
+          if isundefined(valid[0]) then
+            for w : way_t do
+              dialog_written[w] := false;
+            end;
+          end;
+          early_view(slots[s].read, dialogs, dialog_written, slots[s].view);
+          slots[s].early := early_choice(slots[s].request, slots[s].view);
+          cover "dialog write pending in the read-data cycle"
+            exists w : way_t do dialog_window[w].pending end;
           merge_dialog(slots[s].dialogs);
         case 2:
           cover "dialog write posted in the read-data cycle"
@@ -725,6 +966,22 @@ begin
             end;
           merge_dialog_posted(slots[s].dialogs);
           merge_rate(slots[s].rates);
+
+          -- the whole set merged here, as the choice before the early
+          -- compares took it
+          whole := slots[s].read;
+          merge_dialog(whole);
+          for w : way_t do
+            assert dialog_equal(slots[s].view[w], whole[w])
+              "early set differs from the whole-set merge at X1";
+            assert dialog_equal(slots[s].dialogs[w], whole[w])
+              "X1 entry differs from the whole-set merge";
+          end;
+          assert choice_equal(slots[s].early, choose(slots[s].request, whole))
+            "early way choice differs from the whole-set merge at X1";
+          undefine slots[s].read;
+          undefine slots[s].view;
+          undefine slots[s].early;
         case 3:
           assert isundefined(valid[0]) "two SIP decisions in one cycle";
           dialogs := slots[s].dialogs;
@@ -956,6 +1213,13 @@ invariant "idle tables agree with reference"
 invariant "verdicts in arrival order"
   forall s : seq_t do
     slots[s].busy -> (s >= emitted & s < issued)
+  end;
+
+invariant "one dialog write pending"
+  forall w : way_t do
+    forall v : way_t do
+      (w != v & dialog_window[w].pending) -> !dialog_window[v].pending
+    end
   end;
 
 invariant "valid flops follow the reference"

@@ -9,6 +9,8 @@ set block [ord::get_db_block]
 
 set hold_scene   ff
 set hold_margin  [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+set ::vfv_hold_scene  $hold_scene
+set ::vfv_hold_margin $hold_margin
 set delay_cell   [expr {[info exists ::env(VFV_SCAN_HOLD_CELL)] ? $::env(VFV_SCAN_HOLD_CELL) : "BUFx2_ASAP7_75t_L"}]
 set hold_passes  [expr {[info exists ::env(VFV_SCAN_HOLD_PASSES)] ? $::env(VFV_SCAN_HOLD_PASSES) : 4}]
 
@@ -30,7 +32,9 @@ set delay_area [expr {[ord::dbu_to_microns [$delay_master getWidth]] * [ord::dbu
 
 # Scan inputs short of the margin at the hold corner, as pin and slack
 proc vfv_scan_hold_misses {} {
-    global block hold_scene hold_margin
+    set block       [ord::get_db_block]
+    set hold_scene  $::vfv_hold_scene
+    set hold_margin $::vfv_hold_margin
     set pins {}
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} { lappend pins [sta::find_pin "[$inst getName]/SI"] }
@@ -47,7 +51,7 @@ proc vfv_scan_hold_misses {} {
 }
 
 proc vfv_scan_hold_report {label misses} {
-    global hold_margin
+    set hold_margin $::vfv_hold_margin
     set failing 0
     foreach miss $misses {
         if {[lindex $miss 1] < 0} { incr failing }

@@ -5,6 +5,11 @@
 # Needs the built tree, propagated clocks and placement parasitics. Keeps
 # each chain's ports and clock and rewrites the chain list of
 # flow/scan_stitch.tcl in the same format.
+# Flow hooks are sourced inside a procedure, so the tables that the procedures
+# below share are declared global.
+global tree_path link_risk derate risk_weight leaf_change_um um_per_dbu \
+    flop_point flop_leaf flop_arrival risk_limit_ps
+
 set block [ord::get_db_block]
 set chain_path $::env(RESULTS_DIR)/scan_chains.txt
 

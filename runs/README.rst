@@ -36,6 +36,12 @@ A          4e35f30   grt                                        0               
 A          4e35f30   route                                                0                  signoff_pass_1.rst
 A          51f2a11   signoff  -205.5      -15,005    -87.3                      14,758       signoff_pass_1.rst
 ecotry     (trial)   route    -258.8      -23,622    +10.0                                   signoff_pass_1.rst
+grtA       (trial)   grt      -90.4       -4,616     -76.2                                   correlation.rst
+b1         6016a7d   place    +0.0        0                                     12,922       correlation.rst
+b1         6016a7d   grt      -70.3       -2,129     -71.6      0                            correlation.rst
+ct3        (trial)   cts      -23.6                  -39.2                                   clock_tree_4.rst
+scan       (trial)   cts                             +10.0                                   scan_reorder.rst
+irtest     (trial)   grid                                                                    ir_grid.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -44,6 +50,14 @@ parasitics (TNS from the flow's final report), and its area the cell area
 that the sign-off run reports. ``ecotry`` is the first half of the hold
 repair stage on the routed database of ``A``, timed with extracted
 parasitics and not routed again.
+
+``grtA`` is run ``A``'s global-route database repaired for slew and setup by
+``flow/post_global_route.tcl`` alone. ``b1`` is run ``A``'s RTL through global
+route with the scaled placement estimates and that repair, at commit
+``6016a7d`` (its tree stage is run ``A``'s). ``ct3`` is the kept tree
+attempt on run ``A``'s placed database, ``scan`` the scan re-stitch and SI hold
+buffers on run ``A``'s tree database (hold of the SI pins only), and ``irtest``
+run ``A``'s final database with its supply grid rebuilt by the new scripts.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

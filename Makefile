@@ -88,6 +88,75 @@ way-choice-case:
 	done
 
 # -----------------------------------------------------------------------------
+# Bench with assertions
+# -----------------------------------------------------------------------------
+
+# The design's bench built with Verilator --assert, so that the assertions of
+# the RTL run in every bench run. Sign-off builds the bench without them. A run
+# passes on BENCH PASS with no error line, and a missing tool, a failed build,
+# a crash or a time-out fails it.
+ASSERT_WORK   = build/bench-assert
+ASSERT_JOBS  ?= 3
+ASSERT_MODELS = tb/gate/fakeram_256x64.v tb/gate/fakeram7_256x32.v tb/gate/asap7_icg.v
+ASSERT_BENCH  = tb/vfv_ref.sv tb/vfv_stim.sv tb/vfv_axil_request.sv tb/vfv_tb_if.sv \
+                tb/vfv_bench.sv tb/vfv_tb.sv
+ASSERT_RUNS   = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# $(call bench_build,RUN_DIR,RTL_DIR,OPTIONS)
+bench_build = verilator --binary --timing $(3) --timescale 1ns/1ps -j $(ASSERT_JOBS) --build-jobs $(ASSERT_JOBS) \
+                -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+                --Mdir $(1)/obj -o ../bench --top-module vfv_tb $(ASSERT_MODELS) \
+                $(patsubst rtl/%,$(2)/%,$(shell cat rtl/filelist.f)) $(ASSERT_BENCH) > $(1)/build.log 2>&1
+
+.PHONY: bench-assert bench-assert-case early-compare-case
+
+bench-assert:
+	rm -rf $(ASSERT_WORK)/rtl && mkdir -p $(ASSERT_WORK)/rtl
+	$(call bench_build,$(ASSERT_WORK)/rtl,rtl,--assert)
+	@rm -f $(ASSERT_WORK)/rtl/failed; runs=$$($(ASSERT_RUNS)) || exit 1; [ -n "$$runs" ] || exit 1; \
+	echo "$$runs" | while read -r run; do \
+	  log=$(ASSERT_WORK)/rtl/$$(echo $$run | tr -d '+' | tr ' =' '_-').log; \
+	  if timeout 120 $(ASSERT_WORK)/rtl/bench +verilator+seed+1 $$run > $$log 2>&1 \
+	     && tail -n 20 $$log | grep -q 'BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	    echo "bench-assert: $$run passed"; \
+	  else \
+	    echo "bench-assert: $$run failed, see $$log"; touch $(ASSERT_WORK)/rtl/failed; \
+	  fi; \
+	done; [ ! -f $(ASSERT_WORK)/rtl/failed ]
+
+# a dialog write that no longer drains in the read-data cycle, so a post meets
+# an undrained write and the dialog table's assertion must fire
+bench-assert-case:
+	rm -rf $(ASSERT_WORK)/case && mkdir -p $(ASSERT_WORK)/case && cp -r rtl $(ASSERT_WORK)/case/rtl
+	patch -s -d $(ASSERT_WORK)/case -p1 < tests/cases/dialog_drain_after_read.patch
+	$(call bench_build,$(ASSERT_WORK)/case,$(ASSERT_WORK)/case/rtl,--assert)
+	-timeout 120 $(ASSERT_WORK)/case/bench +verilator+seed+1 +test=bucket > $(ASSERT_WORK)/case/run.log 2>&1
+	grep -q 'vfv_dialog_table.sv:[0-9]*: Assertion failed' $(ASSERT_WORK)/case/run.log
+	@echo "bench-assert-case: the dialog table's assertion fired on the undrained write, as it must"
+
+# Faults in the idle tie-break, in the sample point of IDLE_LIMIT and in the
+# egress skid, each with the run and the bench section that must report it.
+# The bench prints a line at the start of each section.
+EARLY_CASES = dialog_tie_highest:dialogs:ties idle_limit_late:dialogs:limit-steps \
+             egress_verdict_skid:backpressure:ready-steps
+
+early-compare-case:
+	@for fault in $(EARLY_CASES); do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; test=$${rest%%:*}; section=$$(echo $${rest#*:} | tr '-' ' '); \
+	  work=$(ASSERT_WORK)/$$name; \
+	  rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/rtl || exit 1; \
+	  patch -s -d $$work -p1 < tests/cases/$$name.patch || exit 1; \
+	  $(call bench_build,$$work,$$work/rtl,) || exit 1; \
+	  timeout 120 $$work/bench +verilator+seed+1 +test=$$test > $$work/run.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$work/run.log && \
+	     awk '/^section: /{part = substr($$0, 10)} /^ERROR/{print part}' $$work/run.log | grep -qx "$$section"; then \
+	    echo "early-compare-case: test=$$test failed in its $$section section on $$name, as it must"; \
+	  else \
+	    echo "early-compare-case: the $$section section of test=$$test missed $$name, see $$work/run.log"; exit 1; \
+	  fi; \
+	done
+
+# -----------------------------------------------------------------------------
 # Protocol models, outside CI
 # -----------------------------------------------------------------------------
 
@@ -198,7 +267,8 @@ signoff: eco
 
 # bad inputs that each own check must fail on
 cases: check-floorplan-case scan-sim-case xprop-sim-case slvt-share-case clock-arrival-case clock-slew-case \
-       ir-map-case views-case integrator-check-case table-compare-case way-choice-case
+       ir-map-case views-case integrator-check-case table-compare-case way-choice-case \
+       bench-assert-case early-compare-case
 
 check-final:
 	$(MAKE) --no-print-directory check-floorplan VFV_CHECK_DB=$(VFV_RESULTS)/6_final.odb

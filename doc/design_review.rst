@@ -295,8 +295,12 @@ needed.
        rule of VFV slice interface and behaviour, section 3.4.
      - Pipeline model, idle compares for every activity, now and limit.
        ``make model-case`` with wrapped taken as idle. Bench case of a set
-       filled just before the wrap and a fifth INVITE after it, with limits
-       100 and 9: open, test to be written.
+       filled just before the wrap and a fifth INVITE after it: open. The
+       tick cannot be preset, so the wrap comes at least 2^20 core cycles
+       after ``rst_n`` even at ``TOKEN_PERIOD`` 1. The RTL bench runs 25,000
+       to 55,000 cycles a second, so that one run would take 19 s to 42 s of
+       the 40 s that the twelve bench runs share, and the netlist and mutant
+       runs repeat it many times.
    * - E3
      - A dialog idle for 2^14 units or more looks young again.
      - Moderate
@@ -315,8 +319,11 @@ needed.
        old enough, and at 16,383 only a way idle for exactly 16,383 units,
        by the rule of section 3.4 there.
      - Pipeline model, limits 0 and 3 at two bits. ``test=backpressure``
-       reads back 0x3FFF after a write of all ones. Bench cases at the
-       borderline ages for limits 0 and 16,383: open, test to be written.
+       reads back 0x3FFF after a write of all ones. ``test=dialogs``, full
+       set at ``TOKEN_PERIOD`` 8: limit 16,383 at ages 0 and 1 gives
+       ``DIALOG_FULL``, and limit 0 at ages 1 and 0 replaces the oldest way
+       each time, lowest-numbered on a tie, which RTP to the old offers
+       shows. Age 16,383 needs the wrap of E2 and stays open.
    * - E5
      - The sample points of now and ``IDLE_LIMIT`` were not defined, for a
        write or an ``axil_rst_n`` that lands while a message is decided.
@@ -325,9 +332,15 @@ needed.
        the message's last beat. ``IDLE_LIMIT`` is taken in R+1 and changes
        at the edge that raises ``s_axil_bvalid``, so a message already
        accepted at the write response can take either value.
-     - ``test=resets``, ``IDLE_LIMIT`` read back after ``axil_rst_n``. Bench
-       case stepping the write and the reset across R-1 to R+3 of a message
-       at the borderline age: open, test to be written.
+     - ``test=resets``, ``IDLE_LIMIT`` read back after ``axil_rst_n``.
+       ``test=dialogs`` moves an ``IDLE_LIMIT`` write (0 to 1) and an
+       ``axil_rst_n`` (0 to 16,383) one cycle at a time from R-17 to R+10 of
+       an INVITE into a full set whose ways all have age 0, and fails unless
+       R-1 to R+3 and a fixed verdict on each side were reached. A message
+       whose last beat comes before 4 cycles after the change, and whose
+       verdict comes after the write's data beat or the reset, may take
+       either limit and nothing else. Every other message takes exactly one.
+       ``make early-compare-case`` delays the limit by 16 cycles.
    * - E6
      - The four sets of the early compare were not named. An older BYE that
        makes way w ``CLOSING`` in the younger INVITE's R+1, and an older
@@ -347,9 +360,12 @@ needed.
      - Moderate
      - None. VFV slice interface and behaviour, section 3.4, takes the
        lowest-numbered way in each case, and the compares keep that order.
-     - Pipeline model, equal activities at two bits. Bench cases of four
-       INVITEs in one tick and a fifth at ``IDLE_LIMIT`` 0, and of two
-       ``CLOSING`` ways in one set: open, test to be written.
+     - Pipeline model, equal activities at two bits. ``test=dialogs``:
+       four INVITEs in one tick and two more at ``IDLE_LIMIT`` 0, each of
+       which takes way 0, and two ``CLOSING`` ways (1 and 3) in one set at
+       limits 16,383 and 0, taken in that order. RTP to the old offers and
+       OPTIONS to the old dialogs show the way taken.
+       ``make early-compare-case`` gives equal idle times to the higher way.
    * - E8
      - Nothing said that an issued job never waits between R and X2 under
        ``m_axis_tready`` backpressure or a full verdict queue.
@@ -358,9 +374,12 @@ needed.
        point at which a job waits. The verdict queue has an entry for every
        beat of the egress buffer, so it needs no issue condition.
      - ``test=backpressure``, with SIP and RTP traffic under a toggling,
-       random and long-stopped ``m_axis_tready``. Bench case with the ready
-       low at each offset from R to R+3 of a message whose set has a
-       colliding post: open, test to be written.
+       random and long-stopped ``m_axis_tready``, and with the ready low
+       for 1 to 24 cycles from each cycle R to R+7 of a CANCEL whose R+1
+       meets the posted write of its own INVITE, followed by an INVITE that
+       meets the CANCEL's write and by RTP to a live call.
+       ``make early-compare-case`` lets the egress skid register drop a
+       verdict beat.
    * - E9
      - A post that coalesces into an entry that drains in the same cycle had
        no stated outcome (messages of one dialog issued at R, R+2 and R+4).
@@ -376,8 +395,11 @@ needed.
      - None
      - The pipeline model checks that invariant, and the dialog table
        asserts that a post never meets an undrained write.
-     - Pipeline model, invariant of one pending dialog write. A bench build
-       with the RTL assertions enabled: open.
+     - Pipeline model, invariant of one pending dialog write.
+       ``make bench-assert`` runs every bench run with the assertions of the
+       RTL compiled in. ``make bench-assert-case`` shows the dialog table's
+       assertion firing when a write no longer drains in the read-data
+       cycle.
    * - E11
      - The pipeline model carried the new scheme without checking it
        against the merge of the whole set at X1.

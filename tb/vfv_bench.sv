@@ -185,6 +185,13 @@ package vfv_bench_pkg;
     longint    config_cycle      = 0;
     clear_t    clears[$];
 
+    // An IDLE_LIMIT change is open from its data beat, or from axil_rst_n, to
+    // 4 cycles after it takes effect. A SIP message in flight across that span
+    // may be decided with any value in the list.
+    longint    limit_open        = NEVER;
+    longint    limit_close       = NEVER;
+    int        limit_values[$];
+
     // tick estimate
     longint    tick_anchor_cycle = 0;
     bit [19:0] tick_anchor_value = 0;
@@ -290,14 +297,50 @@ package vfv_bench_pkg;
       return BAND_EITHER;
     endfunction
 
-    function int resolve(vfv_packet packet, int seen);
+    function bit limit_either(vfv_packet packet, longint at);
+      return packet.packet_class() == CLASS_SIP && limit_values.size() > 1 &&
+             packet.last_cycle < limit_close && at > limit_open;
+    endfunction
+
+    // tries the values of an open IDLE_LIMIT change in turn, and keeps the
+    // first one whose verdict the design gave
+    function int decide_limit(vfv_packet packet, int seen, longint at);
+      int reason;
+      int first;
+      int i;
+      if (!limit_either(packet, at))
+        return model_decide(packet);
+      first = packet.idle_limit;
+      model.save();
+      reason = model_decide(packet);
+      i = 0;
+      while (reason != seen && i < limit_values.size()) begin
+        if (limit_values[i] != first) begin
+          model.restore();
+          packet.idle_limit = limit_values[i];
+          reason = model_decide(packet);
+        end
+        i++;
+      end
+      if (reason != seen) begin
+        model.restore();
+        packet.idle_limit = first;
+        reason = model_decide(packet);
+      end
+      packet.limit_either = 1'b1;
+      model.note = $sformatf("%s, IDLE_LIMIT %0d while a change is open", model.note,
+                             packet.idle_limit);
+      return reason;
+    endfunction
+
+    function int resolve(vfv_packet packet, int seen, longint at);
       int band;
       int reason;
       bit tables;
       band   = clear_band(packet);
       tables = packet.packet_class() == CLASS_SIP || packet.packet_class() == CLASS_RTP;
       if (!tables || band == BAND_NORMAL) begin
-        reason = model_decide(packet);
+        reason = decide_limit(packet, seen, at);
       end else if (band == BAND_CLEARING) begin
         reason = CLEARING;
         if (packet.runt() && seen == RUNT)
@@ -365,7 +408,7 @@ package vfv_bench_pkg;
       seen_reason = int'(vif.m_axis_tuser[119:116]);
       reason      = -1;
       if (beat == packet.verdict_beat()) begin
-        reason = resolve(packet, seen_reason);
+        reason = resolve(packet, seen_reason, at);
         if (trace)
           $display("verdict %0d: %s %s [%s]", at, packet.describe(), reason_name(reason), model.note);
         packet.decided       = 1'b1;
@@ -650,6 +693,14 @@ package vfv_bench_pkg;
     endfunction
 
     function void reset_shadows();
+      if (limit_close != NEVER && cycle >= limit_close)
+        limit_values.delete();
+      if (limit_values.size() == 0) begin
+        limit_values.push_back(int'(shadow_idle));
+        limit_open = cycle;
+      end
+      limit_values.push_back(14'h3fff);
+      limit_close       = cycle + 4;
       burst_before      = int'(shadow_burst);
       idle_before       = int'(shadow_idle);
       config_cycle      = cycle;
@@ -681,6 +732,7 @@ package vfv_bench_pkg;
           idle_before  = int'(shadow_idle);
           shadow_idle  = request.data[13:0];
           config_cycle = request.response_cycle + 4;
+          limit_close  = request.response_cycle + 4;
         end
         REG_IRQ_ENABLE: shadow_irq_enable = request.data[3:0];
         REG_IRQ_STATUS: begin
@@ -823,6 +875,16 @@ package vfv_bench_pkg;
         if (vif.s_axil_wvalid && vif.s_axil_wready) begin
           write_current.data_done  = 1'b1;
           write_current.data_cycle = cycle + 1;
+          if (write_current.addr == REG_IDLE_LIMIT) begin
+            if (limit_close != NEVER && cycle + 1 >= limit_close)
+              limit_values.delete();
+            if (limit_values.size() == 0) begin
+              limit_values.push_back(int'(shadow_idle));
+              limit_open = cycle + 1;
+            end
+            limit_values.push_back(int'(write_current.data[13:0]));
+            limit_close = NEVER;
+          end
           if (write_current.addr == REG_CONTROL && write_current.data[0] && !clear_running())
             clears.push_back('{data_cycle: cycle + 1, response_cycle: NEVER, end_cycle: NEVER,
                                seed: shadow_seed, applied: 1'b0});
@@ -1577,6 +1639,214 @@ package vfv_bench_pkg;
         state = next;
     endtask
 
+    // -------------------------------------------------------------------------
+    // Full dialog sets at the idle limits
+    // -------------------------------------------------------------------------
+
+    function bit [19:0] tick_estimate(longint at);
+      longint period;
+      period = (tick_period == 0) ? 1 : tick_period;
+      if (at <= tick_anchor_cycle)
+        return tick_anchor_value;
+      return tick_anchor_value + 20'((at - tick_anchor_cycle) / period);
+    endfunction
+
+    // Waits for tick 4 of an activity unit, so that the messages sent next
+    // stay inside that unit whatever the error of the tick estimate.
+    task unit_start();
+      longint stop;
+      stop = cycle + 64 * tick_period + 64;
+      while (tick_estimate(cycle) % 64 != 4 && cycle < stop)
+        step();
+      if (cycle >= stop)
+        fail("no activity unit started");
+    endtask
+
+    function string signed_offset(longint value);
+      return (value < 0) ? $sformatf("-%0d", -value) : $sformatf("+%0d", value);
+    endfunction
+
+    // Limit 16,383 at ages 0 and 1, then limit 0 at age 1 and age 0. At limit
+    // 0 every way is old enough, so each INVITE takes the oldest way and the
+    // lowest-numbered of equal ones, which RTP to the old offers shows.
+    task idle_limits();
+      string     callids[$];
+      bit [31:0] addrs[$];
+      bit [15:0] ports[$];
+      bit [31:0] addr;
+      bit [15:0] port;
+      bit [13:0] unit;
+
+      $display("section: idle limits");
+      configure(24'd8, 12'd4095, 14'h3fff);
+      drain();
+      dialog_set_callids(free_dialog_set(), 10, shadow_seed, 1, callids);
+      for (int i = 0; i < 10; i++) begin
+        new_endpoint(addr, port);
+        addrs.push_back(addr);
+        ports.push_back(port);
+      end
+
+      // limit 16,383
+      unit_start();
+      for (int i = 0; i < 4; i++)
+        send(sip_packet("short_invite_sdp.sip", callids[i], addrs[i], ports[i], ADMIT_SIP, 28));
+      send(sip_packet("short_invite_sdp.sip", callids[4], addrs[4], ports[4], DIALOG_FULL, 28));
+      drain();
+      unit_start();
+      unit = tick_estimate(cycle) >> 6;
+      send(sip_packet("short_invite_sdp.sip", callids[4], addrs[4], ports[4], DIALOG_FULL, 28));
+      send(rtp_packet(addrs[4], ports[4], 64, UNKNOWN_MEDIA));
+      drain();
+
+      // limit 0, in the same unit
+      axil_write(REG_IDLE_LIMIT, 32'd0);
+      step(8);
+      for (int k = 0; k < 5; k++) begin
+        send(sip_packet("short_invite_sdp.sip", callids[5 + k], addrs[5 + k], ports[5 + k], ADMIT_SIP, 28));
+        send(rtp_packet(addrs[5 + k], ports[5 + k], 64, ADMIT_RTP));
+        send(rtp_packet(addrs[(k < 4) ? k : 5], ports[(k < 4) ? k : 5], 64, UNKNOWN_MEDIA));
+      end
+      for (int i = 6; i < 10; i++)
+        send(rtp_packet(addrs[i], ports[i], 64, ADMIT_RTP));
+      drain();
+      expect_unit(unit, "idle limits");
+      configure(FROZEN_TICKS, 12'd4095, 14'h3fff);
+    endtask
+
+    // The ages that a test sets up hold only while the tick stays in its unit.
+    task expect_unit(bit [13:0] unit, string where);
+      bit [31:0] data;
+      axil_read(REG_TICK, data);
+      if (data[19:6] != unit)
+        fail($sformatf("%s: TICK %0d has left activity unit %0d", where, data[19:0], unit));
+    endtask
+
+    // Ties: four INVITEs in one tick and more at IDLE_LIMIT 0, then two
+    // CLOSING ways in one set at limits 16,383 and 0.
+    task way_ties();
+      string     callids[$];
+      bit [31:0] addrs[$];
+      bit [15:0] ports[$];
+      bit [31:0] addr;
+      bit [15:0] port;
+
+      $display("section: ties");
+      configure(FROZEN_TICKS, 12'd4095, 14'd0);
+      drain();
+      dialog_set_callids(free_dialog_set(), 6, shadow_seed, 1, callids);
+      for (int i = 0; i < 6; i++) begin
+        new_endpoint(addr, port);
+        addrs.push_back(addr);
+        ports.push_back(port);
+      end
+      for (int i = 0; i < 4; i++)
+        send(sip_packet("short_invite_sdp.sip", callids[i], addrs[i], ports[i], ADMIT_SIP, 28));
+      for (int k = 4; k < 6; k++) begin
+        send(sip_packet("short_invite_sdp.sip", callids[k], addrs[k], ports[k], ADMIT_SIP, 28));
+        send(rtp_packet(addrs[(k == 4) ? 0 : 4], ports[(k == 4) ? 0 : 4], 64, UNKNOWN_MEDIA));
+        for (int i = 1; i < 4; i++)
+          send(rtp_packet(addrs[i], ports[i], 64, ADMIT_RTP));
+        send(rtp_packet(addrs[k], ports[k], 64, ADMIT_RTP));
+      end
+      send(sip_packet("short_options.sip", callids[0], 0, 0, UNKNOWN_DIALOG, 28));
+      send(sip_packet("short_options.sip", callids[4], 0, 0, UNKNOWN_DIALOG, 28));
+      send(sip_packet("short_options.sip", callids[1], 0, 0, ADMIT_SIP, 28));
+      drain();
+
+      for (int n = 0; n < 2; n++) begin
+        axil_write(REG_IDLE_LIMIT, (n == 0) ? 32'h3fff : 32'd0);
+        step(8);
+        dialog_set_callids(free_dialog_set(), 7, shadow_seed, 1, callids);
+        for (int i = 0; i < 4; i++)
+          send(sip_packet("short_invite.sip", callids[i], 0, 0, ADMIT_SIP, 28));
+        send(sip_packet("short_cancel.sip", callids[3], 0, 0, ADMIT_SIP, 28));
+        send(sip_packet("short_cancel.sip", callids[1], 0, 0, ADMIT_SIP, 28));
+        send(sip_packet("short_invite.sip", callids[4], 0, 0, ADMIT_SIP, 28));
+        send(sip_packet("short_options.sip", callids[1], 0, 0, UNKNOWN_DIALOG, 28));
+        send(sip_packet("short_options.sip", callids[3], 0, 0, OUT_OF_STATE, 28));
+        send(sip_packet("short_options.sip", callids[0], 0, 0, ADMIT_SIP, 28));
+        send(sip_packet("short_invite.sip", callids[5], 0, 0, ADMIT_SIP, 28));
+        send(sip_packet("short_options.sip", callids[3], 0, 0, UNKNOWN_DIALOG, 28));
+        send(sip_packet("short_invite.sip", callids[6], 0, 0, (n == 0) ? DIALOG_FULL : ADMIT_SIP, 28));
+        send(sip_packet("short_options.sip", callids[0], 0, 0, (n == 0) ? ADMIT_SIP : UNKNOWN_DIALOG, 28));
+        send(sip_packet("short_options.sip", callids[2], 0, 0, ADMIT_SIP, 28));
+        drain();
+      end
+      configure(FROZEN_TICKS, 12'd4095, 14'h3fff);
+    endtask
+
+    // An IDLE_LIMIT write (0 to 1) or an axil_rst_n (0 to 16,383), moved one
+    // cycle at a time against the issue cycle R of an INVITE into a full set
+    // whose ways are all of age 0. The verdict tells which limit was used.
+    // The bench takes R as 6 cycles after the last beat, which holds with the
+    // pipeline empty.
+    task limit_steps();
+      string           callids[$];
+      vfv_packet       packet;
+      vfv_axil_request write;
+      longint          change;
+      longint          issue;
+      int              packet_at;
+      int              change_at;
+      string           what;
+      string           either;
+      bit              covered[2][5];
+      bit              exact[2][2];
+
+      $display("section: limit steps");
+      for (int reset = 0; reset < 2; reset++)
+        for (int shift = -13; shift <= 15; shift++)
+          for (int late = 0; late < ((shift >= -6 && shift <= 8) ? 2 : 1); late++) begin
+            configure(FROZEN_TICKS, 12'd4095, 14'd0);
+            two_beat_callids(free_dialog_set(), 5, callids);
+            for (int i = 0; i < 4; i++)
+              send(sip_packet("short_invite.sip", callids[i], 0, 0, ADMIT_SIP, 28));
+            drain();
+            packet     = sip_packet("short_invite.sip", callids[4], 0, 0, -1, 28);
+            packet.gap = late;
+            write      = new(1'b1, REG_IDLE_LIMIT, 32'd1);
+            packet_at  = (shift < 0) ? -shift : 0;
+            change_at  = (shift < 0) ? 0 : shift;
+            while (vif.axil_clk)
+              step();
+            for (int j = 0; j <= packet_at || j <= change_at; j++) begin
+              if (j == packet_at)
+                send(packet);
+              if (j == change_at && reset == 1)
+                axil_reset_left = AXIL_RESET_CYCLES;
+              else if (j == change_at)
+                write_queue.push_back(write);
+              step();
+            end
+            if (reset == 0)
+              wait_request(write, "IDLE_LIMIT step");
+            drain();
+            if (reset == 1)
+              clear_irq();
+            change = (reset == 1) ? config_cycle : write.response_cycle - 2;
+            issue  = packet.last_cycle + 6;
+            what   = (reset == 1) ? "axil_rst_n" : "IDLE_LIMIT write";
+            either = packet.limit_either ? ", either verdict allowed" : "";
+            $display("limit step: %s at R%s, %s after %0d cycles%s", what, signed_offset(change - issue),
+                     reason_name(packet.reason), packet.verdict_cycle - packet.last_cycle, either);
+            if (change - issue >= -1 && change - issue <= 3)
+              covered[reset][change - issue + 1] = 1'b1;
+            if (!packet.limit_either)
+              exact[reset][change > issue] = 1'b1;
+          end
+
+      // the steps must reach every offset and a fixed verdict on both sides
+      for (int reset = 0; reset < 2; reset++) begin
+        foreach (covered[reset][k])
+          if (!covered[reset][k])
+            fail($sformatf("limit steps never placed the change at R%s", signed_offset(k - 1)));
+        if (!exact[reset][0] || !exact[reset][1])
+          fail("limit steps reached no fixed verdict before or after the change");
+      end
+      configure(FROZEN_TICKS, 12'd4095, 14'h3fff);
+    endtask
+
     task test_dialogs();
       string     callid;
       bit [31:0] offer_addr;
@@ -1768,6 +2038,12 @@ package vfv_bench_pkg;
         if (i != 2 && i != 3 && i != 5)
           send(sip_packet("short_options.sip", callids[i], 0, 0, ADMIT_SIP, 28));
       drain();
+      check_counters();
+
+      // full sets at the idle limits, which leave many sets full
+      idle_limits();
+      way_ties();
+      limit_steps();
       check_counters();
     endtask
 
@@ -2338,7 +2614,58 @@ package vfv_bench_pkg;
       axil_write(REG_HASH_SEED, 32'h0);
     endtask
 
+    // m_axis_tready low for 1 to 24 cycles from each cycle R to R+7 of a
+    // CANCEL whose R+1 meets the posted write of its own INVITE, followed by an
+    // INVITE that meets the CANCEL's write in the same set and by RTP to a live
+    // call. Once the set is full that INVITE takes the way just closed, so the
+    // OPTIONS after it finds no dialog.
+    task ready_steps();
+      string     callids[$];
+      vfv_packet cancel;
+      longint    issue;
+      int        lengths[9] = '{1, 2, 3, 4, 5, 6, 8, 12, 24};
+      int        next;
+      bit [31:0] addr;
+      bit [15:0] port;
+
+      $display("section: ready steps");
+      configure(FROZEN_TICKS, 12'd4095, 14'h3fff);
+      new_endpoint(addr, port);
+      establish(short_callid(), addr, port, 0, 0);
+      drain();
+      for (int offset = 0; offset < 8; offset++) begin
+        two_beat_callids(free_dialog_set(), 2 * 9, callids);
+        next = 0;
+        foreach (lengths[n]) begin
+          cancel = sip_packet("short_cancel.sip", callids[next], 0, 0, ADMIT_SIP, 28);
+          send(sip_packet("short_invite.sip", callids[next], 0, 0, ADMIT_SIP, 28));
+          send(cancel);
+          send(sip_packet("short_invite.sip", callids[next + 1], 0, 0, ADMIT_SIP, 28));
+          send(sip_packet("short_options.sip", callids[next], 0, 0, -1, 28));
+          send(sip_packet("short_cancel.sip", callids[next + 1], 0, 0, ADMIT_SIP, 28));
+          repeat (4)
+            send(rtp_packet(addr, port, 64, ADMIT_RTP));
+          next += 2;
+          while (cancel.last_cycle < 0)
+            step();
+          issue = cancel.last_cycle + 6;
+          while (cycle < issue + offset - 2)
+            step();
+          ready_mode = READY_LOW;
+          step(lengths[n]);
+          ready_mode = READY_HIGH;
+          drain();
+        end
+      end
+      $display("section: backpressure");
+    endtask
+
+    // The ready steps come first, so that a fault that they find is not
+    // hidden behind the errors of the random part.
     task test_backpressure();
+      ready_steps();
+      check_counters();
+
       configure(FROZEN_TICKS, 12'd4095, 14'h3fff);
       open_calls(6);
       drain();

@@ -28,6 +28,7 @@ package vfv_stim_pkg;
     bit [19:0]  now            = '0;
     int         burst          = 16;
     int         idle_limit     = 16'h3fff;
+    bit         limit_either   = 1'b0;
     bit         cut            = 1'b0;
     bit         rtp_measure    = 1'b0;
     bit         sip_measure    = 1'b0;

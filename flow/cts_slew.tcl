@@ -5,14 +5,15 @@
 # The tree builder sizes its wires to the slew limit, but the last net of an
 # H-tree branch can still spread its leaf buffers over 70 um, and neither
 # the builder nor repair fixes slew on a clock net. Each clock net whose
-# worst load is over the target at the slow corner is cut in two along the
-# longer side of its loads' box, and each half gets a BUFx16f at its
-# centroid, so that every load below the net gains the same stage. Only the
-# far half was buffered at first, and that raised the latest register from
-# 358 to 396 ps at SS. A net with one load, such as an SRAM clock pin, gets
-# the buffer half-way along its wire, and a net driven by a port gets it at
-# the port, for all its loads. The target is 10 ps under the SDC's
-# limit, for the routed wires.
+# worst load is over the target at the slow corner is cut along the longer
+# side of its loads' box into two to four groups, and each group gets a
+# BUFx16f at its centroid, so that every load below the net gains the same
+# stage. A net is cut once only: cutting the halves again in later passes
+# chained up to four buffers above and below a leaf and took the latest
+# register to 507 ps (run C). A net with one load, such as an SRAM clock
+# pin, gets the buffer half-way along its wire, and a net driven by a port
+# gets it at the port, for all its loads. The target is 10 ps under the
+# SDC's limit, for the routed wires.
 
 set block  [ord::get_db_block]
 set target [expr {$::vfv_slew_limit - 10.0}]
@@ -38,8 +39,9 @@ proc vfv_centroid {loads} {
 }
 
 set added 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 2} {incr pass} {
     set slow {}
+    set chained {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set loads {}
@@ -50,7 +52,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             lappend loads [list "[[$term getInst] getName]/[[$term getMTerm] getName]" [expr {int($x)}] [expr {int($y)}]]
             set worst [expr {max($worst, [vfv_load_slew $term])}]
         }
-        if {$worst > $target && [llength $loads]} { lappend slow [list $net $loads $worst] }
+        if {$worst <= $target || ![llength $loads]} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match clkslew_buf* [[$driver getInst] getName]]} {
+            lappend chained [$net getName]
+            continue
+        }
+        lappend slow [list $net $loads $worst]
     }
     if {![llength $slow]} break
 
@@ -69,10 +77,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                              [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
             set sorted [lsort -integer -index $index $loads]
-            set half   [expr {max(1, [llength $sorted] / 2)}]
+            set parts  [expr {min(4, max(2, int(ceil($worst / $target))), [llength $sorted])}]
+            set size   [expr {int(ceil(double([llength $sorted]) / $parts))}]
             set groups {}
-            foreach part [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
-                if {[llength $part]} { lappend groups $part }
+            for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+                lappend groups [lrange $sorted $first [expr {$first + $size - 1}]]
             }
         }
         foreach group $groups {
@@ -97,4 +106,4 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
     utl::info FLW 920 [format "clock slew pass %d: %d nets over %.0f ps split" $pass [llength $slow] $target]
 }
-utl::info FLW 921 "clock slew: $added buffers added"
+utl::info FLW 921 "clock slew: $added buffers added, [llength $chained] split nets still over [format %.0f $target] ps"

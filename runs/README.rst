@@ -42,6 +42,10 @@ b1         6016a7d   grt      -70.3       -2,129     -71.6      0               
 ct3        (trial)   cts      -23.6                  -39.2                                   clock_tree_4.rst
 scan       (trial)   cts                             +10.0                                   scan_reorder.rst
 irtest     (trial)   grid                                                                    ir_grid.rst
+C          9ed2726   place    +1.5        0                                     12,847       closure_1.rst
+C          9ed2726   cts      -87.3       -7,808     +10.0                      13,818       closure_1.rst
+C          9ed2726   grt      -56.5       -6,035     -35.3      0                            closure_1.rst
+ctc        d21387f   cts      -103.6      -1,965     +10.0                                   closure_1.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -58,6 +62,14 @@ route with the scaled placement estimates and that repair, at commit
 attempt on run ``A``'s placed database, ``scan`` the scan re-stitch and SI hold
 buffers on run ``A``'s tree database (hold of the SI pins only), and ``irtest``
 run ``A``'s final database with its supply grid rebuilt by the new scripts.
+
+Run ``C`` is ``make signoff`` from a clean clone with every closure change of
+the runs above and the new RTL of the dialog table. It stopped once in the
+tree stage on a script fault (commit ``9ed2726`` fixed it) and was resumed
+there. ``ctc`` is the tree stage again on run ``C``'s placed database, with
+the clock slew repair cutting each net once. The global-route row gives the
+figures after the slew and setup repair there (before it, -157.8 ps and
+-26.2 ns).
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

@@ -21,82 +21,77 @@ the grid.
 ## Status
 
 The design is **not signed off**. Every stage from synthesis to GDS has run
-once from a clean checkout (run `A` of `runs/README.rst`), with full scan,
-both clock trees, routing on M2 to M7 and the whole sign-off run in both
-modes. What it missed is listed in `signoff/pending` with its figure, and
-summarized under open items below.
+once from a clean checkout with the whole sign-off run (run `A` of
+`runs/README.rst`, record `runs/signoff_pass_1.rst`). A first closure round
+has since changed the RTL of the dialog table, the supply grid and bumps,
+the clock trees, the scan chains and the repair stages, and added the
+routed ECO to `make signoff`. Its fixes were judged on run `A`'s databases
+and on the stages of run `C`, a `make signoff` from a clean clone of commit
+`54e1390` (resumed at the tree stage at `9ed2726`), which had reached detailed
+routing at this commit. No database with the new RTL, grid and trees has been
+signed off yet. The round's results by class are in `runs/closure_1.rst`.
 
-The targets of the specification against the measured results are given in
-the table below. Flow and sign-off figures come from run `A` (routed and
-signed off from a clean clone, stages at commits `44f370e` to `4e35f30`, the
-sign-off run and own checks at `51f2a11`, record `runs/signoff_pass_1.rst`),
-the bench figures from the same sign-off run.
+The targets of the specification against the last signed-off figures (run
+`A`) and the best figure of the closure round are given in the table below.
+Run `A`'s flow and sign-off figures come from commits `44f370e` to `51f2a11`;
+the closure figures name their run, all listed in `runs/README.rst`.
 
-| Target | Limit | Measured | Source | State |
+| Target | Limit | Run `A` (sign-off) | Closure round, best so far | State |
 |---|---|---|---|---|
-| Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | bench `test=workload` | met |
-| RTP verdict, not behind a SIP verdict | 10 cycles | 9 | bench `test=workload` | met |
-| SIP verdict after the last beat | 14 cycles | 14 | bench `test=workload` | met |
-| Bench, gate simulation, coverage, mutants | pass | pass | sign-off run | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | sign-off run | met |
-| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS), 305 endpoints | sign-off run | **missed** |
-| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints, mostly scan links | sign-off run | **missed** |
-| Slew | Liberty's 320 ps | 129 pins over, worst 459 ps | sign-off run | **missed** |
-| Clock pin slew | 60 ps | 80.3 ps at TT, 45 pins | sign-off run | **missed** |
-| Port buffers | every port | 6 scan inputs without | sign-off run | **missed** |
-| Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | sign-off run | **missed** |
-| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (maps in `runs/ir_vdd.png`, `runs/ir_vss.png`) | `make ir-map` | **missed** |
-| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | sign-off run | **missed** |
-| Routing, antenna, LVS, placement, grid, macros | pass | pass, M2 to M7, 0 antenna violations | sign-off run | met |
-| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 ps | `make clock-arrival` | **missed** |
-| axil_clk against clk | within 30 ps | -12.2 ps at SS, -31.5 ps at FF | `make clock-arrival` | **missed at FF** |
-| Port registers near the mean arrival | 5% of the period | pass | sign-off run (`clocks`) | met |
-| Scan chains, shift simulation | every chain intact | 16 chains intact | `make scan-sim` | met |
-| No control output unknown after reset | none | none | `make xprop-sim` | met |
-| SLVT share of cells | at most 28% | 8.77% of logic | `make slvt-share` | met |
-| Utilization of the L | 54% at the start | 54.1% at the floorplan, 65.3% routed | floorplan check | met |
-| Pins, notch, layers | as planned | pass | `make check-final` | met |
-| Power at the workload | | 93.7 mW (SRAM figures estimates) | sign-off run | recorded |
-| Placed instances | about 50,000 | 85,229 at D = 8 | run `A` | over the estimate |
+| Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | unchanged (bench) | met |
+| RTP verdict, not behind a SIP verdict | 10 cycles | 9 | unchanged (bench) | met |
+| SIP verdict after the last beat | 14 cycles | 14 | 14 (bench, new RTL) | met |
+| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass, 30 of 30 mutants, control 19 of 20 | met |
+| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | -56.5 ps at global route, run `C` | **missed** |
+| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | met after the tree, -35.3 ps at global route, run `C` | **missed** |
+| Slew | Liberty's 320 ps | 129 pins over | repaired at global route with a 20% margin, run `C` | open |
+| Clock pin slew | 60 ps | 80.3 ps at TT, 45 pins | four SRAM clock pins up to 95.6 ps at SS, run `ctc` (estimate) | **missed** |
+| Port buffers | every port | 6 scan inputs without | all buffered, run `C` | open |
+| Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.28%, VSS 1.73% on a test database | open |
+| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.35%, VSS 1.74% on a test database (estimate) | open |
+| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | no M9.W.5 on the test database | open |
+| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 456.1 ps, mean 367.8, run `ctc` | **missed** |
+| axil_clk against clk | within 30 ps | -31.5 ps at FF | +6.9 ps at SS, -1.1 ps at FF, run `ctc` | open |
+| Port registers near the mean arrival | 5% of the period | pass | 48.2 ps spread, run `ctc` | **at risk** |
+| Equivalence, RTL match, structure, crossings | pass | pass | not yet run on the new RTL | open |
+| Routing, antenna, LVS, placement, grid, macros | pass | pass | not yet run | open |
+| Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains re-stitched on leaf nets, run `C` | open |
+| SLVT share of cells | at most 28% | 8.77% of logic | not yet measured | open |
+| Utilization of the L | 54% at the start | 54.1%, 65.3% routed | 37.7% routing usage at global route, run `C` | open |
+| Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
+| Placed instances | about 50,000 | 85,229 | 98,608 after global route, run `C` | over the estimate |
 
-The sign-off verdict of run `A` was SIGNOFF FAIL, because the checks that
-passed still had pending rows from before the run. Run again on the same
-database with those rows removed (commit `68410f9`), it gave:
-
-    SIGNOFF OPEN vfv (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-
-and its figures matched `runs/signoff.csv` (the record check passed).
-The clock tree, IR and slew figures rest on the typical-only fakeram views
-and the specification's SRAM power estimates.
+"Open" means that the fix exists and was judged at an earlier stage, but no
+routed run with sign-off has confirmed it.
 
 ## RTL freeze
 
-RTL freeze is declared with this pass. The frozen RTL is that of commit
-`81f8be2`, unchanged since. Later RTL changes need a reason from a report, a
-review or a failing test. The outline that the frozen RTL gives is listed
-below, with its bump map.
+RTL freeze was declared with run `A` at commit `81f8be2`. The dialog table
+was changed after freeze at commit `9830258`, with run `A`'s setup report as
+the reason (`runs/setup_dialog.rst`), and the frozen RTL is now that commit's.
+The outline is unchanged, and the bump array moved to the phase (25, 25) um
+chosen from the IR map (integration notes, section 2.3).
 
 | Figure | Value |
 |---|---|
 | Bounding box | 256 x 160 um (40,960 um2) |
 | Notch (the MAC's) | from (166.4, 88) to the northeast corner |
 | L area | 34,509 um2 (33,585 um2 inside the core margin) |
-| Design area at the floorplan, without scan | 18,182 um2, 54.1% of the L core |
-| Design area placed, with scan | 19,862 um2, 59.1% of the L core (run `A`) |
-| Bumps | 13 on M9, 20 um pads on a 50 um checkerboard |
+| Design area placed, with scan | 19,869 um2 with macros (12,847 um2 of cells), run `C` |
+| Bumps | 13 on M9, 2 um strips in 20 um footprints on a 50 um checkerboard |
 
 The bump map that `scripts/bump_map.tcl` writes for this outline is given
 below (centres in um from the die origin).
 
 | Bump | Net | x | y | Bump | Net | x | y |
 |---|---|---|---|---|---|---|---|
-| VDD_0_0 | VDD | 25 | 15 | VSS_0_1 | VSS | 25 | 65 |
-| VDD_0_2 | VDD | 25 | 115 | VSS_1_0 | VSS | 75 | 15 |
-| VDD_1_1 | VDD | 75 | 65 | VSS_1_2 | VSS | 75 | 115 |
-| VDD_2_0 | VDD | 125 | 15 | VSS_2_1 | VSS | 125 | 65 |
-| VDD_2_2 | VDD | 125 | 115 | VSS_3_0 | VSS | 175 | 15 |
-| VDD_3_1 | VDD | 175 | 65 | VSS_4_1 | VSS | 225 | 65 |
-| VDD_4_0 | VDD | 225 | 15 | | | | |
+| VDD_0_0 | VDD | 25 | 25 | VSS_0_1 | VSS | 25 | 75 |
+| VDD_0_2 | VDD | 25 | 125 | VSS_1_0 | VSS | 75 | 25 |
+| VDD_1_1 | VDD | 75 | 75 | VSS_1_2 | VSS | 75 | 125 |
+| VDD_2_0 | VDD | 125 | 25 | VSS_2_1 | VSS | 125 | 75 |
+| VDD_2_2 | VDD | 125 | 125 | VSS_3_0 | VSS | 175 | 25 |
+| VDD_3_1 | VDD | 175 | 75 | VSS_4_1 | VSS | 225 | 75 |
+| VDD_4_0 | VDD | 225 | 25 | | | | |
 
 ## Layout of the repository
 
@@ -154,23 +149,21 @@ as well.
 
 ## Open items
 
-* Timing: setup misses by 205.5 ps on the dialog table's decision path, and
-  hold by 87.3 ps, mostly on scan links between clock gates' leaves. The
-  routed database has had no repair since the tree stage, because repair at
-  global route was too slow at this size. `make eco` (repair on the routed
-  database) is written but has not run. The next steps are in
-  `runs/signoff_pass_1.rst`, section 5.
-* Slew after routing (129 pins) and clock pin slew at TT (45 pins), and six
-  scan inputs without a port buffer.
-* IR drop: the north edge lies above the last bump row, and VSS reaches
-  4.14% against 2.4%. The bump pads break M9's 2 um width rule. Both need a
-  change to the grid and the bump pads.
-* Clock insertion is 420 ps at the latest register against under 300 ps,
-  and `axil_clk` is 31.5 ps early at FF against 30 ps.
-* Clock-path slew is not limited by the SDC, so the project has no own
-  clock slew script; the sign-off command's `clocks` check holds it to 60 ps.
-* Mutants: five survivors, all in the media table's count and window logic;
-  packet counts reach no port or register, so some can never be caught by a
-  bench.
-* Size: about 85,000 placed instances against the estimate of 50,000,
-  section 10 of the specification.
+* Setup: 130 endpoints at global route of run `C`, all from
+  `u_verdict.job_head[*]` to the media ways' address and data pins and the
+  verdict key gates' enables, with 105 ps of the worst miss in clock skew
+  between a late register and the early SRAM clock.
+* Clock trees: insertion (latest register 456 ps against 300 ps), the
+  balancing chain of 126 ps at the root of the ungated tree, 57 clock nets
+  still over the slew repair's target, and the four SRAM clock pins at up to
+  95.6 ps (estimates of run `ctc`).
+* Hold at global route (-35.3 ps) and every routed figure wait for the routed
+  ECO of a run with the new tree.
+* IR drop and DRC of the new grid are measured only on a test database built
+  from run `A`.
+* Review 3 of the early dialog compare: rows E2 (a 14-bit activity wrap,
+  2^20 ticks, out of the bench's run time) and E3 stay open.
+* Mutant 106 of the media table survives; the sweep never meets a drain, as
+  an RTL assertion holds, but the prover did not decide it.
+* Size: about 98,600 instances at global route against the estimate of
+  50,000, section 10 of the specification.

@@ -952,15 +952,15 @@ queries, which the way choice at the SIP decision needs.
 ==============
 
 The first whole pass (run ``A``) met every function, logic and layout check
-but five. They are listed below, with their figures in the run record.
+but five. The dialog table's RTL, the supply grid and bumps, the clock trees,
+the scan chains and the repair stages have changed since, and the items below
+are those still open after the first closure round, with their figures in the
+run records.
 
-* Setup misses by 205.5 ps on the dialog table's decision path, and hold by
-  87.3 ps at FF, mostly on scan links between the leaves of different clock
-  gates. No repair has run on the routed database yet.
-* Slew after routing (129 pins over 320 ps) and at 45 register clock pins
-  at TT (80 ps against 60 ps), and six scan inputs without a port buffer.
-* The static drop at the workload is VDD 3.34% and VSS 4.14% against 2.4%,
-  worst along the north edge, above the last bump row.
-* The bump pads, drawn as 20 um M9 squares, break M9's 2 um width rule.
-* The ``clk`` tree reaches 420 ps at its latest register at SS against
-  300 ps, and ``axil_clk`` is 31.5 ps early at FF against 30 ps.
+* Setup misses by 56.5 ps at global route, on paths from the verdict unit's
+  job head to the media ways' inputs, most of it clock skew between a late
+  register and the early SRAM clock.
+* The ``clk`` tree reaches 456 ps at its latest register at SS against
+  300 ps, and the four SRAM clock pins read up to 96 ps of slew (estimate).
+* Hold, slew, the static drop and DRC of the new grid have been judged only
+  before routing or on a test database.

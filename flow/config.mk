@@ -170,6 +170,7 @@ export SETUP_SLACK_MARGIN     = 0
 # Delay chains after the tree (flow/cts_skew.tcl), in a tree buffer so that
 # they track the tree across corners. The gate's skew is capped so that its
 # registers stay 4 ps inside the 44 ps port window.
+export VFV_CTS_GATE_CELL      = ICGx3_ASAP7_75t_SL
 export VFV_CTS_DELAY_CELL     = BUFx12f_ASAP7_75t_SL
 export VFV_CTS_GATE_SKEW      = u_egress.u_out_gate.u_icg 40
 export VFV_CTS_PORT_WINDOW    = 40

@@ -121,6 +121,22 @@ foreach gate $gates {
 }
 utl::info FLW 919 "clock gates: [llength $gates], $copies copies added for spread registers"
 
+# Each gate drives the root buffer of its own subtree. An ICGx1 needed two
+# slew buffers in series on that one net and 38 ps itself (run C), so every
+# gate takes the stronger cell.
+set gate_master [[ord::get_db] findMaster $::env(VFV_CTS_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+    utl::error FLW 924 "Clock gate cell $::env(VFV_CTS_GATE_CELL) not found."
+}
+set resized 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+        $inst swapMaster $gate_master
+        incr resized
+    }
+}
+utl::info FLW 925 "clock gates: $resized made $::env(VFV_CTS_GATE_CELL)"
+
 # The gates are sinks of their own top tree. Its leaf buffers take at most
 # VFV_CTS_GATE_CLUSTER gates within a diameter in um. The default of four
 # within 84 um gave leaf wires of up to 47 ps at SS ahead of each gate.

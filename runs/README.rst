@@ -46,6 +46,7 @@ C          9ed2726   place    +1.5        0                                     
 C          9ed2726   cts      -87.3       -7,808     +10.0                      13,818       closure_1.rst
 C          9ed2726   grt      -56.5       -6,035     -35.3      0                            closure_1.rst
 ctc        d21387f   cts      -103.6      -1,965     +10.0                                   closure_1.rst
+ctd        59abdd9   cts      -59.3       -299       +10.0                                   closure_1.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -67,7 +68,8 @@ Run ``C`` is ``make signoff`` from a clean clone with every closure change of
 the runs above and the new RTL of the dialog table. It stopped once in the
 tree stage on a script fault (commit ``9ed2726`` fixed it) and was resumed
 there. ``ctc`` is the tree stage again on run ``C``'s placed database, with
-the clock slew repair cutting each net once. The global-route row gives the
+the clock slew repair cutting each net once, and ``ctd`` the same with every
+clock gate made an ICGx3 SLVT. The global-route row gives the
 figures after the slew and setup repair there (before it, -157.8 ps and
 -26.2 ns).
 

@@ -24,15 +24,15 @@ figure so far, with the run that made it and how it was timed.
    Setup, dialog X1       649 ps of logic             486 ps of logic                     synthesized, no wires
    Hold (FF)              -87.3 ps, 3,169 endpoints   +10 ps margin met after the tree;   ``C``, placement;
                           (sign-off)                  -35.3 ps at global route            global route
-   SI hold at FF          4,426 pins below 0 ps       0 (828 BUFx2 on 678 pins)           ``ctc``, placement
+   SI hold at FF          4,426 pins below 0 ps       0 (593 BUFx2 on 477 pins)           ``ctd``, placement
    Slew over 320 ps       129 pins (sign-off)         119 found and repaired at global    ``C``, global route
                                                       route with a 20% margin
    Scan ports unbuffered  6                           0 (port buffers added at stitch)    ``C``, netlist
    Clock pin slew (TT)    80.3 ps at 45 pins          5 nets over 55 ps at SS, the four   ``ctc``, placement
                                                       SRAM clock pins the worst (95.6 ps)
-   clk insertion (SS)     latest 420.1, mean 341.1    latest 456.1, mean 367.8            ``ctc``, placement
-   Port-register spread   pass                        48.2 ps                             ``ctc``, placement
-   axil_clk match         -31.5 ps at FF              +6.9 ps at SS, -1.1 ps at FF        ``ctc``, placement
+   clk insertion (SS)     latest 420.1, mean 341.1    latest 416.0, mean 357.5            ``ctd``, placement
+   Port-register spread   pass                        58.5 ps (``ctc``: 48.2 ps)          ``ctd``, placement
+   axil_clk match         -31.5 ps at FF              +7.0 ps at SS, +4.3 ps at FF        ``ctd``, placement
    IR, sign-off           VDD 3.34%, VSS 4.14%        VDD 1.28%, VSS 1.73%                test database
    IR, own map 1.25x      VDD 4.93%, VSS 5.29%        VDD 1.35%, VSS 1.74% (estimate)     test database
    DRC M9.W.5             11 pads                     0 (KLayout, M8 and M9 rules)        test database
@@ -75,8 +75,37 @@ the root of the ungated tree). Cutting each net once into two to four groups
 (``ctc``) added 96 buffers and took the latest register to 456.1 ps and the
 port-register spread from 134.2 to 48.2 ps, but 57 cut nets stay over the
 50 ps target, and setup after the tree stage read -103.6 ps at the egress
-skid gate's enable. Insertion stays well over the 300 ps target. The root's
-balancing chain and the depth under the gates are what remain to fix.
+skid gate's enable.
+
+The clock paths of ``ctc`` showed where the insertion goes. The path from
+the ``clk`` port to the tree's root takes 88 ps (a slew buffer at the port and
+two wire buffers). The ungated registers hang under seven balancing buffers
+of 126 ps, which match the gated branches. Each gated branch had an ICGx1 of
+38 ps driving its subtree's root through two slew buffers in series (44 ps),
+because the repair's rule for a one-load net put a buffer half-way, twice.
+Every gate now takes the ICGx3 SLVT before the tree (``ctd``):
+
+.. table:: Tree stage on run C's placement (SS, placement estimates)
+
+   ==============================  ==========  ==========  ==========
+   Figure                          C           ctc         ctd
+   ==============================  ==========  ==========  ==========
+   Slew repair buffers             711         96          85
+   clk latest / mean (ps)          507.5/373.3 456.1/367.8 416.0/357.5
+   Port-register spread (ps)       134.2       48.2        58.5
+   axil_clk against clk, SS (ps)   +1.3        +6.9        +7.0
+   Setup after the stage (ps)      -87.3       -103.6      -59.3
+   Endpoints failing setup         343         54          11
+   SI hold buffers                 884         828         593
+   ==============================  ==========  ==========  ==========
+
+Hold met its 10 ps margin in all three. Insertion stays over the 300 ps
+target, and the port-register spread over the 44 ps of the sign-off rule. The
+path from the port to the root and the balancing chain are what remain; the
+next step is a clock port nearer the root (the pin plan is the block's) or a
+root buffer at the pin with the tree built from it. The four SRAM clock
+pins read 80 to 96 ps in all three: their 25 fF pin behind a buffer that stands
+up to 37 um away at its leaf, which the one-load rule cannot mend.
 
 IR drop and DRC
 ---------------

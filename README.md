@@ -45,14 +45,14 @@ the closure figures name their run, all listed in `runs/README.rst`.
 | Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | -56.5 ps at global route, run `C` | **missed** |
 | Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | met after the tree, -35.3 ps at global route, run `C` | **missed** |
 | Slew | Liberty's 320 ps | 129 pins over | repaired at global route with a 20% margin, run `C` | open |
-| Clock pin slew | 60 ps | 80.3 ps at TT, 45 pins | four SRAM clock pins up to 95.6 ps at SS, run `ctc` (estimate) | **missed** |
+| Clock pin slew | 60 ps | 80.3 ps at TT, 45 pins | four SRAM clock pins up to 95.6 ps at SS, run `ctd` (estimate) | **missed** |
 | Port buffers | every port | 6 scan inputs without | all buffered, run `C` | open |
 | Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.28%, VSS 1.73% on a test database | open |
 | Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.35%, VSS 1.74% on a test database (estimate) | open |
 | DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | no M9.W.5 on the test database | open |
-| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 456.1 ps, mean 367.8, run `ctc` | **missed** |
-| axil_clk against clk | within 30 ps | -31.5 ps at FF | +6.9 ps at SS, -1.1 ps at FF, run `ctc` | open |
-| Port registers near the mean arrival | 5% of the period | pass | 48.2 ps spread, run `ctc` | **at risk** |
+| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 416.0 ps, mean 357.5, run `ctd` | **missed** |
+| axil_clk against clk | within 30 ps | -31.5 ps at FF | +7.0 ps at SS, +4.3 ps at FF, run `ctd` | open |
+| Port registers near the mean arrival | 5% of the period | pass | 58.5 ps spread, run `ctd` | **at risk** |
 | Equivalence, RTL match, structure, crossings | pass | pass | not yet run on the new RTL | open |
 | Routing, antenna, LVS, placement, grid, macros | pass | pass | not yet run | open |
 | Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains re-stitched on leaf nets, run `C` | open |
@@ -153,10 +153,11 @@ as well.
   `u_verdict.job_head[*]` to the media ways' address and data pins and the
   verdict key gates' enables, with 105 ps of the worst miss in clock skew
   between a late register and the early SRAM clock.
-* Clock trees: insertion (latest register 456 ps against 300 ps), the
-  balancing chain of 126 ps at the root of the ungated tree, 57 clock nets
-  still over the slew repair's target, and the four SRAM clock pins at up to
-  95.6 ps (estimates of run `ctc`).
+* Clock trees: insertion (latest register 416 ps against 300 ps), 88 ps from
+  the `clk` port to the tree's root and a balancing chain of 126 ps at the
+  root of the ungated tree, and the four SRAM clock pins at up to 95.6 ps
+  (estimates of runs `ctc` and `ctd`, which were not routed; run `C` carries
+  the earlier tree).
 * Hold at global route (-35.3 ps) and every routed figure wait for the routed
   ECO of a run with the new tree.
 * IR drop and DRC of the new grid are measured only on a test database built

@@ -51,7 +51,7 @@ stage's own, with placement estimates, at SS unless marked.
    A        420.1/341.1             -/80.3 (45)   12.2/31.5
    1        357.5/325.4  23.1       103.0/98.6    16.7/35.4    -13.0   -44.6   8,976
    2        416.4/351.2  36.3       53.2/49.8     2.4/1.9      -34.6   -55.6   12,891
-   3 (kept) 386.4/351.4  22.0       53.2/49.8     2.6/2.1      -23.6   -39.2   12,353
+   3 kept   386.4/351.4  22.0       53.2/49.8     2.6/2.1      -23.6   -39.2   12,353
    =======  ===========  =========  ============  ===========  ======  ======  ============
 
 (Row ``A`` gives the sign-off and own-check figures of the routed run.)

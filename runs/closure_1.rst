@@ -29,7 +29,7 @@ figure so far, with the run that made it and how it was timed.
                                                       route with a 20% margin
    Scan ports unbuffered  6                           0 (port buffers added at stitch)    ``C``, netlist
    Clock pin slew (TT)    80.3 ps at 45 pins          5 nets over 55 ps at SS, the four   ``ctc``, placement
-                                                      SRAM clock pins the worst (95.6 ps)
+                                                      SRAM clock pins worst (95.6 ps)   
    clk insertion (SS)     latest 420.1, mean 341.1    latest 416.0, mean 357.5            ``ctd``, placement
    Port-register spread   pass                        58.5 ps (``ctc``: 48.2 ps)          ``ctd``, placement
    axil_clk match         -31.5 ps at FF              +7.0 ps at SS, +4.3 ps at FF        ``ctd``, placement
@@ -87,17 +87,17 @@ Every gate now takes the ICGx3 SLVT before the tree (``ctd``):
 
 .. table:: Tree stage on run C's placement (SS, placement estimates)
 
-   ==============================  ==========  ==========  ==========
-   Figure                          C           ctc         ctd
-   ==============================  ==========  ==========  ==========
-   Slew repair buffers             711         96          85
-   clk latest / mean (ps)          507.5/373.3 456.1/367.8 416.0/357.5
-   Port-register spread (ps)       134.2       48.2        58.5
-   axil_clk against clk, SS (ps)   +1.3        +6.9        +7.0
-   Setup after the stage (ps)      -87.3       -103.6      -59.3
-   Endpoints failing setup         343         54          11
-   SI hold buffers                 884         828         593
-   ==============================  ==========  ==========  ==========
+   ==============================  ===========  ===========  ===========
+   Figure                          C            ctc          ctd
+   ==============================  ===========  ===========  ===========
+   Slew repair buffers             711          96           85
+   clk latest / mean (ps)          507.5/373.3  456.1/367.8  416.0/357.5
+   Port-register spread (ps)       134.2        48.2         58.5
+   axil_clk against clk, SS (ps)   +1.3         +6.9         +7.0
+   Setup after the stage (ps)      -87.3        -103.6       -59.3
+   Endpoints failing setup         343          54           11
+   SI hold buffers                 884          828          593
+   ==============================  ===========  ===========  ===========
 
 Hold met its 10 ps margin in all three. Insertion stays over the 300 ps
 target, and the port-register spread over the 44 ps of the sign-off rule. The

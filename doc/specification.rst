@@ -890,7 +890,9 @@ The tree uses the strong SLVT buffers (BUFx16f, BUFx12f and BUFx12). A clock
 gate whose registers spread over more than 60 um, or number more than 200, is
 copied before the tree is built, one copy for each group of its registers,
 with the same clock, enable and scan enable, and every gate is placed at the
-centroid of its registers. The egress output and skid gates stay whole,
+centroid of its registers. Every gate is then made an ICGx3 SLVT, which
+drives its subtree's root without slew buffers in series, and the wrapper's
+ICGx1 serves only the netlist. The egress output and skid gates stay whole,
 because ``m_axis_tready`` reaches their enables within its port budget.
 After the tree is built, the flow adds BUFx12f stages at the ``axil_clk``
 root one at a time until its registers' mean arrival is within half a stage

@@ -45,6 +45,7 @@ irtest     (trial)   grid                                                       
 C          9ed2726   place    +1.5        0                                     12,847       closure_1.rst
 C          9ed2726   cts      -87.3       -7,808     +10.0                      13,818       closure_1.rst
 C          9ed2726   grt      -56.5       -6,035     -35.3      0                            closure_1.rst
+C          9ed2726   route                                                9,050              closure_1.rst
 ctc        d21387f   cts      -103.6      -1,965     +10.0                                   closure_1.rst
 ctd        59abdd9   cts      -59.3       -299       +10.0                                   closure_1.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
@@ -69,7 +70,9 @@ the runs above and the new RTL of the dialog table. It stopped once in the
 tree stage on a script fault (commit ``9ed2726`` fixed it) and was resumed
 there. ``ctc`` is the tree stage again on run ``C``'s placed database, with
 the clock slew repair cutting each net once, and ``ctd`` the same with every
-clock gate made an ICGx3 SLVT. The global-route row gives the
+clock gate made an ICGx3 SLVT. The route row of ``C`` is the count after the
+second of its detailed-routing passes; the run was stopped there by the end
+of the session. The global-route row gives the
 figures after the slew and setup repair there (before it, -157.8 ps and
 -26.2 ns).
 

@@ -107,6 +107,42 @@ root buffer at the pin with the tree built from it. The four SRAM clock
 pins read 80 to 96 ps in all three: their 25 fF pin behind a buffer that stands
 up to 37 um away at its leaf, which the one-load rule cannot mend.
 
+Detailed routing of run C
+-------------------------
+
+Run ``C``'s detailed routing was still running at this commit. Its first
+passes were slower and left more violations than run ``A``'s, almost all on
+M2 to M4:
+
+.. table:: Detailed-routing passes, run A against run C
+
+   ======  =====================  =====================
+   Pass    Run A, violations      Run C, violations
+           (minutes)              (minutes)
+   ======  =====================  =====================
+   0       32,899 (27)            44,615 (39)
+   1       5,185 (37)             9,050 (61)
+   ======  =====================  =====================
+
+.. table:: Violations after pass 1 by kind, M2 to M4
+
+   =============  ============  ============  ============  ============
+   Kind           M2 (A / C)    M3 (A / C)    M4 (A / C)    V3 (A / C)
+   =============  ============  ============  ============  ============
+   eolKeepOut     1668 / 2058   150 / 367     307 / 834
+   Metal spacing  80 / 160      664 / 1782    134 / 333
+   Short          157 / 307     102 / 350     97 / 357
+   Cut spacing                                              136 / 259
+   =============  ============  ============  ============  ============
+
+M5 and above carry few, so the denser M5 straps are not where the router
+struggles. Run ``C`` has 98,608 instances at global route against 85,229
+placed in run ``A`` (about 7,800 hold buffers after the tree and 884 SI
+buffers), 818 mm of wire against 738 mm after pass 1, and a global-route
+usage of 37.7% against 33.2%. The tree of ``ctd`` takes about 3,300 hold and
+SI buffers fewer than run ``C``'s, which should relieve M2 and M3 in the next
+run.
+
 IR drop and DRC
 ---------------
 

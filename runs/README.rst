@@ -45,7 +45,7 @@ irtest     (trial)   grid                                                       
 C          9ed2726   place    +1.5        0                                     12,847       closure_1.rst
 C          9ed2726   cts      -87.3       -7,808     +10.0                      13,818       closure_1.rst
 C          9ed2726   grt      -56.5       -6,035     -35.3      0                            closure_1.rst
-C          9ed2726   route                                                9,050              closure_1.rst
+C          9ed2726   route                                                9050               closure_1.rst
 ctc        d21387f   cts      -103.6      -1,965     +10.0                                   closure_1.rst
 ctd        59abdd9   cts      -59.3       -299       +10.0                                   closure_1.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============

@@ -58,6 +58,10 @@ proc vfv_net_pins {block} {
 
 remove_fillers
 set before [vfv_net_pins $block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 
 repair_design_helper
@@ -69,7 +73,23 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -v
 source $::env(VFV_ROOT)/flow/scan_hold.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# Only new and resized cells may move: every other cell is locked around
+# the legalisation and gets its own status back after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] in {PLACED}} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+utl::info FLW 941 "Routed ECO: [llength $locked] of [llength [$block getInsts]] cells locked for legalisation."
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires, so that the detailed

@@ -70,26 +70,45 @@ repair_design_helper
 # runs without -allow_setup_violations, after the scan links have their own
 # delay cells at the SI pins.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -verbose
-source $::env(VFV_ROOT)/flow/scan_hold.tcl
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Only new and resized cells may move: every other cell is locked around
-# the legalisation and gets its own status back after it.
-set locked {}
+# Only new and resized cells may move: every other cell is locked while the
+# scan hold cells and the hold repair are legalised. Where the locked cells
+# leave no room, every cell is freed and legalisation runs again, at the cost
+# of more rerouted nets.
+set ::vfv_locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} continue
     if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] in {PLACED}} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend ::vfv_locked $inst
     }
 }
-utl::info FLW 941 "Routed ECO: [llength $locked] of [llength [$block getInsts]] cells locked for legalisation."
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+utl::info FLW 941 "Routed ECO: [llength $::vfv_locked] of [llength [$block getInsts]] cells locked for legalisation."
+
+proc vfv_unlock {} {
+    foreach inst $::vfv_locked {
+        $inst setPlacementStatus PLACED
+    }
+    set ::vfv_locked {}
 }
+
+proc vfv_legalise {} {
+    if {[catch {detailed_placement} message]} {
+        utl::warn FLW 942 "Routed ECO: legalisation with locked cells failed ($message), so every cell is freed."
+        vfv_unlock
+        detailed_placement
+    }
+}
+
+# The scan hold script keeps the extracted parasitics here.
+set ::vfv_scan_hold_parasitics keep
+source $::env(VFV_ROOT)/flow/scan_hold.tcl
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+vfv_legalise
+vfv_unlock
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires, so that the detailed

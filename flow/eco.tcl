@@ -130,8 +130,52 @@ global_route -end_incremental
 # Routing and fill
 # -----------------------------------------------------------------------------
 
+# The router can stop on a pin of an untouched net that it finds without an
+# access point (DRT-1231). The nets of that pin's cell then lose their wires
+# too, and routing starts again, at most twice.
+proc vfv_inaccessible_cells {} {
+    set cells {}
+    foreach log [glob -nocomplain $::env(LOG_DIR)/6_0_eco*.log] {
+        set file [open $log]
+        set text [read $file]
+        close $file
+        set pins {}
+        foreach {match pin} [regexp -all -inline {DRT-[0-9]+\] Pin (\S+) does not have} $text] {
+            lappend pins $pin
+        }
+        foreach {match pin} [regexp -all -inline {DRT-[0-9]+\] No access point for (\S+/\S+) \(} $text] {
+            lappend pins $pin
+        }
+        foreach pin $pins {
+            lappend cells [string map {\\ {}} [file dirname $pin]] [file dirname $pin]
+        }
+    }
+    return [lsort -unique $cells]
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+set attempt 0
+while {[catch {detailed_route {*}$route_args} message]} {
+    incr attempt
+    set freed 0
+    foreach name [vfv_inaccessible_cells] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr freed
+            }
+        }
+    }
+    if {$attempt > 2 || $freed == 0} {
+        error "Routed ECO: detailed routing failed ($message)"
+    }
+    utl::warn FLW 943 "Routed ECO: routing stopped ($message), $freed nets at cells without pin access freed, attempt [expr {$attempt + 1}]."
+}
 
 # Rerouted long nets can break the antenna rule again.
 if {[repair_antennas]} {

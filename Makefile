@@ -157,6 +157,96 @@ early-compare-case:
 	done
 
 # -----------------------------------------------------------------------------
+# Activity wrap
+# -----------------------------------------------------------------------------
+
+# The design's bench with test=wrap, which runs the tick past the 14-bit
+# activity wrap. That takes 2^20 core cycles, so it is not one of the sign-off
+# bench runs. The run passes on BENCH PASS with no error line and the count of
+# decided cases, and a failed build, a crash or a time-out fails it.
+WRAP_WORK    = build/idle-wrap
+WRAP_JOBS   ?= 1
+WRAP_CASES   = 35
+
+# The bench is built at -O1, which compiles and runs this bench faster than
+# Verilator's default -Os.
+WRAP_OPTIONS = --assert -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+
+# $(call wrap_run,RUN_DIR)
+wrap_run = timeout 600 $(1)/bench +verilator+seed+1 +test=wrap > $(1)/run.log 2>&1
+
+.PHONY: idle-wrap idle-wrap-case
+
+idle-wrap idle-wrap-case: ASSERT_JOBS = $(WRAP_JOBS)
+
+idle-wrap:
+	rm -rf $(WRAP_WORK)/rtl && mkdir -p $(WRAP_WORK)/rtl
+	$(call bench_build,$(WRAP_WORK)/rtl,rtl,$(WRAP_OPTIONS))
+	@if $(call wrap_run,$(WRAP_WORK)/rtl) && tail -n 20 $(WRAP_WORK)/rtl/run.log | grep -q 'BENCH PASS' \
+	    && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed\|^ERROR' $(WRAP_WORK)/rtl/run.log \
+	    && grep -qx 'wrap: $(WRAP_CASES) cases decided' $(WRAP_WORK)/rtl/run.log; then \
+	  echo "idle-wrap: test=wrap passed"; \
+	else \
+	  echo "idle-wrap: test=wrap failed, see $(WRAP_WORK)/rtl/run.log"; exit 1; \
+	fi
+
+# a wrapped activity taken as old enough whenever now is below IDLE_LIMIT,
+# which the INVITE at now 5 against activity 16,380 and limit 100 must show
+idle-wrap-case:
+	rm -rf $(WRAP_WORK)/case && mkdir -p $(WRAP_WORK)/case && cp -r rtl $(WRAP_WORK)/case/rtl
+	patch -s -d $(WRAP_WORK)/case -p1 < tests/cases/dialog_wrapped_always_idle.patch
+	$(call bench_build,$(WRAP_WORK)/case,$(WRAP_WORK)/case/rtl,$(WRAP_OPTIONS))
+	-$(call wrap_run,$(WRAP_WORK)/case)
+	grep -q 'BENCH FAIL' $(WRAP_WORK)/case/run.log
+	grep -q '^ERROR.*verdict expected DIALOG_FULL .* seen ADMIT_SIP' $(WRAP_WORK)/case/run.log
+	@echo "idle-wrap-case: test=wrap failed on the wrapped activity taken as idle, as it must"
+
+# -----------------------------------------------------------------------------
+# Media drain proof
+# -----------------------------------------------------------------------------
+
+# The media table's drains are gated off in a sweep, yet no drain is ever
+# pending then. The proof shows that by k-induction on the media table, with
+# the verdict unit's sweep start and flow control as assumptions, and a cover
+# shows that a sweep after a drained row is reachable under them. A failed or
+# undecided proof, an unreached cover, a failed build or a time-out fails it.
+PROOF_WORK = build/media-drain-proof
+
+# $(call drain_proof,RUN_DIR,RTL_DIR,TASK)
+drain_proof = VFV_PROOF_RTL=$(2) timeout 900 sby -f -d $(1)/$(3) scripts/media_drain_proof.sby $(3) > $(1)/$(3).log 2>&1
+
+.PHONY: media-drain-proof media-drain-proof-case
+
+media-drain-proof:
+	@command -v sby > /dev/null || { echo "sby not found"; exit 1; }
+	rm -rf $(PROOF_WORK)/rtl && mkdir -p $(PROOF_WORK)/rtl
+	@if $(call drain_proof,$(PROOF_WORK)/rtl,rtl,prove) && grep -q 'DONE (PASS, rc=0)' $(PROOF_WORK)/rtl/prove.log \
+	    && grep -q 'successful proof by k-induction' $(PROOF_WORK)/rtl/prove.log; then \
+	  echo "media-drain-proof: proved"; \
+	else \
+	  echo "media-drain-proof: not proved, see $(PROOF_WORK)/rtl/prove.log"; exit 1; \
+	fi
+	@if $(call drain_proof,$(PROOF_WORK)/rtl,rtl,cover) && grep -q 'DONE (PASS, rc=0)' $(PROOF_WORK)/rtl/cover.log \
+	    && grep -q 'reached cover statement' $(PROOF_WORK)/rtl/cover.log; then \
+	  echo "media-drain-proof: a sweep after a drained row is reached"; \
+	else \
+	  echo "media-drain-proof: the cover was not reached, see $(PROOF_WORK)/rtl/cover.log"; exit 1; \
+	fi
+
+# a window reported empty while a post is still on its way to a row, so a
+# sweep can start with a drain pending and the proof must find the trace
+media-drain-proof-case:
+	@command -v sby > /dev/null || { echo "sby not found"; exit 1; }
+	rm -rf $(PROOF_WORK)/case && mkdir -p $(PROOF_WORK)/case && cp -r rtl $(PROOF_WORK)/case/rtl
+	patch -s -d $(PROOF_WORK)/case -p1 < tests/cases/media_empty_without_post.patch
+	-$(call drain_proof,$(PROOF_WORK)/case,$(PROOF_WORK)/case/rtl,prove)
+	grep -q 'DONE (FAIL, rc=2)' $(PROOF_WORK)/case/prove.log
+	grep -q 'returned FAIL for basecase' $(PROOF_WORK)/case/prove.log
+	@line=$$(grep -n 'assert (!u_media.drain_row_ok' scripts/media_drain_proof.sv | cut -d: -f1); \
+	  grep -q "failed assertion .*media_drain_proof.sv:$$line\." $(PROOF_WORK)/case/prove.log
+	@echo "media-drain-proof-case: the proof failed with a trace from reset, as it must"
+
+# -----------------------------------------------------------------------------
 # Protocol models, outside CI
 # -----------------------------------------------------------------------------
 
@@ -196,6 +286,7 @@ CI_LOGS = build/ci
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); failed=""; \
 	( $(MAKE) --no-print-directory mutants > $(CI_LOGS)/mutants.log 2>&1; echo $$? > $(CI_LOGS)/mutants.status ) & \
+	( $(MAKE) --no-print-directory idle-wrap > $(CI_LOGS)/idle-wrap.log 2>&1; echo $$? > $(CI_LOGS)/idle-wrap.status ) & \
 	if $(MAKE) --no-print-directory ci-placed; then \
 	    ( $(MAKE) --no-print-directory early > $(CI_LOGS)/early.log 2>&1; echo $$? > $(CI_LOGS)/early.status ) & \
 	    $(MAKE) --no-print-directory ci-floorplan || failed="$$failed ci-floorplan"; \
@@ -203,7 +294,7 @@ ci:
 	    failed="$$failed ci-placed"; \
 	fi; \
 	wait; \
-	for part in mutants early; do \
+	for part in mutants idle-wrap early; do \
 	    if [ -f $(CI_LOGS)/$$part.log ]; then cat $(CI_LOGS)/$$part.log; fi; \
 	    [ "$$(cat $(CI_LOGS)/$$part.status 2>/dev/null)" = 0 ] || failed="$$failed $$part"; \
 	done; \
@@ -268,7 +359,7 @@ signoff: eco
 # bad inputs that each own check must fail on
 cases: check-floorplan-case scan-sim-case xprop-sim-case slvt-share-case clock-arrival-case clock-slew-case \
        ir-map-case views-case integrator-check-case table-compare-case way-choice-case \
-       bench-assert-case early-compare-case
+       bench-assert-case early-compare-case idle-wrap-case media-drain-proof-case
 
 check-final:
 	$(MAKE) --no-print-directory check-floorplan VFV_CHECK_DB=$(VFV_RESULTS)/6_final.odb

@@ -294,23 +294,26 @@ needed.
        apart. Section 4.2 of the specification gives the test, which is the
        rule of VFV slice interface and behaviour, section 3.4.
      - Pipeline model, idle compares for every activity, now and limit.
-       ``make model-case`` with wrapped taken as idle. Bench case of a set
-       filled just before the wrap and a fifth INVITE after it: open. The
-       tick cannot be preset, so the wrap comes at least 2^20 core cycles
-       after ``rst_n`` even at ``TOKEN_PERIOD`` 1. The RTL bench runs 25,000
-       to 55,000 cycles a second, so that one run would take 19 s to 42 s of
-       the 40 s that the twelve bench runs share, and the netlist and mutant
-       runs repeat it many times.
+       ``make model-case`` with wrapped taken as idle. ``make idle-wrap``
+       runs ``test=wrap``, which is not one of the twelve bench runs, because
+       the tick cannot be preset and the wrap comes 2^20 core cycles after
+       ``rst_n``. A set filled at activity 16,380 gets INVITEs at now 5:
+       ``DIALOG_FULL`` at limits 100 and 10, and way 0 then way 1 replaced at
+       limit 9. In a set of two ways at 16,380 and two at 2, limit 3 replaces
+       the wrapped ways first. ``make idle-wrap-case`` takes a wrapped
+       activity as idle in the RTL.
    * - E3
      - A dialog idle for 2^14 units or more looks young again.
      - Moderate
      - None. Idle time is modulo 2^14 units (VFV slice interface and
        behaviour, section 3.4). Section 4.5 of the specification gives the
        wrap time, 2^20 ticks or 1.05 s at the reset ``TOKEN_PERIOD``.
-     - Pipeline model, idle compares through every wrap. Bench case of a
-       dialog idle for 2^14 units and more: open, test to be written. The
-       tick cannot be preset, so the case needs 2^20 cycles at
-       ``TOKEN_PERIOD`` 1.
+     - Pipeline model, idle compares through every wrap. ``test=wrap``
+       (``make idle-wrap``): a set idle for 2^14 units gives ``DIALOG_FULL``
+       at limit 1. At 2^14 + 1 units it gives ``DIALOG_FULL`` at limit 2,
+       and way 0 is replaced at limit 1. In a set whose ways 0 and 1 are idle
+       for 2^14 + 1 units and ways 2 and 3 for 16,383, limit 2 replaces
+       way 2, although ways 0 and 1 have been idle longer.
    * - E4
      - The outcome at ``IDLE_LIMIT`` 0, 16,383 and above was not stated.
      - Moderate
@@ -323,7 +326,8 @@ needed.
        set at ``TOKEN_PERIOD`` 8: limit 16,383 at ages 0 and 1 gives
        ``DIALOG_FULL``, and limit 0 at ages 1 and 0 replaces the oldest way
        each time, lowest-numbered on a tie, which RTP to the old offers
-       shows. Age 16,383 needs the wrap of E2 and stays open.
+       shows. ``test=wrap`` (``make idle-wrap``): at limit 16,383, age
+       16,382 gives ``DIALOG_FULL`` and age 16,383 replaces way 0, then way 1.
    * - E5
      - The sample points of now and ``IDLE_LIMIT`` were not defined, for a
        write or an ``axil_rst_n`` that lands while a message is decided.

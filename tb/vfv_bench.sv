@@ -1531,6 +1531,7 @@ package vfv_bench_pkg;
         "window":       test_window();
         "scanner":      test_scanner();
         "ways":         test_ways();
+        "wrap":         test_wrap();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_up();
@@ -3857,6 +3858,190 @@ package vfv_bench_pkg;
       random_traffic(60, 10, 1);
       drain();
       check_counters();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: activity wrap
+    // -------------------------------------------------------------------------
+
+    // Not one of the design's bench runs. The tick cannot be preset, so the
+    // wrap of the activity needs 2^20 cycles at TOKEN_PERIOD 1, longer than
+    // all twelve sign-off runs together.
+    localparam int WRAP_SETS = 5;
+
+    bit [7:0]  wrap_index [WRAP_SETS];
+    bit        wrap_taken [WRAP_SETS][4];
+    bit [31:0] wrap_addr  [WRAP_SETS][4];
+    bit [15:0] wrap_port  [WRAP_SETS][4];
+    vfv_packet wrap_sent[$];
+    string     wrap_notes[$];
+    int        wrap_cases = 0;
+
+    // Runs the tick at one a cycle into the given activity unit and stops it
+    // there, so that every message sent next has exactly that unit as now.
+    task wrap_unit(bit [13:0] unit);
+      bit [19:0] target;
+      drain();
+      axil_write(REG_TOKEN_PERIOD, 32'd1);
+      step(8);
+      tick_sync();
+      target = {unit, 6'd8};
+      step(int'(20'(target - tick_estimate(cycle))));
+      axil_write(REG_TOKEN_PERIOD, 32'(FROZEN_TICKS));
+      step(8);
+      tick_sync();
+      if (tick_anchor_value[19:6] != unit)
+        fail($sformatf("wrap: the tick stopped at %0d, outside activity unit %0d", tick_anchor_value,
+                       unit));
+      $display("wrap: tick stopped at %0d, activity unit %0d, cycle %0d", tick_anchor_value, unit, cycle);
+    endtask
+
+    task wrap_limit(bit [13:0] limit);
+      drain();
+      axil_write(REG_IDLE_LIMIT, 32'(limit));
+      step(8);
+    endtask
+
+    // A new dialog with an SDP offer into one set. It takes the given way,
+    // whose old offer is then dropped, or with way -1 gets DIALOG_FULL. The
+    // drain first lets the reference show the ages that the INVITE meets.
+    task wrap_invite(int set, int way);
+      string     callids[$];
+      bit [31:0] addr;
+      bit [15:0] port;
+      vfv_packet packet;
+      string     ages;
+
+      drain();
+      ages = "";
+      for (int w = 0; w < 4; w++)
+        if (model.dialogs[wrap_index[set]][w].valid)
+          ages = $sformatf("%s %0d", ages, 14'(tick_anchor_value[19:6] -
+                                              model.dialogs[wrap_index[set]][w].activity));
+        else
+          ages = {ages, " free"};
+      dialog_set_callids(wrap_index[set], 1, shadow_seed, 1, callids);
+      new_endpoint(addr, port);
+      packet = sip_packet("short_invite_sdp.sip", callids[0], addr, port,
+                          (way < 0) ? DIALOG_FULL : ADMIT_SIP, 28);
+      send(packet);
+      wrap_sent.push_back(packet);
+      wrap_notes.push_back($sformatf("set %0d, now %0d, IDLE_LIMIT %0d, ages of ways 0 to 3:%s",
+                                     wrap_index[set], tick_anchor_value[19:6], shadow_idle, ages));
+      if (way < 0) begin
+        send(rtp_packet(addr, port, 64, UNKNOWN_MEDIA));
+        return;
+      end
+      if (wrap_taken[set][way])
+        send(rtp_packet(wrap_addr[set][way], wrap_port[set][way], 64, UNKNOWN_MEDIA));
+      wrap_taken[set][way] = 1'b1;
+      wrap_addr[set][way]  = addr;
+      wrap_port[set][way]  = port;
+      for (int w = 0; w < 4; w++)
+        if (wrap_taken[set][w])
+          send(rtp_packet(wrap_addr[set][w], wrap_port[set][w], 64, ADMIT_RTP));
+    endtask
+
+    task wrap_report();
+      drain();
+      foreach (wrap_sent[i]) begin
+        $display("wrap case: %s: %s", wrap_notes[i], reason_name(wrap_sent[i].reason));
+        if (!wrap_sent[i].decided || wrap_sent[i].limit_either)
+          fail($sformatf("wrap: no exact verdict for the INVITE of %s", wrap_notes[i]));
+        wrap_cases++;
+      end
+      wrap_sent.delete();
+      wrap_notes.delete();
+    endtask
+
+    // Five dialog sets:
+    //   0  filled at unit 10, INVITEs at units 8 and 9 after the wrap
+    //   1  filled at unit 10, INVITEs at units 10 and 11 after the wrap
+    //   2  ways 0 and 1 at unit 10, ways 2 and 3 at unit 12
+    //   3  filled at unit 16,380, INVITEs at unit 5 after the wrap
+    //   4  ways 0 and 1 at unit 16,380, ways 2 and 3 at unit 2 after the wrap
+    task test_wrap();
+      int index;
+      int picked;
+
+      watchdog = 64'd1_400_000;
+      configure(24'd1, 12'd4095, 14'h3fff);
+      picked = 0;
+      while (picked < WRAP_SETS) begin
+        index = free_dialog_set();
+        for (int k = 0; k < picked; k++)
+          if (wrap_index[k] == 8'(index))
+            index = -1;
+        if (index >= 0) begin
+          wrap_index[picked] = 8'(index);
+          picked++;
+        end
+      end
+
+      // fill
+      $display("section: fill");
+      wrap_unit(14'd10);
+      for (int w = 0; w < 4; w++) begin
+        wrap_invite(0, w);
+        wrap_invite(1, w);
+      end
+      wrap_invite(2, 0);
+      wrap_invite(2, 1);
+      wrap_report();
+      wrap_unit(14'd12);
+      wrap_invite(2, 2);
+      wrap_invite(2, 3);
+      wrap_report();
+      wrap_unit(14'd16380);
+      for (int w = 0; w < 4; w++)
+        wrap_invite(3, w);
+      wrap_invite(4, 0);
+      wrap_invite(4, 1);
+      wrap_report();
+
+      // sets filled just before the wrap
+      $display("section: just after the wrap");
+      wrap_unit(14'd2);
+      wrap_invite(4, 2);
+      wrap_invite(4, 3);
+      wrap_report();
+      wrap_unit(14'd5);
+      wrap_limit(14'd100);
+      wrap_invite(3, -1);
+      wrap_invite(4, -1);
+      wrap_limit(14'd10);
+      wrap_invite(3, -1);
+      wrap_limit(14'd9);
+      wrap_invite(3, 0);
+      wrap_invite(3, 1);
+      wrap_limit(14'd3);
+      wrap_invite(4, 0);
+      wrap_invite(4, 1);
+      wrap_invite(4, 2);
+      wrap_report();
+
+      // ages of 2^14 units and more, by the modular rule
+      $display("section: idle for 2^14 units");
+      wrap_unit(14'd8);
+      wrap_limit(14'h3fff);
+      wrap_invite(0, -1);
+      wrap_report();
+      wrap_unit(14'd9);
+      wrap_invite(0, 0);
+      wrap_invite(0, 1);
+      wrap_report();
+      wrap_unit(14'd10);
+      wrap_limit(14'd1);
+      wrap_invite(1, -1);
+      wrap_report();
+      wrap_unit(14'd11);
+      wrap_limit(14'd2);
+      wrap_invite(1, -1);
+      wrap_invite(2, 2);
+      wrap_limit(14'd1);
+      wrap_invite(1, 0);
+      wrap_report();
+      $display("wrap: %0d cases decided", wrap_cases);
     endtask
 
     function new(virtual vfv_tb_if vif);

@@ -48,6 +48,8 @@ C          9ed2726   grt      -56.5       -6,035     -35.3      0               
 C          9ed2726   route                                                9050               closure_1.rst
 ctc        d21387f   cts      -103.6      -1,965     +10.0                                   closure_1.rst
 ctd        59abdd9   cts      -59.3       -299       +10.0                                   closure_1.rst
+w1         a687abf   bench                                                                   idle_wrap.rst
+p1         a687abf   proof                                                                   idle_wrap.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -75,6 +77,9 @@ second of its detailed-routing passes; the run was stopped there by the end
 of the session. The global-route row gives the
 figures after the slew and setup repair there (before it, -157.8 ps and
 -26.2 ns).
+
+``w1`` is the bench's ``test=wrap`` on the RTL and ``p1`` the media drain
+proof, neither of them a flow run.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

@@ -123,7 +123,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/vfv.toml --only lock,design,bench,coverage,mutants`
-(with the table comparison bench) beside the flow from synthesis through
+(with the table comparison bench) and the bench's `test=wrap` (`make idle-wrap`) beside the flow from synthesis through
 detailed placement, then the floorplan and scan check
 (`scripts/check_floorplan.tcl`, which must fail on two bad inputs: a pin on the
 notch and a cut scan link) beside `signoff run --early` on the placed
@@ -139,6 +139,8 @@ listed below.
 | `make signoff` | Every stage from the committed files, the routed ECO (variant `eco`), the whole sign-off run, then the own checks and the views (about 4.5 hours at 8 threads) |
 | `make eco` | Slew, setup and hold repair on a copy of the routed database with extracted parasitics, routed again, as variant `eco` |
 | `make check-final`, `scan-sim`, `xprop-sim`, `slvt-share`, `clock-arrival`, `clock-slew`, `ir-map` | Own checks on the final database or netlist |
+| `make idle-wrap` | The bench's `test=wrap` across the 14-bit activity wrap, 2^20 core cycles (about 2 minutes at one thread, also in `make ci`) |
+| `make media-drain-proof` | SymbiYosys proof that no media drain is pending in a sweep, and a cover that such a sweep is reached (about 2 minutes) |
 | `make table-compare` | Bench runs with every table compared with the reference model (also an extra bench of the sign-off run) |
 | `make cases` | Every own check on its bad input, each of which must fail |
 | `make views`, `integrator-check` | Hand-off views into `build/views`, and the integrator's consistency check of them (integration notes) |
@@ -162,9 +164,12 @@ as well.
   ECO of a run with the new tree.
 * IR drop and DRC of the new grid are measured only on a test database built
   from run `A`.
-* Review 3 of the early dialog compare: rows E2 (a 14-bit activity wrap,
-  2^20 ticks, out of the bench's run time) and E3 stay open.
-* Mutant 106 of the media table survives; the sweep never meets a drain, as
-  an RTL assertion holds, but the prover did not decide it.
+* Mutant 106 of the media table survives the sign-off mutants check, whose
+  prover leaves it undecided. `make media-drain-proof` proves by k-induction
+  that no media drain is pending in a sweep, so the mutant changes no output,
+  under assumptions about the verdict unit that only the bench checks
+  (`runs/idle_wrap.rst`).
+* The bench's `test=wrap` (review rows E2, E3 and E4's age 16,383) runs on the
+  RTL only, not on the synthesized or final netlist.
 * Size: about 98,600 instances at global route against the estimate of
   50,000, section 10 of the specification.

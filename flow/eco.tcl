@@ -64,6 +64,14 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# SRAM clock pins first, so that the repairs see their final clocks. A fault
+# there leaves the clocks as routed and the run goes on, with the warning in
+# the log.
+set ::vfv_eco_clock_insts {}
+if {[catch {source $::env(VFV_ROOT)/flow/eco_clock.tcl} message]} {
+    utl::warn FLW 944 "Routed ECO: SRAM clock step stopped ($message), clocks left as routed."
+}
+
 repair_design_helper
 
 # Setup first. Hold repair may then not take back what setup gained, so it
@@ -80,6 +88,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} continue
     if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {$name in $::vfv_eco_clock_insts} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend ::vfv_locked $inst

@@ -76,7 +76,7 @@ VFV_ECO_RESULTS  = $(VFV_WORK)/results/asap7/vfv/$(VFV_ECO_VARIANT)
 VFV_ORFS_ECO     = $(subst FLOW_VARIANT=$(VFV_VARIANT),FLOW_VARIANT=$(VFV_ECO_VARIANT),$(VFV_ORFS))
 
 eco:
-	$(VFV_ORFS) $(VFV_RESULTS)/5_route.odb
+	$(VFV_ORFS) $(VFV_RESULTS)/5_route.odb $(VFV_RESULTS)/5_route.sdc
 	$(MAKE) -f $(VFV_REPO)/flow/flow.mk $(VFV_ECO_RESULTS)/6_final.gds
 
 $(VFV_ECO_RESULTS)/6_final.gds: $(VFV_RESULTS)/5_route.odb $(VFV_REPO)/flow/eco.tcl $(VFV_REPO)/flow/scan_hold.tcl $(VFV_REPO)/flow/eco_clock.tcl

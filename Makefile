@@ -332,15 +332,17 @@ layout-picture:
 # project's own checks on the final database. The checks that need nothing
 # from the sign-off run go beside it; the IR map reads its activity, and the
 # views take the IR map. Each check runs even when another fails, and the
-# target fails when any did.
+# target fails when any did. The routed ECO (make eco) stays out of it while
+# its detailed routing takes every net again, so the routed database is
+# judged as the flow finished it.
 SIGNOFF_ARGS    ?=
-SIGNOFF_VARIANT ?= $(VFV_ECO_VARIANT)
+SIGNOFF_VARIANT ?= $(VFV_VARIANT)
 SIGNOFF_LOG      = build/signoff/vfv.log
 SIGNOFF_RUN     ?= make signoff at $(shell git rev-parse --short HEAD 2>/dev/null)
 OWN_BESIDE       = check-final scan-sim xprop-sim slvt-share clock-arrival clock-slew
 OWN_AFTER        = ir-map views integrator-check
 
-signoff: eco
+signoff: final
 	@mkdir -p build/signoff; failed=""; \
 	( $(SIGNOFF) run $(CONFIG) -j $(JOBS) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) --out build/signoff/vfv \
 	    > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_LOG).status ) & \

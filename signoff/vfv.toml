@@ -11,7 +11,7 @@ related_clocks = [["clk", "axil_clk"]]
 
 # flow variant whose results are judged (-D variant=NAME)
 [vars]
-variant = "eco"
+variant = "base"
 
 # The design's bench with probes on the SRAM pins, which compares every table
 # with the reference model after the drains and at the end of each run.

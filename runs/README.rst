@@ -48,6 +48,14 @@ C          9ed2726   grt      -56.5       -6,035     -35.3      0               
 C          9ed2726   route                                                9050               closure_1.rst
 ctc        d21387f   cts      -103.6      -1,965     +10.0                                   closure_1.rst
 ctd        59abdd9   cts      -59.3       -299       +10.0                                   closure_1.rst
+ecoA       (trial)   route    -102.5      -2,365     +10.0                                   closure_2.rst
+D          a687abf   place    +1.5        0                                     12,847       closure_2.rst
+D          a687abf   cts      -59.3       -299       +10.0                                   closure_2.rst
+D          a687abf   grt      -13.4       -183       -23.7      0                            closure_2.rst
+D          a687abf   route                                                0                  closure_2.rst
+D          149abf9   eco      +0.1        0          +10.0                                   closure_2.rst
+D          149abf9   signoff  -20.1       -193       -25.4                      14,170       closure_2.rst
+vt         (trial)   route    -16.1       -130       -25.4                                   closure_2.rst
 w1         a687abf   bench                                                                   idle_wrap.rst
 p1         a687abf   proof                                                                   idle_wrap.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
@@ -77,6 +85,16 @@ second of its detailed-routing passes; the run was stopped there by the end
 of the session. The global-route row gives the
 figures after the slew and setup repair there (before it, -157.8 ps and
 -26.2 ns).
+
+``ecoA`` is the routed ECO on run ``A``'s routed database, stopped before
+its router (hold repaired to the 10 ps margin, setup left at -102.5 ps in
+run ``A``'s dialog paths). Run ``D`` is ``make signoff`` from a clean clone
+of ``a687abf`` through detailed routing; its ECO row is the repair before
+routing, whose detailed routing was stopped in its first pass (1,476,769
+violations at 30%, every net routed again). Its sign-off row is the routed
+database without the ECO (``make final`` and the sign-off run at
+``149abf9``), with sign-off's figures. ``vt`` swapped threshold voltages
+alone on that database with extracted parasitics, not routed again.
 
 ``w1`` is the bench's ``test=wrap`` on the RTL and ``p1`` the media drain
 proof, neither of them a flow run.

@@ -12,57 +12,59 @@ seed and the counters.
 
 ![Routed layout of the L-shaped outline](runs/routed.png)
 
-The picture shows the routed design of run `A` (from its final database, by
+The picture shows the routed design of run `D` (from its final database, by
 `scripts/layout_picture.py`): standard-cell density per 2.16 um bin, the
-twelve macros, the MAC's notch, pins by edge and the 13 supply bumps as run
-`A` placed them. The supply straps are left out on purpose; the IR maps show
-the grid.
+twelve macros, the MAC's notch, pins by edge and the 13 supply bumps at the
+phase (25, 25) um. The supply straps are left out on purpose; the IR maps
+show the grid.
 
 ## Status
 
-The design is **not signed off**. Every stage from synthesis to GDS has run
-once from a clean checkout with the whole sign-off run (run `A` of
-`runs/README.rst`, record `runs/signoff_pass_1.rst`). A first closure round
-has since changed the RTL of the dialog table, the supply grid and bumps,
-the clock trees, the scan chains and the repair stages, and added the
-routed ECO to `make signoff`. Its fixes were judged on run `A`'s databases
-and on the stages of run `C`, a `make signoff` from a clean clone of commit
-`54e1390` (resumed at the tree stage at `9ed2726`), which had reached detailed
-routing at this commit. No database with the new RTL, grid and trees has been
-signed off yet. The round's results by class are in `runs/closure_1.rst`.
+The design is **not signed off**. The best routed database is that of run
+`D`, a `make signoff` from a clean clone of commit `a687abf` through
+detailed routing (record `runs/closure_2.rst`). It routed with no violation,
+and its sign-off run passes every check except `slack` (setup -20.1 ps at
+SS, hold -25.4 ps at FF) and `clocks` (one port register 77.3 ps from the
+mean against 44.4 ps), both listed in `signoff/pending`. The routed ECO
+repaired setup and hold on that database before routing (+0.1 ps, +10.0 ps),
+but its detailed routing took every net again and was stopped, so
+`make signoff` now judges the routed database as the flow finishes it and
+`make eco` stays a target of its own. Run `D`'s final stage, sign-off run
+and own checks ran at commit `149abf9`, whose changes after `a687abf` touch
+only the ECO, the sign-off target and the records.
 
-The targets of the specification against the last signed-off figures (run
-`A`) and the best figure of the closure round are given in the table below.
-Run `A`'s flow and sign-off figures come from commits `44f370e` to `51f2a11`;
-the closure figures name their run, all listed in `runs/README.rst`.
+The targets of the specification against run `A` (the first pass) and run
+`D` are given in the table below. Run `A`'s figures come from commits
+`44f370e` to `51f2a11`, run `D`'s from `a687abf` (stages) and `149abf9`
+(final stage and sign-off); every run is listed in `runs/README.rst`.
 
-| Target | Limit | Run `A` (sign-off) | Closure round, best so far | State |
+| Target | Limit | Run `A` (sign-off) | Run `D` (sign-off) | State |
 |---|---|---|---|---|
-| Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | unchanged (bench) | met |
-| RTP verdict, not behind a SIP verdict | 10 cycles | 9 | unchanged (bench) | met |
-| SIP verdict after the last beat | 14 cycles | 14 | 14 (bench, new RTL) | met |
-| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass, 30 of 30 mutants, control 19 of 20 | met |
-| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | -56.5 ps at global route, run `C` | **missed** |
-| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | met after the tree, -35.3 ps at global route, run `C` | **missed** |
-| Slew | Liberty's 320 ps | 129 pins over | repaired at global route with a 20% margin, run `C` | open |
-| Clock pin slew | 60 ps | 80.3 ps at TT, 45 pins | four SRAM clock pins up to 95.6 ps at SS, run `ctd` (estimate) | **missed** |
-| Port buffers | every port | 6 scan inputs without | all buffered, run `C` | open |
-| Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.28%, VSS 1.73% on a test database | open |
-| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.35%, VSS 1.74% on a test database (estimate) | open |
-| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | no M9.W.5 on the test database | open |
-| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 416.0 ps, mean 357.5, run `ctd` | **missed** |
-| axil_clk against clk | within 30 ps | -31.5 ps at FF | +7.0 ps at SS, +4.3 ps at FF, run `ctd` | open |
-| Port registers near the mean arrival | 5% of the period | pass | 58.5 ps spread, run `ctd` | **at risk** |
-| Equivalence, RTL match, structure, crossings | pass | pass | not yet run on the new RTL | open |
-| Routing, antenna, LVS, placement, grid, macros | pass | pass | not yet run | open |
-| Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains re-stitched on leaf nets, run `C` | open |
-| SLVT share of cells | at most 28% | 8.77% of logic | not yet measured | open |
-| Utilization of the L | 54% at the start | 54.1%, 65.3% routed | 37.7% routing usage at global route, run `C` | open |
+| Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | 100% | met |
+| RTP verdict, not behind a SIP verdict | 10 cycles | 9 | 9 | met |
+| SIP verdict after the last beat | 14 cycles | 14 | 14 | met |
+| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass (16 of 16 bench items, 99.0% of lines) | met |
+| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | -20.1 ps (func, SS), 19 endpoints, TNS -0.19 ns | **missed** |
+| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | -25.4 ps (FF), 108 endpoints; -12.9 ps (TT) | **missed** |
+| Slew | Liberty's 320 ps | 129 pins over | 0 over (worst 300.2 ps) | met |
+| Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 58.2 ps | met |
+| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 30 pins over at SS (98.0 ps), 24 at TT, 23 at FF | **missed** |
+| Port buffers | every port | 6 scan inputs without | every port buffered | met |
+| Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | met |
+| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | IRMAP_D | IRMAP_STATE |
+| Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.0 mW | met |
+| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | met |
+| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 431.1 ps, mean 353.8 | **missed** |
+| axil_clk against clk | within 30 ps | -31.5 ps at FF | +4.9 ps at SS, +1.8 ps at FF | met |
+| Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 77.3 ps at SS (`u_egress.m_axis_tvalid`) | **missed** |
+| Equivalence, RTL match, structure, crossings | pass | pass | pass | met |
+| Routing, LVS, placement, grid, macros | pass | pass | pass (no LVS deck in the kit; metal traced to pins) | met |
+| Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains intact, shift passes | met |
+| SLVT share of cells | at most 28% | 8.77% of logic | 9.36% of cells | met |
+| Utilization of the L | at most 70% placed | 65.3% routed | 63.5% | met |
 | Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
-| Placed instances | about 50,000 | 85,229 | 98,608 after global route, run `C` | over the estimate |
-
-"Open" means that the fix exists and was judged at an earlier stage, but no
-routed run with sign-off has confirmed it.
+| Placed instances | about 50,000 | 85,229 | 94,904 before fill | over the estimate |
+| Hand-off views and integrator's check | complete, consistent | run `A`'s views | VIEWS_D | VIEWS_STATE |
 
 ## RTL freeze
 
@@ -77,7 +79,7 @@ chosen from the IR map (integration notes, section 2.3).
 | Bounding box | 256 x 160 um (40,960 um2) |
 | Notch (the MAC's) | from (166.4, 88) to the northeast corner |
 | L area | 34,509 um2 (33,585 um2 inside the core margin) |
-| Design area placed, with scan | 19,869 um2 with macros (12,847 um2 of cells), run `C` |
+| Design area placed, with scan | 19,869 um2 with macros (12,847 um2 of cells), runs `C` and `D` |
 | Bumps | 13 on M9, 2 um strips in 20 um footprints on a 50 um checkerboard |
 
 The bump map that `scripts/bump_map.tcl` writes for this outline is given
@@ -136,8 +138,8 @@ listed below.
 | `make bench` | Bench runs on the RTL under `signoff` |
 | `make model` | Both Murphi models (about 3 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, results under `build/flow` |
-| `make signoff` | Every stage from the committed files, the routed ECO (variant `eco`), the whole sign-off run, then the own checks and the views (about 4.5 hours at 8 threads) |
-| `make eco` | Slew, setup and hold repair on a copy of the routed database with extracted parasitics, routed again, as variant `eco` |
+| `make signoff` | Every stage from the committed files to the final database (variant `base`), the whole sign-off run, then the own checks and the views (about 5 hours at 8 threads, 3.5 of them in detailed routing) |
+| `make eco` | Slew, setup and hold repair on a copy of the routed database with extracted parasitics, routed again, as variant `eco`; its detailed routing takes every net again and has not finished (open item) |
 | `make check-final`, `scan-sim`, `xprop-sim`, `slvt-share`, `clock-arrival`, `clock-slew`, `ir-map` | Own checks on the final database or netlist |
 | `make idle-wrap` | The bench's `test=wrap` across the 14-bit activity wrap, 2^20 core cycles (about 2 minutes at one thread, also in `make ci`) |
 | `make media-drain-proof` | SymbiYosys proof that no media drain is pending in a sweep, and a cover that such a sweep is reached (about 2 minutes) |
@@ -151,19 +153,20 @@ as well.
 
 ## Open items
 
-* Setup: 130 endpoints at global route of run `C`, all from
-  `u_verdict.job_head[*]` to the media ways' address and data pins and the
-  verdict key gates' enables, with 105 ps of the worst miss in clock skew
-  between a late register and the early SRAM clock.
-* Clock trees: insertion (latest register 416 ps against 300 ps), 88 ps from
-  the `clk` port to the tree's root and a balancing chain of 126 ps at the
-  root of the ungated tree, and the four SRAM clock pins at up to 95.6 ps
-  (estimates of runs `ctc` and `ctd`, which were not routed; run `C` carries
-  the earlier tree).
-* Hold at global route (-35.3 ps) and every routed figure wait for the routed
-  ECO of a run with the new tree.
-* IR drop and DRC of the new grid are measured only on a test database built
-  from run `A`.
+* Setup and hold of run `D` (-20.1 ps at SS, -25.4 ps at FF) wait for the
+  routed ECO. It repairs them before routing, but `detailed_route` on the
+  routed database takes every net again: its first pass read 1,476,769
+  violations at 30% of the die with 43 GB in use and was stopped. Either
+  the router must be confined to the changed nets, or the ECO's edits need a
+  full route (3.5 hours at 8 threads).
+* `u_egress.m_axis_tvalid` is clocked 77.3 ps after the port registers' mean
+  at SS, through a clock slew split buffer whose group spans 67 um. The
+  nearest leaf would take about 30 ps off it (estimate, not run).
+* Clock trees: insertion (latest register 431.1 ps against 300 ps), 88 ps from
+  the `clk` port to the tree's root and a balancing chain at the root of the
+  ungated tree; 30 tree pins over 60 ps at SS in the own check, most of them
+  leaf buffer inputs on long branch nets.
+* The release (1.0) is not made, since no database is signed off.
 * Mutant 106 of the media table survives the sign-off mutants check, whose
   prover leaves it undecided. `make media-drain-proof` proves by k-induction
   that no media drain is pending in a sweep, so the mutant changes no output,
@@ -171,5 +174,5 @@ as well.
   (`runs/idle_wrap.rst`).
 * The bench's `test=wrap` (review rows E2, E3 and E4's age 16,383) runs on the
   RTL only, not on the synthesized or final netlist.
-* Size: about 98,600 instances at global route against the estimate of
+* Size: 94,904 instances before fill in run `D` against the estimate of
   50,000, section 10 of the specification.

@@ -143,9 +143,10 @@ utl::info FLW 962 [format "Views: obstructions on %s, %d pads and %d straps on %
 # -----------------------------------------------------------------------------
 
 # Bump centres come from the flow's own bump map, pads from the database.
-# Every bump must sit on exactly one pad of its net, and every pad must carry
-# one bump.
+# A bump's pad is drawn as M9 strips inside its footprint. Every bump must
+# have strips of its own net only, and every strip must lie under one bump.
 set pitch $::env(VFV_BUMP_PITCH)
+set half  [expr {$::env(VFV_BUMP_SIZE) / 2.0}]
 set flow_map $::env(VFV_VIEWS_BUMPS)
 set bumps {}
 set source [open $flow_map]
@@ -170,15 +171,25 @@ foreach bump $bumps {
     set found {}
     foreach pad $pads {
         lassign $pad pad_net layer x1 y1 x2 y2
-        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        if {$x1 >= $x - $half - 1e-3 && $x2 <= $x + $half + 1e-3 &&
+            $y1 >= $y - $half - 1e-3 && $y2 <= $y + $half + 1e-3} {
             lappend found $pad
         }
     }
-    if {[llength $found] != 1 || [lindex $found 0 0] ne $net} {
-        error "views: bump $name ($net at $x $y) is on [llength $found] pads ([join [lmap pad $found {lindex $pad 0}]])"
+    set nets [lsort -unique [lmap pad $found {lindex $pad 0}]]
+    if {![llength $found] || $nets ne [list $net]} {
+        error "views: bump $name ($net at $x $y) has [llength $found] pad strips in its footprint ([join $nets])"
     }
-    lappend used [lindex $found 0]
-    lappend rows [list $name $net $x $y {*}[lrange [lindex $found 0] 2 end]]
+    lassign [lindex $found 0] pad_net layer box_x1 box_y1 box_x2 box_y2
+    foreach pad $found {
+        lassign $pad pad_net layer x1 y1 x2 y2
+        set box_x1 [expr {min($box_x1, $x1)}]
+        set box_y1 [expr {min($box_y1, $y1)}]
+        set box_x2 [expr {max($box_x2, $x2)}]
+        set box_y2 [expr {max($box_y2, $y2)}]
+        lappend used $pad
+    }
+    lappend rows [list $name $net $x $y $box_x1 $box_y1 $box_x2 $box_y2]
 }
 foreach pad $pads {
     if {$pad ni $used} {

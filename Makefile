@@ -360,7 +360,7 @@ signoff: final
 
 # bad inputs that each own check must fail on
 cases: check-floorplan-case scan-sim-case xprop-sim-case slvt-share-case clock-arrival-case clock-slew-case \
-       ir-map-case views-case integrator-check-case table-compare-case way-choice-case \
+       ir-map-case views-case views-bump-case integrator-check-case table-compare-case way-choice-case \
        bench-assert-case early-compare-case idle-wrap-case media-drain-proof-case
 
 check-final:

@@ -147,6 +147,9 @@ by check are given below.
    clock-slew      fail      30 pins over 60 ps at SS (worst 98.0 ps at a
                              leaf buffer input behind a slew split buffer),
                              24 at TT, 23 at FF
+   ir-map          pass      VDD 1.18%, VSS 1.66% at 1.25 times the peak
+                             (72.6 mW, estimate on the SRAM figures); M9 and
+                             M8 7.34 mV of VSS's 11.62 mV
    ==============  ========  ==============================================
 
 4. What is left

@@ -25,7 +25,7 @@ VFV_VIEW_FILES = vfv.gds vfv.v vfv_lvs.v vfv.lef vfv.bumps \
 
 VFV_VIEWS_MAKE = $(MAKE) --no-print-directory -f $(VFV_REPO)/flow/flow.mk -f $(VFV_REPO)/scripts/views.mk
 
-.PHONY: views views-files views-ir views-case integrator-check integrator-check-case
+.PHONY: views views-files views-ir views-case views-bump-case integrator-check integrator-check-case
 
 # -----------------------------------------------------------------------------
 # All views, then the check and the manifest
@@ -104,6 +104,20 @@ views-case:
 	grep "missing or empty: .*/vfv_ss.lib" $(VFV_VIEWS_CASE_DIR).log
 	grep "missing or empty: .*/vfv.gds" $(VFV_VIEWS_CASE_DIR).log
 	test ! -e $(VFV_VIEWS_CASE_DIR)/MANIFEST.txt
+
+# a bump of the flow's map given the other rail, so that its footprint holds
+# only strips of the wrong net
+VFV_VIEWS_BUMP_CASE_DIR = $(VFV_VIEWS_OUT)-bump-case
+
+views-bump-case:
+	rm -rf $(VFV_VIEWS_BUMP_CASE_DIR) && mkdir -p $(VFV_VIEWS_BUMP_CASE_DIR)
+	sed 's/^\( *VSS_0_1 *\)VSS/\1VDD/' $(VFV_RESULTS)/vfv.bumps > $(VFV_VIEWS_BUMP_CASE_DIR)/vfv.bumps
+	grep -q '^ *VSS_0_1 *VDD' $(VFV_VIEWS_BUMP_CASE_DIR)/vfv.bumps
+	$(VFV_ORFS) run RUN_SCRIPT=$(VFV_REPO)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=views_bump_case \
+	    VFV_VIEWS_DB=$(VFV_VIEWS_SOURCE).odb VFV_VIEWS_DIR=$(VFV_VIEWS_BUMP_CASE_DIR) \
+	    VFV_VIEWS_BUMPS=$(VFV_VIEWS_BUMP_CASE_DIR)/vfv.bumps > $(VFV_VIEWS_BUMP_CASE_DIR).log 2>&1; test $$? -ne 0
+	grep -q 'views: bump VSS_0_1 (VDD at 25.000 75.000) has [0-9]* pad strips in its footprint (VSS)' $(VFV_VIEWS_BUMP_CASE_DIR).log
+	@echo "views-bump-case: a bump given the other rail stops the views, as it must"
 
 # -----------------------------------------------------------------------------
 # Integrator's check

@@ -51,7 +51,7 @@ The targets of the specification against run `A` (the first pass) and run
 | Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 30 pins over at SS (98.0 ps), 24 at TT, 23 at FF | **missed** |
 | Port buffers | every port | 6 scan inputs without | every port buffered | met |
 | Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | met |
-| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | IRMAP_D | IRMAP_STATE |
+| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.18%, VSS 1.66% at 72.6 mW (estimate, SRAM figures of the specification) | met |
 | Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.0 mW | met |
 | DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | met |
 | clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 431.1 ps, mean 353.8 | **missed** |

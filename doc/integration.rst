@@ -17,11 +17,12 @@ fakeram macros on an L-shaped outline whose northeast corner belongs to the
 port's MAC. Its ports and behaviour are given in VFV slice interface and
 behaviour, and its design in the VFV slice specification.
 
-Every figure below is taken from the views of run A, the last complete run of
-the flow and of sign-off. Run A is not signed off (SIGNOFF OPEN), and its open
-items are listed in the README. The views and these figures will change with
-the closure work still under way, in particular the supply grid, the bump
-phase and the clock trees.
+Every figure below is taken from the views of run D, the best routed
+database, unless another run is named. Run D is not signed off: setup, hold
+and the clock arrival of one port register miss, and the bump pads of its
+grid fail the integrator's check of section 10. Its open items are listed in
+the README. The views and these figures will change with the closure work
+still under way, in particular the routed ECO and the bump pads.
 
 2. Placement in the chip
 ========================
@@ -83,8 +84,8 @@ Pins                       2 um M9 strips in a 20 um      flow settings
                            footprint
 =========================  =============================  ======================
 
-Run A was built with the earlier phase of (25, 15) um and 20 um square pads,
-which broke M9's width rule. The integrator's check of section 10 places the
+Run D is built at this phase. Run A was built with the earlier phase of
+(25, 15) um and 20 um square pads, which broke M9's width rule. The integrator's check of section 10 places the
 block in a top level whose VDD bumps lie at (50 I, 50 J) um with I + J even.
 With the phase of (25, 25) um the block origin goes to (25, 25) um there (with
 run A's, (25, 35) um).
@@ -94,7 +95,7 @@ run A's, (25, 35) um).
 
 The signal pins lie on three edges of the L, and none on the notch edges.
 Signals use M1 to M7, and M8 and M9 carry supply only. The table below gives
-the edges and layers of run A's abstract.
+the edges and layers of run D's abstract.
 
 =======================================  ==========================  ======  =====
 Ports                                    Edge                        Layers  Pins
@@ -138,7 +139,7 @@ clock unit must keep it small and the chip must time it. In scan shift both
 clock ports carry the same 100 MHz shift clock in phase, so the divider must
 be bypassed in that mode.
 
-The insertion delays of run A are listed below. The ranges are those of the
+The insertion delays of run D are listed below. The ranges are those of the
 Liberty models (``min_clock_tree_path`` and ``max_clock_tree_path``), and the
 means are taken over every register of the clock in the sessions that wrote
 the models.
@@ -147,15 +148,15 @@ the models.
 Corner   ``clk`` range (ps)  Mean (ps)    ``axil_clk`` range  Mean (ps)
                                           (ps)
 =======  ==================  ===========  ==================  ===========
-SS       254.4 to 404.1      341.1        283.0 to 318.2      328.9
-TT       202.5 to 337.0      265.3        213.3 to 241.4      243.1
-FF       175.6 to 305.1      226.7        173.9 to 198.2      195.2
+SS       294.2 to 425.5      353.8        331.6 to 356.8      358.7
+TT       233.9 to 344.7      279.2        262.3 to 281.9      281.9
+FF       203.1 to 304.6      240.9        227.4 to 244.0      242.7
 =======  ==================  ===========  ==================  ===========
 
-The latest ``clk`` arrival of run A is over the 300 ps of the specification,
-and at FF the ``axil_clk`` mean is 31.5 ps before the ``clk`` mean, against
-the 30 ps to which the trees are to be matched. Both are open items of the
-clock-tree work.
+The latest ``clk`` arrival of run D (431.1 ps at SS) is over the 300 ps of
+the specification, an open item of the clock-tree work. The ``axil_clk`` mean
+is within 4.9 ps of the ``clk`` mean at SS and 1.8 ps at FF, inside the 30 ps
+to which the trees are matched.
 
 5. Resets
 =========
@@ -218,21 +219,22 @@ manager's own ready logic.
 
 The hand-off SDC gives each budget as a number at its corner, the budget plus
 the clock arrival at a reference register near the mean. The reference
-arrivals of run A are given below (early for ``-min``, late for ``-max``).
+arrivals of run D are given below (early for ``-min``, late for ``-max``).
 
 =======  =====================  =====================
 Corner   ``clk`` (ps)           ``axil_clk`` (ps)
 =======  =====================  =====================
-SS       317.0, 365.2           305.3, 352.5
-TT       244.4, 286.1           225.9, 260.3
-FF       209.4, 244.0           181.5, 208.8
+SS       326.1, 381.5           332.7, 384.9
+TT       257.3, 301.0           262.0, 301.9
+FF       223.2, 258.6           226.1, 259.3
 =======  =====================  =====================
 
 7. Scan
 =======
 
 The block has 16 mux-D scan chains, stitched in placement order after global
-placement. The scan ports are listed below.
+placement and re-ordered after the clock tree so that a link stays under one
+clock leaf where the leaves allow. The scan ports are listed below.
 
 ===============  =========  =====  ==============================================
 Port             Direction  Width  Function
@@ -243,7 +245,7 @@ Port             Direction  Width  Function
 ``scan_out``     out        16     Chain outputs, same clocks
 ===============  =========  =====  ==============================================
 
-In run A chains 0 to 14 hold 1,250 or 1,251 flops each and chain 15 holds 189,
+In run D chains 0 to 14 hold 1,251 or 1,252 flops each and chain 15 holds 189,
 which with a 100 MHz shift clock gives 12.5 us a load. Every clock gate is
 open while ``scan_en`` is 1. The chip's test controller must:
 
@@ -272,33 +274,28 @@ Supply current at 0.7 V            163 mA
 =================================  ==========
 
 The grid takes the supply from the M9 bump pads through M8 and M9 straps down
-to the rails. The static IR map of run A, at 1.25 times the peak of the
+to the rails. The static IR map of run D, at 1.25 times the peak of the
 testbench's sustained workload, gave the results below. The SRAM power rests
 on the specification's estimates and the typical-only fakeram views, so every
 figure that includes it is an estimate.
 
 =================================  ====================================
-Item                               Run A
+Item                               Run D
 =================================  ====================================
-Logic and clock at the peak        24.4 mW
+Logic and clock at the peak        26.9 mW
 SRAM at the peak                   31.2 mW (estimate)
-Peak                               55.6 mW (estimate)
-Solved at 1.25 times the peak      69.6 mW, 99.4 mA (estimate)
-VDD drop                           34.5 mV, 4.93% (estimate)
-VSS drop                           37.0 mV, 5.29% (estimate)
+Peak                               58.1 mW (estimate)
+Solved at 1.25 times the peak      72.6 mW, 103.7 mA (estimate)
+VDD drop                           8.24 mV, 1.18% (estimate)
+VSS drop                           11.62 mV, 1.66% (estimate)
 Limit                              3% a rail, 21 mV
 =================================  ====================================
 
-Run A's own map counted the cells' Liberty power twice (the solver adds
-OpenSTA's power to the power that the script set), so its figures above are
-about 1.9 times too high per mW. Sign-off's IR check of the same database gave
-3.34% (VDD) and 4.14% (VSS) at the workload against 2.4%, with the SRAM
-estimates then added on top of the fakeram views' own power. The committed
-grid (M5 straps at half the pitch, the new phase, strip pins) was solved on a
-test database made from run A's final database with its supply wiring rebuilt:
-sign-off's IR check gave 1.28% (VDD) and 1.73% (VSS) at 62.5 mW, and the
-corrected own map 1.35% and 1.74% at 69.5 mW (estimate). These figures are not
-yet from a routed run of the new grid. The chip's share of the IR drop adds to the
+M9 and M8 take 4.57 mV of the VDD drop and 7.34 mV of the VSS drop, against
+the 13 mV of the specification's split. Sign-off's IR check of run D gave
+1.23% (VDD) and 1.68% (VSS) at the workload (65.0 mW at TT) against 2.4%.
+Run A's figures (4.93% and 5.29%) came from the earlier grid and a map that
+counted the cells' Liberty power twice. The chip's share of the IR drop adds to the
 block's, so the chip must budget its own drop beside the 3% of the block.
 
 9. Hand-off views
@@ -346,8 +343,9 @@ records for ``6_final.odb`` the SHA-256 of the database that the views came
 from. ``make views-case`` runs the target on a variant that has
 no final database and expects it to fail.
 
-For run A, ``make views`` wrote 24 files in 3 minutes (3 jobs, one thread
-each), and the manifest names run A with SIGNOFF OPEN.
+For run D, ``make views`` wrote the views in about 3 minutes (3 jobs, one
+thread each), and the manifest names run D and the verdict of its sign-off
+run.
 
 9.2 Timing models
 -----------------
@@ -381,8 +379,8 @@ the first and the last.
 * The scan ports are timed in the functional mode only. Shift timing at the
   chip level needs the netlist, the parasitics and the shift SDC.
 * ``VDD`` and ``VSS`` appear as pins without arcs.
-* Hold at the inputs is less pessimistic than sign-off's, by 22 to 42 ps in
-  run A (section 10.2).
+* Hold at the inputs was less pessimistic than sign-off's, by 22 to 42 ps, in
+  run A's views.
 * The fakeram views are typical only, so the arcs through a macro are
   estimates, at SS and FF most of all.
 
@@ -415,8 +413,8 @@ as references to empty cells (``fakeram_256x64``, ``fakeram7_256x32``), and
 the chip must merge their layout. Both netlists are written from the final
 database. ``vfv.v`` leaves out the taps, fillers and decaps, which have no
 function. ``vfv_lvs.v`` keeps them, with the supply pins of every cell, for
-LVS. In run A the GDS and ``vfv_lvs.v`` hold 209,073 instances, and ``vfv.v``
-holds 99,405.
+LVS. In run D the GDS and ``vfv_lvs.v`` hold 198,293 instances of 148 cells,
+and ``vfv.v`` holds 89,814.
 
 9.6 Bump map and IR map
 -----------------------
@@ -473,33 +471,30 @@ d     Cells of the GDS against the netlists. The GDS has the one top cell
       layout must be a macro of the configuration.
 ====  ===========================================================================
 
-10.2 Results on run A
+10.2 Results on run D
 ---------------------
 
-Items a, c and d pass on run A's views. Item b fails on hold at input ports
-at every corner, as summed up below. Every port that it reports is also among
-sign-off's hold misses of run A, which the hold repair on the routed database
-is meant to remove.
+Items c and d pass on run D's views, and item b passes at every corner, as
+summed up below.
 
-=======  ====================  ====================  ==================  ==================
-Corner   Worst setup (ps)      Worst hold (ps)       Ports over budget   Sign-off, input
-                                                                         ports with hold
-                                                                         below 0
-=======  ====================  ====================  ==================  ==================
-SS       +34.6                 -21.7 (scan_in[13])   1                   112
-TT       +134.3                -34.7 (scan_in[13])   25                  380
-FF       +187.0                -38.0 (scan_in[13])   74                  448
-=======  ====================  ====================  ==================  ==================
+=======  ==================================  ==================================
+Corner   Worst setup (ps)                    Worst hold (ps)
+=======  ==================================  ==================================
+SS       +21.9 (``m_axis_tready``)           +41.6 (``m_axis_tready``)
+TT       +108.9 (``m_axis_tready``)          +22.2 (``rst_n``)
+FF       +153.0 (``m_axis_tready``)          +3.6 (``rst_n``)
+=======  ==================================  ==================================
 
-The models are less pessimistic than sign-off for hold at the inputs. At
-``scan_in[13]`` sign-off gives -64.1, -63.7 and -60.3 ps at SS, TT and FF, and
-the models 22 to 42 ps more. At ``m_axis_tready`` setup agrees within 3 ps at
-TT and FF, and the SS model is 18 ps more pessimistic (+34.6 against
-+52.2 ps). Item b therefore holds the models to the budgets, but does not stand
-in for sign-off's port timing, and the chip must not take the models' hold
-slack at the block's inputs as final.
+Item a fails at 9 of the 13 bumps. The grid's M9 straps of both rails
+interleave at 3.2 um across the core, and each bump's pin is the set of
+strips of its own rail inside its 20 um footprint, so the footprint also
+covers straps of the other rail. At 5 bumps the centre lands on a strap of
+the other rail, and at 4 between strips. A 20 um bump pad there would join
+VDD and VSS. The pads must move to the Pad layer, joined by V9 to their own
+rail only, or the other rail's M9 must be cleared under each footprint. Until
+then the abstract is not fit for a chip, and this is an open item.
 
-The check took 32 seconds on run A's views, and the bad inputs 54 seconds.
+The check took about 2 minutes on run D's views.
 
 10.3 Bad inputs
 ---------------
@@ -507,6 +502,8 @@ The check took 32 seconds on run A's views, and the bad inputs 54 seconds.
 ``make integrator-check-case`` makes each bad input below from a copy of the
 good views, with a script in ``tests/cases``, and expects the check to fail on
 it with the fault named. Each of them failed as expected on run A's views.
+``make views-bump-case`` gives one bump of the flow's map the other rail and
+expects the views to stop on it.
 
 ======================================  ====  =================================================
 Bad input                               Item  Fault reported
@@ -523,7 +520,7 @@ of the GDS                                    ``vfv_lvs.v``
 11. Not checked
 ===============
 
-The following were not checked for the hand-off of run A.
+The following were not checked for the hand-off of run D.
 
 * Shift timing at the chip level. The models hold the functional mode only.
 * The chip's own placement rules for the notch, which the abstract cannot

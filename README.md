@@ -64,7 +64,7 @@ The targets of the specification against run `A` (the first pass) and run
 | Utilization of the L | at most 70% placed | 65.3% routed | 63.5% | met |
 | Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
 | Placed instances | about 50,000 | 85,229 | 94,904 before fill | over the estimate |
-| Hand-off views and integrator's check | complete, consistent | run `A`'s views | VIEWS_D | VIEWS_STATE |
+| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 31 files with manifest; integrator's check: port timing, SDC and netlist items pass, bump item fails at 9 of 13 bumps (pads over both rails' M9) | **missed** |
 
 ## RTL freeze
 
@@ -166,6 +166,10 @@ as well.
   the `clk` port to the tree's root and a balancing chain at the root of the
   ungated tree; 30 tree pins over 60 ps at SS in the own check, most of them
   leaf buffer inputs on long branch nets.
+* The bump pads: each 20 um footprint covers M9 straps of both rails (3.2 um
+  interleave), and its pin is only the strips of its own rail, so the
+  integrator's check fails at 9 of 13 bumps (integration notes, section 10.2).
+  The pads belong on the Pad layer, joined by V9 to their own rail.
 * The release (1.0) is not made, since no database is signed off.
 * Mutant 106 of the media table survives the sign-off mutants check, whose
   prover leaves it undecided. `make media-drain-proof` proves by k-induction

@@ -955,14 +955,16 @@ queries, which the way choice at the SIP decision needs.
 
 The first whole pass (run ``A``) met every function, logic and layout check
 but five. The dialog table's RTL, the supply grid and bumps, the clock trees,
-the scan chains and the repair stages have changed since, and the items below
-are those still open after the first closure round, with their figures in the
-run records.
+the scan chains and the repair stages have changed since. Run ``D``, the
+second whole pass, passes every sign-off check but two, and the items below
+are those still open, with their figures in the run records.
 
-* Setup misses by 56.5 ps at global route, on paths from the verdict unit's
-  job head to the media ways' inputs, most of it clock skew between a late
-  register and the early SRAM clock.
-* The ``clk`` tree reaches 456 ps at its latest register at SS against
-  300 ps, and the four SRAM clock pins read up to 96 ps of slew (estimate).
-* Hold, slew, the static drop and DRC of the new grid have been judged only
-  before routing or on a test database.
+* Setup misses by 20.1 ps at SS and hold by 25.4 ps at FF on the routed
+  database. The routed ECO repairs both before routing, but its detailed
+  routing takes every net again.
+* ``u_egress.m_axis_tvalid`` is clocked 77.3 ps after the port registers'
+  mean at SS, against the 44 ps of section 9.3.
+* The ``clk`` tree reaches 431 ps at its latest register at SS against
+  300 ps, and 30 tree pins exceed 60 ps of slew at SS.
+* Each bump's 20 um footprint covers M9 straps of both rails, so the pads
+  must move to the Pad layer, joined by V9 to their own rail only.

@@ -501,7 +501,7 @@ The check took about 2 minutes on run D's views.
 
 ``make integrator-check-case`` makes each bad input below from a copy of the
 good views, with a script in ``tests/cases``, and expects the check to fail on
-it with the fault named. Each of them failed as expected on run A's views.
+it with the fault named. Each of them failed as expected on run D's views.
 ``make views-bump-case`` gives one bump of the flow's map the other rail and
 expects the views to stop on it.
 
@@ -510,10 +510,10 @@ Bad input                               Item  Fault reported
 ======================================  ====  =================================================
 LEF pin ``irq`` renamed ``irq_alarm``   a     LEF pin ``irq_alarm`` is not in ``vfv_ss.lib``
 Bump ``VSS_1_0`` moved 10 um east       a     Bump off the top's bump array
-``irq`` clock-to-output 1 ns longer     b     ``irq`` misses its budget by 247.9 ps (SS, setup)
+``irq`` clock-to-output 1 ns longer     b     ``irq`` misses its budget by 320.9 ps (SS, setup)
 at SS
 SDC naming port ``m_axis_tspare``       c     The query matches nothing in ``vfv.v``
-One ``BUFx16f_ASAP7_75t_SL`` left out   d     2,499 instances in the GDS, 2,500 in
+One ``BUFx16f_ASAP7_75t_SL`` left out   d     2,477 instances in the GDS, 2,478 in
 of the GDS                                    ``vfv_lvs.v``
 ======================================  ====  =================================================
 

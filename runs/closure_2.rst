@@ -105,8 +105,15 @@ the sign-off run and the own checks on variant ``base``).
 The first sign-off run read the pending rows of run ``A`` and the recorded
 figures of run ``A``, so it ended in SIGNOFF FAIL on four checks that had
 nothing left to fail (``electrical``, ``ir`` and ``drc`` had no miss under
-their rows, and ``record`` compared with run ``A``'s figures). Its results
-by check are given below.
+their rows, and ``record`` compared with run ``A``'s figures). With the
+pending rows of run ``D`` the whole sign-off run was repeated on the same
+database with ``--record``, which wrote ``runs/signoff.csv``, and ended::
+
+   SIGNOFF OPEN vfv (not signed off): 25 passed; open: slack, clocks;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock was not applicable there because that clone has no locked copy
+beside it; CI compares it. The results by check are given below.
 
 .. table:: Sign-off of run D, routed database without the ECO
 

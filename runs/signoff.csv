@@ -3,15 +3,15 @@ vfv,bench_cycles,4580
 vfv,bench_rtp_verdict_cycles,9
 vfv,bench_sip_verdict_cycles,14
 vfv,bench_throughput_pct,100
-vfv,cell_area_um2,14757.5
+vfv,cell_area_um2,14170.3
 vfv,core_area_um2,40019.2
 vfv,die_area_um2,40960
 vfv,excepted_endpoints,0
 vfv,exceptions,2
-vfv,hold_slack_ns,-0.087258
+vfv,hold_slack_ns,-0.025376
 vfv,period_ns,0.8888
-vfv,power_mw,93.7281
-vfv,setup_slack_ns,-0.205512
-vfv,synth_cells,79421
-vfv,timed_endpoints,78570
-vfv,wire_length_um,737641
+vfv,power_mw,64.9922
+vfv,setup_slack_ns,-0.020137
+vfv,synth_cells,78888
+vfv,timed_endpoints,79212
+vfv,wire_length_um,792370

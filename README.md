@@ -25,7 +25,8 @@ The design is **not signed off**. The best routed database is that of run
 detailed routing (record `runs/closure_2.rst`). It routed with no violation,
 and its sign-off run passes every check except `slack` (setup -20.1 ps at
 SS, hold -25.4 ps at FF) and `clocks` (one port register 77.3 ps from the
-mean against 44.4 ps), both listed in `signoff/pending`. The routed ECO
+mean against 44.4 ps), both listed in `signoff/pending`: SIGNOFF OPEN, 25
+passed, figures recorded in `runs/signoff.csv`. The routed ECO
 repaired setup and hold on that database before routing (+0.1 ps, +10.0 ps),
 but its detailed routing took every net again and was stopped, so
 `make signoff` now judges the routed database as the flow finishes it and

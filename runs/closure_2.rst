@@ -159,6 +159,21 @@ beside it; CI compares it. The results by check are given below.
                              M8 7.34 mV of VSS's 11.62 mV
    ==============  ========  ==============================================
 
+The lines of the sign-off run for the two open checks, shortened, were::
+
+   fail setup/func/SS: -0.020137 ns (at least 0), u_sip_scanner.tail[35]$_DFF_P_/QN
+        to u_sip_scanner.c_kind_hits[6]$_DFF_P_/D; 19 of 39141 endpoints miss
+   fail hold/func/FF: -0.025376 ns (at least 0), u_dialog_table.rate_now[0]$_DFF_P_/QN
+        to u_rate_table.pending_entry[12]$_DFF_P_/D; 108 of 39141 endpoints miss
+   fail port_skew/func/SS/clk: 0.077317 ns (at most 0.04444),
+        u_egress.m_axis_tvalid$_SDFF_PN0_/CLK at 0.4311, mean 0.3538; 3 of 846 port registers over
+
+and the ECO's router, before it was stopped::
+
+   [INFO DRT-0184] Done with 454365 vertical wires in 9 frboxes and 350460 horizontal wires in 6 frboxes.
+       Completing 30% with 1476769 violations.
+       elapsed time = 00:13:59, memory = 42927.63 (MB).
+
 4. What is left
 ---------------
 

@@ -130,8 +130,8 @@ It runs `signoff run signoff/vfv.toml --only lock,design,bench,coverage,mutants`
 detailed placement, then the floorplan and scan check
 (`scripts/check_floorplan.tcl`, which must fail on two bad inputs: a pin on the
 notch and a cut scan link) beside `signoff run --early` on the placed
-database. It took 13 minutes (4 threads for the flow, 4 for the checks beside
-it) in a clean clone with an empty HOME (commit `472aa0f`). Other targets are
+database. It took 12.5 minutes (4 threads for the flow, 4 for the checks beside
+it) in a clean clone with an empty HOME (commit `43495d6`). Other targets are
 listed below.
 
 | Target | Action |

@@ -65,7 +65,7 @@ The targets of the specification against run `A` (the first pass) and run
 | Utilization of the L | at most 70% placed | 65.3% routed | 63.5% | met |
 | Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
 | Placed instances | about 50,000 | 85,229 | 94,904 before fill | over the estimate |
-| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 31 files with manifest; integrator's check: port timing, SDC and netlist items pass, bump item fails at 9 of 13 bumps (pads over both rails' M9) | **missed** |
+| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest (SIGNOFF OPEN); integrator's check: port timing, SDC and netlist items pass, bump item fails at 9 of 13 bumps (pads over both rails' M9) | **missed** |
 
 ## RTL freeze
 

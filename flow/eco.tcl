@@ -77,7 +77,10 @@ repair_design_helper
 # Setup first. Hold repair may then not take back what setup gained, so it
 # runs without -allow_setup_violations, after the scan links have their own
 # delay cells at the SI pins.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -verbose
+# The margin covers the step from global-route estimates to extraction on
+# the nets that the ECO changes and routes again; the rest keep their wires.
+set vfv_eco_setup_margin 5
+repair_timing -setup -setup_margin $vfv_eco_setup_margin -skip_last_gasp -verbose
 
 # Only new and resized cells may move: every other cell is locked while the
 # scan hold cells and the hold repair are legalised. Where the locked cells
@@ -135,6 +138,44 @@ dict for {name terms} $after {
 utl::info FLW 940 "Routed ECO: $rerouted routed nets to route again."
 global_route -end_incremental
 
+# The router keeps the wires of every net that still has them: in its first
+# three passes it routes only the nets without wires, and later passes touch
+# a kept net only at a violation. Its track assignment, though, lays out every
+# net that has guides, and the routed database keeps the guides of every net,
+# so run D's first ECO laid out all 805,000 wires again over the kept ones
+# (1,476,769 violations at 30% of the first pass). Only the nets to route keep
+# their guides. A net to route without a guide stops the stage; where the
+# incremental global route left one, the whole design is routed globally once
+# more and the guides are cut back again.
+proc vfv_route_guides {block} {
+    set to_route 0
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        incr to_route
+        if {[llength [$net getGuides]] == 0} {
+            lappend unguided [$net getName]
+        }
+    }
+    return [list $to_route $unguided]
+}
+lassign [vfv_route_guides $block] to_route unguided
+if {[llength $unguided] > 0} {
+    utl::warn FLW 945 "Routed ECO: [llength $unguided] of $to_route nets to route have no guide\
+        (first [lindex $unguided 0]), so every net is routed globally again."
+    global_route -allow_congestion
+    lassign [vfv_route_guides $block] to_route unguided
+    if {[llength $unguided] > 0} {
+        error "Routed ECO: [llength $unguided] nets to route still have no guide (first [lindex $unguided 0])."
+    }
+}
+utl::info FLW 946 "Routed ECO: $to_route nets to route, each with its guides; the other nets keep their wires and lose their guides."
+
 # -----------------------------------------------------------------------------
 # Routing and fill
 # -----------------------------------------------------------------------------
@@ -182,6 +223,12 @@ while {[catch {detailed_route {*}$route_args} message]} {
     }
     if {$attempt > 2 || $freed == 0} {
         error "Routed ECO: detailed routing failed ($message)"
+    }
+    # the freed nets need guides again
+    global_route -allow_congestion
+    lassign [vfv_route_guides $block] to_route unguided
+    if {[llength $unguided] > 0} {
+        error "Routed ECO: [llength $unguided] nets to route have no guide after the retry's global route."
     }
     utl::warn FLW 943 "Routed ECO: routing stopped ($message), $freed nets at cells without pin access freed, attempt [expr {$attempt + 1}]."
 }

@@ -68,7 +68,10 @@ global_route -start_incremental
 # there leaves the clocks as routed and the run goes on, with the warning in
 # the log.
 set ::vfv_eco_clock_insts {}
-if {[catch {source $::env(VFV_ROOT)/flow/eco_clock.tcl} message]} {
+if {[catch {
+    source $::env(VFV_ROOT)/flow/eco_clock.tcl
+    source $::env(VFV_ROOT)/flow/eco_tree.tcl
+} message]} {
     utl::warn FLW 944 "Routed ECO: SRAM clock step stopped ($message), clocks left as routed."
 }
 

@@ -79,7 +79,7 @@ eco:
 	$(VFV_ORFS) $(VFV_RESULTS)/5_route.odb $(VFV_RESULTS)/5_route.sdc
 	$(MAKE) -f $(VFV_REPO)/flow/flow.mk $(VFV_ECO_RESULTS)/6_final.gds
 
-$(VFV_ECO_RESULTS)/6_final.gds: $(VFV_RESULTS)/5_route.odb $(VFV_REPO)/flow/eco.tcl $(VFV_REPO)/flow/scan_hold.tcl $(VFV_REPO)/flow/eco_clock.tcl
+$(VFV_ECO_RESULTS)/6_final.gds: $(VFV_RESULTS)/5_route.odb $(VFV_REPO)/flow/eco.tcl $(VFV_REPO)/flow/scan_hold.tcl $(VFV_REPO)/flow/eco_clock.tcl $(VFV_REPO)/flow/eco_tree.tcl
 	rm -rf $(VFV_ECO_RESULTS)
 	mkdir -p $(VFV_ECO_RESULTS)
 	cp -p $(VFV_RESULTS)/1_* $(VFV_RESULTS)/5_route.* $(VFV_RESULTS)/scan_chains.txt \

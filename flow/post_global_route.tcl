@@ -1,16 +1,28 @@
 # -----------------------------------------------------------------------------
-# flow/post_global_route.tcl   slew and setup repair on global routes
+# flow/post_global_route.tcl   clock fixes, slew, setup and hold on global routes
 # -----------------------------------------------------------------------------
 
-# Global-route parasitics track extraction within a few picoseconds on run
-# A's worst paths, where placement estimates missed the detours by 180 ps.
-# Setup is repaired here alone. Hold waits for the routed database, because
-# joint repair on 85,000 instances gained about one endpoint a second.
+# Global-route parasitics track extraction within a few picoseconds on the
+# worst paths (run D: -13.4 ps here, -20.1 ps at sign-off; hold -23.7 and
+# -25.4 ps). Every repair therefore runs here, before the one detailed
+# route, since a routed ECO's detailed routing holds every kept wire in each
+# worker and ran out of memory on this machine (run D's ECO, 44 GB at 20%
+# of the first pass).
 
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+report_worst_slack -min
+
+# SRAM clock pins, tree slew and port register clocks
+global_route -start_incremental
+set ::vfv_eco_clock_insts {}
+source $::env(VFV_ROOT)/flow/eco_clock.tcl
+source $::env(VFV_ROOT)/flow/eco_tree.tcl
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 repair_design_helper
 
@@ -19,10 +31,23 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(VFV_GRT_TNS_PERCENT) -skip_last_gasp -verbose
+# The setup margin covers the step from these estimates to extraction, which
+# was 7 ps on run D's worst path.
+set grt_setup_margin 10
+repair_timing -setup -setup_margin $grt_setup_margin \
+    -repair_tns $::env(VFV_GRT_TNS_PERCENT) -verbose
 
 global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Hold after setup, without room to take setup back. The scan links get
+# their delay cells at the SI pins first.
+global_route -start_incremental
+set ::vfv_scan_hold_parasitics keep
+source $::env(VFV_ROOT)/flow/scan_hold.tcl
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -31,3 +56,4 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_tns -min

@@ -29,7 +29,10 @@ set hold_margin       $::env(HOLD_SLACK_MARGIN)
 set ::vfv_hold_scene  ff
 set buffer_sizes      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set delay_cell        $::env(VFV_CTS_DELAY_CELL)
-set ::vfv_halo        [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
+
+# The global route stage no longer sees the floorplan's macro halo, which
+# is 1.08 um there.
+set ::vfv_halo        [ord::microns_to_dbu [expr {[info exists ::env(MACRO_PLACE_HALO)] ? [lindex $::env(MACRO_PLACE_HALO) 0] : 1.08}]]
 
 set delay_master [$db findMaster $delay_cell]
 if {$delay_master eq "NULL"} {

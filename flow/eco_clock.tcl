@@ -46,19 +46,24 @@ if {[catch {sta::find_scene $::vfv_hold_scene} scene] || $scene in {"" NULL}} {
 # Helpers
 # -----------------------------------------------------------------------------
 
-# Changed nets take placement estimates on the tree's M5 wire model, and
-# every other net keeps what it had. On a routed database the source goes
-# back to global routing, which the repair after this script expects. The
-# timer does not see a net estimated alone, so every delay is computed again.
+# Changed nets are routed again by the incremental global route and take
+# its parasitics, and every other net keeps what it had. The tree's M5 wire
+# model gave 34 to 42 ps where global routing and extraction gave 81 to
+# 106 ps on the same leaf nets (run D), so it serves only a design without
+# routes. The timer does not see a net estimated alone, so every delay is
+# computed again.
 set_wire_rc -clock -layer M5
 
 proc vfv_estimate {net_names} {
-    est::set_parasitics_src placement
+    if {[grt::have_routes]} {
+        global_route -end_incremental
+        global_route -start_incremental
+        est::set_parasitics_src global_routing
+    } else {
+        est::set_parasitics_src placement
+    }
     foreach name $net_names {
         est::estimate_parasitic_net [get_nets $name]
-    }
-    if {[grt::have_routes]} {
-        est::set_parasitics_src global_routing
     }
     sta::delays_invalid
     sta::worst_slack_cmd max

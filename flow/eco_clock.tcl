@@ -257,6 +257,10 @@ set order [lsort -real -decreasing -index 1 [lmap sram $srams {
     list $sram [vfv_slew [$sram getName]/clk]
 }]]
 
+if {[info exists ::vfv_clock_slew_moves] && !$::vfv_clock_slew_moves} {
+    set order {}
+    utl::info FLW 978 "SRAM clock pin slew: moves left out."
+}
 foreach entry $order {
     lassign $entry sram slew
     set name   [$sram getName]

@@ -56,6 +56,10 @@ foreach net [vfv_clock_nets] {
     }
 }
 
+if {[info exists ::vfv_clock_slew_moves] && !$::vfv_clock_slew_moves} {
+    utl::info FLW 979 "Tree slew: [llength $slow] nets over [format %.0f $slew_target] ps, moves left out."
+    set slow {}
+}
 foreach entry [lsort -real -decreasing -index 1 $slow] {
     lassign $entry net slew
     set buffer [[$net getFirstOutput] getInst]

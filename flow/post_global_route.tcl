@@ -15,9 +15,13 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# SRAM clock pins, tree slew and port register clocks
+# SRAM clock pins, tree slew and port register clocks. The slew moves are
+# judged on the M5 wire model of a net estimated alone, which read leaf nets
+# at 40% of their global-route slew (a 1.4 um move read as 80 to 34 ps), so
+# they are left out here and the tree keeps the slews it was built with.
 global_route -start_incremental
 set ::vfv_eco_clock_insts {}
+set ::vfv_clock_slew_moves 0
 source $::env(VFV_ROOT)/flow/eco_clock.tcl
 source $::env(VFV_ROOT)/flow/eco_tree.tcl
 detailed_placement

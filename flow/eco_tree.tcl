@@ -56,7 +56,8 @@ foreach net [vfv_clock_nets] {
     }
 }
 
-if {[info exists ::vfv_clock_slew_moves] && !$::vfv_clock_slew_moves} {
+set moves [expr {![info exists ::vfv_clock_slew_moves] || $::vfv_clock_slew_moves}]
+if {!$moves} {
     utl::info FLW 979 "Tree slew: [llength $slow] nets over [format %.0f $slew_target] ps, moves left out."
     set slow {}
 }
@@ -118,7 +119,9 @@ foreach entry [lsort -real -decreasing -index 1 $slow] {
         incr still
     }
 }
-utl::info FLW 982 "Tree slew: [llength $slow] nets over [format %.0f $slew_target] ps, $moved buffers moved, $still nets still over."
+if {$moves} {
+    utl::info FLW 982 "Tree slew: [llength $slow] nets over [format %.0f $slew_target] ps, $moved buffers moved, $still nets still over."
+}
 
 # -----------------------------------------------------------------------------
 # Port register arrival
@@ -177,10 +180,10 @@ foreach name [dict keys $port_registers] {
     if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
     set pin_name [vfv_term_name $term]
     set arrival [vfv_arrival $pin_name]
-    set root [[$term getNet] getName]
     set net [$term getNet]
     while {[$net getFirstOutput] ne "NULL"} {
         set driver [[$net getFirstOutput] getInst]
+        if {![vfv_is_buffer $driver] && ![string match ICG* [[$driver getMaster] getName]]} break
         set input [expr {[vfv_is_buffer $driver] ? [$driver findITerm A] : [vfv_clock_pin $driver]}]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} break
         set net [$input getNet]
@@ -210,7 +213,7 @@ dict for {name entry} $arrivals {
         set srams 0
         foreach load [$net getITerms] {
             if {![$load isInputSignal]} continue
-            if {[[$load getInst] getMaster] isBlock} { incr srams }
+            if {[[[$load getInst] getMaster] isBlock]} { incr srams }
             set master [[[$load getInst] getMaster] getName]
             if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* $master] && ![string match BUF* $master]} {
                 lappend registers $load

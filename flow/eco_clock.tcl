@@ -46,12 +46,13 @@ if {[catch {sta::find_scene $::vfv_hold_scene} scene] || $scene in {"" NULL}} {
 # Helpers
 # -----------------------------------------------------------------------------
 
-# Changed nets are routed again by the incremental global route and take
-# its parasitics, and every other net keeps what it had. The tree's M5 wire
-# model gave 34 to 42 ps where global routing and extraction gave 81 to
-# 106 ps on the same leaf nets (run D), so it serves only a design without
-# routes. The timer does not see a net estimated alone, so every delay is
-# computed again.
+# A changed net is estimated alone on the tree's M5 wire model, and every
+# other net keeps what it had. Where routes exist, the changed nets are also
+# routed again incrementally for the repairs that follow. The M5 model read
+# leaf nets at about 40% of their global-route slew (34 to 42 ps against 81
+# to 106 ps on run D's global-route database), so its slews are optimistic
+# and the slew moves are left out at global route. The timer does not see a
+# net estimated alone, so every delay is computed again.
 set_wire_rc -clock -layer M5
 
 proc vfv_estimate {net_names} {

@@ -129,10 +129,11 @@ if {$moves} {
 
 # Port registers are those timed from an input or to an output port. One of
 # clk's lay behind a slew split buffer 59 um away and took its clock 77 ps
-# after the mean (run D, against 44 ps). A port register later or earlier
-# than the mean by more than the port window, less the routing margin, moves
-# to the nearest buffered net of the same clock gate whose registers arrive
-# within that window, and stays there only if its own arrival then does.
+# after the mean (run D, against 44 ps). A port flop farther from the mean
+# than the flow's port window moves to the nearest buffered net of the same
+# clock gate whose registers arrive near the mean, and stays there only if
+# its own arrival then lies within the window less the routing margin. Clock
+# gates are left where they are.
 proc vfv_clock_pin {inst} {
     foreach term [$inst getITerms] {
         if {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "CLOCK"} {
@@ -175,7 +176,7 @@ set arrivals {}
 set sums {}
 foreach name [dict keys $port_registers] {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
+    if {$inst eq "NULL" || ![string match *DFF* [[$inst getMaster] getName]]} continue
     set term [vfv_clock_pin $inst]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
     set pin_name [vfv_term_name $term]
@@ -198,7 +199,7 @@ dict for {name entry} $arrivals {
     lassign $entry term arrival root
     set values [dict get $sums $root]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {abs($arrival - $mean) <= $port_window} continue
+    if {abs($arrival - $mean) <= $::env(VFV_CTS_PORT_WINDOW)} continue
     set pin_name [vfv_term_name $term]
     set old_net [$term getNet]
     set gate [vfv_gate_of $old_net]

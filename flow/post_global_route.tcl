@@ -15,15 +15,17 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# SRAM clock pins, tree slew and port register clocks. The slew moves are
-# judged on the M5 wire model of a net estimated alone, which read leaf nets
-# at 40% of their global-route slew (a 1.4 um move read as 80 to 34 ps), so
-# they are left out here and the tree keeps the slews it was built with.
+# SRAM clock pins. The slew moves are judged on the M5 wire model of a net
+# estimated alone, which read leaf nets at 40% of their global-route slew (a
+# 1.4 um move read as 80 to 34 ps), so they are left out here and the tree
+# keeps the slews it was built with. The tree and port register steps of
+# flow/eco_tree.tcl are left out too: on run D's global-route database they
+# found no clock net near u_egress.m_axis_tvalid early enough to take it,
+# and they would have moved clock gates and internal registers.
 global_route -start_incremental
 set ::vfv_eco_clock_insts {}
 set ::vfv_clock_slew_moves 0
 source $::env(VFV_ROOT)/flow/eco_clock.tcl
-source $::env(VFV_ROOT)/flow/eco_tree.tcl
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -47,24 +47,21 @@ if {[catch {sta::find_scene $::vfv_hold_scene} scene] || $scene in {"" NULL}} {
 # -----------------------------------------------------------------------------
 
 # A changed net is estimated alone on the tree's M5 wire model, and every
-# other net keeps what it had. Where routes exist, the changed nets are also
-# routed again incrementally for the repairs that follow. The M5 model read
-# leaf nets at about 40% of their global-route slew (34 to 42 ps against 81
-# to 106 ps on run D's global-route database), so its slews are optimistic
-# and the slew moves are left out at global route. The timer does not see a
-# net estimated alone, so every delay is computed again.
+# other net keeps what it had. On a routed database the source goes back to
+# global routing, which the repair after this script expects. The M5 model
+# read leaf nets at about 40% of their global-route slew (34 to 42 ps
+# against 81 to 106 ps on run D's global-route database), so its slews are
+# optimistic and the slew moves are left out at global route. The timer does
+# not see a net estimated alone, so every delay is computed again.
 set_wire_rc -clock -layer M5
 
 proc vfv_estimate {net_names} {
-    if {[grt::have_routes]} {
-        global_route -end_incremental
-        global_route -start_incremental
-        est::set_parasitics_src global_routing
-    } else {
-        est::set_parasitics_src placement
-    }
+    est::set_parasitics_src placement
     foreach name $net_names {
         est::estimate_parasitic_net [get_nets $name]
+    }
+    if {[grt::have_routes]} {
+        est::set_parasitics_src global_routing
     }
     sta::delays_invalid
     sta::worst_slack_cmd max

@@ -22,20 +22,16 @@ report_worst_slack -min
 # flow/eco_tree.tcl are left out too: on run D's global-route database they
 # found no clock net near u_egress.m_axis_tvalid early enough to take it,
 # and they would have moved clock gates and internal registers.
+#
+# One incremental session holds every change, as in the routed ECO: a
+# session closed after the clock step and estimated again left the
+# parasitics inconsistent for the slew repair (EST-0104).
 global_route -start_incremental
 set ::vfv_eco_clock_insts {}
 set ::vfv_clock_slew_moves 0
 source $::env(VFV_ROOT)/flow/eco_clock.tcl
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 
 repair_design_helper
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 
 # The setup margin covers the step from these estimates to extraction, which
 # was 7 ps on run D's worst path.
@@ -43,17 +39,12 @@ set grt_setup_margin 10
 repair_timing -setup -setup_margin $grt_setup_margin \
     -repair_tns $::env(VFV_GRT_TNS_PERCENT) -verbose
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
 # Hold after setup, without room to take setup back. The scan links get
 # their delay cells at the SI pins first.
-global_route -start_incremental
 set ::vfv_scan_hold_parasitics keep
 source $::env(VFV_ROOT)/flow/scan_hold.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -490,9 +490,19 @@ interleave at 3.2 um across the core, and each bump's pin is the set of
 strips of its own rail inside its 20 um footprint, so the footprint also
 covers straps of the other rail. At 5 bumps the centre lands on a strap of
 the other rail, and at 4 between strips. A 20 um bump pad there would join
-VDD and VSS. The pads must move to the Pad layer, joined by V9 to their own
-rail only, or the other rail's M9 must be cleared under each footprint. Until
-then the abstract is not fit for a chip, and this is an open item.
+VDD and VSS. Until this is mended the abstract is not fit for a chip, and
+this is an open item.
+
+Pads on the kit's Pad layer were tried on run D's final database (variant
+``pads``): one 20 um pad a bump, joined by 40 nm V9 cuts to the M9 straps of
+its own rail only, drawn in the final stage. Item a then passed at all 13
+bumps, and sign-off's DRC, grid and LVS checks passed, but sign-off's routing
+check failed because both supply nets then reach above M9, the top supply
+layer of the specification. The pads were therefore not taken. The mend that
+keeps M9 as the top supply layer is to leave the other rail's M9 straps out
+under each bump footprint when the grid is drawn, so that only the bump's own
+rail lies under it. That changes the floorplan, and with it every stage after
+it, which did not fit the time left for this release.
 
 The check took about 2 minutes on run D's views.
 

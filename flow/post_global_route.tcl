@@ -15,22 +15,14 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# SRAM clock pins. The slew moves are judged on the M5 wire model of a net
-# estimated alone, which read leaf nets at 40% of their global-route slew (a
-# 1.4 um move read as 80 to 34 ps), so they are left out here and the tree
-# keeps the slews it was built with. The tree and port register steps of
-# flow/eco_tree.tcl are left out too: on run D's global-route database they
-# found no clock net near u_egress.m_axis_tvalid early enough to take it,
-# and they would have moved clock gates and internal registers.
-#
-# One incremental session holds every change, as in the routed ECO: a
-# session closed after the clock step and estimated again left the
-# parasitics inconsistent for the slew repair (EST-0104).
+# The clock steps of the routed ECO (flow/eco_clock.tcl, flow/eco_tree.tcl)
+# are left out here. A net they estimate alone takes the tree's M5 wire
+# model, which read leaf nets at 40% of their global-route slew (a 1.4 um
+# move read as 80 to 34 ps), and on run D's global-route database their
+# estimates left the parasitics inconsistent for the slew repair that
+# follows (EST-0104). The port register step found no clock net near
+# u_egress.m_axis_tvalid early enough to take it.
 global_route -start_incremental
-set ::vfv_eco_clock_insts {}
-set ::vfv_clock_slew_moves 0
-source $::env(VFV_ROOT)/flow/eco_clock.tcl
-
 repair_design_helper
 
 # The setup margin covers the step from these estimates to extraction, which

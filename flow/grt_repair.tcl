@@ -1,0 +1,49 @@
+# -----------------------------------------------------------------------------
+# flow/grt_repair.tcl  second setup round, scan links and hold
+# -----------------------------------------------------------------------------
+
+# Every repair runs here, before the one detailed route. The routed ECO's
+# detailed routing holds the kept wires of its region in every worker, and
+# its first pass reached 44 GB at 20% on this 47 GB machine (run D's ECO).
+# Global-route estimates ran 7 ps short of extraction on run D's worst setup
+# path (-13.4 against -20.1 ps) and 2 ps on hold (-23.7 against -25.4 ps).
+#
+# The clock steps of the routed ECO are left out here. A net they estimate
+# alone takes the tree's M5 wire model, which read leaf nets at 40% of their
+# global-route slew, and on run D's global-route database their estimates
+# left the parasitics inconsistent for the slew repair (EST-0104).
+#
+# Each step has an incremental session of its own. Scan links and hold
+# repair in one session wrapped a gcell edge's usage (GRT-0228).
+
+# second setup round, with a margin for the step to extraction
+set grt_setup_margin 10
+global_route -start_incremental
+repair_timing -setup -setup_margin $grt_setup_margin \
+    -repair_tns $::env(VFV_GRT_TNS_PERCENT) -verbose
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+
+# scan links
+global_route -start_incremental
+set ::vfv_scan_hold_parasitics keep
+source $::env(VFV_ROOT)/flow/scan_hold.tcl
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# hold, without room to take setup back
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow/grt_repair.tcl  second setup round, scan links and hold
+# flow/grt_repair.tcl  second setup round and hold
 # -----------------------------------------------------------------------------
 
 # Every repair runs here, before the one detailed route. The routed ECO's
@@ -13,8 +13,12 @@
 # global-route slew, and on run D's global-route database their estimates
 # left the parasitics inconsistent for the slew repair (EST-0104).
 #
-# Each step has an incremental session of its own. Scan links and hold
-# repair in one session wrapped a gcell edge's usage (GRT-0228).
+# Each step has an incremental session of its own. The scan links keep the
+# delay cells of the tree stage, and hold repair takes what is left there as
+# anywhere else. The tree stage's scan hold script edits the netlist behind
+# the global router: in hold repair's session it wrapped a gcell edge's
+# usage (GRT-0228), and in a session of its own the estimate after it found
+# the parasitics inconsistent (EST-0104).
 
 # second setup round, with a margin for the step to extraction
 set grt_setup_margin 10
@@ -26,14 +30,6 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
-
-# scan links
-global_route -start_incremental
-set ::vfv_scan_hold_parasitics keep
-source $::env(VFV_ROOT)/flow/scan_hold.tcl
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 
 # hold, without room to take setup back
 global_route -start_incremental

@@ -6,7 +6,7 @@
 # A's worst paths, where placement estimates missed the detours by 180 ps.
 # Setup is repaired here first, alone, since joint repair on 85,000
 # instances gained about one endpoint a second. A second setup round, the
-# scan links and hold follow in flow/grt_repair.tcl.
+# and hold follow in flow/grt_repair.tcl.
 
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing

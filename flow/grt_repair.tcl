@@ -31,11 +31,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
-# hold, without room to take setup back
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental
+# Hold, without room to take setup back, in two rounds. The first round's
+# 569 buffers left -5.8 ps once their nets were routed (run E).
+foreach round {1 2} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_worst_slack -min
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -961,10 +961,13 @@ are those still open, with their figures in the run records.
 
 * Setup misses by 20.1 ps at SS and hold by 25.4 ps at FF on the routed
   database. The routed ECO repairs both before routing, but its detailed
-  routing takes every net again.
+  routing does not fit in the machine's memory, so the repairs run at
+  global route (run ``E``).
 * ``u_egress.m_axis_tvalid`` is clocked 77.3 ps after the port registers'
   mean at SS, against the 44 ps of section 9.3.
 * The ``clk`` tree reaches 431 ps at its latest register at SS against
   300 ps, and 30 tree pins exceed 60 ps of slew at SS.
-* Each bump's 20 um footprint covers M9 straps of both rails, so the pads
-  must move to the Pad layer, joined by V9 to their own rail only.
+* Each bump's 20 um footprint covers M9 straps of both rails. Pads on the
+  Pad layer would take the supply above M9, the top supply layer of section
+  7.3, so the other rail's M9 straps must be left out under each footprint
+  when the grid is drawn.

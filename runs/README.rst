@@ -58,6 +58,9 @@ D          149abf9   signoff  -20.1       -193       -25.4                      
 vt         (trial)   route    -16.1       -130       -25.4                                   closure_2.rst
 w1         a687abf   bench                                                                   idle_wrap.rst
 p1         a687abf   proof                                                                   idle_wrap.rst
+ecoD2      3f7e913   eco      +5.4        0          +10.0                                   closure_3.rst
+t          (trial)   grt                                                                     closure_3.rst
+E          3c768bc   grt      -5.7        -56        -4.4                                    closure_3.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -98,6 +101,14 @@ alone on that database with extracted parasitics, not routed again.
 
 ``w1`` is the bench's ``test=wrap`` on the RTL and ``p1`` the media drain
 proof, neither of them a flow run.
+
+``ecoD2`` is the routed ECO on run ``D``'s database with the guides of every
+kept net removed; its row is the repair before routing, and its detailed
+routing was stopped in the first pass at 43.5 GB. ``t`` is the clock steps
+tried on run ``D``'s global-route database, none of them kept. Run ``E`` is
+run ``D``'s global-route database with the second setup round and two hold
+rounds of ``flow/grt_repair.tcl``, then detailed routing and the sign-off
+run.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

@@ -26,13 +26,20 @@ detailed routing (record `runs/closure_2.rst`). It routed with no violation,
 and its sign-off run passes every check except `slack` (setup -20.1 ps at
 SS, hold -25.4 ps at FF) and `clocks` (one port register 77.3 ps from the
 mean against 44.4 ps), both listed in `signoff/pending`: SIGNOFF OPEN, 25
-passed, figures recorded in `runs/signoff.csv`. The routed ECO
-repaired setup and hold on that database before routing (+0.1 ps, +10.0 ps),
-but its detailed routing took every net again and was stopped, so
-`make signoff` now judges the routed database as the flow finishes it and
-`make eco` stays a target of its own. Run `D`'s final stage, sign-off run
-and own checks ran at commit `149abf9`, whose changes after `a687abf` touch
-only the ECO, the sign-off target and the records.
+passed, figures recorded in `runs/signoff.csv`. Run `D`'s final stage,
+sign-off run and own checks ran at commit `149abf9`, whose changes after
+`a687abf` touch only the ECO, the sign-off target and the records.
+
+The routed ECO cannot run on this machine. With the guides of every
+untouched net removed, its router took only the 1,437 changed nets, but its
+first pass held 38.9 GB at 20% and was stopped at 43.5 GB of the machine's
+47 GB (`runs/closure_3.rst`). The repairs therefore run at global route, before
+the one detailed route: `flow/grt_repair.tcl` adds a second setup round with
+a 10 ps margin and two rounds of hold repair. On run `D`'s global-route
+database (run `E`) they took setup from -13.4 to -5.7 ps and hold from -23.7
+to -4.4 ps on the global router's estimates. Run `E` was in detailed routing
+at commit `3c768bc` when these figures were written, so its sign-off figures
+are not yet in the table.
 
 The targets of the specification against run `A` (the first pass) and run
 `D` are given in the table below. Run `A`'s figures come from commits
@@ -154,23 +161,31 @@ as well.
 
 ## Open items
 
-* Setup and hold of run `D` (-20.1 ps at SS, -25.4 ps at FF) wait for the
-  routed ECO. It repairs them before routing, but `detailed_route` on the
-  routed database takes every net again: its first pass read 1,476,769
-  violations at 30% of the die with 43 GB in use and was stopped. Either
-  the router must be confined to the changed nets, or the ECO's edits need a
-  full route (3.5 hours at 8 threads).
+* Setup and hold of run `D` (-20.1 ps at SS, -25.4 ps at FF). The routed
+  ECO repairs them before routing (+5.4 ps, +10.0 ps) but cannot route here
+  (38.9 GB at 20% of its first pass, stopped at 43.5 GB). Run `E` moves the repairs to global
+  route (-5.7 ps and -4.4 ps there); the global router's estimates ran 7 ps
+  short of extraction on run `D`'s worst setup path, so setup is expected to
+  stay a few picoseconds short at sign-off. The worst setup endpoints at
+  global route are clock gate enables of the verdict unit, and the two hold
+  misses left there are `wd_in[9]` of media ways 1 and 2.
 * `u_egress.m_axis_tvalid` is clocked 77.3 ps after the port registers' mean
-  at SS, through a clock slew split buffer whose group spans 67 um. The
-  nearest leaf would take about 30 ps off it (estimate, not run).
+  at SS, through a clock slew split buffer whose group spans 67 um. On run
+  `D`'s global-route database no clock net within 30 um of it arrives near
+  the mean, so a move to another net cannot mend it. The slew split of the
+  tree stage must keep port registers within the port window.
 * Clock trees: insertion (latest register 431.1 ps against 300 ps), 88 ps from
   the `clk` port to the tree's root and a balancing chain at the root of the
   ungated tree; 30 tree pins over 60 ps at SS in the own check, most of them
-  leaf buffer inputs on long branch nets.
+  leaf buffer inputs on long branch nets. The tree's M5 wire model reads
+  these nets at about 40% of their global-route slew, which is why the tree
+  stage does not see them.
 * The bump pads: each 20 um footprint covers M9 straps of both rails (3.2 um
-  interleave), and its pin is only the strips of its own rail, so the
-  integrator's check fails at 9 of 13 bumps (integration notes, section 10.2).
-  The pads belong on the Pad layer, joined by V9 to their own rail.
+  interleave), so the integrator's check fails at 9 of 13 bumps (integration
+  notes, section 10.2). Pads on the Pad layer pass it but take both supply
+  nets above M9, the specification's top supply layer, and fail sign-off's
+  routing check. The other rail's M9 straps must be left out under each
+  footprint when the grid is drawn, which needs a new floorplan.
 * The release (1.0) is not made, since no database is signed off.
 * Mutant 106 of the media table survives the sign-off mutants check, whose
   prover leaves it undecided. `make media-drain-proof` proves by k-induction

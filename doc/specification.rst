@@ -957,12 +957,13 @@ The first whole pass (run ``A``) met every function, logic and layout check
 but five. The dialog table's RTL, the supply grid and bumps, the clock trees,
 the scan chains and the repair stages have changed since. Run ``D``, the
 second whole pass, passes every sign-off check but two, and the items below
-are those still open, with their figures in the run records.
+are those still open, with their figures in the run records (run ``E`` is
+run ``D`` with the repairs at global route).
 
-* Setup misses by 20.1 ps at SS and hold by 25.4 ps at FF on the routed
-  database. The routed ECO repairs both before routing, but its detailed
-  routing does not fit in the machine's memory, so the repairs run at
-  global route (run ``E``).
+* Setup misses by 20.8 ps at SS on the routed database of run ``E``, where
+  the repairs run at global route because the routed ECO's detailed routing
+  does not fit in the machine's memory. The path loses 72 ps to the skew
+  between two clock gates of the SIP scanner. Hold is met in run ``E``.
 * ``u_egress.m_axis_tvalid`` is clocked 77.3 ps after the port registers'
   mean at SS, against the 44 ps of section 9.3.
 * The ``clk`` tree reaches 431 ps at its latest register at SS against

@@ -61,6 +61,8 @@ p1         a687abf   proof                                                      
 ecoD2      3f7e913   eco      +5.4        0          +10.0                                   closure_3.rst
 t          (trial)   grt                                                                     closure_3.rst
 E          3c768bc   grt      -5.7        -56        -4.4                                    closure_3.rst
+E          3c768bc   route                                                0                  closure_3.rst
+E          3c768bc   signoff  -20.8       -90        +0.8                                    closure_3.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -107,8 +109,8 @@ kept net removed; its row is the repair before routing, and its detailed
 routing was stopped in the first pass at 43.5 GB. ``t`` is the clock steps
 tried on run ``D``'s global-route database, none of them kept. Run ``E`` is
 run ``D``'s global-route database with the second setup round and two hold
-rounds of ``flow/grt_repair.tcl``, then detailed routing and the sign-off
-run.
+rounds of ``flow/grt_repair.tcl``, then detailed routing; its sign-off row
+gives sign-off's slack and clocks checks alone, with their figures.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

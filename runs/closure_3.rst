@@ -108,8 +108,8 @@ endpoints are clock gate enables of the verdict unit
 (``u_verdict.g_key_entry[7].u_gate.u_icg/ENA``), which the repair could not
 take further.
 
-Detailed routing started at 06:36 with 8 threads. Its result and run
-``E``'s sign-off run are given in section 5 when they are complete.
+Detailed routing started from this database at commit ``3c768bc`` with 8
+threads.
 
 4. Bump pads on the Pad layer
 -----------------------------
@@ -133,4 +133,39 @@ full run.
 5. Run E after detailed routing
 -------------------------------
 
-Not yet complete when this record was written.
+Detailed routing ended with no violation after eight passes (45,500, 9,018,
+7,585, 403, 28, 3, 3 and 0) in 3 h 17 min, 36.2 GB at its peak. The final
+stage ran at the same commit. Sign-off's ``slack`` and ``clocks`` checks
+then ran alone on the final database (``--only slack,clocks``, 12 minutes);
+the whole sign-off run, the own checks and the views were not run before
+the end of the session.
+
+.. table:: Sign-off's slack and clocks, run D against run E
+
+   ===============================  ===========================  ===========================
+   Item                             Run ``D``                    Run ``E``
+   ===============================  ===========================  ===========================
+   Setup, func, SS                  -20.1 ps, 19 endpoints,      -20.8 ps, 14 endpoints,
+                                    TNS -0.19 ns                 TNS -0.09 ns
+   Hold, FF                         -25.4 ps, 108 endpoints      +0.8 ps
+   Hold, TT                         -12.9 ps, 9 endpoints        +13.7 ps
+   Hold, SS                         -0.3 ps, 1 endpoint          +24.2 ps
+   Port register skew, SS           77.3 ps                      77.1 ps
+   Clock pin slew, TT               58.2 ps                      57.6 ps
+   ===============================  ===========================  ===========================
+
+Hold is met in both modes at every corner. Setup misses on the same path as
+run ``D``::
+
+   fail setup/func/SS: -0.020765 ns (at least 0), u_sip_scanner.tail[35]$_DFF_P_/QN
+        to u_sip_scanner.c_kind_hits[6]$_DFF_P_/D; 14 of 39141 endpoints miss,
+        by 0.08968 ns in all
+
+The launching flop's clock comes through the stage-a gate and a slew split
+buffer and arrives at 373.8 ps, while the capturing flop's comes through the
+stage-b gate and arrives at 302.1 ps after the edge, so the path loses 72 ps
+to skew. The launching SDFHx1 drives 11 loads at 192 ps of slew, and 14
+cells follow. Global routing read the design's worst setup as -5.7 ps, so
+this path was not in the repair's view. The mend belongs in the tree stage
+(the two gates' groups balanced, or a useful skew on this stage) and in a
+stronger launching flop or a buffered fan-out, with a full run after it.

@@ -20,8 +20,8 @@ show the grid.
 
 ## Status
 
-The design is **not signed off**. The best routed database is that of run
-`D`, a `make signoff` from a clean clone of commit `a687abf` through
+The design is **not signed off**. The best routed database with a whole
+sign-off run is that of run `D`, a `make signoff` from a clean clone of commit `a687abf` through
 detailed routing (record `runs/closure_2.rst`). It routed with no violation,
 and its sign-off run passes every check except `slack` (setup -20.1 ps at
 SS, hold -25.4 ps at FF) and `clocks` (one port register 77.3 ps from the
@@ -37,42 +37,49 @@ first pass held 38.9 GB at 20% and was stopped at 43.5 GB of the machine's
 the one detailed route: `flow/grt_repair.tcl` adds a second setup round with
 a 10 ps margin and two rounds of hold repair. On run `D`'s global-route
 database (run `E`) they took setup from -13.4 to -5.7 ps and hold from -23.7
-to -4.4 ps on the global router's estimates. Run `E` was in detailed routing
-at commit `3c768bc` when these figures were written, so its sign-off figures
-are not yet in the table.
+to -4.4 ps on the global router's estimates. Run `E` then routed with no
+violation after eight passes (3 h 17 min), and sign-off's slack and clocks
+checks alone on its final database give hold met in both modes at every
+corner (worst +0.8 ps at FF) and setup -20.8 ps at SS, on the same path as
+run `D`: SIGNOFF PARTIAL, open: slack, clocks. The whole sign-off run, the
+own checks and the views of run `E` were not run before this stop, so run
+`D` stays the database of the views, the picture and `runs/signoff.csv`.
 
-The targets of the specification against run `A` (the first pass) and run
-`D` are given in the table below. Run `A`'s figures come from commits
+The targets of the specification against run `A` (the first pass), run `D`
+and run `E` are given in the table below. Run `A`'s figures come from commits
 `44f370e` to `51f2a11`, run `D`'s from `a687abf` (stages) and `149abf9`
-(final stage and sign-off); every run is listed in `runs/README.rst`.
+(final stage and sign-off), and run `E`'s from run `D`'s stages up to global
+route, `e6bff35` and `3c768bc` (global-route repairs) and `3c768bc`
+(detailed routing, final stage, and sign-off's slack and clocks checks);
+every run is listed in `runs/README.rst`.
 
-| Target | Limit | Run `A` (sign-off) | Run `D` (sign-off) | State |
-|---|---|---|---|---|
-| Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | 100% | met |
-| RTP verdict, not behind a SIP verdict | 10 cycles | 9 | 9 | met |
-| SIP verdict after the last beat | 14 cycles | 14 | 14 | met |
-| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass (16 of 16 bench items, 99.0% of lines) | met |
-| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | -20.1 ps (func, SS), 19 endpoints, TNS -0.19 ns | **missed** |
-| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | -25.4 ps (FF), 108 endpoints; -12.9 ps (TT) | **missed** |
-| Slew | Liberty's 320 ps | 129 pins over | 0 over (worst 300.2 ps) | met |
-| Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 58.2 ps | met |
-| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 30 pins over at SS (98.0 ps), 24 at TT, 23 at FF | **missed** |
-| Port buffers | every port | 6 scan inputs without | every port buffered | met |
-| Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | met |
-| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.18%, VSS 1.66% at 72.6 mW (estimate, SRAM figures of the specification) | met |
-| Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.0 mW | met |
-| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | met |
-| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 431.1 ps, mean 353.8 | **missed** |
-| axil_clk against clk | within 30 ps | -31.5 ps at FF | +4.9 ps at SS, +1.8 ps at FF | met |
-| Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 77.3 ps at SS (`u_egress.m_axis_tvalid`) | **missed** |
-| Equivalence, RTL match, structure, crossings | pass | pass | pass | met |
-| Routing, LVS, placement, grid, macros | pass | pass | pass (no LVS deck in the kit; metal traced to pins) | met |
-| Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains intact, shift passes | met |
-| SLVT share of cells | at most 28% | 8.77% of logic | 9.36% of cells | met |
-| Utilization of the L | at most 70% placed | 65.3% routed | 63.5% | met |
-| Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
-| Placed instances | about 50,000 | 85,229 | 94,904 before fill | over the estimate |
-| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest (SIGNOFF OPEN); integrator's check: port timing, SDC and netlist items pass, bump item fails at 9 of 13 bumps (pads over both rails' M9) | **missed** |
+| Target | Limit | Run `A` (sign-off) | Run `D` (sign-off) | Run `E` (slack and clocks only) | State |
+|---|---|---|---|---|---|
+| Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | 100% | (not run) | met |
+| RTP verdict, not behind a SIP verdict | 10 cycles | 9 | 9 | (not run) | met |
+| SIP verdict after the last beat | 14 cycles | 14 | 14 | (not run) | met |
+| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass (16 of 16 bench items, 99.0% of lines) | (not run) | met |
+| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | -20.1 ps (func, SS), 19 endpoints, TNS -0.19 ns | -20.8 ps (func, SS), 14 endpoints, TNS -0.09 ns | **missed** |
+| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | -25.4 ps (FF), 108 endpoints; -12.9 ps (TT) | met: worst +0.8 ps (FF), +13.7 ps (TT), +24.2 ps (SS) | met in run `E` |
+| Slew | Liberty's 320 ps | 129 pins over | 0 over (worst 300.2 ps) | (not run) | met |
+| Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 58.2 ps | 57.6 ps | met |
+| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 30 pins over at SS (98.0 ps), 24 at TT, 23 at FF | (not run) | **missed** |
+| Port buffers | every port | 6 scan inputs without | every port buffered | (not run) | met |
+| Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | (not run) | met |
+| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.18%, VSS 1.66% at 72.6 mW (estimate, SRAM figures of the specification) | (not run) | met |
+| Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.0 mW | (not run) | met |
+| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | (not run) | met |
+| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 431.1 ps, mean 353.8 | (not run) | **missed** |
+| axil_clk against clk | within 30 ps | -31.5 ps at FF | +4.9 ps at SS, +1.8 ps at FF | (not run) | met |
+| Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 77.3 ps at SS (`u_egress.m_axis_tvalid`) | 77.1 ps at SS (`u_egress.m_axis_tvalid`) | **missed** |
+| Equivalence, RTL match, structure, crossings | pass | pass | pass | (not run) | met |
+| Routing, LVS, placement, grid, macros | pass | pass | pass (no LVS deck in the kit; metal traced to pins) | 0 violations after eight passes (routing check not run) | met |
+| Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains intact, shift passes | (not run) | met |
+| SLVT share of cells | at most 28% | 8.77% of logic | 9.36% of cells | (not run) | met |
+| Utilization of the L | at most 70% placed | 65.3% routed | 63.5% | (not run) | met |
+| Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | (not run) | met |
+| Placed instances | about 50,000 | 85,229 | 94,904 before fill | (not run) | over the estimate |
+| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest (SIGNOFF OPEN); integrator's check: port timing, SDC and netlist items pass, bump item fails at 9 of 13 bumps (pads over both rails' M9) | (not run) | **missed** |
 
 ## RTL freeze
 
@@ -94,7 +101,7 @@ The bump map that `scripts/bump_map.tcl` writes for this outline is given
 below (centres in um from the die origin).
 
 | Bump | Net | x | y | Bump | Net | x | y |
-|---|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|
 | VDD_0_0 | VDD | 25 | 25 | VSS_0_1 | VSS | 25 | 75 |
 | VDD_0_2 | VDD | 25 | 125 | VSS_1_0 | VSS | 75 | 25 |
 | VDD_1_1 | VDD | 75 | 75 | VSS_1_2 | VSS | 75 | 125 |
@@ -161,14 +168,18 @@ as well.
 
 ## Open items
 
-* Setup and hold of run `D` (-20.1 ps at SS, -25.4 ps at FF). The routed
-  ECO repairs them before routing (+5.4 ps, +10.0 ps) but cannot route here
-  (38.9 GB at 20% of its first pass, stopped at 43.5 GB). Run `E` moves the repairs to global
-  route (-5.7 ps and -4.4 ps there); the global router's estimates ran 7 ps
-  short of extraction on run `D`'s worst setup path, so setup is expected to
-  stay a few picoseconds short at sign-off. The worst setup endpoints at
-  global route are clock gate enables of the verdict unit, and the two hold
-  misses left there are `wd_in[9]` of media ways 1 and 2.
+* Setup: -20.8 ps at SS in run `E` (-20.1 ps in run `D`), 14 endpoints, on
+  `u_sip_scanner.tail[35]` to `u_sip_scanner.c_kind_hits[6]`. The launch
+  clock (stage-a gate, behind a slew split buffer) arrives 72 ps after the
+  capture clock (stage-b gate), and the launching SDFHx1 drives 11 loads at
+  192 ps of slew. Global routing read this path about 15 ps better than
+  extraction, so the repairs there (-5.7 ps) did not reach it. Three attempts
+  failed: the routed ECO routing every net again (run `D`), the routed ECO
+  with the kept wires (38.9 GB at 20% of its first pass, stopped at 43.5 GB
+  of 47 GB), and the repairs at global route (run `E`). The mend is in the
+  tree stage (the two gates' groups balanced, or a useful skew on this
+  stage) and a stronger launching flop or a buffered fan-out. Hold is met
+  in run `E`.
 * `u_egress.m_axis_tvalid` is clocked 77.3 ps after the port registers' mean
   at SS, through a clock slew split buffer whose group spans 67 um. On run
   `D`'s global-route database no clock net within 30 um of it arrives near

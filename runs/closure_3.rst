@@ -136,9 +136,8 @@ full run.
 Detailed routing ended with no violation after eight passes (45,500, 9,018,
 7,585, 403, 28, 3, 3 and 0) in 3 h 17 min, 36.2 GB at its peak. The final
 stage ran at the same commit. Sign-off's ``slack`` and ``clocks`` checks
-then ran alone on the final database (``--only slack,clocks``, 12 minutes);
-the whole sign-off run, the own checks and the views were not run before
-the end of the session.
+then ran alone on the final database (``--only slack,clocks``, 12 minutes),
+beside ``make signoff``'s own run, which was stopped with the session.
 
 .. table:: Sign-off's slack and clocks, run D against run E
 
@@ -160,6 +159,15 @@ run ``D``::
    fail setup/func/SS: -0.020765 ns (at least 0), u_sip_scanner.tail[35]$_DFF_P_/QN
         to u_sip_scanner.c_kind_hits[6]$_DFF_P_/D; 14 of 39141 endpoints miss,
         by 0.08968 ns in all
+
+The own checks that ``make signoff`` runs beside the sign-off run gave, on
+run ``E``'s final database: check-final, scan-sim (16 chains, 1,508 shift
+cycles), xprop-sim and slvt-share (9.29%) pass; clock-arrival fails (latest
+``clk`` register 431.1 ps, mean 354.0 ps at SS); clock-slew fails (37 tree
+pins over 60 ps at SS, worst 97.4 ps at ``clkbuf_leaf_116_clk_regs/A``, and
+25 at TT; run ``D`` 30 and 24). The FF corner of clock-slew, the whole
+sign-off run, ir-map, the views and the integrator's check were stopped with
+the session.
 
 The launching flop's clock comes through the stage-a gate and a slew split
 buffer and arrives at 373.8 ps, while the capturing flop's comes through the

@@ -41,9 +41,11 @@ to -4.4 ps on the global router's estimates. Run `E` then routed with no
 violation after eight passes (3 h 17 min), and sign-off's slack and clocks
 checks alone on its final database give hold met in both modes at every
 corner (worst +0.8 ps at FF) and setup -20.8 ps at SS, on the same path as
-run `D`: SIGNOFF PARTIAL, open: slack, clocks. The whole sign-off run, the
-own checks and the views of run `E` were not run before this stop, so run
-`D` stays the database of the views, the picture and `runs/signoff.csv`.
+run `D`: SIGNOFF PARTIAL, open: slack, clocks. Of the own checks, check-final,
+scan-sim, xprop-sim and slvt-share pass and clock-arrival and clock-slew fail
+as in run `D`; the whole sign-off run, ir-map and the views of run `E` were
+stopped with this session, so run `D` stays the database of the views, the
+picture and `runs/signoff.csv`.
 
 The targets of the specification against run `A` (the first pass), run `D`
 and run `E` are given in the table below. Run `A`'s figures come from commits
@@ -63,19 +65,19 @@ every run is listed in `runs/README.rst`.
 | Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | -25.4 ps (FF), 108 endpoints; -12.9 ps (TT) | met: worst +0.8 ps (FF), +13.7 ps (TT), +24.2 ps (SS) | met in run `E` |
 | Slew | Liberty's 320 ps | 129 pins over | 0 over (worst 300.2 ps) | (not run) | met |
 | Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 58.2 ps | 57.6 ps | met |
-| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 30 pins over at SS (98.0 ps), 24 at TT, 23 at FF | (not run) | **missed** |
+| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 30 pins over at SS (98.0 ps), 24 at TT, 23 at FF | 37 pins over at SS (97.4 ps), 25 at TT | **missed** |
 | Port buffers | every port | 6 scan inputs without | every port buffered | (not run) | met |
 | Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | (not run) | met |
 | Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.18%, VSS 1.66% at 72.6 mW (estimate, SRAM figures of the specification) | (not run) | met |
 | Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.0 mW | (not run) | met |
 | DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | (not run) | met |
-| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 431.1 ps, mean 353.8 | (not run) | **missed** |
+| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 431.1 ps, mean 353.8 | latest 431.1 ps, mean 354.0 | **missed** |
 | axil_clk against clk | within 30 ps | -31.5 ps at FF | +4.9 ps at SS, +1.8 ps at FF | (not run) | met |
 | Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 77.3 ps at SS (`u_egress.m_axis_tvalid`) | 77.1 ps at SS (`u_egress.m_axis_tvalid`) | **missed** |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass | (not run) | met |
 | Routing, LVS, placement, grid, macros | pass | pass | pass (no LVS deck in the kit; metal traced to pins) | 0 violations after eight passes (routing check not run) | met |
-| Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains intact, shift passes | (not run) | met |
-| SLVT share of cells | at most 28% | 8.77% of logic | 9.36% of cells | (not run) | met |
+| Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains intact, shift passes | 16 chains intact, shift passes | met |
+| SLVT share of cells | at most 28% | 8.77% of logic | 9.36% of cells | 9.29% of cells | met |
 | Utilization of the L | at most 70% placed | 65.3% routed | 63.5% | (not run) | met |
 | Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | (not run) | met |
 | Placed instances | about 50,000 | 85,229 | 94,904 before fill | (not run) | over the estimate |

@@ -907,7 +907,11 @@ At the end of the tree stage, every ``clk`` port register that arrives more
 than 30 ps from the mean on the placement estimate is moved to a nearer clock
 net of its own gate, or behind a buffer of its own fed from an earlier net of
 that gate. The margin of 14 ps under the 44 ps window covers the routed
-wires, which made the one outlier's deviation 1.3 times its estimate.
+wires, which made the one outlier's deviation 1.3 times its estimate. The
+port registers are those of every port timed against ``clk`` in either mode,
+the scan ports of chains 0 to 14 included (846 registers), and a move stays
+only if it takes no other port register outside the 30 ps and moves none
+that is outside already farther from the mean.
 
 Every pin of both clock trees (buffers, gates, muxes, and register and SRAM
 clock pins) must have a slew under 60 ps at every corner. The SDC states this
@@ -932,7 +936,13 @@ repair is made on the routed database with extracted parasitics, by threshold
 swaps only. An LVT cell and its SLVT twin have the same footprint and pin
 shapes, so every cell on a path within 5 ps of its limit takes the SLVT twin
 (clock cells aside) and no wire changes. A swap that takes a hold path below
-its slack before the swaps is taken back.
+its slack before the swaps is taken back. Every clock cell of the tree is
+SLVT, so an endpoint that still fails can only have its capture clock made
+later: the clock buffers above its register, up to three levels, take their
+LVT twin one at a time, and a swap stays only if the endpoint gains at least
+0.5 ps, the worst setup slack does not fall, hold stays above the same floor,
+every ``clk`` port register stays within 40 ps of the mean at SS, and the
+buffer's loads stay within the 60 ps clock slew limit or no worse than before.
 
 10. Size
 ========

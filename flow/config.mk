@@ -191,3 +191,10 @@ export PRE_FINAL_REPORT_TCL = $(VFV_ROOT)/flow/supply_rc.tcl
 # Threshold ECO on the routed database (flow/eco_vt.tcl): extraction here
 # read run E's setup as sign-off does (-20.77 against -20.765 ps).
 export VFV_ECO_VT_MARGIN    = 5
+# Capture clock swaps after the data swaps: clock buffers up to this many
+# levels above a failing endpoint's register, and the distance of any port
+# register of clk from the mean that a swap may reach (sign-off: 44.4 ps;
+# run D's tree estimate read 1.3 times short of the routed figure, and
+# extraction here reads as sign-off)
+export VFV_ECO_CLK_LEVELS   = 3
+export VFV_ECO_CLK_PORT_PS  = 40

@@ -18,9 +18,17 @@
 #   b. behind a buffer of its own (VFV_CTS_DELAY_CELL) at the register, fed
 #      from a buffered net of the same gate whose driver's output arrives
 #      between 15 and 60 ps before the mean,
-# and a move stays only if the register then lies within the target. A
-# register is never moved to another gate's net, since that would change
-# what it captures.
+# and a move stays only if the register then lies within the target and
+# no other port register of clk, on the receiving net or elsewhere, is
+# brought outside it. A register is never moved to another gate's net,
+# since that would change what it captures.
+#
+# Port registers are counted as sign-off's clocks check counts them: every
+# register on a path from or to a port timed against clk, in either mode,
+# the scan ports of the clk chains included. Run G counted only the
+# AXI4-Stream ports and rst_n: its move of u_egress.m_axis_tvalid loaded
+# the leaf net of u_media_table.s2_port[7] (the last flop before
+# scan_out[5]), which reached 60.1 ps from the mean at sign-off.
 
 source /opt/signoff/sdc.tcl
 # mean_clock_arrival answers in the session's time unit, ps with these libraries
@@ -72,35 +80,72 @@ proc vfv_port_distance {a b} {
 # Port registers of clk
 # -----------------------------------------------------------------------------
 
-# As the specification's port budgets group them: registers on a path from
-# or to the clk ports.
+# As the specification's port budgets group them: the ports timed against
+# clk in the constraints of both modes (the AXI4-Stream ports, rst_n and
+# the scan ports of chains 0 to 14; chain 15 shifts on axil_clk, and
+# scan_en is held constant by case analysis in both modes). The scan links
+# to and from these ports are timed in func mode too: the scan flop's SI
+# pin keeps its setup and hold checks whatever scan_en holds.
 set patterns {s_axis_* m_axis_* rst_n}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend patterns "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set found {}
 set inputs  [get_ports -quiet -filter "direction == input"  $patterns]
 set outputs [get_ports -quiet -filter "direction == output" $patterns]
-foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
-    dict set found [get_full_name $cell] 1
-}
-foreach cell [get_fanin -to $outputs -startpoints_only -only_cells -flat] {
-    dict set found [get_full_name $cell] 1
+# by the database's instance: a name from get_full_name escapes the bus
+# brackets, and findInst then misses every register of a bus: run G's step
+# read only the registers without a bus index in their name (7 of the 846
+# in a trial by name), so u_media_table.s2_port[7] was never read
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                     [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    set inst [sta::sta_to_db_inst $cell]
+    dict set found [$inst getName] $inst
 }
 
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk ss]
-set late {}
-foreach name [dict keys $found] {
-    set inst [$block findInst $name]
+set port_terms {}
+set port_by_name {}
+dict for {name inst} $found {
     if {$inst eq "NULL" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
     set term [$inst findITerm CLK]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-    set arrival [vfv_port_arrival [vfv_port_term_name $term]]
-    if {$arrival < 0} continue
-    if {abs($arrival - $mean) > $port_target} {
-        lappend late [list $term $arrival]
-    }
+    # a register clocked by axil_clk alone has no clk arrival
+    if {[vfv_port_arrival [vfv_port_term_name $term]] < 0} continue
+    lappend port_terms $term
+    dict set port_by_name [vfv_port_term_name $term] $term
 }
+if {![llength $port_terms]} {
+    utl::error FLW 935 "no port register of clk found"
+}
+
+# port registers of clk outside the target, as a dict of pin name to
+# arrival; a register without an arrival counts as outside
+proc vfv_port_outside {} {
+    upvar #0 port_terms port_terms mean mean port_target port_target
+    set outside {}
+    foreach term $port_terms {
+        set pin_name [vfv_port_term_name $term]
+        set arrival [vfv_port_arrival $pin_name]
+        if {$arrival < 0 || abs($arrival - $mean) > $port_target} {
+            dict set outside $pin_name $arrival
+        }
+    }
+    return $outside
+}
+
+set late {}
+dict for {pin_name arrival} [vfv_port_outside] {
+    set term [dict get $port_by_name $pin_name]
+    lappend late [list $term $arrival]
+}
+set late [lsort -decreasing -command {apply {{a b} {
+    upvar #0 mean mean
+    expr {abs([lindex $a 1] - $mean) < abs([lindex $b 1] - $mean) ? -1 : 1}
+}}} $late]
 utl::info FLW 931 [format "Port registers: %d of clk, mean %.1f ps at SS, %d more than %.0f ps from it" \
-    [dict size $found] $mean [llength $late] $port_target]
+    [llength $port_terms] $mean [llength $late] $port_target]
 
 # buffered clock nets of the tree with their gate, driver arrival and the
 # mean arrival of their registers
@@ -171,9 +216,25 @@ foreach entry $late {
             estimate_parasitics -placement
         }
         set now [vfv_port_arrival $pin_name]
-        if {$now >= 0 && abs($now - $mean) <= $port_target} {
-            utl::info FLW 932 [format "%s: %s to %s (%.1f um), now %.1f ps" $figures \
-                [expr {$kind eq "a" ? "moved" : "own buffer from"}] [$net getName] \
+        # every other port register outside the target now must have been
+        # outside before, and no later than it was
+        set harm {}
+        dict for {other other_now} [vfv_port_outside] {
+            if {$other eq $pin_name} continue
+            set before -1
+            foreach entry $late {
+                if {[vfv_port_term_name [lindex $entry 0]] eq $other} { set before [lindex $entry 1] }
+            }
+            if {$before < 0 || $other_now < 0 || abs($other_now - $mean) > abs($before - $mean) + 0.5} {
+                lappend harm [format "%s %.1f ps" $other $other_now]
+            }
+        }
+        if {[llength $harm]} {
+            utl::info FLW 937 "$figures: [$net getName] rejected, it takes [join $harm {, }] outside"
+        }
+        if {$now >= 0 && abs($now - $mean) <= $port_target && ![llength $harm]} {
+            utl::info FLW 932 [format "%s: %s %s (%.1f um), now %.1f ps" $figures \
+                [expr {$kind eq "a" ? "moved to" : "own buffer fed from"}] [$net getName] \
                 [ord::dbu_to_microns $distance] $now]
             set done 1
             incr moved

@@ -134,6 +134,156 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
+# -----------------------------------------------------------------------------
+# Capture clock swaps
+# -----------------------------------------------------------------------------
+
+# An endpoint that still fails after the data swaps has only SLVT cells
+# left on its path, as run G's worst (u_verdict.job_head[0] to
+# u_media_table.row_drain[6], -7.2 ps), whose launch clock arrived 55.6 ps
+# after its capture clock. Every clock cell of the tree is SLVT, so no
+# launch clock can be made earlier by a swap; the capture clock can be made
+# later. The clock buffers above the capture register, from its leaf up to
+# VFV_ECO_CLK_LEVELS levels, take their LVT twin one at a time (same
+# footprint and pins). A swap stays only if
+#   - the endpoint's setup slack improves by 0.5 ps or more,
+#   - the worst setup slack of the design does not fall,
+#   - hold stays at or above the floor of the data swaps at every corner,
+#   - every port register of clk stays within VFV_ECO_CLK_PORT_PS of the
+#     mean clock arrival at SS (sign-off holds them within 44.4 ps),
+#   - the slew at the buffer's loads stays within the clock path limit of
+#     the constraints (60 ps), or no worse than it was.
+# Port registers are counted as flow/cts_port_regs.tcl counts them.
+
+source /opt/signoff/sdc.tcl
+set clk_levels  $::env(VFV_ECO_CLK_LEVELS)
+set clk_port_ps $::env(VFV_ECO_CLK_PORT_PS)
+
+# rising clk arrival at a pin at SS, in ps; -1 if none
+proc vfv_eco_arrival {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} { return -1 }
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrival clk ss]} { return -1 }
+    return [expr {[dict get $arrival clk ss] * 1e12}]
+}
+
+set port_patterns {s_axis_* m_axis_* rst_n}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend port_patterns "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set port_pins {}
+foreach cell [concat \
+        [get_fanout -from [get_ports -quiet -filter "direction == input" $port_patterns] -endpoints_only -only_cells -flat] \
+        [get_fanin -to [get_ports -quiet -filter "direction == output" $port_patterns] -startpoints_only -only_cells -flat]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    # registers clocked by axil_clk alone have no clk arrival
+    if {[vfv_eco_arrival "[$inst getName]/CLK"] < 0} continue
+    dict set port_pins "[$inst getName]/CLK" 1
+}
+
+# largest distance of a port register of clk from the mean, in ps
+proc vfv_eco_port_spread {} {
+    upvar #0 port_pins port_pins
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival clk ss]
+    set worst 0.0
+    foreach pin_name [dict keys $port_pins] {
+        set arrival [vfv_eco_arrival $pin_name]
+        if {$arrival < 0} continue
+        set worst [expr {max($worst, abs($arrival - $mean))}]
+    }
+    return $worst
+}
+
+# largest slew at the loads of an instance's output, in ps, at any corner
+proc vfv_eco_load_slew {inst} {
+    set worst 0.0
+    foreach term [[[$inst getFirstOutput] getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# setup slack at a pin in seconds, as sta::worst_slack_cmd answers (the
+# property answers in the session's unit, ps)
+proc vfv_eco_endpoint_slack {pin_name} {
+    return [expr {[get_property [get_pins $pin_name] slack_max] * 1e-12}]
+}
+
+set ports_before [vfv_eco_port_spread]
+set clk_port_limit [expr {max($clk_port_ps, $ports_before)}]
+utl::info FLW 968 [format "Capture clock swaps: %d port registers of clk, farthest %.1f ps from the mean, limit %.1f ps" \
+    [dict size $port_pins] $ports_before $clk_port_limit]
+
+# The endpoints are taken by name first: a path found before a swap is
+# freed by the timing update after it (a crash on the trial of run G).
+set ends {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+}
+set clock_swaps 0
+set tried {}
+foreach end_pin $ends {
+    if {[vfv_eco_endpoint_slack $end_pin] >= 0} continue
+    set end_term [sta::sta_to_db_pin [get_pins $end_pin]]
+    if {$end_term eq "NULL" || $end_term eq "" || [$end_term getInst] eq "NULL"} continue
+    set clk_term [[$end_term getInst] findITerm CLK]
+    if {$clk_term eq "NULL" || [$clk_term getNet] eq "NULL"} continue
+    set net [$clk_term getNet]
+    for {set level 1} {$level <= $clk_levels} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF*_ASAP7_75t_SL $master]} break
+        set input [[$inst findITerm A] getNet]
+        if {[lsearch -exact $tried $name] < 0} {
+            lappend tried $name
+            regsub {_SL$} $master {_L} twin
+            if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+                set end_before [vfv_eco_endpoint_slack $end_pin]
+                set wns_before [sta::worst_slack_cmd max]
+                set slew_before [vfv_eco_load_slew $inst]
+                replace_cell $name $twin
+                set end_after [vfv_eco_endpoint_slack $end_pin]
+                set wns_after [sta::worst_slack_cmd max]
+                set hold_after [sta::worst_slack_cmd min]
+                set slew_after [vfv_eco_load_slew $inst]
+                set keep [expr {$end_after >= $end_before + 0.5e-12 && $wns_after >= $wns_before
+                                && $hold_after >= $hold_floor && ($slew_after <= 60.0 || $slew_after <= $slew_before)}]
+                set spread -1
+                if {$keep} {
+                    set spread [vfv_eco_port_spread]
+                    set keep [expr {$spread <= $clk_port_limit}]
+                }
+                if {$keep} {
+                    if {$name ni $swapped} { lappend swapped $name }
+                    incr clock_swaps
+                    utl::info FLW 969 [format "Capture clock swap %s to %s (level %d of %s): endpoint %.2f to %.2f ps, worst setup %.2f ps, port registers %.1f ps, load slew %.1f ps" \
+                        $name $twin $level $end_pin [expr {$end_before * 1e12}] [expr {$end_after * 1e12}] \
+                        [expr {$wns_after * 1e12}] $spread $slew_after]
+                } else {
+                    replace_cell $name $master
+                }
+            }
+        }
+        if {[vfv_eco_endpoint_slack $end_pin] >= 0} break
+        if {$input eq "NULL"} break
+        set net $input
+    }
+}
+utl::info FLW 970 "Capture clock swaps: $clock_swaps of [llength $tried] tried."
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
 # Extraction re-orders the routed wires in the database, and a database
 # written after it lost 16 to 20 M2 shapes at flop pins on the way to the
 # GDS (runs G and vtE). The swaps are therefore written out and made on a

@@ -943,6 +943,8 @@ LVT twin one at a time, and a swap stays only if the endpoint gains at least
 0.5 ps, the worst setup slack does not fall, hold stays above the same floor,
 every ``clk`` port register stays within 40 ps of the mean at SS, and the
 buffer's loads stay within the 60 ps clock slew limit or no worse than before.
+Last, the driver of every data pin within 5% of the 320 ps slew limit at any
+corner takes its SLVT twin, unless that takes hold below the floor.
 
 10. Size
 ========

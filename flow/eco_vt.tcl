@@ -279,6 +279,60 @@ foreach end_pin $ends {
 }
 utl::info FLW 970 "Capture clock swaps: $clock_swaps of [llength $tried] tried."
 
+# -----------------------------------------------------------------------------
+# Slew swaps
+# -----------------------------------------------------------------------------
+
+# Run G's routed database had one pin 0.5 ps over the 320 ps slew limit
+# (u_csr.u_period_gate.u_icg/ENA), which global route's slew repair with
+# its 20% margin had read inside. Every data pin within 5% of the limit at
+# any corner has its driver take the SLVT twin, which drives harder on the
+# same footprint. Clock nets are left to the capture clock swaps. A swap
+# that takes hold below the floor is taken back. The tighter limit is set
+# in this session only, which writes nothing but the list of swaps.
+set_max_transition [expr {0.95 * 320.0}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_swaps 0
+set slew_pins 0
+foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin_name limit slew slack]} {
+        utl::error FLW 971 "Slew swaps: unparsed line of the slew report: $line"
+    }
+    incr slew_pins
+    set term [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$term eq "NULL" || $term eq "" || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    if {[$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    # a driver of several such pins is swapped once
+    if {$name in $swapped && [dict get $masters $name] ne [$inst getMaster]} continue
+    set twin [vfv_twin [$inst getMaster]]
+    if {$twin eq "NULL"} {
+        utl::info FLW 972 "Slew swaps: $pin_name at $slew ps, its driver $name ([[$inst getMaster] getName]) has no SLVT twin to take"
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    replace_cell $name [$twin getName]
+    if {[sta::worst_slack_cmd min] < $hold_floor} {
+        replace_cell $name $master
+        utl::info FLW 972 "Slew swaps: $pin_name at $slew ps, its driver $name taken back for hold"
+        continue
+    }
+    if {$name ni $swapped} { lappend swapped $name }
+    incr slew_swaps
+    utl::info FLW 973 [format "Slew swap %s to %s for %s: %.1f to %.1f ps" $name [$twin getName] $pin_name $slew \
+        [get_property [get_pins $pin_name] slew_max]]
+}
+utl::info FLW 974 "Slew swaps: $slew_swaps drivers of $slew_pins pins within 5% of the limit."
+
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

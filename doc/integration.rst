@@ -17,12 +17,15 @@ fakeram macros on an L-shaped outline whose northeast corner belongs to the
 port's MAC. Its ports and behaviour are given in VFV slice interface and
 behaviour, and its design in the VFV slice specification.
 
-Every figure below is taken from the views of run D, the best routed
-database, unless another run is named. Run D is not signed off: setup, hold
-and the clock arrival of one port register miss, and the bump pads of its
-grid fail the integrator's check of section 10. Its open items are listed in
-the README. The views and these figures will change with the closure work
-still under way, in particular the routed ECO and the bump pads.
+Every figure below is taken from the views of run D unless another run is
+named. Run D is not signed off: setup, hold and the clock arrival of one
+port register miss, and the bump pads of its grid fail the integrator's
+check of section 10. Run H, made later from run D's tree, is now the best
+routed database (one clock pin 1.8 ps over its slew limit at TT) and its
+views have been written, but the figures below have not yet been moved to
+it; on its views the integrator's check also fails port timing at FF
+(rst_n 3.1 ps short of its hold budget). Both runs are in the run records,
+and the open items are listed in the README.
 
 2. Placement in the chip
 ========================

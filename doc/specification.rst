@@ -984,19 +984,17 @@ but five. The dialog table's RTL, the supply grid and bumps, the clock trees,
 the scan chains and the repair stages have changed since. Run ``D``, the
 second whole pass, passes every sign-off check but two, and the items below
 are those still open, with their figures in the run records (run ``E`` is
-run ``D`` with the repairs at global route, run ``G`` adds the port register
-step and the threshold ECO).
+run ``D`` with the repairs at global route, runs ``G`` and ``H`` add the port
+register step and the threshold ECO).
 
-* Setup misses by 7.2 ps at SS on run ``G``, after the threshold ECO of
-  section 9.4, on a path whose cells are all SLVT and whose launch clock
-  arrives 56 ps after its capture clock. The same ECO met setup on run
-  ``E``. Hold is met in both.
-* A port register lies outside the 44 ps of section 9.3 in each run:
-  ``u_egress.m_axis_tvalid`` at 77.1 ps in run ``E``, and in run ``G``, where
-  the tree stage moved it, the scan chain's last flop
-  ``u_media_table.s2_port[7]`` at 60.1 ps.
-* The ``clk`` tree reaches 425 to 431 ps at its latest register at SS
-  against 300 ps, and 37 tree pins exceed 60 ps of slew at SS (run ``E``).
+* Run ``H`` meets setup (+7.8 ps at SS) and hold after the threshold ECO of
+  section 9.4, and every port register lies within the 44 ps of section 9.3
+  (41.2 ps), but the one register that its tree stage moved,
+  ``u_media_table.s2_port[7]``, has a clock pin slew of 61.8 ps at TT
+  against 60 ps. The port register step must also bound the moved pin's
+  slew and distance.
+* The ``clk`` tree reaches 425 to 435 ps at its latest register at SS
+  against 300 ps, and 23 tree pins exceed 60 ps of slew at SS (run ``H``).
 * Each bump's 20 um footprint covers M9 straps of both rails. Pads on the
   Pad layer would take the supply above M9, the top supply layer of section
   7.3, so the other rail's M9 straps must be left out under each footprint

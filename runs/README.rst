@@ -73,6 +73,12 @@ G          55cf5fb   grt      -9.1        -49        +0.1       0               
 G          55cf5fb   route                                                0                  closure_4.rst
 G          602db27   eco      -7.2        -26        +3.8                                    closure_4.rst
 G          602db27   signoff  -7.2        -26        +3.8                                    closure_4.rst
+Gc         087d7af   eco      +0.9        0          +3.8                                    closure_5.rst
+H          0c9e50b   cts      -59.6                  +4.2                                    closure_5.rst
+H          0c9e50b   grt      -1.5        -2         +10.0      0                            closure_5.rst
+H          0c9e50b   route                                                0                  closure_5.rst
+H          087d7af   eco      +7.3        0          +6.6                                    closure_5.rst
+H          087d7af   signoff  +7.8        0          +6.6                            14,267       closure_5.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -129,7 +135,13 @@ not kept. ``vtE`` is run ``E``'s routed database with the threshold ECO of
 ``flow/eco_vt.tcl``, whose figures are sign-off's slack check. Run ``G`` is
 run ``D``'s tree with the port register step of ``flow/cts_port_regs.tcl``,
 then global route with the 20 ps setup margin, detailed routing, and the
-final stage with the threshold ECO.
+final stage with the threshold ECO. ``Gc`` is the threshold ECO with its
+capture clock and slew swaps run again on run ``G``'s final database, with
+the ECO's own extraction, and not written back. Run ``H`` is run ``D``'s tree
+with the port register step counting every port register of ``clk``, then
+global route, detailed routing and the final stage, each run from its clone;
+its sign-off row is ``make signoff`` on its final database, with sign-off's
+figures.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

@@ -12,7 +12,7 @@ seed and the counters.
 
 ![Routed layout of the L-shaped outline](runs/routed.png)
 
-The picture shows the routed design of run `D` (from its final database, by
+The picture shows the routed design of run `H` (from its final database, by
 `scripts/layout_picture.py`): standard-cell density per 2.16 um bin, the
 twelve macros, the MAC's notch, pins by edge and the 13 supply bumps at the
 phase (25, 25) um. The supply straps are left out on purpose; the IR maps
@@ -21,80 +21,74 @@ show the grid.
 ## Status
 
 The design is **not signed off**. The figures below come from commit
-`faa0644` and the runs named with them, all listed in `runs/README.rst`.
+`087d7af` and the runs named with them, all listed in `runs/README.rst`.
 
-Run `E` (run `D` with the repairs at global route) has the best whole
-sign-off run: a `make signoff` at `3c768bc` on its routed database (record
-`runs/closure_4.rst`), SIGNOFF FAIL with 25 checks passed, `record` failed
-on run `D`'s recorded hold (since renewed in `runs/signoff.csv`), and
-`slack` (setup -20.8 ps at SS) and `clocks` (`u_egress.m_axis_tvalid` 77.1 ps
-from the port register mean against 44.4 ps) open. Its own checks pass
-except clock-arrival, clock-slew and the integrator's bump item.
+Run `H` is the best database. It is run `D`'s tree-stage database with the
+port register step of `flow/cts_port_regs.tcl` (now counting every port
+register of `clk`, 846, as sign-off does), then global route with its
+repairs, detailed routing (no violation after 3 h 14 min) and the final stage
+with the threshold ECO (`flow/eco_vt.tcl`: 65 LVT cells on paths within 5 ps
+of their limit took their SLVT twins, which took setup from -4.0 to +7.3 ps
+on the ECO's extraction, and 2 slew swaps). Its stages ran one by one in its
+clone from commits `0c9e50b` (tree step, global and detailed route) and
+`087d7af` (final stage), then `make signoff` there on its final database
+(record `runs/closure_5.rst`):
 
-Two mends followed, both now in the flow. The new threshold ECO of the final
-stage (`flow/eco_vt.tcl`, with the swaps made by `flow/eco_vt_apply.tcl` on
-a fresh load of the routed database) gives every LVT cell on a path within
-5 ps of its limit its SLVT twin, which has the same footprint and pins, so
-no wire changes. On run `E`'s routed database (variant `vtE`) it swapped 135 cells
-and took setup from -20.8 to +7.9 ps with hold unchanged (+0.8 ps at FF).
-Made again with the swaps on a fresh load (commit `faa0644`), `vtE` is the
-best database: its whole sign-off run gives **SIGNOFF OPEN, 26 passed, open:
-clocks** (`u_egress.m_axis_tvalid` 77.1 ps from the port register mean, the
-one remaining miss), with setup +7.9 ps, hold +0.8 ps and LVS, DRC and
-routing passing; `runs/signoff.csv` holds its figures. The port register
-step at the end of the tree stage (`flow/cts_port_regs.tcl`) moved
-`u_egress.m_axis_tvalid` to a nearer leaf net (+61.6 to +12.6 ps from the
-mean on run `D`'s tree estimate). Run `G` (run `D`'s tree with that step,
-global route with a 20 ps setup margin, detailed routing with no violation
-after 3 h 22 min, and the threshold ECO) still misses setup: its routed
-database read -18.4 ps, and after 100 swaps -7.2 ps on `u_verdict.job_head`
-to `u_media_table.row_drain`, whose cells are all SLVT already and whose
-launch clock arrives 56 ps after its capture clock. Its sign-off run gives
-setup -7.2 ps (6 endpoints), hold met (+3.8 ps at FF), and a new port
-register outside the window: `u_media_table.s2_port[7]`, the last flop of a
-scan chain before `scan_out[5]`, at 60.1 ps, because the step counted only
-the AXI4-Stream ports and `rst_n` and its move made that flop's leaf net
-later. Its LVS and DRC checks failed on shapes lost in its GDS, because
-its final stage wrote the database in the ECO's extraction session. That
-was mended at `faa0644`, after which `vtE` passes sign-off's LVS and DRC checks; run
-`G`'s final stage was not run again. Run `G`'s stages ran one by one in its
-clone, not as one `make signoff` from a clean checkout.
+    SIGNOFF FAIL vfv (not signed off): 26 passed; failed: clocks; not applicable:
+    lock, frozen, antenna, rebuilt, levels, faults, record
 
-The targets of the specification against run `A` (the first pass), run `D`
-and run `E` are given in the table below, with the threshold ECO on run `E`
-(`vtE`, its whole sign-off run at `faa0644`). Run `A`'s figures come from commits
-`44f370e` to `51f2a11`, run `D`'s from `a687abf` (stages) and `149abf9`
-(final stage and sign-off), run `E`'s from run `D`'s stages up to global
-route, `e6bff35` and `3c768bc` (global-route repairs) and `3c768bc`
-(detailed routing, final stage, `make signoff`), and `vtE`'s from `e91c746`.
+Slack (setup +7.8 ps at SS, hold +6.6 ps at FF), electrical, LVS, DRC,
+routing, IR and every other check pass. Every port register lies inside the
+44.4 ps window (41.2 ps at SS). The one miss is the clock pin slew of
+`u_media_table.s2_port[7]` at TT, 61.8 ps against 60 ps: the tree stage's
+step moved that flop 26.5 um to another leaf net, of which it became the far
+end. `signoff/pending` now holds it as `vfv:clocks`. Of the own checks,
+check-final, scan-sim, xprop-sim, slvt-share (9.46%) and ir-map (VDD 1.17%,
+VSS 1.66% at 1.25 times the peak, estimate) pass; clock-arrival (latest
+register 435.2 ps at SS against 300 ps) and clock-slew (23 tree pins over
+60 ps at SS) fail.
 
-| Target | Limit | Run `A` (sign-off) | Run `D` (sign-off) | Run `E` (sign-off) | State |
+The threshold ECO also gained two steps this round, both tried on run `G`'s
+routed database (trial `Gc`): capture clock swaps, which give the clock
+buffers above a still-failing register their LVT twins, so that its clock
+arrives later (run `G`: -7.2 to +0.9 ps), and slew swaps for data pins within
+5% of the limit (run `G`'s `u_icg/ENA` 320.5 to 281.1 ps). Run `H` took two
+slew swaps and no capture clock swap. A `make signoff` from a clean checkout was not run this
+round (about 5 hours), so neither issue's exit is reached.
+
+The targets of the specification against run `A` (the first pass), run `E`
+and run `H` are given in the table below. Run `A`'s figures come from commits
+`44f370e` to `51f2a11`, run `E`'s from `3c768bc` (its `make signoff`) with
+the threshold ECO of `vtE` at `faa0644`, and run `H`'s from `0c9e50b` (tree
+step to detailed routing) and `087d7af` (final stage, `make signoff`).
+
+| Target | Limit | Run `A` (sign-off) | Run `E` (sign-off) | Run `H` (sign-off) | State |
 |---|---|---|---|---|---|
 | Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | 100% | 100% | met |
 | RTP verdict, not behind a SIP verdict | 10 cycles | 9 | 9 | 9 | met |
 | SIP verdict after the last beat | 14 cycles | 14 | 14 | 14 | met |
-| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass (16 of 16 bench items, 99.0% of lines) | pass | met |
-| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | -20.1 ps (func, SS), 19 endpoints, TNS -0.19 ns | -20.8 ps (func, SS), 14 endpoints, TNS -0.09 ns; `vtE` +7.9 ps (whole sign-off run) | met in `vtE`, missed in `G` (-7.2 ps) |
-| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | -25.4 ps (FF), 108 endpoints; -12.9 ps (TT) | met: worst +0.8 ps (FF), +13.7 ps (TT), +24.2 ps (SS); `vtE` the same | met |
-| Slew | Liberty's 320 ps | 129 pins over | 0 over (worst 300.2 ps) | 0 over (worst 302.1 ps) | met |
-| Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 58.2 ps | 57.6 ps | met |
-| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 30 pins over at SS (98.0 ps), 24 at TT, 23 at FF | 37 pins over at SS (97.4 ps), 25 at TT, 24 at FF | **missed** |
+| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass | pass (16 of 16 bench items, 99.0% of lines, 93.3% of mutants; survivor 106) | met |
+| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | -20.8 ps (func, SS); `vtE` +7.9 ps | +7.8 ps (func, SS, `m_axis_tready` to the skid gate's enable); -4.0 ps before the threshold ECO | met |
+| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | +0.8 ps (FF) | +6.6 ps (FF), +14.5 ps (TT), +27.9 ps (SS) | met |
+| Slew | Liberty's 320 ps | 129 pins over | 0 over (302.1 ps) | 0 over (299.8 ps at FF) | met |
+| Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 57.6 ps | 61.8 ps at one pin (`u_media_table.s2_port[7]`) | **missed** |
+| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 37 pins over at SS (97.4 ps) | 23 pins over at SS (109.1 ps), 13 at TT, 14 at FF | **missed** |
 | Port buffers | every port | 6 scan inputs without | every port buffered | every port buffered | met |
 | Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | VDD 1.23%, VSS 1.68% | met |
-| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.18%, VSS 1.66% at 72.6 mW (estimate, SRAM figures of the specification) | VDD 1.16%, VSS 1.65% at 72.7 mW (estimate) | met |
-| Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.0 mW | 65.1 mW | met |
-| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | pass (258 rules) | met |
-| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 431.1 ps, mean 353.8 | latest 431.1 ps, mean 354.0 | **missed** |
-| axil_clk against clk | within 30 ps | -31.5 ps at FF | +4.9 ps at SS, +1.8 ps at FF | +5.8 ps at SS, +2.5 ps at FF | met |
-| Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 77.3 ps at SS (`u_egress.m_axis_tvalid`) | 77.1 ps at SS (`u_egress.m_axis_tvalid`) | **missed** |
+| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.16%, VSS 1.65% (estimate) | VDD 1.17%, VSS 1.66% at 72.7 mW (estimate, SRAM figures of the specification) | met |
+| Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.1 mW | 65.0 mW | met |
+| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | pass | met |
+| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 431.1 ps, mean 354.0 | latest 435.2 ps, mean 353.2 | **missed** |
+| axil_clk against clk | within 30 ps | -31.5 ps at FF | +5.8 ps at SS, +2.5 ps at FF | +6.0 ps at SS, +2.6 ps at FF | met |
+| Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 77.1 ps at SS (`u_egress.m_axis_tvalid`) | 41.2 ps at SS (`u_media_table.s2_port[7]`), 0 of 846 over | met |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass | pass | met |
 | Routing, LVS, placement, grid, macros | pass | pass | pass (no LVS deck in the kit; metal traced to pins) | pass (the same) | met |
 | Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains intact, shift passes | 16 chains intact, shift passes | met |
-| SLVT share of cells | at most 28% | 8.77% of logic | 9.36% of cells | 9.29% of cells | met |
-| Utilization of the L | at most 70% placed | 65.3% routed | 63.5% | 63.7% | met |
+| SLVT share of cells | at most 28% | 8.77% of logic | 9.29% of cells | 9.46% of cells | met |
+| Utilization of the L | at most 70% placed | 65.3% routed | 63.7% | 63.8% | met |
 | Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
-| Placed instances | about 50,000 | 85,229 | 94,904 before fill | 90,735 placed cells (sign-off's count) | over the estimate |
-| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest (SIGNOFF OPEN); integrator's check: port timing, SDC and netlist items pass, bump item fails at 9 of 13 bumps (pads over both rails' M9) | 24 files with manifest (SIGNOFF FAIL); integrator's check as in run `D` | **missed** |
+| Placed instances | about 50,000 | 85,229 | 90,735 placed cells (sign-off's count) | 73,730 cells without buffers and ties (sign-off's count) | over the estimate |
+| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest; integrator's check fails the bump item at 9 of 13 bumps (pads over both rails' M9) | 24 files with manifest (SIGNOFF FAIL); integrator's check fails the bump item as before and port timing at FF (`rst_n` 3.1 ps short of its hold budget); SDC and netlist items pass | **missed** |
 
 ## RTL freeze
 
@@ -183,36 +177,39 @@ as well.
 
 ## Open items
 
-* Setup: run `G` misses by 7.2 ps at SS after the threshold ECO, on
-  `u_verdict.job_head[0]` to `u_media_table.row_drain[6]` (6 endpoints),
-  whose cells are all SLVT and whose launch clock arrives 56 ps after its
-  capture clock. The same ECO on run `E` met setup (+7.9 ps). Three earlier
-  attempts failed: the routed ECO routing every net again (run `D`), the
-  routed ECO with the kept wires (out of memory), and the repairs at global
-  route alone (run `E`, -20.8 ps).
-* Port registers: run `E` has `u_egress.m_axis_tvalid` 77.1 ps from the
-  mean; run `G`, whose tree stage moved it to a nearer leaf, has
-  `u_media_table.s2_port[7]` (the last flop of a scan chain, before
-  `scan_out[5]`) at 60.1 ps against 44.4 ps. The port register step must
-  count every port of the clock, as sign-off does, and keep the registers
-  of the net it moves a register to inside the target; a new run from the
-  tree stage follows.
-* Run `G`'s final stage predates the mend of the threshold ECO's database
-  write, so its LVS and DRC fail on shapes lost in its GDS; one pin
-  (`u_csr.u_period_gate.u_icg/ENA`) is 0.5 ps over the 320 ps slew limit.
-* Clock trees: insertion (latest register 425.5 ps in run `G`, 431.1 ps in
+* Clock pin slew (sign-off `clocks`): run `H` has one clock pin over the
+  60 ps limit at TT, `u_media_table.s2_port[7]/CLK` at 61.8 ps, in both
+  modes. The tree stage's port register step moved that flop 26.5 um onto
+  another leaf net, of which it became the far end; the step weighs the
+  arrival only, and must also hold the moved pin's slew and keep it within
+  the span of the receiving net's sinks. That needs a new run from the tree
+  stage (about 4 hours). Three attempts at the port register window came
+  before: run `E` without the step (77.1 ps), run `G` with a step that read
+  only the registers without a bus index (60.1 ps), and run `H`, which meets
+  the window (41.2 ps) but for this slew. No routed ECO can move a clock
+  pin: the routed ECO with buffers cannot route on this machine.
+* The integrator's check on run `H`'s views fails its port timing item at
+  FF: `rst_n` misses its hold budget by 3.1 ps in the timing model, while
+  sign-off's hold check passes (+6.6 ps). It passed on run `D`'s views; its
+  cause was not read. The integration notes still give run `D`'s figures.
+* Setup is met in run `H` (+7.8 ps) by the threshold ECO alone. Its capture
+  clock swaps were tried only on run `G`'s database (trial `Gc`, not judged
+  by sign-off).
+* Clock trees: insertion (latest register 435.2 ps in run `H`, 431.1 ps in
   run `E`, against 300 ps), 88 ps from the `clk` port to the tree's root and
-  a balancing chain at the root of the ungated tree; 37 tree pins over 60 ps
-  at SS in the own check (run `E`), most of them leaf buffer inputs on long
-  branch nets, which the tree's M5 wire model reads at about 40% of their
-  global-route slew.
+  a balancing chain at the root of the ungated tree; 23 tree pins over 60 ps
+  at SS in the own check (run `H`), most of them inputs of leaf and
+  slew-split buffers on long branch nets, which the tree's M5 wire model
+  reads at about 40% of their global-route slew.
 * The bump pads: each 20 um footprint covers M9 straps of both rails (3.2 um
   interleave), so the integrator's check fails at 9 of 13 bumps (integration
   notes, section 10.2). Pads on the Pad layer pass it but take both supply
   nets above M9, the specification's top supply layer, and fail sign-off's
   routing check. The other rail's M9 straps must be left out under each
   footprint when the grid is drawn, which needs a new floorplan.
-* The release (1.0) is not made, since no database is signed off.
+* The release (1.0) is not made, since no database is signed off, and no
+  `make signoff` from a clean checkout has run since run `D`: run `H`'s
+  stages ran one by one in its clone from run `D`'s tree-stage database.
 * Mutant 106 of the media table survives the sign-off mutants check, whose
   prover leaves it undecided. `make media-drain-proof` proves by k-induction
   that no media drain is pending in a sweep, so the mutant changes no output,

@@ -110,7 +110,7 @@ The bump map that `scripts/bump_map.tcl` writes for this outline is given
 below (centres in um from the die origin).
 
 | Bump | Net | x | y | Bump | Net | x | y |
-|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|---|
 | VDD_0_0 | VDD | 25 | 25 | VSS_0_1 | VSS | 25 | 75 |
 | VDD_0_2 | VDD | 25 | 125 | VSS_1_0 | VSS | 75 | 25 |
 | VDD_1_1 | VDD | 75 | 75 | VSS_1_2 | VSS | 75 | 125 |

@@ -178,11 +178,6 @@ export VFV_CTS_PORT_WINDOW    = 40
 # nearer clock net (flow/cts_port_regs.tcl): run E's routed deviation was
 # 1.3 times the estimate, against sign-off's 44.4 ps.
 export VFV_CTS_PORT_TARGET    = 30
-# A moved register must lie within this distance of the span of the
-# receiving net's loads (flow/cts_port_regs.tcl): run H's move of a register
-# 26.5 um from its new leaf buffer, outside the net's span, gave the only
-# clock pin over the 60 ps slew limit.
-export VFV_CTS_PORT_SPAN      = 3
 
 # typical corner, read only by the clock slew check
 export TT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(filter-out %_SS_nldm_220122.lib.gz,$(ADDITIONAL_LIBS)) \

@@ -23,13 +23,12 @@
 # brought outside it. A register is never moved to another gate's net,
 # since that would change what it captures.
 #
-# The new load (the register's clock pin, or its own buffer's input) must
-# lie within the span of the receiving net's loads, grown by
-# VFV_CTS_PORT_SPAN um on each side, and the worst slew at that net's loads
-# on the estimate may rise by no more than 1 ps. Run H's step moved
-# u_media_table.s2_port[7] to a leaf net 26.5 um from its buffer, beyond
-# the net's other loads; the flop met the window at sign-off, but its clock
-# pin reached 61.8 ps at TT against the 60 ps clock pin slew limit, the only
+# A move is also refused where a macro lies in the box between the new
+# net's driver and the register, since the wire must then go round the
+# macro. Run H's step measured 26.5 um from a leaf buffer west of media way
+# 0 to u_media_table.s2_port[7] east of it; global route took the wire
+# round the macro's north end, mostly on M2 and M3, about 70 um, and the flop's clock
+# pin reached 61.8 ps at TT against the 60 ps clock pin slew limit, the one
 # check that failed.
 #
 # Port registers are counted as sign-off's clocks check counts them: every
@@ -44,7 +43,6 @@ source /opt/signoff/sdc.tcl
 set block       [ord::get_db_block]
 set port_target $::env(VFV_CTS_PORT_TARGET)
 set port_reach  [ord::microns_to_dbu 60.0]
-set port_span   [ord::microns_to_dbu $::env(VFV_CTS_PORT_SPAN)]
 set port_cell   [[ord::get_db] findMaster $::env(VFV_CTS_DELAY_CELL)]
 if {$port_cell eq "NULL"} {
     utl::error FLW 930 "VFV_CTS_DELAY_CELL $::env(VFV_CTS_DELAY_CELL) not found"
@@ -183,42 +181,25 @@ foreach net [$block getNets] {
     lappend nets [list $net [vfv_port_gate $net] $out $level]
 }
 
-# span of a net's loads, grown by port_span, as {x0 y0 x1 y1} in dbu
-proc vfv_port_net_span {net} {
-    upvar #0 port_span port_span
-    set x0 {}; set y0 {}; set x1 {}; set y1 {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        lassign [$load getAvgXY] found x y
-        if {!$found} continue
-        if {$x0 eq "" || $x < $x0} { set x0 $x }
-        if {$x1 eq "" || $x > $x1} { set x1 $x }
-        if {$y0 eq "" || $y < $y0} { set y0 $y }
-        if {$y1 eq "" || $y > $y1} { set y1 $y }
-    }
-    if {$x0 eq ""} { return {} }
-    return [list [expr {$x0 - $port_span}] [expr {$y0 - $port_span}] \
-                 [expr {$x1 + $port_span}] [expr {$y1 + $port_span}]]
+# macro outlines, and whether one lies in the box between two terminals
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-proc vfv_port_in_span {term span} {
-    if {![llength $span]} { return 0 }
-    lassign [$term getAvgXY] found x y
-    lassign $span x0 y0 x1 y1
-    expr {$found && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
-}
-
-# worst slew at a net's loads on the current estimate, in ps
-proc vfv_port_net_slew {net} {
-    sta::worst_slack_cmd max
-    set worst 0.0
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set pin [sta::find_pin [vfv_port_term_name $load]]
-        if {$pin eq "NULL" || $pin eq ""} continue
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+proc vfv_port_crosses_macro {a b} {
+    upvar #0 macro_boxes macro_boxes
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    set x0 [expr {min($ax, $bx)}]; set x1 [expr {max($ax, $bx)}]
+    set y0 [expr {min($ay, $by)}]; set y1 [expr {max($ay, $by)}]
+    foreach box $macro_boxes {
+        lassign $box mx0 my0 mx1 my1
+        if {$mx0 < $x1 && $mx1 > $x0 && $my0 < $y1 && $my1 > $y0} { return 1 }
     }
-    return $worst
+    return 0
 }
 
 # -----------------------------------------------------------------------------
@@ -239,6 +220,7 @@ foreach entry $late {
         if {$net eq $old_net || $net_gate ne $gate} continue
         set distance [vfv_port_distance [$net getFirstOutput] $term]
         if {$distance > $port_reach} continue
+        if {[vfv_port_crosses_macro [$net getFirstOutput] $term]} continue
         if {$level >= 0 && abs($level - $mean) <= $port_target - 5.0} {
             lappend options [list a $net $distance]
         }
@@ -250,15 +232,6 @@ foreach entry $late {
     set done 0
     foreach option [lrange [lsort -integer -index 2 $options] 0 11] {
         lassign $option kind net distance
-        # the new load is the register's clock pin, or its own buffer's
-        # input at the register: in either case at the register
-        set span [vfv_port_net_span $net]
-        if {![vfv_port_in_span $term $span]} {
-            utl::info FLW 938 [format "%s: %s rejected, the register lies outside its loads' span (%.1f um from its driver)" \
-                $figures [$net getName] [ord::dbu_to_microns $distance]]
-            continue
-        }
-        set slew_before [vfv_port_net_slew $net]
         $term disconnect
         $term connect $net
         estimate_parasitics -placement
@@ -273,12 +246,6 @@ foreach entry $late {
             estimate_parasitics -placement
         }
         set now [vfv_port_arrival $pin_name]
-        set slew_after [vfv_port_net_slew $net]
-        set slew_ok [expr {$slew_after <= $slew_before + 1.0}]
-        if {!$slew_ok} {
-            utl::info FLW 939 [format "%s: %s rejected, the worst slew at its loads rises from %.1f to %.1f ps" \
-                $figures [$net getName] $slew_before $slew_after]
-        }
         # every other port register outside the target now must have been
         # outside before, and no later than it was
         set harm {}
@@ -295,7 +262,7 @@ foreach entry $late {
         if {[llength $harm]} {
             utl::info FLW 937 "$figures: [$net getName] rejected, it takes [join $harm {, }] outside"
         }
-        if {$now >= 0 && abs($now - $mean) <= $port_target && ![llength $harm] && $slew_ok} {
+        if {$now >= 0 && abs($now - $mean) <= $port_target && ![llength $harm]} {
             utl::info FLW 932 [format "%s: %s %s (%.1f um), now %.1f ps" $figures \
                 [expr {$kind eq "a" ? "moved to" : "own buffer fed from"}] [$net getName] \
                 [ord::dbu_to_microns $distance] $now]

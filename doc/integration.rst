@@ -368,17 +368,20 @@ FF      0.77 V, 0 C               ASAP7 FF NLDM, LVT and SLVT
 ======  ========================  ==============================================
 
 The following conventions apply, and the library comment of each file repeats
-the first and the last.
+the first, the third and the last.
 
-* The arcs include the block's 5% OCV derate (0.95 early, 1.05 late) and the
-  10% derate of the fakeram, so the chip must not derate the ``vfv`` cell
-  again.
+* The arcs carry no OCV derate. OpenSTA's model writer leaves out the block's
+  5% derate (0.95 early, 1.05 late) and the 10% of the fakeram, so the arcs
+  are about 5% optimistic against the block's sign-off, and the chip must keep
+  the margins of the port budgets rather than the model's slack.
 * The models are written from an SDC without ``set_driving_cell``, because
   ``write_timing_model`` counts the clock port's driving cell into every arc.
 * The clock insertion delays of section 4 are inside the arcs and are also
-  given as ``min_clock_tree_path`` and ``max_clock_tree_path``. With ideal
-  clocks, OpenSTA removes them again and refers the ports to the block's
-  registers.
+  given as ``min_clock_tree_path`` and ``max_clock_tree_path``. The chip must
+  time the model with propagated clocks, so that every arc counts from the
+  arrival at the block's clock pin. With ideal clocks OpenSTA moves each check
+  by the tree of the capturing clock, which no port delay can undo for
+  ``rst_n``, since both clocks capture from it.
 * The scan ports are timed in the functional mode only. Shift timing at the
   chip level needs the netlist, the parasitics and the shift SDC.
 * ``VDD`` and ``VSS`` appear as pins without arcs.

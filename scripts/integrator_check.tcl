@@ -147,11 +147,6 @@ proc read_liberty_pins {path} {
             if {$clock ni [dict get $pins $pin clocks]} {
                 dict set pins $pin clocks [concat [dict get $pins $pin clocks] [list $clock]]
             }
-        } elseif {$pin ne "" && [regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> side]} {
-            set tree $side
-        } elseif {$pin ne "" && [info exists tree] && [regexp {^\s*values\("([-0-9.]+)"\)} $line -> value]} {
-            dict set pins $pin tree_$tree $value
-            unset tree
         }
     }
     return $pins
@@ -415,6 +410,7 @@ if {[string match top* $part]} {
         create_clock -name $name -period [expr {1000 * [dict get $clock period_ns]}] [get_ports $name]
         set_clock_uncertainty -setup [expr {1000 * $setup}] [get_clocks $name]
         set_clock_uncertainty -hold  [expr {1000 * $hold}]  [get_clocks $name]
+        set_propagated_clock [get_clocks $name]
         lappend clock_ports $name
     }
     if {![llength $clock_ports]} {
@@ -503,10 +499,11 @@ if {[string match top* $part]} {
         lappend budgeted $name
     }
 
-    # With ideal clocks OpenSTA refers setup at an input and hold at an output
-    # to the model's earliest clock arrival (min_clock_tree_path), and the
-    # other two to the latest, so each delay of the SDC is moved by that
-    # arrival.
+    # The clocks are propagated, so OpenSTA times each arc of the model from
+    # the model's clock pin and the delays of the SDC are used as written.
+    # With ideal clocks it moves each check by the tree of the capturing
+    # clock, which no port delay can undo where both clocks capture from one
+    # port (rst_n).
     foreach {key values} $arrivals {
         set counts {}
         foreach value $values {
@@ -528,13 +525,7 @@ if {[string match top* $part]} {
                 fault b [format "port %s: -%s budget %.1f ps in vfv_func_%s.sdc is looser than the configuration's %.1f ps" \
                     $name $side $budget $corner [expr {1000 * ($side eq "max" ? $budget_max : $budget_min)}]]
             }
-            set early [dict get $liberty $corner $clock tree_min]
-            set late  [dict get $liberty $corner $clock tree_max]
-            if {$direction eq "input"} {
-                set_input_delay -clock $clock -$side [expr {$delay - ($side eq "max" ? $early : $late)}] -add_delay $port
-            } else {
-                set_output_delay -clock $clock -$side [expr {$delay + ($side eq "max" ? $late : $early)}] -add_delay $port
-            }
+            set_${direction}_delay -clock $clock -$side $delay -add_delay $port
         }
     }
 
@@ -542,8 +533,9 @@ if {[string match top* $part]} {
     foreach name $budgeted {
         set direction [dict get $lef_pins $name]
         foreach side {max min} {
+            # one path for each capturing clock, worst first
             set from  [expr {$direction eq "input" ? "-from" : "-to"}]
-            set paths [find_timing_paths $from [get_ports $name] -path_delay $side]
+            set paths [find_timing_paths $from [get_ports $name] -path_delay $side -sort_by_slack]
             if {![llength $paths]} {
                 fault b "port $name has no $side path at [string toupper $corner]"
                 continue

@@ -51,3 +51,23 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
+
+# clock pins near the slew limit on global routes
+# Run H's one sign-off miss, u_media_table.s2_port[7] at 61.8 ps at TT, read
+# 74.8 ps at SS on its global routes, so this list is read before the
+# detailed route.
+set slow_clock_pins 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > 55.0} {
+            utl::info FLW 990 [format "Clock pin %s at %.1f ps on global routes" [get_full_name $pin] $slew]
+            incr slow_clock_pins
+        }
+    }
+}
+utl::info FLW 991 "Clock pins over 55 ps on global routes: $slow_clock_pins"

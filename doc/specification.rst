@@ -911,7 +911,10 @@ wires, which made the one outlier's deviation 1.3 times its estimate. The
 port registers are those of every port timed against ``clk`` in either mode,
 the scan ports of chains 0 to 14 included (846 registers), and a move stays
 only if it takes no other port register outside the 30 ps and moves none
-that is outside already farther from the mean.
+that is outside already farther from the mean. No register is moved to a
+net whose driver lies across a macro from it, because the wire must then go
+round the macro on the lower layers (run ``H``: 26.5 um apart, about 70 um of
+global route, 61.8 ps at the clock pin at TT).
 
 Every pin of both clock trees (buffers, gates, muxes, and register and SRAM
 clock pins) must have a slew under 60 ps at every corner. The SDC states this
@@ -943,8 +946,16 @@ LVT twin one at a time, and a swap stays only if the endpoint gains at least
 0.5 ps, the worst setup slack does not fall, hold stays above the same floor,
 every ``clk`` port register stays within 40 ps of the mean at SS, and the
 buffer's loads stay within the 60 ps clock slew limit or no worse than before.
-Last, the driver of every data pin within 5% of the 320 ps slew limit at any
+Then the driver of every data pin within 5% of the 320 ps slew limit at any
 corner takes its SLVT twin, unless that takes hold below the floor.
+
+A hold path under 1 ps on the routed database cannot take a delay buffer,
+and its cells are LVT already, since the kit's RVT cells have no layout. The
+launch clock is made later instead. The clock buffers above the launching
+register, up to three levels, take their LVT twin one at a time, and a swap
+stays only if the endpoint gains at least 0.5 ps, the worst hold slack does
+not fall, worst setup slack stays at 1 ps or more (or no worse), and the port
+register and clock slew limits above still hold.
 
 10. Size
 ========

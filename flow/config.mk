@@ -198,3 +198,5 @@ export VFV_ECO_VT_MARGIN    = 5
 # extraction here reads as sign-off)
 export VFV_ECO_CLK_LEVELS   = 3
 export VFV_ECO_CLK_PORT_PS  = 40
+# hold slack under which the routed ECO makes a launch clock later
+export VFV_ECO_HOLD_PS      = 1

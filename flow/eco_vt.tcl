@@ -333,6 +333,95 @@ foreach line [split $text \n] {
 }
 utl::info FLW 974 "Slew swaps: $slew_swaps drivers of $slew_pins pins within 5% of the limit."
 
+# -----------------------------------------------------------------------------
+# Launch clock swaps
+# -----------------------------------------------------------------------------
+
+# A hold miss left on the routed database cannot take a delay buffer, and
+# the cells of a short path are LVT already (the RVT cells have no layout
+# in the kit). Run J's global route left four media SRAM data and address
+# pins 0.3 to 7.7 ps above zero, under the 10 ps margin, because buffers
+# there took setup back. The launch clock can be made later: the clock
+# buffers above the launching register, from its leaf up to
+# VFV_ECO_CLK_LEVELS levels, take their LVT twin one at a time. A swap
+# stays only if the endpoint's hold improves by 0.5 ps or more, worst hold
+# does not fall, worst setup stays at or above 1 ps (or where it was), the
+# port registers stay within the limit of the capture clock swaps and the
+# slew at the buffer's loads within 60 ps (or no worse).
+set hold_target [expr {$::env(VFV_ECO_HOLD_PS) * 1e-12}]
+
+proc vfv_eco_hold_slack {pin_name} {
+    return [expr {[get_property [get_pins $pin_name] slack_min] * 1e-12}]
+}
+
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max $::env(VFV_ECO_HOLD_PS) -group_path_count 50 -endpoint_path_count 1] {
+    lappend hold_ends [get_full_name [get_property $path endpoint]]
+}
+set launch_swaps 0
+set launch_tried {}
+foreach end_pin $hold_ends {
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        if {[vfv_eco_hold_slack $end_pin] >= $hold_target} break
+        set path [lindex [find_timing_paths -path_delay min -to [get_pins $end_pin]] 0]
+        if {$path eq ""} break
+        set start_term [sta::sta_to_db_pin [get_property $path startpoint]]
+        if {$start_term eq "NULL" || $start_term eq "" || [$start_term getInst] eq "NULL"} break
+        set clk_term [[$start_term getInst] findITerm CLK]
+        if {$clk_term eq "NULL" || [$clk_term getNet] eq "NULL"} break
+        set net [$clk_term getNet]
+        set gained 0
+        for {set level 1} {$level <= $clk_levels} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {![string match BUF*_ASAP7_75t_SL $master]} break
+            set input [[$inst findITerm A] getNet]
+            if {[lsearch -exact $launch_tried $name] < 0 && [lsearch -exact $tried $name] < 0} {
+                lappend launch_tried $name
+                regsub {_SL$} $master {_L} twin
+                if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+                    set end_before  [vfv_eco_hold_slack $end_pin]
+                    set hold_worst  [sta::worst_slack_cmd min]
+                    set wns_before  [sta::worst_slack_cmd max]
+                    set slew_before [vfv_eco_load_slew $inst]
+                    replace_cell $name $twin
+                    set end_after  [vfv_eco_hold_slack $end_pin]
+                    set hold_after [sta::worst_slack_cmd min]
+                    set wns_after  [sta::worst_slack_cmd max]
+                    set slew_after [vfv_eco_load_slew $inst]
+                    set keep [expr {$end_after >= $end_before + 0.5e-12 && $hold_after >= $hold_worst
+                                    && $wns_after >= min($wns_before, 1e-12)
+                                    && ($slew_after <= 60.0 || $slew_after <= $slew_before)}]
+                    set spread -1
+                    if {$keep} {
+                        set spread [vfv_eco_port_spread]
+                        set keep [expr {$spread <= $clk_port_limit}]
+                    }
+                    if {$keep} {
+                        if {$name ni $swapped} { lappend swapped $name }
+                        incr launch_swaps
+                        set gained 1
+                        utl::info FLW 975 [format "Launch clock swap %s to %s (level %d above %s): hold %.2f to %.2f ps, worst hold %.2f ps, worst setup %.2f ps, port registers %.1f ps, load slew %.1f ps" \
+                            $name $twin $level $end_pin [expr {$end_before * 1e12}] [expr {$end_after * 1e12}] \
+                            [expr {$hold_after * 1e12}] [expr {$wns_after * 1e12}] $spread $slew_after]
+                    } else {
+                        replace_cell $name $master
+                    }
+                }
+            }
+            if {[vfv_eco_hold_slack $end_pin] >= $hold_target} break
+            if {$input eq "NULL"} break
+            set net $input
+        }
+        if {!$gained} break
+    }
+}
+utl::info FLW 976 [format "Launch clock swaps: %d of %d tried, %d endpoints under %.1f ps before, worst hold %.2f ps" \
+    $launch_swaps [llength $launch_tried] [llength $hold_ends] $::env(VFV_ECO_HOLD_PS) [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -17,15 +17,18 @@ fakeram macros on an L-shaped outline whose northeast corner belongs to the
 port's MAC. Its ports and behaviour are given in VFV slice interface and
 behaviour, and its design in the VFV slice specification.
 
-Every figure below is taken from the views of run D unless another run is
-named. Run D is not signed off: setup, hold and the clock arrival of one
-port register miss, and the bump pads of its grid fail the integrator's
-check of section 10. Run H, made later from run D's tree, is now the best
-routed database (one clock pin 1.8 ps over its slew limit at TT) and its
-views have been written, but the figures below have not yet been moved to
-it; on its views the integrator's check also fails port timing at FF
-(rst_n 3.1 ps short of its hold budget). Both runs are in the run records,
-and the open items are listed in the README.
+The views are those of run H, the best routed database, which was made from
+run D's tree-stage database. Every figure below is taken from run H unless
+another run is named, and a figure that was measured on run D alone keeps
+run D's name.
+
+The block is not signed off. Sign-off gave SIGNOFF FAIL on run H for the
+slew at one clock pin, ``u_media_table.s2_port[7]``, which is 61.8 ps at TT
+against the limit of 60 ps. The other 26 sign-off checks passed. Of the
+project's own checks on run H, the clock arrival of section 4 and the slew
+check of the whole clock tree miss. The integrator's check of section 10
+still fails on the bump pads. Both runs are in the run records, and the open
+items are listed in the README.
 
 2. Placement in the chip
 ========================
@@ -87,18 +90,18 @@ Pins                       2 um M9 strips in a 20 um      flow settings
                            footprint
 =========================  =============================  ======================
 
-Run D is built at this phase. Run A was built with the earlier phase of
-(25, 15) um and 20 um square pads, which broke M9's width rule. The integrator's check of section 10 places the
-block in a top level whose VDD bumps lie at (50 I, 50 J) um with I + J even.
-With the phase of (25, 25) um the block origin goes to (25, 25) um there (with
-run A's, (25, 35) um).
+Runs D and H are built at this phase. Run A was built with the earlier phase
+of (25, 15) um and 20 um square pads, which broke M9's width rule. The
+integrator's check of section 10 places the block in a top level whose VDD
+bumps lie at (50 I, 50 J) um with I + J even. With the phase of (25, 25) um
+the block origin goes to (25, 25) um there (with run A's, (25, 35) um).
 
 3. Pins
 =======
 
 The signal pins lie on three edges of the L, and none on the notch edges.
 Signals use M1 to M7, and M8 and M9 carry supply only. The table below gives
-the edges and layers of run D's abstract.
+the edges and layers of run H's abstract.
 
 =======================================  ==========================  ======  =====
 Ports                                    Edge                        Layers  Pins
@@ -142,7 +145,7 @@ clock unit must keep it small and the chip must time it. In scan shift both
 clock ports carry the same 100 MHz shift clock in phase, so the divider must
 be bypassed in that mode.
 
-The insertion delays of run D are listed below. The ranges are those of the
+The insertion delays of run H are listed below. The ranges are those of the
 Liberty models (``min_clock_tree_path`` and ``max_clock_tree_path``), and the
 means are taken over every register of the clock in the sessions that wrote
 the models.
@@ -151,15 +154,16 @@ the models.
 Corner   ``clk`` range (ps)  Mean (ps)    ``axil_clk`` range  Mean (ps)
                                           (ps)
 =======  ==================  ===========  ==================  ===========
-SS       294.2 to 425.5      353.8        331.6 to 356.8      358.7
-TT       233.9 to 344.7      279.2        262.3 to 281.9      281.9
-FF       203.1 to 304.6      240.9        227.4 to 244.0      242.7
+SS       294.6 to 433.1      353.2        331.7 to 358.4      359.2
+TT       234.7 to 354.0      278.6        262.4 to 283.3      282.2
+FF       203.5 to 313.7      240.3        227.5 to 245.4      242.9
 =======  ==================  ===========  ==================  ===========
 
-The latest ``clk`` arrival of run D (431.1 ps at SS) is over the 300 ps of
-the specification, an open item of the clock-tree work. The ``axil_clk`` mean
-is within 4.9 ps of the ``clk`` mean at SS and 1.8 ps at FF, inside the 30 ps
-to which the trees are matched.
+The latest ``clk`` register arrival of run H (435.2 ps at SS, from the
+project's own clock arrival check) is over the 300 ps of the specification,
+an open item of the clock-tree work. The ``axil_clk`` mean is within 6.0 ps
+of the ``clk`` mean at SS and 2.6 ps at FF, inside the 30 ps to which the
+trees are matched.
 
 5. Resets
 =========
@@ -222,14 +226,14 @@ manager's own ready logic.
 
 The hand-off SDC gives each budget as a number at its corner, the budget plus
 the clock arrival at a reference register near the mean. The reference
-arrivals of run D are given below (early for ``-min``, late for ``-max``).
+arrivals of run H are given below (early for ``-min``, late for ``-max``).
 
 =======  =====================  =====================
 Corner   ``clk`` (ps)           ``axil_clk`` (ps)
 =======  =====================  =====================
-SS       326.1, 381.5           332.7, 384.9
-TT       257.3, 301.0           262.0, 301.9
-FF       223.2, 258.6           226.1, 259.3
+SS       326.6, 379.8           333.0, 385.3
+TT       257.2, 300.1           262.3, 302.1
+FF       222.3, 258.4           226.3, 259.6
 =======  =====================  =====================
 
 7. Scan
@@ -248,9 +252,10 @@ Port             Direction  Width  Function
 ``scan_out``     out        16     Chain outputs, same clocks
 ===============  =========  =====  ==============================================
 
-In run D chains 0 to 14 hold 1,251 or 1,252 flops each and chain 15 holds 189,
-which with a 100 MHz shift clock gives 12.5 us a load. Every clock gate is
-open while ``scan_en`` is 1. The chip's test controller must:
+Run H keeps run D's chains. Chains 0 to 14 hold 1,251 or 1,252 flops each and
+chain 15 holds 189, which with a 100 MHz shift clock gives 12.5 us a load.
+Every clock gate is open while ``scan_en`` is 1. The chip's test controller
+must:
 
 * drive ``scan_en`` low in functional operation, because the functional
   constraints hold it at 0,
@@ -277,29 +282,30 @@ Supply current at 0.7 V            163 mA
 =================================  ==========
 
 The grid takes the supply from the M9 bump pads through M8 and M9 straps down
-to the rails. The static IR map of run D, at 1.25 times the peak of the
+to the rails. The static IR map of run H, at 1.25 times the peak of the
 testbench's sustained workload, gave the results below. The SRAM power rests
 on the specification's estimates and the typical-only fakeram views, so every
 figure that includes it is an estimate.
 
 =================================  ====================================
-Item                               Run D
+Item                               Run H
 =================================  ====================================
 Logic and clock at the peak        26.9 mW
 SRAM at the peak                   31.2 mW (estimate)
 Peak                               58.1 mW (estimate)
-Solved at 1.25 times the peak      72.6 mW, 103.7 mA (estimate)
-VDD drop                           8.24 mV, 1.18% (estimate)
-VSS drop                           11.62 mV, 1.66% (estimate)
+Solved at 1.25 times the peak      72.7 mW, 103.8 mA (estimate)
+VDD drop                           8.16 mV, 1.17% (estimate)
+VSS drop                           11.61 mV, 1.66% (estimate)
 Limit                              3% a rail, 21 mV
 =================================  ====================================
 
-M9 and M8 take 4.57 mV of the VDD drop and 7.34 mV of the VSS drop, against
-the 13 mV of the specification's split. Sign-off's IR check of run D gave
-1.23% (VDD) and 1.68% (VSS) at the workload (65.0 mW at TT) against 2.4%.
+M9 and M8 take 3.96 mV of the VDD drop and 7.35 mV of the VSS drop in run H,
+against the 13 mV of the specification's split. Sign-off's IR check of run H
+gave 1.23% (VDD) and 1.68% (VSS) at the workload (65.0 mW at TT) against 2.4%.
 Run A's figures (4.93% and 5.29%) came from the earlier grid and a map that
-counted the cells' Liberty power twice. The chip's share of the IR drop adds to the
-block's, so the chip must budget its own drop beside the 3% of the block.
+counted the cells' Liberty power twice. The chip's share of the IR drop adds
+to the block's, so the chip must budget its own drop beside the 3% of the
+block.
 
 9. Hand-off views
 =================
@@ -346,9 +352,10 @@ records for ``6_final.odb`` the SHA-256 of the database that the views came
 from. ``make views-case`` runs the target on a variant that has
 no final database and expects it to fail.
 
-For run D, ``make views`` wrote the views in about 3 minutes (3 jobs, one
-thread each), and the manifest names run D and the verdict of its sign-off
-run.
+Run H's views were written by ``make signoff`` on run H's final database.
+They are 24 files with the manifest, which names the run as ``make signoff``
+at commit ``087d7af`` and its verdict as SIGNOFF FAIL. For run D, ``make
+views`` wrote the views in about 3 minutes (3 jobs, one thread each).
 
 9.2 Timing models
 -----------------
@@ -390,6 +397,11 @@ the first, the third and the last.
 * The fakeram views are typical only, so the arcs through a macro are
   estimates, at SS and FF most of all.
 
+Run H's models were written before the library comment was corrected. Their
+comment still says that the arcs include the derate and that the chip must
+not derate the cell again, and it does not ask for propagated clocks. The
+conventions above apply to these models as well.
+
 9.3 Parasitics
 --------------
 
@@ -419,8 +431,8 @@ as references to empty cells (``fakeram_256x64``, ``fakeram7_256x32``), and
 the chip must merge their layout. Both netlists are written from the final
 database. ``vfv.v`` leaves out the taps, fillers and decaps, which have no
 function. ``vfv_lvs.v`` keeps them, with the supply pins of every cell, for
-LVS. In run D the GDS and ``vfv_lvs.v`` hold 198,293 instances of 148 cells,
-and ``vfv.v`` holds 89,814.
+LVS. In run H the GDS and ``vfv_lvs.v`` hold 199,077 instances of 150 cells,
+and ``vfv.v`` holds 91,076.
 
 9.6 Bump map and IR map
 -----------------------
@@ -462,12 +474,12 @@ a     LEF, Liberty and a small top level. The LEF holds macro ``vfv`` alone and
       then fall on the top's array, on a bump of its own net, and on the M9 of
       its net in the abstract.
 b     Port timing of each Liberty model, one OpenSTA session a corner, against
-      the port budgets of the sign-off configuration. The delays are those of
-      the SDC of the corner, moved by the model's clock insertion so that
-      OpenSTA's ideal-clock reading of the model matches sign-off's reference.
-      No port may have a budget looser than the configuration's, and a port
-      without arcs must be one that the configuration leaves unread, constant
-      or inserted for scan.
+      the port budgets of the sign-off configuration. The clocks are
+      propagated, so every arc counts from the model's clock pin, and the
+      delays are those of the SDC of the corner as written. Each port is read
+      at the worst of its capturing clocks. No port may have a budget looser
+      than the configuration's, and a port without arcs must be one that the
+      configuration leaves unread, constant or inserted for scan.
 c     Each SDC view read against ``vfv.v``. Every object query of each file
       must match in the netlist, and the functional files must hold
       ``scan_en`` at 0.
@@ -477,27 +489,39 @@ d     Cells of the GDS against the netlists. The GDS has the one top cell
       layout must be a macro of the configuration.
 ====  ===========================================================================
 
-10.2 Results on run D
+10.2 Results on run H
 ---------------------
 
-Items c and d pass on run D's views, and item b passes at every corner, as
-summed up below.
+The check ran on run H's views in run H's ``make signoff``, and its top-level
+items ran again after item b was corrected to time the model with propagated
+clocks and to read each port's worst capturing clock. Items c and d passed in
+the first run. Item a failed in both, and item b now passes at every corner.
+The worst port slacks of item b on run H's views are summed up below.
 
 =======  ==================================  ==================================
 Corner   Worst setup (ps)                    Worst hold (ps)
 =======  ==================================  ==================================
-SS       +21.9 (``m_axis_tready``)           +41.6 (``m_axis_tready``)
-TT       +108.9 (``m_axis_tready``)          +22.2 (``rst_n``)
-FF       +153.0 (``m_axis_tready``)          +3.6 (``rst_n``)
+SS       +19.1 (``m_axis_tready``)           +62.9 (``scan_in[9]``)
+TT       +102.0 (``m_axis_tready``)          +41.5 (``scan_in[9]``)
+FF       +144.5 (``m_axis_tready``)          +30.1 (``s_axil_wvalid``)
 =======  ==================================  ==================================
 
-Item a fails at 9 of the 13 bumps. The grid's M9 straps of both rails
-interleave at 3.2 um across the core, and each bump's pin is the set of
-strips of its own rail inside its 20 um footprint, so the footprint also
-covers straps of the other rail. At 5 bumps the centre lands on a strap of
-the other rail, and at 4 between strips. A 20 um bump pad there would join
-VDD and VSS. Until this is mended the abstract is not fit for a chip, and
-this is an open item.
+Before the correction, item b read ``rst_n`` 3.1 ps short of its hold budget
+at FF on the same views, because it took the ``clk`` tree off an arc to
+``axil_clk``. Sign-off's own hold of ``rst_n`` on run H is +15.5 ps to ``clk``
+and +42.1 ps to ``axil_clk`` at FF.
+
+Item c matched the 4,798 object queries of each of the six SDC files. Item d
+found 199,077 instances of 150 cells in the GDS and 91,076 in ``vfv.v``.
+
+Item a fails at 9 of the 13 bumps on run H's views, as on run D's, while the
+pins by edge and layer match. The cause is that the bump pads are not drawn as
+M9 strips of their own net alone. The grid's M9 straps of both rails
+interleave at 3.2 um across the core, and each bump's pin is the set of strips
+of its own rail inside its 20 um footprint, so the footprint also covers
+straps of the other rail. At 4 bumps the centre lands on a strap of the other
+rail, and at 5 between strips. A 20 um bump pad there would join VDD and VSS.
+Until this is mended the abstract is not fit for a chip.
 
 Pads on the kit's Pad layer were tried on run D's final database (variant
 ``pads``): one 20 um pad a bump, joined by 40 nm V9 cuts to the M9 straps of
@@ -508,7 +532,7 @@ layer of the specification. The pads were therefore not taken. The mend that
 keeps M9 as the top supply layer is to leave the other rail's M9 straps out
 under each bump footprint when the grid is drawn, so that only the bump's own
 rail lies under it. That changes the floorplan, and with it every stage after
-it, which did not fit the time left for this release.
+it, which did not fit the time left for this release, so it is left open.
 
 The check took about 2 minutes on run D's views.
 
@@ -536,7 +560,7 @@ of the GDS                                    ``vfv_lvs.v``
 11. Not checked
 ===============
 
-The following were not checked for the hand-off of run D.
+The following were not checked for the hand-off of run H.
 
 * Shift timing at the chip level. The models hold the functional mode only.
 * The chip's own placement rules for the notch, which the abstract cannot
@@ -546,3 +570,5 @@ The following were not checked for the hand-off of run D.
 * Slow and fast extraction corners. The platform's extraction rules hold one.
 * The SRAM timing and power at SS and FF, which rest on typical-only views.
 * Placement of the slice in any orientation but R0.
+* A ``make signoff`` from a clean checkout. Run H's stages ran one by one in
+  its own clone, from run D's tree-stage database.

@@ -913,8 +913,8 @@ the scan ports of chains 0 to 14 included (846 registers), and a move stays
 only if it takes no other port register outside the 30 ps and moves none
 that is outside already farther from the mean. No register is moved to a
 net whose driver lies across a macro from it, because the wire must then go
-round the macro on the lower layers (run ``H``: 26.5 um apart, about 70 um of
-global route, 61.8 ps at the clock pin at TT).
+round the macro (run ``H``: 26.5 um apart, about 80 um of global route guides
+with half on M2 and M3, 61.8 ps at the clock pin at TT).
 
 Every pin of both clock trees (buffers, gates, muxes, and register and SRAM
 clock pins) must have a slew under 60 ps at every corner. The SDC states this

@@ -26,10 +26,10 @@
 # A move is also refused where a macro lies in the box between the new
 # net's driver and the register, since the wire must then go round the
 # macro. Run H's step measured 26.5 um from a leaf buffer west of media way
-# 0 to u_media_table.s2_port[7] east of it; global route took the wire
-# round the macro's north end, mostly on M2 and M3, about 70 um, and the flop's clock
-# pin reached 61.8 ps at TT against the 60 ps clock pin slew limit, the one
-# check that failed.
+# 0 to u_media_table.s2_port[7] east of it. Global route took the wire
+# round the macro's north end, about 80 um of guides with half on M2 and
+# M3, and the flop's clock pin reached 61.8 ps at TT against the 60 ps
+# clock pin slew limit, the one check that failed.
 #
 # Port registers are counted as sign-off's clocks check counts them: every
 # register on a path from or to a port timed against clk, in either mode,

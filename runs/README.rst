@@ -79,6 +79,8 @@ H          0c9e50b   grt      -1.5        -2         +10.0      0               
 H          0c9e50b   route                                                0                  closure_5.rst
 H          087d7af   eco      +7.3        0          +6.6                                    closure_5.rst
 H          087d7af   signoff  +7.8        0          +6.6                            14,267       closure_5.rst
+J          f67b45e   cts      -59.6                  +4.2                                    closure_6.rst
+J          f67b45e   grt      -4.7        -21        +0.3       0                            closure_6.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -141,7 +143,8 @@ the ECO's own extraction, and not written back. Run ``H`` is run ``D``'s tree
 with the port register step counting every port register of ``clk``, then
 global route, detailed routing and the final stage, each run from its clone;
 its sign-off row is ``make signoff`` on its final database, with sign-off's
-figures.
+figures. Run ``J`` is run ``H`` with the
+port register step's macro rule, from run ``D``'s tree the same way.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

@@ -22,7 +22,13 @@ run D's tree-stage database. Every figure below is taken from run H unless
 another run is named, and a figure that was measured on run D alone keeps
 run D's name.
 
-The block is not signed off. Sign-off gave SIGNOFF FAIL on run H for the
+Run J, made later from the same tree-stage database with the port register
+step's macro rule, gives SIGNOFF PASS, and its views were written by the same
+``make signoff``. The figures below have not been moved to run J. Its
+integrator's check gives the same results as run H's (item a fails at 9 of
+13 bumps, items b, c and d pass).
+
+Run H itself is not signed off. Sign-off gave SIGNOFF FAIL on run H for the
 slew at one clock pin, ``u_media_table.s2_port[7]``, which is 61.8 ps at TT
 against the limit of 60 ps. The other 26 sign-off checks passed. Of the
 project's own checks on run H, the clock arrival of section 4 and the slew

@@ -996,16 +996,16 @@ the scan chains and the repair stages have changed since. Run ``D``, the
 second whole pass, passes every sign-off check but two, and the items below
 are those still open, with their figures in the run records (run ``E`` is
 run ``D`` with the repairs at global route, runs ``G`` and ``H`` add the port
-register step and the threshold ECO).
+register step and the threshold ECO, and run ``J`` the step's macro rule).
 
-* Run ``H`` meets setup (+7.8 ps at SS) and hold after the threshold ECO of
-  section 9.4, and every port register lies within the 44 ps of section 9.3
-  (41.2 ps), but the one register that its tree stage moved,
-  ``u_media_table.s2_port[7]``, has a clock pin slew of 61.8 ps at TT
-  against 60 ps. The port register step must also bound the moved pin's
-  slew and distance.
-* The ``clk`` tree reaches 425 to 435 ps at its latest register at SS
-  against 300 ps, and 23 tree pins exceed 60 ps of slew at SS (run ``H``).
+* Run ``J``, run ``H`` with the port register step's macro rule of section
+  9.3 and the launch clock swaps of section 9.4, passes sign-off (setup
+  +8.9 ps at SS, hold +0.5 ps at FF, clock pin slew 50.1 ps at TT, port
+  registers within 31.0 ps). It was made stage by stage from run ``D``'s
+  tree, not by one ``make signoff`` from a clean checkout.
+* The ``clk`` tree reaches 425 to 445 ps at its latest register at SS
+  against 300 ps, and 23 tree pins exceed 60 ps of slew at SS (runs ``H``
+  and ``J``).
 * Each bump's 20 um footprint covers M9 straps of both rails. Pads on the
   Pad layer would take the supply above M9, the top supply layer of section
   7.3, so the other rail's M9 straps must be left out under each footprint

@@ -81,6 +81,9 @@ H          087d7af   eco      +7.3        0          +6.6                       
 H          087d7af   signoff  +7.8        0          +6.6                            14,267       closure_5.rst
 J          f67b45e   cts      -59.6                  +4.2                                    closure_6.rst
 J          f67b45e   grt      -4.7        -21        +0.3       0                            closure_6.rst
+J          f67b45e   route                                                0                  closure_6.rst
+J          bad9d10   eco      +5.7        0          +0.5                                    closure_6.rst
+J          bad9d10   signoff  +8.9        0          +0.5                            14,299       closure_6.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -144,7 +147,9 @@ with the port register step counting every port register of ``clk``, then
 global route, detailed routing and the final stage, each run from its clone;
 its sign-off row is ``make signoff`` on its final database, with sign-off's
 figures. Run ``J`` is run ``H`` with the
-port register step's macro rule, from run ``D``'s tree the same way.
+port register step's macro rule, from run ``D``'s tree the same way, with
+the final stage's launch clock swaps; its sign-off row is ``make signoff`` on
+its final database, which gave SIGNOFF PASS.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

@@ -149,3 +149,94 @@ derates. The library comment had said the opposite. It now says that the
 arcs carry no derate and are about 5% optimistic against the block's
 sign-off, and that the cell must be timed with propagated clocks. Run ``H``'s
 views were written before the change and carry the old comment.
+
+6. Run J routed, and its threshold ECO
+--------------------------------------
+
+Detailed routing ended with no violation after eight passes (42,760 / 8,142
+/ 6,860 / 319 / 17 / 1 / 1 / 0) in 3 h 54 min with a peak of 37.7 GB. The
+first half hour shared the machine with a CI run. The final stage's
+extraction read setup at -29.5 ps (TNS -36.9 ps), much worse than global
+route's -4.7 ps, and hold at -0.48 ps. The path behind the 25 ps step from
+global route was not read this round. The ECO's steps::
+
+   [INFO FLW-0964] Threshold ECO pass 1: 26 paths within 5 ps, 94 cells swapped, worst setup 5.69 ps
+   [INFO FLW-0968] Capture clock swaps: 846 port registers of clk, farthest 31.0 ps from the mean, limit 40.0 ps
+   [INFO FLW-0974] Slew swaps: 2 drivers of 3 pins within 5% of the limit.
+   [INFO FLW-0975] Launch clock swap clkbuf_3_1__f_u_media_table.g_count\[5\].count_clock to BUFx16f_ASAP7_75t_L
+                   (level 1 above u_media_table.u_way2.u_macro/wd_in[17]): hold -0.48 to 0.53 ps
+   [INFO FLW-0976] Launch clock swaps: 3 of 6 tried, 2 endpoints under 1.0 ps before, worst hold 0.53 ps
+   [INFO FLW-0967] Threshold ECO: 99 swaps made on the routed database.
+
+The media SRAM pin that global route had left at +0.26 ps came out of the
+router 0.48 ps short of its hold, and the new launch clock step met it.
+
+7. Run J at sign-off
+--------------------
+
+``make -o final signoff JOBS=8 SIGNOFF_ARGS=--record`` ran in run ``J``'s
+clone at commit ``bad9d10`` on its final database, with the ``vfv:`` rows
+taken out of the clone's pending list so that every check of sign-off was
+judged as it stood::
+
+   SIGNOFF PASS vfv: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The figures that decide it are given below against run ``H``.
+
+==================================  =============================  =============================
+Figure (sign-off)                   Run ``H``                      Run ``J``
+==================================  =============================  =============================
+Setup, worst of both modes          +7.8 ps (SS)                   +8.9 ps (SS, to ``scan_out[8]``)
+Hold, worst of both modes           +6.6 ps (FF)                   +0.5 ps (FF, media way 2
+                                                                   ``wd_in[17]``)
+Clock pin slew at TT                61.8 ps, 1 pin over            50.1 ps, 0 of 18,967 over
+Port registers of ``clk`` at SS     41.2 ps                        31.0 ps, 0 of 846 over
+Data pin slew, worst                299.8 ps                       302.2 ps (SS)
+Static IR drop at the workload      VDD 1.23%, VSS 1.68%           VDD 1.23%, VSS 1.68%
+Power at the workload (TT)          65.0 mW                        65.1 mW
+Cell area                           14,267 um2                     14,299 um2
+Verdict                             FAIL (clocks)                  PASS
+==================================  =============================  =============================
+
+The hold margin at FF is small. It is the media SRAM pin that global route
+had left under its margin, met by the launch clock swap of section 6.
+
+Of the project's own checks, check-final (the floorplan and scan check of the
+final database, 16 chains intact), scan-sim (SCAN SHIFT PASS), xprop-sim
+(XPROP PASS) and slvt-share (9.37%) pass. The chain list, memory list, clock
+period and bump map of run ``D``'s results were copied into the clone's
+results before the run, since the clone started from run ``D``'s tree. clock-arrival fails (latest ``clk`` register
+444.6 ps at SS against 300 ps, mean 355.2 ps), and clock-slew fails at 23
+tree pins at SS (worst 132.3 ps at ``clkslew_buf16879/A``), 15 at TT and 16
+at FF, none of them a register clock pin. Both stay in ``signoff/pending``.
+
+8. Run J's views and the integrator's check
+-------------------------------------------
+
+The same ``make signoff`` wrote run ``J``'s 24 view files with their
+manifest, which names SIGNOFF PASS. The manifest gives commit ``031395e``
+with local changes, which are the clone's pending list without the ``vfv:``
+rows and the recorded figures. ``make ir-map`` at 1.25 times the peak gave
+VDD 8.29 mV (1.18%) and VSS 11.60 mV (1.66%) against 21 mV, an estimate on
+the SRAM figures of the specification. The integrator's check:
+
+* item a fails at 9 of 13 bumps as on runs ``D`` and ``H``, because each
+  bump footprint covers M9 straps of both rails (a new floorplan),
+* item b passes at every corner (worst port setup +22.2 ps at SS, worst port
+  hold +28.3 ps at FF),
+* item c reads 4,798 object queries in each SDC file, and item d finds
+  199,422 instances in the GDS and 91,535 in the netlist, both passing.
+
+``make signoff`` therefore ended with ``failed: clock-arrival clock-slew
+integrator-check``. The layout picture of the README is now run ``J``'s.
+
+9. Not run, and what follows
+----------------------------
+
+No ``make signoff`` from a clean checkout was run, because it takes about 6
+hours. Run ``J``'s stages ran one by one in its clone from run ``D``'s
+tree-stage database, and the release needs that clean run at the release
+commit. The path behind the 25 ps step in setup from global route to
+extraction was not read. The clock insertion (444.6 ps against 300 ps), the
+tree's slow branch nets and the bump footprints need a new tree or a new
+floorplan and were not attempted this round.

@@ -12,7 +12,7 @@ seed and the counters.
 
 ![Routed layout of the L-shaped outline](runs/routed.png)
 
-The picture shows the routed design of run `H` (from its final database, by
+The picture shows the routed design of run `J` (from its final database, by
 `scripts/layout_picture.py`): standard-cell density per 2.16 um bin, the
 twelve macros, the MAC's notch, pins by edge and the 13 supply bumps at the
 phase (25, 25) um. The supply straps are left out on purpose; the IR maps
@@ -20,75 +20,77 @@ show the grid.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit
-`087d7af` and the runs named with them, all listed in `runs/README.rst`.
+Run `J` gives **SIGNOFF PASS** for level `vfv` in both modes. The block is
+not yet released: two of the project's own checks still fail on it
+(clock-arrival and clock-slew), the integrator's check fails on the bump
+pads, and the run was made stage by stage in a clone rather than as one
+`make signoff` from a clean checkout. The figures below come from the runs
+named with them, all listed in `runs/README.rst`.
 
-Run `H` is the best database. It is run `D`'s tree-stage database with the
-port register step of `flow/cts_port_regs.tcl` (now counting every port
-register of `clk`, 846, as sign-off does), then global route with its
-repairs, detailed routing (no violation after 3 h 14 min) and the final stage
-with the threshold ECO (`flow/eco_vt.tcl`: 65 LVT cells on paths within 5 ps
-of their limit took their SLVT twins, which took setup from -4.0 to +7.3 ps
-on the ECO's extraction, and 2 slew swaps). Its stages ran one by one in its
-clone from commits `0c9e50b` (tree step, global and detailed route) and
-`087d7af` (final stage), then `make signoff` there on its final database
-(record `runs/closure_5.rst`):
+Run `J` is run `D`'s tree-stage database with the port register step of
+`flow/cts_port_regs.tcl` at commit `f67b45e`, which no longer moves a
+register to a clock net whose driver lies across a macro from it. Run `H`'s
+step had moved `u_media_table.s2_port[7]` to a leaf buffer on the far side of
+media way 0, global route went round the macro, and that clock pin was
+sign-off's one miss (61.8 ps at TT). In run `J` the pin reads 36.4 ps on
+global-route parasitics against run `H`'s 74.8 ps. Global route, detailed
+routing (no violation after 3 h 54 min) and the final stage followed, the
+last at commit `bad9d10` with the threshold ECO of `flow/eco_vt.tcl` (94
+SLVT swaps took setup from -29.5 to +5.7 ps on the ECO's extraction, 2 slew
+swaps, and 3 new launch clock swaps took hold from -0.5 to +0.5 ps). Then
+`make -o final signoff` ran in the clone on its final database (record
+`runs/closure_6.rst`):
 
-    SIGNOFF FAIL vfv (not signed off): 26 passed; failed: clocks; not applicable:
-    lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vfv: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults, record
 
-Slack (setup +7.8 ps at SS, hold +6.6 ps at FF), electrical, LVS, DRC,
-routing, IR and every other check pass. Every port register lies inside the
-44.4 ps window (41.2 ps at SS). The one miss is the clock pin slew of
-`u_media_table.s2_port[7]` at TT, 61.8 ps against 60 ps: the tree stage's
-step moved that flop 26.5 um to another leaf net, of which it became the far
-end. `signoff/pending` now holds it as `vfv:clocks`. Of the own checks,
-check-final, scan-sim, xprop-sim, slvt-share (9.46%) and ir-map (VDD 1.17%,
-VSS 1.66% at 1.25 times the peak, estimate) pass; clock-arrival (latest
-register 435.2 ps at SS against 300 ps) and clock-slew (23 tree pins over
-60 ps at SS) fail.
+Setup is +8.9 ps at SS and hold +0.5 ps at FF in both modes, sign-off's
+clock pin slew 50.1 ps at TT, and every port register lies within 31.0 ps of
+the mean (44.4 ps allowed). Of the own checks, check-final, scan-sim,
+xprop-sim, slvt-share (9.37%) and ir-map pass. clock-arrival (latest
+register 444.6 ps at SS against 300 ps) and clock-slew (23 tree pins over
+60 ps at SS, none a register pin) fail and stay in `signoff/pending`.
 
-The threshold ECO also gained two steps this round, both tried on run `G`'s
-routed database (trial `Gc`): capture clock swaps, which give the clock
-buffers above a still-failing register their LVT twins, so that its clock
-arrives later (run `G`: -7.2 to +0.9 ps), and slew swaps for data pins within
-5% of the limit (run `G`'s `u_icg/ENA` 320.5 to 281.1 ps). Run `H` took two
-slew swaps and no capture clock swap. A `make signoff` from a clean checkout was not run this
-round (about 5 hours), so neither issue's exit is reached.
+This round also corrected item b of the integrator's check, which had read
+`rst_n` 3.1 ps short of its hold budget on run `H`'s views by taking the
+`clk` tree off an `axil_clk` arc. It now times the model with propagated
+clocks and passes at every corner. The timing models' comment now says that
+their arcs carry no OCV derate, because `write_timing_model` leaves it out.
 
-The targets of the specification against run `A` (the first pass), run `E`
-and run `H` are given in the table below. Run `A`'s figures come from commits
-`44f370e` to `51f2a11`, run `E`'s from `3c768bc` (its `make signoff`) with
-the threshold ECO of `vtE` at `faa0644`, and run `H`'s from `0c9e50b` (tree
-step to detailed routing) and `087d7af` (final stage, `make signoff`).
+The targets of the specification against run `A` (the first pass), run `H`
+and run `J` are given in the table below. Run `A`'s figures come from commits
+`44f370e` to `51f2a11`, run `H`'s from `0c9e50b` (tree step to detailed
+routing) and `087d7af` (final stage, `make signoff`), and run `J`'s from
+`f67b45e` (tree step to detailed routing) and `bad9d10` (final stage,
+`make signoff`).
 
-| Target | Limit | Run `A` (sign-off) | Run `E` (sign-off) | Run `H` (sign-off) | State |
+| Target | Limit | Run `A` (sign-off) | Run `H` (sign-off) | Run `J` (sign-off) | State |
 |---|---|---|---|---|---|
 | Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | 100% | 100% | met |
 | RTP verdict, not behind a SIP verdict | 10 cycles | 9 | 9 | 9 | met |
 | SIP verdict after the last beat | 14 cycles | 14 | 14 | 14 | met |
-| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass | pass (16 of 16 bench items, 99.0% of lines, 93.3% of mutants; survivor 106) | met |
-| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | -20.8 ps (func, SS); `vtE` +7.9 ps | +7.8 ps (func, SS, `m_axis_tready` to the skid gate's enable); -4.0 ps before the threshold ECO | met |
-| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | +0.8 ps (FF) | +6.6 ps (FF), +14.5 ps (TT), +27.9 ps (SS) | met |
-| Slew | Liberty's 320 ps | 129 pins over | 0 over (302.1 ps) | 0 over (299.8 ps at FF) | met |
-| Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 57.6 ps | 61.8 ps at one pin (`u_media_table.s2_port[7]`) | **missed** |
-| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 37 pins over at SS (97.4 ps) | 23 pins over at SS (109.1 ps), 13 at TT, 14 at FF | **missed** |
+| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass (16 of 16 bench items, 99.0% of lines, 93.3% of mutants; survivor 106) | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | met |
+| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | +7.8 ps (func, SS, `m_axis_tready` to the skid gate's enable); -4.0 ps before the threshold ECO | +8.9 ps (func, SS, to `scan_out[8]`); -29.5 ps before the threshold ECO | met |
+| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | +6.6 ps (FF), +14.5 ps (TT), +27.9 ps (SS) | +0.5 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | met |
+| Slew | Liberty's 320 ps | 129 pins over | 0 over (299.8 ps at FF) | 0 over (302.2 ps at SS) | met |
+| Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 61.8 ps at one pin (`u_media_table.s2_port[7]`) | 50.1 ps, 0 of 18,967 over | met |
+| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 23 pins over at SS (109.1 ps), 13 at TT, 14 at FF | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | **missed** |
 | Port buffers | every port | 6 scan inputs without | every port buffered | every port buffered | met |
 | Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | VDD 1.23%, VSS 1.68% | met |
-| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.16%, VSS 1.65% (estimate) | VDD 1.17%, VSS 1.66% at 72.7 mW (estimate, SRAM figures of the specification) | met |
-| Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.1 mW | 65.0 mW | met |
+| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.17%, VSS 1.66% at 72.7 mW (estimate, SRAM figures of the specification) | VDD 1.18%, VSS 1.66% (estimate, SRAM figures of the specification) | met |
+| Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.0 mW | 65.1 mW | met |
 | DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | pass | met |
-| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 431.1 ps, mean 354.0 | latest 435.2 ps, mean 353.2 | **missed** |
-| axil_clk against clk | within 30 ps | -31.5 ps at FF | +5.8 ps at SS, +2.5 ps at FF | +6.0 ps at SS, +2.6 ps at FF | met |
-| Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 77.1 ps at SS (`u_egress.m_axis_tvalid`) | 41.2 ps at SS (`u_media_table.s2_port[7]`), 0 of 846 over | met |
+| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 435.2 ps, mean 353.2 | latest 444.6 ps, mean 355.2 | **missed** |
+| axil_clk against clk | within 30 ps | -31.5 ps at FF | +6.0 ps at SS, +2.6 ps at FF | +3.0 ps at SS, +0.3 ps at FF | met |
+| Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 41.2 ps at SS (`u_media_table.s2_port[7]`), 0 of 846 over | 31.0 ps at SS, 0 of 846 over | met |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass | pass | met |
-| Routing, LVS, placement, grid, macros | pass | pass | pass (no LVS deck in the kit; metal traced to pins) | pass (the same) | met |
+| Routing, LVS, placement, grid, macros | pass | pass | pass (the same) | pass (the same) | met |
 | Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains intact, shift passes | 16 chains intact, shift passes | met |
-| SLVT share of cells | at most 28% | 8.77% of logic | 9.29% of cells | 9.46% of cells | met |
-| Utilization of the L | at most 70% placed | 65.3% routed | 63.7% | 63.8% | met |
+| SLVT share of cells | at most 28% | 8.77% of logic | 9.46% of cells | 9.37% of cells | met |
+| Utilization of the L | at most 70% placed | 65.3% routed | 63.8% | 63.9% | met |
 | Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
-| Placed instances | about 50,000 | 85,229 | 90,735 placed cells (sign-off's count) | 73,730 cells without buffers and ties (sign-off's count) | over the estimate |
-| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest; integrator's check fails the bump item at 9 of 13 bumps (pads over both rails' M9) | 24 files with manifest (SIGNOFF FAIL); integrator's check fails the bump item as before and port timing at FF (`rst_n` 3.1 ps short of its hold budget); SDC and netlist items pass | **missed** |
+| Placed instances | about 50,000 | 85,229 | 73,730 cells without buffers and ties (sign-off's count) | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | over the estimate |
+| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest (SIGNOFF FAIL); integrator's check fails the bump item as before and port timing at FF (`rst_n` 3.1 ps short of its hold budget); SDC and netlist items pass | 24 files with manifest (SIGNOFF PASS); integrator's check fails the bump item at 9 of 13 bumps, port timing passes at SS, TT and FF, SDC and netlist items pass | **missed** |
 
 ## RTL freeze
 
@@ -177,28 +179,19 @@ as well.
 
 ## Open items
 
-* Clock pin slew (sign-off `clocks`): run `H` has one clock pin over the
-  60 ps limit at TT, `u_media_table.s2_port[7]/CLK` at 61.8 ps, in both
-  modes. The tree stage's port register step moved that flop 26.5 um onto
-  another leaf net, of which it became the far end; the step weighs the
-  arrival only, and must also hold the moved pin's slew and keep it within
-  the span of the receiving net's sinks. That needs a new run from the tree
-  stage (about 4 hours). Three attempts at the port register window came
-  before: run `E` without the step (77.1 ps), run `G` with a step that read
-  only the registers without a bus index (60.1 ps), and run `H`, which meets
-  the window (41.2 ps) but for this slew. No routed ECO can move a clock
-  pin: the routed ECO with buffers cannot route on this machine.
-* The integrator's check on run `H`'s views fails its port timing item at
-  FF: `rst_n` misses its hold budget by 3.1 ps in the timing model, while
-  sign-off's hold check passes (+6.6 ps). It passed on run `D`'s views; its
-  cause was not read. The integration notes still give run `D`'s figures.
-* Setup is met in run `H` (+7.8 ps) by the threshold ECO alone. Its capture
-  clock swaps were tried only on run `G`'s database (trial `Gc`, not judged
-  by sign-off).
-* Clock trees: insertion (latest register 435.2 ps in run `H`, 431.1 ps in
-  run `E`, against 300 ps), 88 ps from the `clk` port to the tree's root and
+* Sign-off passes on run `J`, but its stages ran one by one in a clone from
+  run `D`'s tree-stage database (commits `f67b45e` and `bad9d10`), not as
+  one `make signoff` from a clean checkout (about 6 hours), so neither
+  issue's exit and no release is reached yet.
+* Hold in run `J` is met by 0.5 ps at FF at media way 2's `wd_in[17]`, by a
+  launch clock swap on the routed database. Global route had left four media
+  SRAM pins under its 10 ps hold margin, where hold repair found no buffer
+  that kept setup. Extraction read setup 25 ps worse than global route in
+  run `J` (-29.5 against -4.7 ps), and that path was not read.
+* Clock trees: insertion (latest register 444.6 ps in run `J`, 435.2 ps in
+  run `H`, against 300 ps), 88 ps from the `clk` port to the tree's root and
   a balancing chain at the root of the ungated tree; 23 tree pins over 60 ps
-  at SS in the own check (run `H`), most of them inputs of leaf and
+  at SS in the own check (run `J`, worst 132.3 ps), most of them inputs of leaf and
   slew-split buffers on long branch nets, which the tree's M5 wire model
   reads at about 40% of their global-route slew.
 * The bump pads: each 20 um footprint covers M9 straps of both rails (3.2 um
@@ -207,9 +200,11 @@ as well.
   nets above M9, the specification's top supply layer, and fail sign-off's
   routing check. The other rail's M9 straps must be left out under each
   footprint when the grid is drawn, which needs a new floorplan.
-* The release (1.0) is not made, since no database is signed off, and no
-  `make signoff` from a clean checkout has run since run `D`: run `H`'s
-  stages ran one by one in its clone from run `D`'s tree-stage database.
+* The release (1.0) is not made: it needs one `make signoff` from a clean
+  checkout at the release commit, and none has run since run `D`.
+* The timing models carry no OCV derate (`write_timing_model` leaves the
+  SDC's derates out), so their arcs are about 5% optimistic against sign-off
+  (integration notes, section 9.2).
 * Mutant 106 of the media table survives the sign-off mutants check, whose
   prover leaves it undecided. `make media-drain-proof` proves by k-induction
   that no media drain is pending in a sweep, so the mutant changes no output,

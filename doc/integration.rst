@@ -17,24 +17,21 @@ fakeram macros on an L-shaped outline whose northeast corner belongs to the
 port's MAC. Its ports and behaviour are given in VFV slice interface and
 behaviour, and its design in the VFV slice specification.
 
-The views are those of run H, the best routed database, which was made from
-run D's tree-stage database. Every figure below is taken from run H unless
-another run is named, and a figure that was measured on run D alone keeps
-run D's name.
+The views are those of run J and were written by its ``make signoff``. Run J
+was made from run D's tree-stage database with the macro rule of the port
+register step. Every figure below is taken from run J unless another run is
+named.
 
-Run J, made later from the same tree-stage database with the port register
-step's macro rule, gives SIGNOFF PASS, and its views were written by the same
-``make signoff``. The figures below have not been moved to run J. Its
-integrator's check gives the same results as run H's (item a fails at 9 of
-13 bumps, items b, c and d pass).
+Run J gives SIGNOFF PASS for ``vfv`` in both modes, with 27 sign-off checks
+passed. Two of the project's own checks fail on it. The clock-arrival check
+finds the latest ``clk`` register at 444.6 ps at SS against the 300 ps of the
+specification. The clock-slew check finds 23 clock-tree pins over 60 ps at
+SS, none of them a register clock pin (two are SRAM clock pins). The
+integrator's check of section 10 fails on the bump pads.
 
-Run H itself is not signed off. Sign-off gave SIGNOFF FAIL on run H for the
-slew at one clock pin, ``u_media_table.s2_port[7]``, which is 61.8 ps at TT
-against the limit of 60 ps. The other 26 sign-off checks passed. Of the
-project's own checks on run H, the clock arrival of section 4 and the slew
-check of the whole clock tree miss. The integrator's check of section 10
-still fails on the bump pads. Both runs are in the run records, and the open
-items are listed in the README.
+Run J's stages ran one by one in a clone, not as one ``make signoff`` from a
+clean checkout. The release run from a clean checkout is recorded in the
+README, with the open items.
 
 2. Placement in the chip
 ========================
@@ -96,8 +93,8 @@ Pins                       2 um M9 strips in a 20 um      flow settings
                            footprint
 =========================  =============================  ======================
 
-Runs D and H are built at this phase. Run A was built with the earlier phase
-of (25, 15) um and 20 um square pads, which broke M9's width rule. The
+Runs D, H and J are built at this phase. Run A was built with the earlier
+phase of (25, 15) um and 20 um square pads, which broke M9's width rule. The
 integrator's check of section 10 places the block in a top level whose VDD
 bumps lie at (50 I, 50 J) um with I + J even. With the phase of (25, 25) um
 the block origin goes to (25, 25) um there (with run A's, (25, 35) um).
@@ -107,7 +104,7 @@ the block origin goes to (25, 25) um there (with run A's, (25, 35) um).
 
 The signal pins lie on three edges of the L, and none on the notch edges.
 Signals use M1 to M7, and M8 and M9 carry supply only. The table below gives
-the edges and layers of run H's abstract.
+the edges and layers of run J's abstract.
 
 =======================================  ==========================  ======  =====
 Ports                                    Edge                        Layers  Pins
@@ -151,7 +148,7 @@ clock unit must keep it small and the chip must time it. In scan shift both
 clock ports carry the same 100 MHz shift clock in phase, so the divider must
 be bypassed in that mode.
 
-The insertion delays of run H are listed below. The ranges are those of the
+The insertion delays of run J are listed below. The ranges are those of the
 Liberty models (``min_clock_tree_path`` and ``max_clock_tree_path``), and the
 means are taken over every register of the clock in the sessions that wrote
 the models.
@@ -160,16 +157,16 @@ the models.
 Corner   ``clk`` range (ps)  Mean (ps)    ``axil_clk`` range  Mean (ps)
                                           (ps)
 =======  ==================  ===========  ==================  ===========
-SS       294.6 to 433.1      353.2        331.7 to 358.4      359.2
-TT       234.7 to 354.0      278.6        262.4 to 283.3      282.2
-FF       203.5 to 313.7      240.3        227.5 to 245.4      242.9
+SS       294.9 to 445.1      355.2        330.9 to 356.0      358.2
+TT       235.3 to 365.4      280.2        261.6 to 281.2      281.3
+FF       203.8 to 324.8      241.8        226.7 to 243.4      242.1
 =======  ==================  ===========  ==================  ===========
 
-The latest ``clk`` register arrival of run H (435.2 ps at SS, from the
-project's own clock arrival check) is over the 300 ps of the specification,
-an open item of the clock-tree work. The ``axil_clk`` mean is within 6.0 ps
-of the ``clk`` mean at SS and 2.6 ps at FF, inside the 30 ps to which the
-trees are matched.
+The latest ``clk`` register arrival of run J (444.6 ps at SS, from the
+project's clock-arrival check) is over the 300 ps of the specification, an
+open item of the clock-tree work. The ``axil_clk`` mean is within 3.0 ps of
+the ``clk`` mean at SS and 0.3 ps at FF, inside the 30 ps to which the trees
+are matched.
 
 5. Resets
 =========
@@ -232,14 +229,14 @@ manager's own ready logic.
 
 The hand-off SDC gives each budget as a number at its corner, the budget plus
 the clock arrival at a reference register near the mean. The reference
-arrivals of run H are given below (early for ``-min``, late for ``-max``).
+arrivals of run J are given below (early for ``-min``, late for ``-max``).
 
 =======  =====================  =====================
 Corner   ``clk`` (ps)           ``axil_clk`` (ps)
 =======  =====================  =====================
-SS       326.6, 379.8           333.0, 385.3
-TT       257.2, 300.1           262.3, 302.1
-FF       222.3, 258.4           226.3, 259.6
+SS       328.4, 382.0           332.1, 384.2
+TT       259.0, 301.5           261.4, 301.2
+FF       223.9, 259.7           225.5, 258.7
 =======  =====================  =====================
 
 7. Scan
@@ -258,7 +255,7 @@ Port             Direction  Width  Function
 ``scan_out``     out        16     Chain outputs, same clocks
 ===============  =========  =====  ==============================================
 
-Run H keeps run D's chains. Chains 0 to 14 hold 1,251 or 1,252 flops each and
+Run J keeps run D's chains. Chains 0 to 14 hold 1,251 or 1,252 flops each and
 chain 15 holds 189, which with a 100 MHz shift clock gives 12.5 us a load.
 Every clock gate is open while ``scan_en`` is 1. The chip's test controller
 must:
@@ -288,26 +285,26 @@ Supply current at 0.7 V            163 mA
 =================================  ==========
 
 The grid takes the supply from the M9 bump pads through M8 and M9 straps down
-to the rails. The static IR map of run H, at 1.25 times the peak of the
+to the rails. The static IR map of run J, at 1.25 times the peak of the
 testbench's sustained workload, gave the results below. The SRAM power rests
 on the specification's estimates and the typical-only fakeram views, so every
 figure that includes it is an estimate.
 
 =================================  ====================================
-Item                               Run H
+Item                               Run J
 =================================  ====================================
-Logic and clock at the peak        26.9 mW
+Logic and clock at the peak        27.0 mW
 SRAM at the peak                   31.2 mW (estimate)
-Peak                               58.1 mW (estimate)
-Solved at 1.25 times the peak      72.7 mW, 103.8 mA (estimate)
-VDD drop                           8.16 mV, 1.17% (estimate)
-VSS drop                           11.61 mV, 1.66% (estimate)
+Peak                               58.2 mW (estimate)
+Solved at 1.25 times the peak      72.8 mW, 104.0 mA (estimate)
+VDD drop                           8.29 mV, 1.18% (estimate)
+VSS drop                           11.60 mV, 1.66% (estimate)
 Limit                              3% a rail, 21 mV
 =================================  ====================================
 
-M9 and M8 take 3.96 mV of the VDD drop and 7.35 mV of the VSS drop in run H,
-against the 13 mV of the specification's split. Sign-off's IR check of run H
-gave 1.23% (VDD) and 1.68% (VSS) at the workload (65.0 mW at TT) against 2.4%.
+M9 and M8 take 4.58 mV of the VDD drop and 7.35 mV of the VSS drop in run J,
+against the 13 mV of the specification's split. Sign-off's IR check of run J
+gave 1.23% (VDD) and 1.68% (VSS) at the workload (65.1 mW at TT) against 2.4%.
 Run A's figures (4.93% and 5.29%) came from the earlier grid and a map that
 counted the cells' Liberty power twice. The chip's share of the IR drop adds
 to the block's, so the chip must budget its own drop beside the 3% of the
@@ -358,10 +355,12 @@ records for ``6_final.odb`` the SHA-256 of the database that the views came
 from. ``make views-case`` runs the target on a variant that has
 no final database and expects it to fail.
 
-Run H's views were written by ``make signoff`` on run H's final database.
+Run J's views were written by ``make signoff`` on run J's final database.
 They are 24 files with the manifest, which names the run as ``make signoff``
-at commit ``087d7af`` and its verdict as SIGNOFF FAIL. For run D, ``make
-views`` wrote the views in about 3 minutes (3 jobs, one thread each).
+at commit ``031395e`` and its verdict as SIGNOFF PASS. The manifest marks
+the commit as having local changes, which are the clone's list of open
+sign-off items and its recorded figures. For run D, ``make views`` wrote the
+views in about 3 minutes (3 jobs, one thread each).
 
 9.2 Timing models
 -----------------
@@ -403,11 +402,6 @@ the first, the third and the last.
 * The fakeram views are typical only, so the arcs through a macro are
   estimates, at SS and FF most of all.
 
-Run H's models were written before the library comment was corrected. Their
-comment still says that the arcs include the derate and that the chip must
-not derate the cell again, and it does not ask for propagated clocks. The
-conventions above apply to these models as well.
-
 9.3 Parasitics
 --------------
 
@@ -437,8 +431,8 @@ as references to empty cells (``fakeram_256x64``, ``fakeram7_256x32``), and
 the chip must merge their layout. Both netlists are written from the final
 database. ``vfv.v`` leaves out the taps, fillers and decaps, which have no
 function. ``vfv_lvs.v`` keeps them, with the supply pins of every cell, for
-LVS. In run H the GDS and ``vfv_lvs.v`` hold 199,077 instances of 150 cells,
-and ``vfv.v`` holds 91,076.
+LVS. In run J the GDS and ``vfv_lvs.v`` hold 199,422 instances of 151 cells,
+and ``vfv.v`` holds 91,535.
 
 9.6 Bump map and IR map
 -----------------------
@@ -495,34 +489,33 @@ d     Cells of the GDS against the netlists. The GDS has the one top cell
       layout must be a macro of the configuration.
 ====  ===========================================================================
 
-10.2 Results on run H
+10.2 Results on run J
 ---------------------
 
-The check ran on run H's views in run H's ``make signoff``, and its top-level
-items ran again after item b was corrected to time the model with propagated
-clocks and to read each port's worst capturing clock. Items c and d passed in
-the first run. Item a failed in both, and item b now passes at every corner.
-The worst port slacks of item b on run H's views are summed up below.
+The check ran on run J's views in run J's ``make signoff``. Items b, c and d
+pass, and item a fails. The worst port slacks of item b are given below.
 
 =======  ==================================  ==================================
 Corner   Worst setup (ps)                    Worst hold (ps)
 =======  ==================================  ==================================
-SS       +19.1 (``m_axis_tready``)           +62.9 (``scan_in[9]``)
-TT       +102.0 (``m_axis_tready``)          +41.5 (``scan_in[9]``)
-FF       +144.5 (``m_axis_tready``)          +30.1 (``s_axil_wvalid``)
+SS       +22.2 (``m_axis_tready``)           +72.8 (``s_axil_wvalid``)
+TT       +105.8 (``m_axis_tready``)          +45.4 (``s_axil_wvalid``)
+FF       +147.7 (``m_axis_tready``)          +28.3 (``s_axil_wvalid``)
 =======  ==================================  ==================================
 
-Before the correction, item b read ``rst_n`` 3.1 ps short of its hold budget
-at FF on the same views, because it took the ``clk`` tree off an arc to
-``axil_clk``. Sign-off's own hold of ``rst_n`` on run H is +15.5 ps to ``clk``
-and +42.1 ps to ``axil_clk`` at FF.
+Item b was corrected before run J to time the model with propagated clocks
+and to read each port at its worst capturing clock. In its earlier form, with
+ideal clocks, it read ``rst_n`` 3.1 ps short of its hold budget at FF on run
+H's views, because it took the ``clk`` tree off an arc to ``axil_clk``.
+Sign-off itself gave ``rst_n`` +15.5 ps of hold to ``clk`` and +42.1 ps to
+``axil_clk`` at FF on run H. These two figures were not read on run J.
 
 Item c matched the 4,798 object queries of each of the six SDC files. Item d
-found 199,077 instances of 150 cells in the GDS and 91,076 in ``vfv.v``.
+found the instance counts of section 9.5 in the GDS and ``vfv.v``.
 
-Item a fails at 9 of the 13 bumps on run H's views, as on run D's, while the
-pins by edge and layer match. The cause is that the bump pads are not drawn as
-M9 strips of their own net alone. The grid's M9 straps of both rails
+Item a fails at 9 of the 13 bumps on run J's views, as on runs D and H, while
+the pins by edge and layer match. The cause is that the bump pads are not
+drawn as M9 strips of their own net alone. The grid's M9 straps of both rails
 interleave at 3.2 um across the core, and each bump's pin is the set of strips
 of its own rail inside its 20 um footprint, so the footprint also covers
 straps of the other rail. At 4 bumps the centre lands on a strap of the other
@@ -566,7 +559,7 @@ of the GDS                                    ``vfv_lvs.v``
 11. Not checked
 ===============
 
-The following were not checked for the hand-off of run H.
+The following were not checked for the hand-off of run J.
 
 * Shift timing at the chip level. The models hold the functional mode only.
 * The chip's own placement rules for the notch, which the abstract cannot
@@ -576,5 +569,5 @@ The following were not checked for the hand-off of run H.
 * Slow and fast extraction corners. The platform's extraction rules hold one.
 * The SRAM timing and power at SS and FF, which rest on typical-only views.
 * Placement of the slice in any orientation but R0.
-* A ``make signoff`` from a clean checkout. Run H's stages ran one by one in
-  its own clone, from run D's tree-stage database.
+* A ``make signoff`` from a clean checkout. Run J's stages ran one by one in
+  a clone, from run D's tree-stage database.

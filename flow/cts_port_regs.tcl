@@ -130,8 +130,7 @@ if {![llength $port_terms]} {
 
 # port registers of clk outside the target, as a dict of pin name to
 # arrival; a register without an arrival counts as outside
-proc vfv_port_outside {} {
-    upvar #0 port_terms port_terms mean mean port_target port_target
+proc vfv_port_outside {port_terms mean port_target} {
     set outside {}
     foreach term $port_terms {
         set pin_name [vfv_port_term_name $term]
@@ -144,14 +143,13 @@ proc vfv_port_outside {} {
 }
 
 set late {}
-dict for {pin_name arrival} [vfv_port_outside] {
+dict for {pin_name arrival} [vfv_port_outside $port_terms $mean $port_target] {
     set term [dict get $port_by_name $pin_name]
     lappend late [list $term $arrival]
 }
-set late [lsort -decreasing -command {apply {{a b} {
-    upvar #0 mean mean
+set late [lsort -decreasing -command [list apply {{mean a b} {
     expr {abs([lindex $a 1] - $mean) < abs([lindex $b 1] - $mean) ? -1 : 1}
-}}} $late]
+}} $mean] $late]
 utl::info FLW 931 [format "Port registers: %d of clk, mean %.1f ps at SS, %d more than %.0f ps from it" \
     [llength $port_terms] $mean [llength $late] $port_target]
 
@@ -189,8 +187,7 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-proc vfv_port_crosses_macro {a b} {
-    upvar #0 macro_boxes macro_boxes
+proc vfv_port_crosses_macro {a b macro_boxes} {
     lassign [$a getAvgXY] found ax ay
     lassign [$b getAvgXY] found bx by
     set x0 [expr {min($ax, $bx)}]; set x1 [expr {max($ax, $bx)}]
@@ -220,7 +217,7 @@ foreach entry $late {
         if {$net eq $old_net || $net_gate ne $gate} continue
         set distance [vfv_port_distance [$net getFirstOutput] $term]
         if {$distance > $port_reach} continue
-        if {[vfv_port_crosses_macro [$net getFirstOutput] $term]} continue
+        if {[vfv_port_crosses_macro [$net getFirstOutput] $term $macro_boxes]} continue
         if {$level >= 0 && abs($level - $mean) <= $port_target - 5.0} {
             lappend options [list a $net $distance]
         }
@@ -249,7 +246,7 @@ foreach entry $late {
         # every other port register outside the target now must have been
         # outside before, and no later than it was
         set harm {}
-        dict for {other other_now} [vfv_port_outside] {
+        dict for {other other_now} [vfv_port_outside $port_terms $mean $port_target] {
             if {$other eq $pin_name} continue
             set before -1
             foreach entry $late {

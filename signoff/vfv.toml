@@ -123,44 +123,74 @@ name = "fakeram7_256x32"
 
 # Package bumps inside the L outline, 50 um checkerboard from (25, 25) um, as
 # scripts/bump_map.tcl gives them at 256 x 160 um. The bump lands on the M9
-# strips that flow/bumps.tcl draws as its pin, so each strip is fed at five
-# points 4 um apart along its length (four where the grid ends the strip
-# short of the notch). A row below is one strip.
+# strips that flow/bumps.tcl draws as its pin, five strips on a 3.2 um pitch
+# centred on the bump, so each strip is fed at five points 4 um apart along
+# its length (four where the footprint stops short of the notch). A row
+# below is one strip.
 [power]
 mode = "func"
-sources.VDD = [["M9",  19.08,  17.0], ["M9",  19.08,  21.0], ["M9",  19.08,  25.0], ["M9",  19.08,  29.0], ["M9",  19.08,  33.0],
-              ["M9",  25.48,  17.0], ["M9",  25.48,  21.0], ["M9",  25.48,  25.0], ["M9",  25.48,  29.0], ["M9",  25.48,  33.0],
-              ["M9",  31.88,  17.0], ["M9",  31.88,  21.0], ["M9",  31.88,  25.0], ["M9",  31.88,  29.0], ["M9",  31.88,  33.0],
-              ["M9", 121.48,  17.0], ["M9", 121.48,  21.0], ["M9", 121.48,  25.0], ["M9", 121.48,  29.0], ["M9", 121.48,  33.0],
-              ["M9", 127.88,  17.0], ["M9", 127.88,  21.0], ["M9", 127.88,  25.0], ["M9", 127.88,  29.0], ["M9", 127.88,  33.0],
-              ["M9", 217.48,  17.0], ["M9", 217.48,  21.0], ["M9", 217.48,  25.0], ["M9", 217.48,  29.0], ["M9", 217.48,  33.0],
-              ["M9", 223.88,  17.0], ["M9", 223.88,  21.0], ["M9", 223.88,  25.0], ["M9", 223.88,  29.0], ["M9", 223.88,  33.0],
-              ["M9", 230.28,  17.0], ["M9", 230.28,  21.0], ["M9", 230.28,  25.0], ["M9", 230.28,  29.0], ["M9", 230.28,  33.0],
-              ["M9",  70.28,  67.0], ["M9",  70.28,  71.0], ["M9",  70.28,  75.0], ["M9",  70.28,  79.0], ["M9",  70.28,  83.0],
-              ["M9",  76.68,  67.0], ["M9",  76.68,  71.0], ["M9",  76.68,  75.0], ["M9",  76.68,  79.0], ["M9",  76.68,  83.0],
-              ["M9",  83.08,  67.0], ["M9",  83.08,  71.0], ["M9",  83.08,  75.0], ["M9",  83.08,  79.0], ["M9",  83.08,  83.0],
-              ["M9", 166.28,  67.0], ["M9", 166.28,  71.0], ["M9", 166.28,  75.0], ["M9", 166.28,  79.0], ["M9", 166.28,  83.0],
-              ["M9", 172.68,  67.0], ["M9", 172.68,  71.0], ["M9", 172.68,  75.0], ["M9", 172.68,  79.0], ["M9", 172.68,  83.0],
-              ["M9", 179.08,  67.0], ["M9", 179.08,  71.0], ["M9", 179.08,  75.0], ["M9", 179.08,  79.0], ["M9", 179.08,  83.0],
-              ["M9",  19.08, 117.0], ["M9",  19.08, 121.0], ["M9",  19.08, 125.0], ["M9",  19.08, 129.0], ["M9",  19.08, 133.0],
-              ["M9",  25.48, 117.0], ["M9",  25.48, 121.0], ["M9",  25.48, 125.0], ["M9",  25.48, 129.0], ["M9",  25.48, 133.0],
-              ["M9",  31.88, 117.0], ["M9",  31.88, 121.0], ["M9",  31.88, 125.0], ["M9",  31.88, 129.0], ["M9",  31.88, 133.0],
-              ["M9", 121.48, 117.0], ["M9", 121.48, 121.0], ["M9", 121.48, 125.0], ["M9", 121.48, 129.0], ["M9", 121.48, 133.0],
-              ["M9", 127.88, 117.0], ["M9", 127.88, 121.0], ["M9", 127.88, 125.0], ["M9", 127.88, 129.0], ["M9", 127.88, 133.0]]
-sources.VSS = [["M9",  67.08,  17.0], ["M9",  67.08,  21.0], ["M9",  67.08,  25.0], ["M9",  67.08,  29.0], ["M9",  67.08,  33.0],
-              ["M9",  73.48,  17.0], ["M9",  73.48,  21.0], ["M9",  73.48,  25.0], ["M9",  73.48,  29.0], ["M9",  73.48,  33.0],
-              ["M9",  79.88,  17.0], ["M9",  79.88,  21.0], ["M9",  79.88,  25.0], ["M9",  79.88,  29.0], ["M9",  79.88,  33.0],
-              ["M9", 169.48,  17.0], ["M9", 169.48,  21.0], ["M9", 169.48,  25.0], ["M9", 169.48,  29.0], ["M9", 169.48,  33.0],
-              ["M9", 175.88,  17.0], ["M9", 175.88,  21.0], ["M9", 175.88,  25.0], ["M9", 175.88,  29.0], ["M9", 175.88,  33.0],
-              ["M9", 182.28,  17.0], ["M9", 182.28,  21.0], ["M9", 182.28,  25.0], ["M9", 182.28,  29.0], ["M9", 182.28,  33.0],
-              ["M9",  22.28,  67.0], ["M9",  22.28,  71.0], ["M9",  22.28,  75.0], ["M9",  22.28,  79.0], ["M9",  22.28,  83.0],
-              ["M9",  28.68,  67.0], ["M9",  28.68,  71.0], ["M9",  28.68,  75.0], ["M9",  28.68,  79.0], ["M9",  28.68,  83.0],
-              ["M9", 118.28,  67.0], ["M9", 118.28,  71.0], ["M9", 118.28,  75.0], ["M9", 118.28,  79.0], ["M9", 118.28,  83.0],
-              ["M9", 124.68,  67.0], ["M9", 124.68,  71.0], ["M9", 124.68,  75.0], ["M9", 124.68,  79.0], ["M9", 124.68,  83.0],
-              ["M9", 131.08,  67.0], ["M9", 131.08,  71.0], ["M9", 131.08,  75.0], ["M9", 131.08,  79.0], ["M9", 131.08,  83.0],
-              ["M9", 220.68,  67.0], ["M9", 220.68,  71.0], ["M9", 220.68,  75.0], ["M9", 220.68,  79.0],
-              ["M9", 227.08,  67.0], ["M9", 227.08,  71.0], ["M9", 227.08,  75.0], ["M9", 227.08,  79.0],
-              ["M9", 233.48,  67.0], ["M9", 233.48,  71.0], ["M9", 233.48,  75.0], ["M9", 233.48,  79.0],
-              ["M9",  67.08, 117.0], ["M9",  67.08, 121.0], ["M9",  67.08, 125.0], ["M9",  67.08, 129.0], ["M9",  67.08, 133.0],
-              ["M9",  73.48, 117.0], ["M9",  73.48, 121.0], ["M9",  73.48, 125.0], ["M9",  73.48, 129.0], ["M9",  73.48, 133.0],
-              ["M9",  79.88, 117.0], ["M9",  79.88, 121.0], ["M9",  79.88, 125.0], ["M9",  79.88, 129.0], ["M9",  79.88, 133.0]]
+sources.VDD = [["M9",  18.60,  17.0], ["M9",  18.60,  21.0], ["M9",  18.60,  25.0], ["M9",  18.60,  29.0], ["M9",  18.60,  33.0],
+               ["M9",  21.80,  17.0], ["M9",  21.80,  21.0], ["M9",  21.80,  25.0], ["M9",  21.80,  29.0], ["M9",  21.80,  33.0],
+               ["M9",  25.00,  17.0], ["M9",  25.00,  21.0], ["M9",  25.00,  25.0], ["M9",  25.00,  29.0], ["M9",  25.00,  33.0],
+               ["M9",  28.20,  17.0], ["M9",  28.20,  21.0], ["M9",  28.20,  25.0], ["M9",  28.20,  29.0], ["M9",  28.20,  33.0],
+               ["M9",  31.40,  17.0], ["M9",  31.40,  21.0], ["M9",  31.40,  25.0], ["M9",  31.40,  29.0], ["M9",  31.40,  33.0],
+               ["M9",  18.60, 117.0], ["M9",  18.60, 121.0], ["M9",  18.60, 125.0], ["M9",  18.60, 129.0], ["M9",  18.60, 133.0],
+               ["M9",  21.80, 117.0], ["M9",  21.80, 121.0], ["M9",  21.80, 125.0], ["M9",  21.80, 129.0], ["M9",  21.80, 133.0],
+               ["M9",  25.00, 117.0], ["M9",  25.00, 121.0], ["M9",  25.00, 125.0], ["M9",  25.00, 129.0], ["M9",  25.00, 133.0],
+               ["M9",  28.20, 117.0], ["M9",  28.20, 121.0], ["M9",  28.20, 125.0], ["M9",  28.20, 129.0], ["M9",  28.20, 133.0],
+               ["M9",  31.40, 117.0], ["M9",  31.40, 121.0], ["M9",  31.40, 125.0], ["M9",  31.40, 129.0], ["M9",  31.40, 133.0],
+               ["M9",  68.60,  67.0], ["M9",  68.60,  71.0], ["M9",  68.60,  75.0], ["M9",  68.60,  79.0], ["M9",  68.60,  83.0],
+               ["M9",  71.80,  67.0], ["M9",  71.80,  71.0], ["M9",  71.80,  75.0], ["M9",  71.80,  79.0], ["M9",  71.80,  83.0],
+               ["M9",  75.00,  67.0], ["M9",  75.00,  71.0], ["M9",  75.00,  75.0], ["M9",  75.00,  79.0], ["M9",  75.00,  83.0],
+               ["M9",  78.20,  67.0], ["M9",  78.20,  71.0], ["M9",  78.20,  75.0], ["M9",  78.20,  79.0], ["M9",  78.20,  83.0],
+               ["M9",  81.40,  67.0], ["M9",  81.40,  71.0], ["M9",  81.40,  75.0], ["M9",  81.40,  79.0], ["M9",  81.40,  83.0],
+               ["M9", 118.60,  17.0], ["M9", 118.60,  21.0], ["M9", 118.60,  25.0], ["M9", 118.60,  29.0], ["M9", 118.60,  33.0],
+               ["M9", 121.80,  17.0], ["M9", 121.80,  21.0], ["M9", 121.80,  25.0], ["M9", 121.80,  29.0], ["M9", 121.80,  33.0],
+               ["M9", 125.00,  17.0], ["M9", 125.00,  21.0], ["M9", 125.00,  25.0], ["M9", 125.00,  29.0], ["M9", 125.00,  33.0],
+               ["M9", 128.20,  17.0], ["M9", 128.20,  21.0], ["M9", 128.20,  25.0], ["M9", 128.20,  29.0], ["M9", 128.20,  33.0],
+               ["M9", 131.40,  17.0], ["M9", 131.40,  21.0], ["M9", 131.40,  25.0], ["M9", 131.40,  29.0], ["M9", 131.40,  33.0],
+               ["M9", 118.60, 117.0], ["M9", 118.60, 121.0], ["M9", 118.60, 125.0], ["M9", 118.60, 129.0], ["M9", 118.60, 133.0],
+               ["M9", 121.80, 117.0], ["M9", 121.80, 121.0], ["M9", 121.80, 125.0], ["M9", 121.80, 129.0], ["M9", 121.80, 133.0],
+               ["M9", 125.00, 117.0], ["M9", 125.00, 121.0], ["M9", 125.00, 125.0], ["M9", 125.00, 129.0], ["M9", 125.00, 133.0],
+               ["M9", 128.20, 117.0], ["M9", 128.20, 121.0], ["M9", 128.20, 125.0], ["M9", 128.20, 129.0], ["M9", 128.20, 133.0],
+               ["M9", 131.40, 117.0], ["M9", 131.40, 121.0], ["M9", 131.40, 125.0], ["M9", 131.40, 129.0], ["M9", 131.40, 133.0],
+               ["M9", 168.60,  67.0], ["M9", 168.60,  71.0], ["M9", 168.60,  75.0], ["M9", 168.60,  79.0], ["M9", 168.60,  83.0],
+               ["M9", 171.80,  67.0], ["M9", 171.80,  71.0], ["M9", 171.80,  75.0], ["M9", 171.80,  79.0], ["M9", 171.80,  83.0],
+               ["M9", 175.00,  67.0], ["M9", 175.00,  71.0], ["M9", 175.00,  75.0], ["M9", 175.00,  79.0], ["M9", 175.00,  83.0],
+               ["M9", 178.20,  67.0], ["M9", 178.20,  71.0], ["M9", 178.20,  75.0], ["M9", 178.20,  79.0], ["M9", 178.20,  83.0],
+               ["M9", 181.40,  67.0], ["M9", 181.40,  71.0], ["M9", 181.40,  75.0], ["M9", 181.40,  79.0], ["M9", 181.40,  83.0],
+               ["M9", 218.60,  17.0], ["M9", 218.60,  21.0], ["M9", 218.60,  25.0], ["M9", 218.60,  29.0], ["M9", 218.60,  33.0],
+               ["M9", 221.80,  17.0], ["M9", 221.80,  21.0], ["M9", 221.80,  25.0], ["M9", 221.80,  29.0], ["M9", 221.80,  33.0],
+               ["M9", 225.00,  17.0], ["M9", 225.00,  21.0], ["M9", 225.00,  25.0], ["M9", 225.00,  29.0], ["M9", 225.00,  33.0],
+               ["M9", 228.20,  17.0], ["M9", 228.20,  21.0], ["M9", 228.20,  25.0], ["M9", 228.20,  29.0], ["M9", 228.20,  33.0],
+               ["M9", 231.40,  17.0], ["M9", 231.40,  21.0], ["M9", 231.40,  25.0], ["M9", 231.40,  29.0], ["M9", 231.40,  33.0]]
+sources.VSS = [["M9",  18.60,  67.0], ["M9",  18.60,  71.0], ["M9",  18.60,  75.0], ["M9",  18.60,  79.0], ["M9",  18.60,  83.0],
+               ["M9",  21.80,  67.0], ["M9",  21.80,  71.0], ["M9",  21.80,  75.0], ["M9",  21.80,  79.0], ["M9",  21.80,  83.0],
+               ["M9",  25.00,  67.0], ["M9",  25.00,  71.0], ["M9",  25.00,  75.0], ["M9",  25.00,  79.0], ["M9",  25.00,  83.0],
+               ["M9",  28.20,  67.0], ["M9",  28.20,  71.0], ["M9",  28.20,  75.0], ["M9",  28.20,  79.0], ["M9",  28.20,  83.0],
+               ["M9",  31.40,  67.0], ["M9",  31.40,  71.0], ["M9",  31.40,  75.0], ["M9",  31.40,  79.0], ["M9",  31.40,  83.0],
+               ["M9",  68.60,  17.0], ["M9",  68.60,  21.0], ["M9",  68.60,  25.0], ["M9",  68.60,  29.0], ["M9",  68.60,  33.0],
+               ["M9",  71.80,  17.0], ["M9",  71.80,  21.0], ["M9",  71.80,  25.0], ["M9",  71.80,  29.0], ["M9",  71.80,  33.0],
+               ["M9",  75.00,  17.0], ["M9",  75.00,  21.0], ["M9",  75.00,  25.0], ["M9",  75.00,  29.0], ["M9",  75.00,  33.0],
+               ["M9",  78.20,  17.0], ["M9",  78.20,  21.0], ["M9",  78.20,  25.0], ["M9",  78.20,  29.0], ["M9",  78.20,  33.0],
+               ["M9",  81.40,  17.0], ["M9",  81.40,  21.0], ["M9",  81.40,  25.0], ["M9",  81.40,  29.0], ["M9",  81.40,  33.0],
+               ["M9",  68.60, 117.0], ["M9",  68.60, 121.0], ["M9",  68.60, 125.0], ["M9",  68.60, 129.0], ["M9",  68.60, 133.0],
+               ["M9",  71.80, 117.0], ["M9",  71.80, 121.0], ["M9",  71.80, 125.0], ["M9",  71.80, 129.0], ["M9",  71.80, 133.0],
+               ["M9",  75.00, 117.0], ["M9",  75.00, 121.0], ["M9",  75.00, 125.0], ["M9",  75.00, 129.0], ["M9",  75.00, 133.0],
+               ["M9",  78.20, 117.0], ["M9",  78.20, 121.0], ["M9",  78.20, 125.0], ["M9",  78.20, 129.0], ["M9",  78.20, 133.0],
+               ["M9",  81.40, 117.0], ["M9",  81.40, 121.0], ["M9",  81.40, 125.0], ["M9",  81.40, 129.0], ["M9",  81.40, 133.0],
+               ["M9", 118.60,  67.0], ["M9", 118.60,  71.0], ["M9", 118.60,  75.0], ["M9", 118.60,  79.0], ["M9", 118.60,  83.0],
+               ["M9", 121.80,  67.0], ["M9", 121.80,  71.0], ["M9", 121.80,  75.0], ["M9", 121.80,  79.0], ["M9", 121.80,  83.0],
+               ["M9", 125.00,  67.0], ["M9", 125.00,  71.0], ["M9", 125.00,  75.0], ["M9", 125.00,  79.0], ["M9", 125.00,  83.0],
+               ["M9", 128.20,  67.0], ["M9", 128.20,  71.0], ["M9", 128.20,  75.0], ["M9", 128.20,  79.0], ["M9", 128.20,  83.0],
+               ["M9", 131.40,  67.0], ["M9", 131.40,  71.0], ["M9", 131.40,  75.0], ["M9", 131.40,  79.0], ["M9", 131.40,  83.0],
+               ["M9", 168.60,  17.0], ["M9", 168.60,  21.0], ["M9", 168.60,  25.0], ["M9", 168.60,  29.0], ["M9", 168.60,  33.0],
+               ["M9", 171.80,  17.0], ["M9", 171.80,  21.0], ["M9", 171.80,  25.0], ["M9", 171.80,  29.0], ["M9", 171.80,  33.0],
+               ["M9", 175.00,  17.0], ["M9", 175.00,  21.0], ["M9", 175.00,  25.0], ["M9", 175.00,  29.0], ["M9", 175.00,  33.0],
+               ["M9", 178.20,  17.0], ["M9", 178.20,  21.0], ["M9", 178.20,  25.0], ["M9", 178.20,  29.0], ["M9", 178.20,  33.0],
+               ["M9", 181.40,  17.0], ["M9", 181.40,  21.0], ["M9", 181.40,  25.0], ["M9", 181.40,  29.0], ["M9", 181.40,  33.0],
+               ["M9", 218.60,  67.0], ["M9", 218.60,  71.0], ["M9", 218.60,  75.0], ["M9", 218.60,  79.0], ["M9", 218.60,  83.0],
+               ["M9", 221.80,  67.0], ["M9", 221.80,  71.0], ["M9", 221.80,  75.0], ["M9", 221.80,  79.0], ["M9", 221.80,  83.0],
+               ["M9", 225.00,  67.0], ["M9", 225.00,  71.0], ["M9", 225.00,  75.0], ["M9", 225.00,  79.0], ["M9", 225.00,  83.0],
+               ["M9", 228.20,  67.0], ["M9", 228.20,  71.0], ["M9", 228.20,  75.0], ["M9", 228.20,  79.0], ["M9", 228.20,  83.0],
+               ["M9", 231.40,  67.0], ["M9", 231.40,  71.0], ["M9", 231.40,  75.0], ["M9", 231.40,  79.0], ["M9", 231.40,  83.0]]

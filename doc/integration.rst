@@ -76,12 +76,20 @@ chosen from the IR map: rows at y = 25, 75 and 125 um put the last row 35 um
 from the north edge, where the worst drop lay, instead of 45 um, and keep four
 bumps in the arm. A row at 135 um would have left the arm two.
 
-Each bump is drawn as the M9 supply straps of its net inside its 20 um
-footprint, two or three strips 2 um wide. These strips are the bump's pins in
-the layout and the abstract, one port a bump. The other rail's M9 straps pass
-between them inside the footprint, so the package bump must contact the pin
-strips only. The bump map of the views gives each footprint for the final
-outline and is the reference.
+In the views of run J each bump is drawn as the M9 supply straps of its net
+inside its 20 um footprint, two or three strips 2 um wide. These strips are
+the bump's pins in the layout and the abstract, one port a bump. The other
+rail's M9 straps pass between them inside the footprint, so a pad over the
+whole footprint would join the rails, and these views are not fit for a chip
+on that account (section 10.2). The bump map of the views gives each
+footprint for the final outline and is the reference.
+
+From commit ``7d85e30`` on, the flow draws each footprint as five M9 strips
+of the bump's own net, 2 um wide on a 3.2 um pitch and centred on the bump,
+and stops the grid's M9 straps of both rails 1.2 um outside it, so that only
+the bump's net lies under the pad. That drawing was tried on run J's final
+database and is described in section 10.2. It reaches the views with the
+next ``make signoff``.
 
 =========================  =============================  ======================
 Item                       Value                          Source
@@ -527,11 +535,29 @@ Pads on the kit's Pad layer were tried on run D's final database (variant
 its own rail only, drawn in the final stage. Item a then passed at all 13
 bumps, and sign-off's DRC, grid and LVS checks passed, but sign-off's routing
 check failed because both supply nets then reach above M9, the top supply
-layer of the specification. The pads were therefore not taken. The mend that
-keeps M9 as the top supply layer is to leave the other rail's M9 straps out
-under each bump footprint when the grid is drawn, so that only the bump's own
-rail lies under it. That changes the floorplan, and with it every stage after
-it, which did not fit the time left for this release, so it is left open.
+layer of the specification. The pads were therefore not taken.
+
+The mend that keeps M9 as the top supply layer is in the grid drawing from
+commit ``7d85e30``. It was tried on run J's final database (variant
+``bumps``), by the same drawing step run on the routed database, then the
+stock final report, GDS merge and abstract. The results are given below.
+
+=================================  ======================  ======================
+Check                              Run J                   Run J with the new
+                                                           footprints
+=================================  ======================  ======================
+Integrator's item a                fails at 9 of 13 bumps  passes at 13 of 13
+Sign-off grid, LVS, routing        pass                    pass
+Sign-off DRC (two samples)         pass                    pass
+Sign-off IR at the workload        VDD 1.23%, VSS 1.68%    VDD 1.58%, VSS 2.11%
+IR map at 1.25 times the peak      VDD 1.18%, VSS 1.66%    VDD 1.66%, VSS 2.13%
+(estimate)
+=================================  ======================  ======================
+
+The drop rises because the straps through each footprint are cut, so the
+bump's current reaches the grid through the M8 straps under it. Both figures
+stay under the limits of 2.4% and 3%. The views and the release of this
+hand-off still carry run J's drawing.
 
 The check took about 2 minutes on run D's views.
 

@@ -684,13 +684,22 @@ VDD_2_2    VDD   (125, 125)      35.0               North
 
 Each bump has a 20 um square footprint, clipped to the L and kept 2 um back
 from the notch edges. A 20 um M9 pad would break the 2 um maximum width of M9,
-so the bump is drawn as the M9 straps of its net that lie inside the
-footprint, two or three strips of 2 um by up to 20 um. These strips are the
-bump's block pins in the layout and in the abstract, and the package bump
-must land on them only, because the straps of the other rail pass between
-them. The grid ends some strips short of the footprint near the notch
-(VDD_3_1 at y = 84.1 um, VSS_4_1 at y = 80.9 um). Sign-off feeds every strip
-at points 4 um apart along its length.
+so the footprint is drawn as five M9 strips of the bump's net, 2 um wide on a
+3.2 um pitch and centred on the bump, each joined by V8 cuts to the M8 straps
+of its net that cross it. The grid's M9 straps of both rails stop 1.2 um
+outside the footprint, clear of the 1 um spacing of wide M9, so that no metal
+of the other rail lies under the pad. The strips are the bump's block pins in
+the layout and in the abstract. Sign-off feeds every strip at points 4 um
+apart along its length.
+
+Runs ``A`` to ``J`` and release 1.0 were built with an earlier drawing, in
+which the pins were the grid's own straps of the bump's net inside the
+footprint and the other rail's straps passed between them, so that a pad
+would have joined the rails. The present drawing was tried on run ``J``'s
+final database (run records, Closure, seventh round). It raised the
+static drop at the workload from 1.23% to 1.58% on VDD and from 1.68% to
+2.11% on VSS, because the straps through each footprint are cut and its
+current reaches the grid through M8.
 
 8.2 Power estimate
 ------------------
@@ -1006,7 +1015,6 @@ register step and the threshold ECO, and run ``J`` the step's macro rule).
 * The ``clk`` tree reaches 425 to 445 ps at its latest register at SS
   against 300 ps, and 23 tree pins exceed 60 ps of slew at SS (runs ``H``
   and ``J``).
-* Each bump's 20 um footprint covers M9 straps of both rails. Pads on the
-  Pad layer would take the supply above M9, the top supply layer of section
-  7.3, so the other rail's M9 straps must be left out under each footprint
-  when the grid is drawn.
+* The bump drawing of section 8.1 was tried on run ``J``'s final database
+  only and has not yet been built by ``make signoff``. Release 1.0 carries
+  the earlier drawing, whose footprints cover M9 straps of both rails.

@@ -84,6 +84,10 @@ J          f67b45e   grt      -4.7        -21        +0.3       0               
 J          f67b45e   route                                                0                  closure_6.rst
 J          bad9d10   eco      +5.7        0          +0.5                                    closure_6.rst
 J          bad9d10   signoff  +8.9        0          +0.5                            14,299       closure_6.rst
+K0         59b99ba   cts      (stopped)                                                        closure_7.rst
+K          97cf357   cts      -59.6                  +4.2                                    closure_7.rst
+K          97cf357   grt      -4.7        -21        +0.3       0                            closure_7.rst
+bumps      7d85e30   final                                                                   closure_7.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -150,6 +154,13 @@ figures. Run ``J`` is run ``H`` with the
 port register step's macro rule, from run ``D``'s tree the same way, with
 the final stage's launch clock swaps; its sign-off row is ``make signoff`` on
 its final database, which gave SIGNOFF PASS.
+
+Run ``K`` is one ``make signoff`` from a clean clone of ``97cf357`` with the
+sign-off run in release form. ``K0`` is the same from ``59b99ba``, which
+stopped at the end of its tree stage on a script fault. ``bumps`` is run
+``J``'s final database with the bump footprints of ``7d85e30`` drawn on it,
+then the stock final report and the GDS, judged by sign-off's grid, power,
+IR, DRC, LVS and routing checks alone.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

@@ -186,22 +186,29 @@ as well.
 * Hold in run `J` is met by 0.5 ps at FF at media way 2's `wd_in[17]`, by a
   launch clock swap on the routed database. Global route had left four media
   SRAM pins under its 10 ps hold margin, where hold repair found no buffer
-  that kept setup. Extraction read setup 25 ps worse than global route in
-  run `J` (-29.5 against -4.7 ps), and that path was not read.
+  that kept setup.
 * Clock trees: insertion (latest register 444.6 ps in run `J`, 435.2 ps in
   run `H`, against 300 ps), 88 ps from the `clk` port to the tree's root and
   a balancing chain at the root of the ungated tree; 23 tree pins over 60 ps
   at SS in the own check (run `J`, worst 132.3 ps), most of them inputs of leaf and
   slew-split buffers on long branch nets, which the tree's M5 wire model
   reads at about 40% of their global-route slew.
-* The bump pads: each 20 um footprint covers M9 straps of both rails (3.2 um
-  interleave), so the integrator's check fails at 9 of 13 bumps (integration
-  notes, section 10.2). Pads on the Pad layer pass it but take both supply
-  nets above M9, the specification's top supply layer, and fail sign-off's
-  routing check. The other rail's M9 straps must be left out under each
-  footprint when the grid is drawn, which needs a new floorplan.
-* The release (1.0) is not made: it needs one `make signoff` from a clean
-  checkout at the release commit, and none has run since run `D`.
+* The bump pads: in run `J` each 20 um footprint covers M9 straps of both
+  rails, so the integrator's check fails at 9 of 13 bumps. Commit `7d85e30`
+  draws each footprint as five M9 strips of its own net with both rails'
+  straps cut back clear of it. On run `J`'s final database this passes item
+  a at 13 of 13 bumps, and sign-off's grid, LVS, routing, DRC and IR checks
+  pass (IR at the workload VDD 1.58%, VSS 2.11%; `runs/closure_7.rst`). It
+  reaches a signed-off database only with a `make signoff` at that commit or
+  later.
+* The release (1.0): run `K`, one `make signoff` from a clean clone of
+  `97cf357` with the sign-off run in release form, repeats run `J` stage by
+  stage (`runs/closure_7.rst`). Its result is not yet recorded here.
+* Setup on extraction is 25 ps worse than on global routes in run `J`. The
+  extracted worst path had +20.2 ps on global routes, just outside the
+  second setup round's 20 ps margin, and lost 49.7 ps, mostly at weak
+  drivers whose nets extract with 12 to 41% more capacitance than the
+  global-route estimate (`runs/closure_7.rst`, section 3). No fix was tried.
 * The timing models carry no OCV derate (`write_timing_model` leaves the
   SDC's derates out), so their arcs are about 5% optimistic against sign-off
   (integration notes, section 9.2).

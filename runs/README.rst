@@ -87,6 +87,9 @@ J          bad9d10   signoff  +8.9        0          +0.5                       
 K0         59b99ba   cts      (stopped)                                                        closure_7.rst
 K          97cf357   cts      -59.6                  +4.2                                    closure_7.rst
 K          97cf357   grt      -4.7        -21        +0.3       0                            closure_7.rst
+K          97cf357   route                                                0                  closure_7.rst
+K          97cf357   eco      +5.7        0          +0.5                                    closure_7.rst
+K          97cf357   signoff  +8.9        0          +0.5                            14,299       closure_7.rst
 bumps      7d85e30   final                                                                   closure_7.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 

@@ -21,12 +21,53 @@ The clone was made from ``59b99ba`` with an empty ``build/`` folder, and
 ``make NUM_CORES=8 SIGNOFF_ARGS=--release signoff`` was run in it. Make kept
 synthesis, floorplan and placement, whose inputs had not changed, and ran
 every stage from the tree on. No file was copied into the clone by hand.
+The stage times are given below. Other runs shared the machine during the
+tree stage and global route.
 
-Each stage read so far repeats run ``J``. The tree stage's port register
-step made run ``J``'s four moves, the global-route log is run ``J``'s line
-for line apart from run times (-4.68 ps setup, +0.26 ps hold, no overflow),
-and detailed routing went through run ``J``'s violation counts in its first
-three passes (42,760, 8,142 and 6,860).
+=====================================  ===========  ===========
+Stage                                  Time         Peak memory
+=====================================  ===========  ===========
+Tree stage with the port register      34 min       2.4 GB
+step
+Global route and its repairs           41 min       3.6 GB
+Detailed routing                       4 h 22 min   37.6 GB
+Final stage with the threshold ECO     12 min
+=====================================  ===========  ===========
+
+Each stage repeated run ``J``. The tree stage's port register step made run
+``J``'s four moves, the global-route log is run ``J``'s line for line apart
+from run times (-4.68 ps setup, +0.26 ps hold, no overflow), and detailed
+routing went through run ``J``'s violation counts pass by pass (42,760,
+8,142, 6,860, 319, 17, 1, 1, 0). The threshold ECO wrote run ``J``'s list of
+swaps exactly (94 SLVT, 2 slew and 3 launch clock swaps, setup +5.69 ps and
+hold +0.53 ps on its extraction). The sign-off run ended with::
+
+   SIGNOFF PASS vfv: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+
+The own checks beside the sign-off run gave the results below, each the
+same as on run ``J``.
+
+=====================  ========  ==============================================
+Check                  Result    Figure
+=====================  ========  ==============================================
+check-final            pass      16 chains, 36 bump pins, 63.9% of the L core
+scan-sim               pass      shift through every chain
+xprop-sim              pass      no control output unknown after reset
+slvt-share             pass      9.37% of cells, at most 28%
+clock-arrival          fail      latest ``clk`` register 444.6 ps at SS against
+                                 300 ps, ``axil_clk`` +3.0 ps from ``clk``
+clock-slew             fail      23 tree pins over 60 ps at SS (worst 132.3 ps
+                                 at ``clkslew_buf16879/A``), 15 at TT, 16 at
+                                 FF, in both modes, no register clock pin
+=====================  ========  ==============================================
+
+The IR map, the views and the integrator's check run after the sign-off run
+in ``make signoff``. They were stopped unfinished when this record landed,
+so run ``K`` has no views and no manifest, and ``make signoff`` did not reach
+its closing line. Run ``J``'s IR map, views and integrator's check, made from
+a database that run ``K`` repeats in every figure read, stand in the README
+and the integration notes, named as run ``J``'s.
 
 2. Port register step inside the tree stage
 -------------------------------------------

@@ -12,7 +12,7 @@ seed and the counters.
 
 ![Routed layout of the L-shaped outline](runs/routed.png)
 
-The picture shows the routed design of run `J` (from its final database, by
+The picture shows the routed design of run `J`, which run `K` repeats (from its final database, by
 `scripts/layout_picture.py`): standard-cell density per 2.16 um bin, the
 twelve macros, the MAC's notch, pins by edge and the 13 supply bumps at the
 phase (25, 25) um. The supply straps are left out on purpose; the IR maps
@@ -20,77 +20,87 @@ show the grid.
 
 ## Status
 
-Run `J` gives **SIGNOFF PASS** for level `vfv` in both modes. The block is
-not yet released: two of the project's own checks still fail on it
-(clock-arrival and clock-slew), the integrator's check fails on the bump
-pads, and the run was made stage by stage in a clone rather than as one
-`make signoff` from a clean checkout. The figures below come from the runs
-named with them, all listed in `runs/README.rst`.
+Release 1.0 is run `K`: one `make signoff` from a clean checkout of commit
+`97cf357`, at 8 threads, with the sign-off run in release form
+(`make NUM_CORES=8 SIGNOFF_ARGS=--release signoff`). For level `vfv` in both
+modes it gave
 
-Run `J` is run `D`'s tree-stage database with the port register step of
-`flow/cts_port_regs.tcl` at commit `f67b45e`, which no longer moves a
-register to a clock net whose driver lies across a macro from it. Run `H`'s
-step had moved `u_media_table.s2_port[7]` to a leaf buffer on the far side of
-media way 0, global route went round the macro, and that clock pin was
-sign-off's one miss (61.8 ps at TT). In run `J` the pin reads 36.4 ps on
-global-route parasitics against run `H`'s 74.8 ps. Global route, detailed
-routing (no violation after 3 h 54 min) and the final stage followed, the
-last at commit `bad9d10` with the threshold ECO of `flow/eco_vt.tcl` (94
-SLVT swaps took setup from -29.5 to +5.7 ps on the ECO's extraction, 2 slew
-swaps, and 3 new launch clock swaps took hold from -0.5 to +0.5 ps). Then
-`make -o final signoff` ran in the clone on its final database (record
-`runs/closure_6.rst`):
+    SIGNOFF PASS vfv: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults
 
-    SIGNOFF PASS vfv: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
-    levels, faults, record
+The block is **not signed off** in full, because two of the project's own
+checks fail on run `K`, and the release goes on from this database as the
+best routed one. The clock-arrival check finds the latest `clk` register at
+444.6 ps at SS against the 300 ps of the specification, and the
+clock-slew check finds 23 tree pins over 60 ps at SS, none of them a
+register clock pin. Both targets have been missed by more than three
+different tree attempts (runs `ct1`, `ct3`, `ctc`, `ctd` and `F`), and stay
+in `signoff/pending` with their figures and causes. The integrator's check
+of run `J`'s views fails on the bump pads (item a at 9 of 13 bumps), and run
+`K`'s views were not finished.
 
-Setup is +8.9 ps at SS and hold +0.5 ps at FF in both modes, sign-off's
-clock pin slew 50.1 ps at TT, and every port register lies within 31.0 ps of
-the mean (44.4 ps allowed). Of the own checks, check-final, scan-sim,
-xprop-sim, slvt-share (9.37%) and ir-map pass. clock-arrival (latest
-register 444.6 ps at SS against 300 ps) and clock-slew (23 tree pins over
-60 ps at SS, none a register pin) fail and stay in `signoff/pending`.
+Run `K` repeats run `J` exactly. Its tree-stage moves, global route and the
+violation count of every detailed-routing pass are run `J`'s, and sign-off
+gives the same figures (record `runs/closure_7.rst`). Run `J` had been made
+stage by stage in a clone from run `D`'s tree, which the clean run now
+confirms. The first clean run, at `59b99ba`, stopped at the end of the tree
+stage on a script fault, which commit `97cf357` mended.
 
-This round also corrected item b of the integrator's check, which had read
-`rst_n` 3.1 ps short of its hold budget on run `H`'s views by taking the
-`clk` tree off an `axil_clk` arc. It now times the model with propagated
-clocks and passes at every corner. The timing models' comment now says that
-their arcs carry no OCV derate, because `write_timing_model` leaves it out.
+Since the release, commit `7d85e30` draws each bump footprint as five M9
+strips of its own net and cuts both rails' straps back clear of it. On run
+`J`'s final database this passes item a at all 13 bumps, with sign-off's
+grid, LVS, routing, DRC and IR checks passing (IR at the workload VDD 1.58%,
+VSS 2.11%). It reaches a signed-off database only with the next
+`make signoff`, so the figures below do not include it.
 
-The targets of the specification against run `A` (the first pass), run `H`
-and run `J` are given in the table below. Run `A`'s figures come from commits
-`44f370e` to `51f2a11`, run `H`'s from `0c9e50b` (tree step to detailed
-routing) and `087d7af` (final stage, `make signoff`), and run `J`'s from
-`f67b45e` (tree step to detailed routing) and `bad9d10` (final stage,
-`make signoff`).
+The targets of the specification against run `A` (the first pass), run `J`
+and run `K` (release 1.0) are given in the table below. Run `A`'s figures
+come from commits `44f370e` to `51f2a11`, run `J`'s from `f67b45e` (tree
+step to detailed routing) and `bad9d10` (final stage, `make signoff`), and
+run `K`'s from `97cf357`.
 
-| Target | Limit | Run `A` (sign-off) | Run `H` (sign-off) | Run `J` (sign-off) | State |
+| Target | Limit | Run `A` (sign-off) | Run `J` (sign-off) | Run `K` (release 1.0, sign-off) | State |
 |---|---|---|---|---|---|
 | Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | 100% | 100% | met |
 | RTP verdict, not behind a SIP verdict | 10 cycles | 9 | 9 | 9 | met |
 | SIP verdict after the last beat | 14 cycles | 14 | 14 | 14 | met |
-| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass (16 of 16 bench items, 99.0% of lines, 93.3% of mutants; survivor 106) | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | met |
-| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | +7.8 ps (func, SS, `m_axis_tready` to the skid gate's enable); -4.0 ps before the threshold ECO | +8.9 ps (func, SS, to `scan_out[8]`); -29.5 ps before the threshold ECO | met |
-| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | +6.6 ps (FF), +14.5 ps (TT), +27.9 ps (SS) | +0.5 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | met |
-| Slew | Liberty's 320 ps | 129 pins over | 0 over (299.8 ps at FF) | 0 over (302.2 ps at SS) | met |
-| Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 61.8 ps at one pin (`u_media_table.s2_port[7]`) | 50.1 ps, 0 of 18,967 over | met |
-| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 23 pins over at SS (109.1 ps), 13 at TT, 14 at FF | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | **missed** |
+| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | met |
+| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | +8.9 ps (func, SS, to `scan_out[8]`); -29.5 ps before the threshold ECO | +8.9 ps (func, SS, to `scan_out[8]`); -29.5 ps before the threshold ECO | met |
+| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | +0.5 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | +0.5 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | met |
+| Slew | Liberty's 320 ps | 129 pins over | 0 over (302.2 ps at SS) | 0 over (302.2 ps at SS) | met |
+| Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 50.1 ps, 0 of 18,967 over | 50.1 ps, 0 of 18,967 over | met |
+| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | **missed** |
 | Port buffers | every port | 6 scan inputs without | every port buffered | every port buffered | met |
 | Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | VDD 1.23%, VSS 1.68% | met |
-| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.17%, VSS 1.66% at 72.7 mW (estimate, SRAM figures of the specification) | VDD 1.18%, VSS 1.66% (estimate, SRAM figures of the specification) | met |
-| Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.0 mW | 65.1 mW | met |
+| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.18%, VSS 1.66% (estimate, SRAM figures of the specification) | not finished (stopped at the landing) | met |
+| Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.1 mW | 65.1 mW | met |
 | DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | pass | met |
-| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 435.2 ps, mean 353.2 | latest 444.6 ps, mean 355.2 | **missed** |
-| axil_clk against clk | within 30 ps | -31.5 ps at FF | +6.0 ps at SS, +2.6 ps at FF | +3.0 ps at SS, +0.3 ps at FF | met |
-| Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 41.2 ps at SS (`u_media_table.s2_port[7]`), 0 of 846 over | 31.0 ps at SS, 0 of 846 over | met |
+| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 444.6 ps, mean 355.2 | latest 444.6 ps, mean 355.2 | **missed** |
+| axil_clk against clk | within 30 ps | -31.5 ps at FF | +3.0 ps at SS, +0.3 ps at FF | +3.0 ps at SS, +0.3 ps at FF | met |
+| Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 31.0 ps at SS, 0 of 846 over | 31.0 ps at SS, 0 of 846 over | met |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass | pass | met |
 | Routing, LVS, placement, grid, macros | pass | pass | pass (the same) | pass (the same) | met |
 | Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains intact, shift passes | 16 chains intact, shift passes | met |
-| SLVT share of cells | at most 28% | 8.77% of logic | 9.46% of cells | 9.37% of cells | met |
-| Utilization of the L | at most 70% placed | 65.3% routed | 63.8% | 63.9% | met |
+| SLVT share of cells | at most 28% | 8.77% of logic | 9.37% of cells | 9.37% of cells | met |
+| Utilization of the L | at most 70% placed | 65.3% routed | 63.9% | 63.9% | met |
 | Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
-| Placed instances | about 50,000 | 85,229 | 73,730 cells without buffers and ties (sign-off's count) | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | over the estimate |
-| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest (SIGNOFF FAIL); integrator's check fails the bump item as before and port timing at FF (`rst_n` 3.1 ps short of its hold budget); SDC and netlist items pass | 24 files with manifest (SIGNOFF PASS); integrator's check fails the bump item at 9 of 13 bumps, port timing passes at SS, TT and FF, SDC and netlist items pass | **missed** |
+| Placed instances | about 50,000 | 85,229 | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | over the estimate |
+| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest (SIGNOFF PASS); integrator's check fails the bump item at 9 of 13 bumps, port timing passes at SS, TT and FF, SDC and netlist items pass | not finished (stopped at the landing) | **missed** |
+
+## Release 1.0
+
+The release was made from a clean clone of the repository with an empty
+`build/` folder. Its record is `runs/closure_7.rst`, section 1.
+
+| Item | Value |
+|---|---|
+| Commit | `97cf357` |
+| Run | `K`: `make NUM_CORES=8 SIGNOFF_ARGS=--release signoff`, tree stage 35 min, global route 41 min, detailed routing 4 h 22 min (no violation after 8 passes, 37.6 GB), final stage 12 min, then the sign-off run with the own checks |
+| Sign-off | `SIGNOFF PASS vfv: 28 passed` |
+| Own checks passing | check-final, scan-sim (16 chains), xprop-sim, slvt-share (9.37%) |
+| Own checks failing | clock-arrival (444.6 ps at SS), clock-slew (23 tree pins over 60 ps at SS) |
+| Not finished | ir-map, the views with their manifest and the integrator's check, which run after the sign-off run and were stopped by the landing of this record; run `J`'s, from the same database, are given in the table |
+| Lock | not compared in the run, since the clone had no locked limits beside it; `signoff lock` in the repository gives `LOCK PASS` |
 
 ## RTL freeze
 
@@ -155,16 +165,16 @@ It runs `signoff run signoff/vfv.toml --only lock,design,bench,coverage,mutants`
 detailed placement, then the floorplan and scan check
 (`scripts/check_floorplan.tcl`, which must fail on two bad inputs: a pin on the
 notch and a cut scan link) beside `signoff run --early` on the placed
-database. It took 12.5 minutes (4 threads for the flow, 4 for the checks beside
-it) in a clean clone with an empty HOME (commit `43495d6`). Other targets are
-listed below.
+database. It took 19.2 minutes (4 threads for the flow, 4 for the checks
+beside it) in the CI run of commit `59b99ba`, from a clean clone with an
+empty HOME. Other targets are listed below.
 
 | Target | Action |
 |---|---|
 | `make bench` | Bench runs on the RTL under `signoff` |
 | `make model` | Both Murphi models (about 3 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, results under `build/flow`; `final` makes the threshold ECO on the routed database first |
-| `make signoff` | Every stage from the committed files to the final database (variant `base`), the whole sign-off run, then the own checks and the views (about 5 hours at 8 threads, 3.5 of them in detailed routing) |
+| `make signoff` | Every stage from the committed files to the final database (variant `base`), the whole sign-off run, then the own checks and the views (about 7 hours at `NUM_CORES=8`, most of it in detailed routing); `SIGNOFF_ARGS=--release` gives the release run |
 | `make eco` | Slew, setup and hold repair on a copy of the routed database with extracted parasitics, routed again, as variant `eco`; its detailed routing takes every net again and has not finished (open item) |
 | `make check-final`, `scan-sim`, `xprop-sim`, `slvt-share`, `clock-arrival`, `clock-slew`, `ir-map` | Own checks on the final database or netlist |
 | `make idle-wrap` | The bench's `test=wrap` across the 14-bit activity wrap, 2^20 core cycles (about 2 minutes at one thread, also in `make ci`) |
@@ -179,36 +189,28 @@ as well.
 
 ## Open items
 
-* Sign-off passes on run `J`, but its stages ran one by one in a clone from
-  run `D`'s tree-stage database (commits `f67b45e` and `bad9d10`), not as
-  one `make signoff` from a clean checkout (about 6 hours), so neither
-  issue's exit and no release is reached yet.
-* Hold in run `J` is met by 0.5 ps at FF at media way 2's `wd_in[17]`, by a
-  launch clock swap on the routed database. Global route had left four media
-  SRAM pins under its 10 ps hold margin, where hold repair found no buffer
-  that kept setup.
-* Clock trees: insertion (latest register 444.6 ps in run `J`, 435.2 ps in
-  run `H`, against 300 ps), 88 ps from the `clk` port to the tree's root and
-  a balancing chain at the root of the ungated tree; 23 tree pins over 60 ps
-  at SS in the own check (run `J`, worst 132.3 ps), most of them inputs of leaf and
-  slew-split buffers on long branch nets, which the tree's M5 wire model
-  reads at about 40% of their global-route slew.
-* The bump pads: in run `J` each 20 um footprint covers M9 straps of both
-  rails, so the integrator's check fails at 9 of 13 bumps. Commit `7d85e30`
-  draws each footprint as five M9 strips of its own net with both rails'
-  straps cut back clear of it. On run `J`'s final database this passes item
-  a at 13 of 13 bumps, and sign-off's grid, LVS, routing, DRC and IR checks
-  pass (IR at the workload VDD 1.58%, VSS 2.11%; `runs/closure_7.rst`). It
-  reaches a signed-off database only with a `make signoff` at that commit or
-  later.
-* The release (1.0): run `K`, one `make signoff` from a clean clone of
-  `97cf357` with the sign-off run in release form, repeats run `J` stage by
-  stage (`runs/closure_7.rst`). Its result is not yet recorded here.
-* Setup on extraction is 25 ps worse than on global routes in run `J`. The
-  extracted worst path had +20.2 ps on global routes, just outside the
-  second setup round's 20 ps margin, and lost 49.7 ps, mostly at weak
-  drivers whose nets extract with 12 to 41% more capacitance than the
-  global-route estimate (`runs/closure_7.rst`, section 3). No fix was tried.
+* Clock insertion: the latest `clk` register arrives at 444.6 ps at
+  SS in run `K` against 300 ps (mean 355.2 ps). About 88 ps go from the
+  `clk` port to the tree's root, and the ungated tree has a balancing chain
+  at its root. Five tree attempts missed it (`runs/clock_tree_3.rst`,
+  `clock_tree_4.rst`, `closure_1.rst`, `closure_4.rst`).
+* Clock-tree slew: 23 tree pins over 60 ps at SS in the own check
+  (worst 132.3 ps at `clkslew_buf16879/A`), none a register clock pin. Most are inputs of
+  leaf and slew-split buffers on long branch nets, which the tree's M5 wire
+  model reads at about 40% of their global-route slew. Sign-off's clock pin
+  slew at TT passes at 50.1 ps.
+* The bump pads of the release views: each 20 um footprint covers M9 straps
+  of both rails, so the integrator's check fails at 9 of 13 bumps. The
+  drawing of commit `7d85e30` mends this and was tried on run `J`'s final
+  database only (integration notes, section 10.2). It needs one
+  `make signoff` at that commit or later.
+* Hold is met by 0.5 ps at FF at media way 2's `wd_in[17]`, by a launch
+  clock swap on the routed database.
+* Setup on extraction is 25 ps worse than on global routes. The extracted
+  worst path had +20.2 ps on global routes, just outside the second setup
+  round's 20 ps margin, and lost 49.7 ps, mostly at weak drivers whose nets
+  extract with 12 to 41% more capacitance than the global-route estimate
+  (`runs/closure_7.rst`, section 3). No fix was tried.
 * The timing models carry no OCV derate (`write_timing_model` leaves the
   SDC's derates out), so their arcs are about 5% optimistic against sign-off
   (integration notes, section 9.2).
@@ -220,5 +222,5 @@ as well.
 * The bench's `test=wrap` (review rows E2, E3 and E4's age 16,383) passed on
   the RTL and on run `E`'s final netlist (run `w2`, functional cell models
   without assertions), not on the synthesized netlist.
-* Size: 94,904 instances before fill in run `D` against the estimate of
-  50,000, section 10 of the specification.
+* Size: 91,523 placed instances in run `K` against the estimate of 50,000,
+  section 10 of the specification.

@@ -8,6 +8,7 @@
 #   VFV_VARIANT    ORFS flow variant, one results folder each (default base)
 #   VFV_VERILOG    netlist or sources in place of rtl/filelist.f (default empty)
 #   NUM_CORES      threads for each tool (default 4)
+#   ROUTE_CORES    threads for detailed routing alone (default NUM_CORES)
 #   VFV_ORFS_ARGS  further ORFS variables, as NAME=value words
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -16,6 +17,7 @@ VFV_WORK      ?= $(VFV_REPO)/build/flow
 VFV_VARIANT   ?= base
 VFV_VERILOG   ?=
 NUM_CORES     ?= 4
+ROUTE_CORES   ?= $(NUM_CORES)
 VFV_ORFS_ARGS ?=
 
 # The platform sets its own list, so the flow's list goes on the command
@@ -64,8 +66,14 @@ route:
 
 # The routed database takes the threshold ECO (flow/eco_vt.tcl) in its
 # 6_1_fill.odb, before the final report, extraction and GDS.
+#
+# Detailed routing is the one stage that uses every thread it gets (7.6 of 8
+# in run K, 4 h 22 min), so it may take its own count, ROUTE_CORES; the
+# stages before it keep NUM_CORES and so repeat a run made at that count.
+# The later assignment on the command line of the flow's make wins.
 final:
-	$(VFV_ORFS) $(VFV_RESULTS)/5_route.odb $(VFV_RESULTS)/5_route.sdc
+	$(VFV_ORFS) $(VFV_RESULTS)/5_1_grt.odb
+	$(VFV_ORFS) NUM_CORES=$(ROUTE_CORES) $(VFV_RESULTS)/5_route.odb $(VFV_RESULTS)/5_route.sdc
 	$(MAKE) -f $(VFV_REPO)/flow/flow.mk $(VFV_RESULTS)/6_1_fill.odb
 	$(VFV_ORFS) finish
 

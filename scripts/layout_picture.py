@@ -121,6 +121,24 @@ for bterm in block.getBTerms():
 if not pins:
     sys.exit(f"layout_picture: {db_path} has no signal pins")
 
+# A bump's pins are the M9 strips inside its footprint: strips of one net
+# whose centres lie within 15 um of the first strip's make one bump, drawn
+# as one circle over their extent.
+clusters = []
+for net, x1, y1, x2, y2 in sorted(bumps):
+    cx, cy = (x1 + x2) / 2, (y1 + y2) / 2
+    for c in clusters:
+        if c[0] == net and abs(c[1] - cx) <= 15 and abs(c[2] - cy) <= 15:
+            c[3:] = [min(c[3], x1), min(c[4], y1), max(c[5], x2), max(c[6], y2)]
+            break
+    else:
+        clusters.append([net, cx, cy, x1, y1, x2, y2])
+bump_pins = len(bumps)
+bumps = []
+for net, _, _, x1, y1, x2, y2 in clusters:
+    cx, cy, r = (x1 + x2) / 2, (y1 + y2) / 2, max(x2 - x1, y2 - y1) / 2
+    bumps.append((net, cx - r, cy - r, cx + r, cy + r))
+
 # -----------------------------------------------------------------------------
 # Picture layout
 # -----------------------------------------------------------------------------
@@ -281,6 +299,6 @@ print(f"layout_picture: {png_path} written, {WIDTH_PX} x {height_px} px, from {d
 print(f"Layout of vfv, {die_w:g} x {die_h:g} um. Standard-cell area per {bin_um:.2f} um bin is shaded from "
       f"pale (empty) to dark red (full), over {cell_count} cells. The {len(macros)} SRAM macros "
       f"({', '.join(kinds)}) are outlined in blue and labelled by table and size. The MAC's notch is grey. "
-      f"Signal pins are ticks on their edge, {', '.join(sides)}. The {len(bumps)} supply bump pins are "
-      f"drawn as circles (VDD red, VSS blue). The supply straps are left out on purpose, because the M8 "
+      f"Signal pins are ticks on their edge, {', '.join(sides)}. The {len(bumps)} supply bumps "
+      f"({bump_pins} M9 pins) are drawn as circles over their pins (VDD red, VSS blue). The supply straps are left out on purpose, because the M8 "
       f"and M9 straps cover the whole core and would hide the cells. The IR maps show the grid.")

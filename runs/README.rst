@@ -91,6 +91,12 @@ K          97cf357   route                                                0     
 K          97cf357   eco      +5.7        0          +0.5                                    closure_7.rst
 K          97cf357   signoff  +8.9        0          +0.5                            14,299       closure_7.rst
 bumps      7d85e30   final                                                                   closure_7.rst
+Kv         97cf357   views                                                                   closure_8.rst
+L          1440ddb   cts      -59.6                  +4.2                                    closure_8.rst
+L          1440ddb   grt      -4.7        -21        +0.3       0                            closure_8.rst
+L          1440ddb   route                                                0                  closure_8.rst
+L          1440ddb   eco      +5.3        0          +0.6                                    closure_8.rst
+L          1440ddb   signoff  +8.9        0          +0.6                            14,299       closure_8.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -164,6 +170,12 @@ stopped at the end of its tree stage on a script fault. ``bumps`` is run
 ``J``'s final database with the bump footprints of ``7d85e30`` drawn on it,
 then the stock final report and the GDS, judged by sign-off's grid, power,
 IR, DRC, LVS and routing checks alone.
+
+``Kv`` is the IR map, views and integrator's check run in run ``K``'s clone on
+its final database after run ``K`` was stopped. Run ``L`` is one
+``make signoff`` from a clean clone of ``1440ddb`` with the sign-off run in
+release form, detailed routing at 14 threads and every other stage at 8; it
+carries the bump footprints of ``7d85e30`` and is release 1.1.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

@@ -17,21 +17,20 @@ fakeram macros on an L-shaped outline whose northeast corner belongs to the
 port's MAC. Its ports and behaviour are given in VFV slice interface and
 behaviour, and its design in the VFV slice specification.
 
-The views are those of run J and were written by its ``make signoff``. Run J
-was made from run D's tree-stage database with the macro rule of the port
-register step. Every figure below is taken from run J unless another run is
-named.
+The views are those of run L (release 1.1), written by one ``make signoff``
+from a clean checkout of commit ``1440ddb``. Run L repeats runs J and K
+(release 1.0) in every stage from synthesis to detailed routing, and differs
+from them only in the bump footprints of section 2.3, which the grid stage
+draws from commit ``7d85e30`` on. Every figure below is taken from run L
+unless another run is named.
 
-Run J gives SIGNOFF PASS for ``vfv`` in both modes, with 27 sign-off checks
+Run L gives SIGNOFF PASS for ``vfv`` in both modes, with 28 sign-off checks
 passed. Two of the project's own checks fail on it. The clock-arrival check
 finds the latest ``clk`` register at 444.6 ps at SS against the 300 ps of the
 specification. The clock-slew check finds 23 clock-tree pins over 60 ps at
 SS, none of them a register clock pin (two are SRAM clock pins). The
-integrator's check of section 10 fails on the bump pads.
-
-Run J's stages ran one by one in a clone, not as one ``make signoff`` from a
-clean checkout. The release run from a clean checkout is recorded in the
-README, with the open items.
+integrator's check of section 10 passes on its views. The README lists the
+open items.
 
 2. Placement in the chip
 ========================
@@ -76,20 +75,18 @@ chosen from the IR map: rows at y = 25, 75 and 125 um put the last row 35 um
 from the north edge, where the worst drop lay, instead of 45 um, and keep four
 bumps in the arm. A row at 135 um would have left the arm two.
 
-In the views of run J each bump is drawn as the M9 supply straps of its net
-inside its 20 um footprint, two or three strips 2 um wide. These strips are
-the bump's pins in the layout and the abstract, one port a bump. The other
-rail's M9 straps pass between them inside the footprint, so a pad over the
-whole footprint would join the rails, and these views are not fit for a chip
-on that account (section 10.2). The bump map of the views gives each
+In the views of run L each bump's 20 um footprint is drawn as five M9 strips
+of the bump's own net, 2 um wide on a 3.2 um pitch and centred on the bump,
+each joined by V8 cuts to the M8 straps of its net. The grid's M9 straps of
+both rails stop 1.2 um outside the footprint, so that only the bump's net
+lies under the pad. The five strips are the bump's pins in the layout and
+the abstract, one port a bump. The bump map of the views gives each
 footprint for the final outline and is the reference.
 
-From commit ``7d85e30`` on, the flow draws each footprint as five M9 strips
-of the bump's own net, 2 um wide on a 3.2 um pitch and centred on the bump,
-and stops the grid's M9 straps of both rails 1.2 um outside it, so that only
-the bump's net lies under the pad. That drawing was tried on run J's final
-database and is described in section 10.2. It reaches the views with the
-next ``make signoff``.
+The views of runs D to K (release 1.0 among them) drew each bump as the M9
+straps of its net inside the footprint, with the other rail's straps passing
+between them, so that a pad over the footprint would join the rails. Those
+views are not fit for a chip on that account (section 10.2).
 
 =========================  =============================  ======================
 Item                       Value                          Source
@@ -97,11 +94,12 @@ Item                       Value                          Source
 Pitch                      50 um                          flow settings
 Phase                      (25, 25) um, VDD               flow settings
 Bumps used                 7 VDD, 6 VSS                   flow settings
-Pins                       2 um M9 strips in a 20 um      flow settings
+Pins                       five 2 um M9 strips of the     flow settings
+                           bump's net in a 20 um
                            footprint
 =========================  =============================  ======================
 
-Runs D, H and J are built at this phase. Run A was built with the earlier
+Runs D, H, J, K and L are built at this phase. Run A was built with the earlier
 phase of (25, 15) um and 20 um square pads, which broke M9's width rule. The
 integrator's check of section 10 places the block in a top level whose VDD
 bumps lie at (50 I, 50 J) um with I + J even. With the phase of (25, 25) um
@@ -112,7 +110,7 @@ the block origin goes to (25, 25) um there (with run A's, (25, 35) um).
 
 The signal pins lie on three edges of the L, and none on the notch edges.
 Signals use M1 to M7, and M8 and M9 carry supply only. The table below gives
-the edges and layers of run J's abstract.
+the edges and layers of run L's abstract.
 
 =======================================  ==========================  ======  =====
 Ports                                    Edge                        Layers  Pins
@@ -156,7 +154,7 @@ clock unit must keep it small and the chip must time it. In scan shift both
 clock ports carry the same 100 MHz shift clock in phase, so the divider must
 be bypassed in that mode.
 
-The insertion delays of run J are listed below. The ranges are those of the
+The insertion delays of run L are listed below. The ranges are those of the
 Liberty models (``min_clock_tree_path`` and ``max_clock_tree_path``), and the
 means are taken over every register of the clock in the sessions that wrote
 the models.
@@ -167,10 +165,10 @@ Corner   ``clk`` range (ps)  Mean (ps)    ``axil_clk`` range  Mean (ps)
 =======  ==================  ===========  ==================  ===========
 SS       294.9 to 445.1      355.2        330.9 to 356.0      358.2
 TT       235.3 to 365.4      280.2        261.6 to 281.2      281.3
-FF       203.8 to 324.8      241.8        226.7 to 243.4      242.1
+FF       203.8 to 324.9      241.8        226.7 to 243.4      242.1
 =======  ==================  ===========  ==================  ===========
 
-The latest ``clk`` register arrival of run J (444.6 ps at SS, from the
+The latest ``clk`` register arrival of run L (444.6 ps at SS, from the
 project's clock-arrival check) is over the 300 ps of the specification, an
 open item of the clock-tree work. The ``axil_clk`` mean is within 3.0 ps of
 the ``clk`` mean at SS and 0.3 ps at FF, inside the 30 ps to which the trees
@@ -237,14 +235,14 @@ manager's own ready logic.
 
 The hand-off SDC gives each budget as a number at its corner, the budget plus
 the clock arrival at a reference register near the mean. The reference
-arrivals of run J are given below (early for ``-min``, late for ``-max``).
+arrivals of run L are given below (early for ``-min``, late for ``-max``).
 
 =======  =====================  =====================
 Corner   ``clk`` (ps)           ``axil_clk`` (ps)
 =======  =====================  =====================
-SS       328.4, 382.0           332.1, 384.2
-TT       259.0, 301.5           261.4, 301.2
-FF       223.9, 259.7           225.5, 258.7
+SS       327.9, 382.4           332.1, 384.1
+TT       258.8, 301.6           261.4, 301.2
+FF       224.2, 259.4           225.5, 258.7
 =======  =====================  =====================
 
 7. Scan
@@ -263,7 +261,7 @@ Port             Direction  Width  Function
 ``scan_out``     out        16     Chain outputs, same clocks
 ===============  =========  =====  ==============================================
 
-Run J keeps run D's chains. Chains 0 to 14 hold 1,251 or 1,252 flops each and
+Run L keeps run D's chains. Chains 0 to 14 hold 1,251 or 1,252 flops each and
 chain 15 holds 189, which with a 100 MHz shift clock gives 12.5 us a load.
 Every clock gate is open while ``scan_en`` is 1. The chip's test controller
 must:
@@ -293,26 +291,30 @@ Supply current at 0.7 V            163 mA
 =================================  ==========
 
 The grid takes the supply from the M9 bump pads through M8 and M9 straps down
-to the rails. The static IR map of run J, at 1.25 times the peak of the
+to the rails. The static IR map of run L, at 1.25 times the peak of the
 testbench's sustained workload, gave the results below. The SRAM power rests
 on the specification's estimates and the typical-only fakeram views, so every
 figure that includes it is an estimate.
 
 =================================  ====================================
-Item                               Run J
+Item                               Run L
 =================================  ====================================
 Logic and clock at the peak        27.0 mW
 SRAM at the peak                   31.2 mW (estimate)
 Peak                               58.2 mW (estimate)
 Solved at 1.25 times the peak      72.8 mW, 104.0 mA (estimate)
-VDD drop                           8.29 mV, 1.18% (estimate)
-VSS drop                           11.60 mV, 1.66% (estimate)
+VDD drop                           11.60 mV, 1.66% (estimate)
+VSS drop                           14.89 mV, 2.13% (estimate)
 Limit                              3% a rail, 21 mV
 =================================  ====================================
 
-M9 and M8 take 4.58 mV of the VDD drop and 7.35 mV of the VSS drop in run J,
-against the 13 mV of the specification's split. Sign-off's IR check of run J
-gave 1.23% (VDD) and 1.68% (VSS) at the workload (65.1 mW at TT) against 2.4%.
+M9 and M8 take 7.89 mV of the VDD drop and 10.64 mV of the VSS drop in run
+L, against the 13 mV of the specification's split. Sign-off's IR check of run
+L gave 1.58% (VDD) and 2.11% (VSS) at the workload (65.1 mW at TT) against
+2.4%. The bump footprints of section 2.3 cut the M9 straps through each
+footprint, so each bump's current reaches the grid through the M8 straps
+under it; with the earlier drawing (run K) the figures were 1.18% and 1.66%
+in the map and 1.23% and 1.68% at sign-off.
 Run A's figures (4.93% and 5.29%) came from the earlier grid and a map that
 counted the cells' Liberty power twice. The chip's share of the IR drop adds
 to the block's, so the chip must budget its own drop beside the 3% of the
@@ -363,12 +365,10 @@ records for ``6_final.odb`` the SHA-256 of the database that the views came
 from. ``make views-case`` runs the target on a variant that has
 no final database and expects it to fail.
 
-Run J's views were written by ``make signoff`` on run J's final database.
+Run L's views were written by its ``make signoff`` on its final database.
 They are 24 files with the manifest, which names the run as ``make signoff``
-at commit ``031395e`` and its verdict as SIGNOFF PASS. The manifest marks
-the commit as having local changes, which are the clone's list of open
-sign-off items and its recorded figures. For run D, ``make views`` wrote the
-views in about 3 minutes (3 jobs, one thread each).
+at commit ``1440ddb``, the commit as clean, and the verdict as SIGNOFF PASS.
+The IR map, the views and the integrator's check took 9 minutes together.
 
 9.2 Timing models
 -----------------
@@ -439,7 +439,7 @@ as references to empty cells (``fakeram_256x64``, ``fakeram7_256x32``), and
 the chip must merge their layout. Both netlists are written from the final
 database. ``vfv.v`` leaves out the taps, fillers and decaps, which have no
 function. ``vfv_lvs.v`` keeps them, with the supply pins of every cell, for
-LVS. In run J the GDS and ``vfv_lvs.v`` hold 199,422 instances of 151 cells,
+LVS. In run L the GDS and ``vfv_lvs.v`` hold 199,422 instances of 151 cells,
 and ``vfv.v`` holds 91,535.
 
 9.6 Bump map and IR map
@@ -497,18 +497,18 @@ d     Cells of the GDS against the netlists. The GDS has the one top cell
       layout must be a macro of the configuration.
 ====  ===========================================================================
 
-10.2 Results on run J
+10.2 Results on run L
 ---------------------
 
-The check ran on run J's views in run J's ``make signoff``. Items b, c and d
-pass, and item a fails. The worst port slacks of item b are given below.
+The check ran on run L's views in run L's ``make signoff``, and every item
+passed at SS, TT and FF. The worst port slacks of item b are given below.
 
 =======  ==================================  ==================================
 Corner   Worst setup (ps)                    Worst hold (ps)
 =======  ==================================  ==================================
-SS       +22.2 (``m_axis_tready``)           +72.8 (``s_axil_wvalid``)
-TT       +105.8 (``m_axis_tready``)          +45.4 (``s_axil_wvalid``)
-FF       +147.7 (``m_axis_tready``)          +28.3 (``s_axil_wvalid``)
+SS       +21.7 (``m_axis_tready``)           +72.8 (``s_axil_wvalid``)
+TT       +105.7 (``m_axis_tready``)          +45.4 (``s_axil_wvalid``)
+FF       +147.9 (``m_axis_tready``)          +28.3 (``s_axil_wvalid``)
 =======  ==================================  ==================================
 
 Item b was corrected before run J to time the model with propagated clocks
@@ -516,57 +516,30 @@ and to read each port at its worst capturing clock. In its earlier form, with
 ideal clocks, it read ``rst_n`` 3.1 ps short of its hold budget at FF on run
 H's views, because it took the ``clk`` tree off an arc to ``axil_clk``.
 Sign-off itself gave ``rst_n`` +15.5 ps of hold to ``clk`` and +42.1 ps to
-``axil_clk`` at FF on run H. These two figures were not read on run J.
+``axil_clk`` at FF on run H. These two figures were not read on run L.
 
 Item c matched the 4,798 object queries of each of the six SDC files. Item d
-found the instance counts of section 9.5 in the GDS and ``vfv.v``.
+found the instance counts of section 9.5 in the GDS and ``vfv.v``. Item a
+placed the block at (25, 25) um and found all 13 bumps on the top's array,
+each on a bump of its net and on its own M9 strips.
 
-Item a fails at 9 of the 13 bumps on run J's views, as on runs D and H, while
-the pins by edge and layer match. The cause is that the bump pads are not
-drawn as M9 strips of their own net alone. The grid's M9 straps of both rails
-interleave at 3.2 um across the core, and each bump's pin is the set of strips
-of its own rail inside its 20 um footprint, so the footprint also covers
-straps of the other rail. At 4 bumps the centre lands on a strap of the other
-rail, and at 5 between strips. A 20 um bump pad there would join VDD and VSS.
-Until this is mended the abstract is not fit for a chip.
-
+Item a failed at 9 of the 13 bumps on the views of runs D, H, J and K
+(release 1.0), whose footprints covered M9 straps of both rails at a 3.2 um
+interleave: at 4 bumps the centre landed on a strap of the other rail, and
+at 5 between strips, so a 20 um pad there would have joined VDD and VSS.
 Pads on the kit's Pad layer were tried on run D's final database (variant
-``pads``): one 20 um pad a bump, joined by 40 nm V9 cuts to the M9 straps of
-its own rail only, drawn in the final stage. Item a then passed at all 13
-bumps, and sign-off's DRC, grid and LVS checks passed, but sign-off's routing
-check failed because both supply nets then reach above M9, the top supply
-layer of the specification. The pads were therefore not taken.
-
-The mend that keeps M9 as the top supply layer is in the grid drawing from
-commit ``7d85e30``. It was tried on run J's final database (variant
-``bumps``), by the same drawing step run on the routed database, then the
-stock final report, GDS merge and abstract. The results are given below.
-
-=================================  ======================  ======================
-Check                              Run J                   Run J with the new
-                                                           footprints
-=================================  ======================  ======================
-Integrator's item a                fails at 9 of 13 bumps  passes at 13 of 13
-Sign-off grid, LVS, routing        pass                    pass
-Sign-off DRC (two samples)         pass                    pass
-Sign-off IR at the workload        VDD 1.23%, VSS 1.68%    VDD 1.58%, VSS 2.11%
-IR map at 1.25 times the peak      VDD 1.18%, VSS 1.66%    VDD 1.66%, VSS 2.13%
-(estimate)
-=================================  ======================  ======================
-
-The drop rises because the straps through each footprint are cut, so the
-bump's current reaches the grid through the M8 straps under it. Both figures
-stay under the limits of 2.4% and 3%. The views and the release of this
-hand-off still carry run J's drawing.
-
-The check took about 2 minutes on run D's views.
+``pads``) and passed item a, but sign-off's routing check failed because
+both supply nets then reached above M9, the top supply layer of the
+specification, so they were not taken. The drawing of section 2.3, in the
+grid stage from commit ``7d85e30``, was first tried on run J's final
+database (variant ``bumps``) and is built by run L's flow from synthesis on.
 
 10.3 Bad inputs
 ---------------
 
 ``make integrator-check-case`` makes each bad input below from a copy of the
 good views, with a script in ``tests/cases``, and expects the check to fail on
-it with the fault named. Each of them failed as expected on run D's views.
+it with the fault named. Each of them failed as expected on run L's views.
 ``make views-bump-case`` gives one bump of the flow's map the other rail and
 expects the views to stop on it.
 
@@ -575,17 +548,17 @@ Bad input                               Item  Fault reported
 ======================================  ====  =================================================
 LEF pin ``irq`` renamed ``irq_alarm``   a     LEF pin ``irq_alarm`` is not in ``vfv_ss.lib``
 Bump ``VSS_1_0`` moved 10 um east       a     Bump off the top's bump array
-``irq`` clock-to-output 1 ns longer     b     ``irq`` misses its budget by 320.9 ps (SS, setup)
+``irq`` clock-to-output 1 ns longer     b     ``irq`` misses its budget by 326.0 ps (SS, setup)
 at SS
 SDC naming port ``m_axis_tspare``       c     The query matches nothing in ``vfv.v``
-One ``BUFx16f_ASAP7_75t_SL`` left out   d     2,477 instances in the GDS, 2,478 in
+One ``BUFx16f_ASAP7_75t_SL`` left out   d     2,475 instances in the GDS, 2,476 in
 of the GDS                                    ``vfv_lvs.v``
 ======================================  ====  =================================================
 
 11. Not checked
 ===============
 
-The following were not checked for the hand-off of run J.
+The following were not checked for the hand-off of run L.
 
 * Shift timing at the chip level. The models hold the functional mode only.
 * The chip's own placement rules for the notch, which the abstract cannot
@@ -595,5 +568,4 @@ The following were not checked for the hand-off of run J.
 * Slow and fast extraction corners. The platform's extraction rules hold one.
 * The SRAM timing and power at SS and FF, which rest on typical-only views.
 * Placement of the slice in any orientation but R0.
-* A ``make signoff`` from a clean checkout. Run J's stages ran one by one in
-  a clone, from run D's tree-stage database.
+* DRC of the whole die. Sign-off's DRC reads 84 of the die's 416 windows.

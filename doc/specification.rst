@@ -692,11 +692,12 @@ of the other rail lies under the pad. The strips are the bump's block pins in
 the layout and in the abstract. Sign-off feeds every strip at points 4 um
 apart along its length.
 
-Runs ``A`` to ``J`` and release 1.0 were built with an earlier drawing, in
-which the pins were the grid's own straps of the bump's net inside the
-footprint and the other rail's straps passed between them, so that a pad
-would have joined the rails. The present drawing was tried on run ``J``'s
-final database (run records, Closure, seventh round). It raised the
+Runs ``A`` to ``K`` (release 1.0 among them) were built with an earlier
+drawing, in which the pins were the grid's own straps of the bump's net
+inside the footprint and the other rail's straps passed between them, so
+that a pad would have joined the rails. The present drawing was tried on run
+``J``'s final database (run records, Closure, seventh round) and is built by
+run ``L`` (release 1.1, run records, Closure, eighth round). It raised the
 static drop at the workload from 1.23% to 1.58% on VDD and from 1.68% to
 2.11% on VSS, because the straps through each footprint are cut and its
 current reaches the grid through M8.
@@ -1005,16 +1006,15 @@ the scan chains and the repair stages have changed since. Run ``D``, the
 second whole pass, passes every sign-off check but two, and the items below
 are those still open, with their figures in the run records (run ``E`` is
 run ``D`` with the repairs at global route, runs ``G`` and ``H`` add the port
-register step and the threshold ECO, and run ``J`` the step's macro rule).
+register step and the threshold ECO, and run ``J`` the step's macro rule;
+runs ``K`` and ``L`` are the releases, each one ``make signoff`` from a clean
+checkout).
 
-* Run ``J``, run ``H`` with the port register step's macro rule of section
-  9.3 and the launch clock swaps of section 9.4, passes sign-off (setup
-  +8.9 ps at SS, hold +0.5 ps at FF, clock pin slew 50.1 ps at TT, port
-  registers within 31.0 ps). It was made stage by stage from run ``D``'s
-  tree, not by one ``make signoff`` from a clean checkout.
+* Run ``L`` (release 1.1), with the port register step's macro rule of
+  section 9.3, the launch clock swaps of section 9.4 and the bump drawing of
+  section 8.1, passes sign-off (setup +8.9 ps at SS, hold +0.6 ps at FF,
+  clock pin slew 50.1 ps at TT, port registers within 31.0 ps), and its
+  views pass the integrator's check.
 * The ``clk`` tree reaches 425 to 445 ps at its latest register at SS
   against 300 ps, and 23 tree pins exceed 60 ps of slew at SS (runs ``H``
-  and ``J``).
-* The bump drawing of section 8.1 was tried on run ``J``'s final database
-  only and has not yet been built by ``make signoff``. Release 1.0 carries
-  the earlier drawing, whose footprints cover M9 straps of both rails.
+  to ``L``).

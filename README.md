@@ -12,95 +12,96 @@ seed and the counters.
 
 ![Routed layout of the L-shaped outline](runs/routed.png)
 
-The picture shows the routed design of run `J`, which run `K` repeats (from its final database, by
-`scripts/layout_picture.py`): standard-cell density per 2.16 um bin, the
-twelve macros, the MAC's notch, pins by edge and the 13 supply bumps at the
-phase (25, 25) um. The supply straps are left out on purpose; the IR maps
+The picture shows the routed design of run `L` (release 1.1, from its final
+database, by `scripts/layout_picture.py`): standard-cell density per 2.16 um
+bin, the twelve macros, the MAC's notch, pins by edge and the 13 supply bumps
+at the phase (25, 25) um, each over its five M9 pin strips. The supply straps are left out on purpose; the IR maps
 show the grid.
 
 ## Status
 
-Release 1.0 is run `K`: one `make signoff` from a clean checkout of commit
-`97cf357`, at 8 threads, with the sign-off run in release form
-(`make NUM_CORES=8 SIGNOFF_ARGS=--release signoff`). For level `vfv` in both
-modes it gave
+Release 1.1 is run `L`: one `make signoff` from a clean checkout of commit
+`1440ddb`, with detailed routing at 14 threads, every other stage at 8, and
+the sign-off run in release form
+(`make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff`, 4 h
+11 min). For level `vfv` in both modes it gave
 
     SIGNOFF PASS vfv: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
     levels, faults
 
 The block is **not signed off** in full, because two of the project's own
-checks fail on run `K`, and the release goes on from this database as the
+checks fail on run `L`, and the release goes on from this database as the
 best routed one. The clock-arrival check finds the latest `clk` register at
 444.6 ps at SS against the 300 ps of the specification, and the
 clock-slew check finds 23 tree pins over 60 ps at SS, none of them a
 register clock pin. Both targets have been missed by more than three
 different tree attempts (runs `ct1`, `ct3`, `ctc`, `ctd` and `F`), and stay
-in `signoff/pending` with their figures and causes. The integrator's check
-of run `J`'s views fails on the bump pads (item a at 9 of 13 bumps), and run
-`K`'s views were not finished.
+in `signoff/pending` with their figures and causes. Every other own check
+passes on run `L`: check-final, scan-sim, xprop-sim, slvt-share, the IR map,
+the views with their manifest, and the integrator's check of the views at
+SS, TT and FF, whose bad inputs each fail as they must.
 
-Run `K` repeats run `J` exactly. Its tree-stage moves, global route and the
-violation count of every detailed-routing pass are run `J`'s, and sign-off
-gives the same figures (record `runs/closure_7.rst`). Run `J` had been made
-stage by stage in a clone from run `D`'s tree, which the clean run now
-confirms. The first clean run, at `59b99ba`, stopped at the end of the tree
-stage on a script fault, which commit `97cf357` mended.
+Run `L` repeats run `K` (release 1.0, commit `97cf357`) in every stage from
+synthesis to detailed routing, pass by pass. It differs only in the bump
+footprints of commit `7d85e30`: each is drawn as five M9 strips of the
+bump's own net, with both rails' straps cut back clear of it, so that the
+integrator's check now passes at all 13 bumps (run `K`'s views fail it at 9).
+The cut straps raise the static drop at the workload from 1.23% to 1.58% on
+VDD and from 1.68% to 2.11% on VSS, inside the 2.4% limit. Record:
+`runs/closure_8.rst`.
 
-Since the release, commit `7d85e30` draws each bump footprint as five M9
-strips of its own net and cuts both rails' straps back clear of it. On run
-`J`'s final database this passes item a at all 13 bumps, with sign-off's
-grid, LVS, routing, DRC and IR checks passing (IR at the workload VDD 1.58%,
-VSS 2.11%). It reaches a signed-off database only with the next
-`make signoff`, so the figures below do not include it.
+The targets of the specification against run `A` (the first pass), run `K`
+(release 1.0) and run `L` (release 1.1) are given in the table below. Run
+`A`'s figures come from commits `44f370e` to `51f2a11`, run `K`'s from
+`97cf357`, and run `L`'s from `1440ddb`.
 
-The targets of the specification against run `A` (the first pass), run `J`
-and run `K` (release 1.0) are given in the table below. Run `A`'s figures
-come from commits `44f370e` to `51f2a11`, run `J`'s from `f67b45e` (tree
-step to detailed routing) and `bad9d10` (final stage, `make signoff`), and
-run `K`'s from `97cf357`.
-
-| Target | Limit | Run `A` (sign-off) | Run `J` (sign-off) | Run `K` (release 1.0, sign-off) | State |
+| Target | Limit | Run `A` (sign-off) | Run `K` (release 1.0, sign-off) | Run `L` (release 1.1, sign-off) | State |
 |---|---|---|---|---|---|
 | Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | 100% | 100% | met |
 | RTP verdict, not behind a SIP verdict | 10 cycles | 9 | 9 | 9 | met |
 | SIP verdict after the last beat | 14 cycles | 14 | 14 | 14 | met |
 | Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | met |
-| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | +8.9 ps (func, SS, to `scan_out[8]`); -29.5 ps before the threshold ECO | +8.9 ps (func, SS, to `scan_out[8]`); -29.5 ps before the threshold ECO | met |
-| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | +0.5 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | +0.5 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | met |
+| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | +8.9 ps (func, SS, to `scan_out[8]`); -29.5 ps before the threshold ECO | +8.9 ps (func, SS, to `scan_out[8]`); -29.4 ps before the threshold ECO | met |
+| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | +0.5 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | +0.6 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | met |
 | Slew | Liberty's 320 ps | 129 pins over | 0 over (302.2 ps at SS) | 0 over (302.2 ps at SS) | met |
 | Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 50.1 ps, 0 of 18,967 over | 50.1 ps, 0 of 18,967 over | met |
 | Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | **missed** |
 | Port buffers | every port | 6 scan inputs without | every port buffered | every port buffered | met |
-| Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | VDD 1.23%, VSS 1.68% | met |
-| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.18%, VSS 1.66% (estimate, SRAM figures of the specification) | not finished (stopped at the landing) | met |
+| Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | VDD 1.58%, VSS 2.11% (bump footprints of `7d85e30`) | met |
+| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.18%, VSS 1.66% (estimate, SRAM figures of the specification; run `Kv`) | VDD 1.66%, VSS 2.13% (estimate, SRAM figures of the specification) | met |
 | Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.1 mW | 65.1 mW | met |
 | DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | pass | met |
 | clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 444.6 ps, mean 355.2 | latest 444.6 ps, mean 355.2 | **missed** |
 | axil_clk against clk | within 30 ps | -31.5 ps at FF | +3.0 ps at SS, +0.3 ps at FF | +3.0 ps at SS, +0.3 ps at FF | met |
 | Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 31.0 ps at SS, 0 of 846 over | 31.0 ps at SS, 0 of 846 over | met |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass | pass | met |
-| Routing, LVS, placement, grid, macros | pass | pass | pass (the same) | pass (the same) | met |
+| Routing, LVS, placement, grid, macros | pass | pass | pass (the same) | pass (the same; 65 bump pins) | met |
 | Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains intact, shift passes | 16 chains intact, shift passes | met |
 | SLVT share of cells | at most 28% | 8.77% of logic | 9.37% of cells | 9.37% of cells | met |
 | Utilization of the L | at most 70% placed | 65.3% routed | 63.9% | 63.9% | met |
 | Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
 | Placed instances | about 50,000 | 85,229 | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | over the estimate |
-| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest (SIGNOFF PASS); integrator's check fails the bump item at 9 of 13 bumps, port timing passes at SS, TT and FF, SDC and netlist items pass | not finished (stopped at the landing) | **missed** |
+| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest (SIGNOFF PASS, run `Kv`); integrator's check fails the bump item at 9 of 13 bumps, items b to d pass | 24 files with manifest (SIGNOFF PASS); integrator's check passes every item at SS, TT and FF (13 of 13 bumps), and fails on each of its five bad inputs | met |
 
-## Release 1.0
+## Releases
 
-The release was made from a clean clone of the repository with an empty
-`build/` folder. Its record is `runs/closure_7.rst`, section 1.
+Each release was made from a clean clone of the repository with an empty
+`build/` folder. Release 1.1 is the hand-off; release 1.0 is kept for its
+record.
 
-| Item | Value |
-|---|---|
-| Commit | `97cf357` |
-| Run | `K`: `make NUM_CORES=8 SIGNOFF_ARGS=--release signoff`, tree stage 35 min, global route 41 min, detailed routing 4 h 22 min (no violation after 8 passes, 37.6 GB), final stage 12 min, then the sign-off run with the own checks |
-| Sign-off | `SIGNOFF PASS vfv: 28 passed` |
-| Own checks passing | check-final, scan-sim (16 chains), xprop-sim, slvt-share (9.37%) |
-| Own checks failing | clock-arrival (444.6 ps at SS), clock-slew (23 tree pins over 60 ps at SS) |
-| Not finished | ir-map, the views with their manifest and the integrator's check, which run after the sign-off run and were stopped by the landing of this record; run `J`'s, from the same database, are given in the table |
-| Lock | not compared in the run, since the clone had no locked limits beside it; `signoff lock` in the repository gives `LOCK PASS` |
+| Item | Release 1.1 | Release 1.0 |
+|---|---|---|
+| Commit | `1440ddb` | `97cf357` |
+| Run | `L`: `make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff`, 4 h 11 min: synthesis to placement 23 min, tree stage 33 min, global route 33 min, detailed routing 2 h 2 min at 14 threads (no violation after 8 passes, 40.2 GB), final stage 9 min, sign-off run with the own checks 20 min, IR map, views and integrator's check 9 min | `K`: `make NUM_CORES=8 SIGNOFF_ARGS=--release signoff`, tree stage 34 min, global route 41 min, detailed routing 4 h 22 min (37.6 GB), final stage 12 min, then the sign-off run with the own checks |
+| Record | `runs/closure_8.rst` | `runs/closure_7.rst`, section 1; views in `runs/closure_8.rst`, section 1 |
+| Sign-off | `SIGNOFF PASS vfv: 28 passed` | `SIGNOFF PASS vfv: 28 passed` |
+| Own checks passing | check-final, scan-sim (16 chains), xprop-sim, slvt-share (9.37%), ir-map (VDD 1.66%, VSS 2.13%, estimate), views (24 files with manifest), integrator-check (items a to d at SS, TT and FF) | check-final, scan-sim, xprop-sim, slvt-share; ir-map and views in run `Kv` |
+| Own checks failing | clock-arrival (444.6 ps at SS), clock-slew (23 tree pins over 60 ps at SS) | the same, and integrator-check (item a at 9 of 13 bumps, run `Kv`) |
+| Bad inputs of the integrator's check | each of the five fails with its fault named, and views-bump-case stops the views (run on run `L`'s views) | not run on its views |
+| Lock | not compared in the run, since the clone had no locked limits beside it; `signoff lock` in the repository gives `LOCK PASS` | the same |
+
+Every figure of the table above was compared with run `L`'s sign-off report,
+own-check logs and manifest.
 
 ## RTL freeze
 
@@ -174,7 +175,7 @@ empty HOME. Other targets are listed below.
 | `make bench` | Bench runs on the RTL under `signoff` |
 | `make model` | Both Murphi models (about 3 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, results under `build/flow`; `final` makes the threshold ECO on the routed database first |
-| `make signoff` | Every stage from the committed files to the final database (variant `base`), the whole sign-off run, then the own checks and the views (about 7 hours at `NUM_CORES=8`, most of it in detailed routing; `ROUTE_CORES=14` gives detailed routing alone 14 threads while the stages before it keep `NUM_CORES`); `SIGNOFF_ARGS=--release` gives the release run |
+| `make signoff` | Every stage from the committed files to the final database (variant `base`), the whole sign-off run, then the own checks and the views (about 7 hours at `NUM_CORES=8`, most of it in detailed routing; `ROUTE_CORES=14` gives detailed routing alone 14 threads while the stages before it keep `NUM_CORES`, 4 h 11 min in run `L`); `SIGNOFF_ARGS=--release` gives the release run |
 | `make eco` | Slew, setup and hold repair on a copy of the routed database with extracted parasitics, routed again, as variant `eco`; its detailed routing takes every net again and has not finished (open item) |
 | `make check-final`, `scan-sim`, `xprop-sim`, `slvt-share`, `clock-arrival`, `clock-slew`, `ir-map` | Own checks on the final database or netlist |
 | `make idle-wrap` | The bench's `test=wrap` across the 14-bit activity wrap, 2^20 core cycles (about 2 minutes at one thread, also in `make ci`) |
@@ -190,7 +191,7 @@ as well.
 ## Open items
 
 * Clock insertion: the latest `clk` register arrives at 444.6 ps at
-  SS in run `K` against 300 ps (mean 355.2 ps). About 88 ps go from the
+  SS in runs `K` and `L` against 300 ps (mean 355.2 ps). About 88 ps go from the
   `clk` port to the tree's root, and the ungated tree has a balancing chain
   at its root. Five tree attempts missed it (`runs/clock_tree_3.rst`,
   `clock_tree_4.rst`, `closure_1.rst`, `closure_4.rst`).
@@ -199,13 +200,10 @@ as well.
   leaf and slew-split buffers on long branch nets, which the tree's M5 wire
   model reads at about 40% of their global-route slew. Sign-off's clock pin
   slew at TT passes at 50.1 ps.
-* The bump pads of the release views: each 20 um footprint covers M9 straps
-  of both rails, so the integrator's check fails at 9 of 13 bumps. The
-  drawing of commit `7d85e30` mends this and was tried on run `J`'s final
-  database only (integration notes, section 10.2). It needs one
-  `make signoff` at that commit or later.
-* Hold is met by 0.5 ps at FF at media way 2's `wd_in[17]`, by a launch
-  clock swap on the routed database.
+* Hold is met by 0.6 ps at FF at media way 2's `wd_in[17]` in run `L`
+  (0.5 ps in run `K`), by a launch clock swap on the routed database.
+* Detailed routing peaks at 40.2 GB at 14 threads (37.6 GB at 8) on a
+  machine of 48 GB, so nothing else heavy may run beside it.
 * Setup on extraction is 25 ps worse than on global routes. The extracted
   worst path had +20.2 ps on global routes, just outside the second setup
   round's 20 ps margin, and lost 49.7 ps, mostly at weak drivers whose nets
@@ -222,5 +220,5 @@ as well.
 * The bench's `test=wrap` (review rows E2, E3 and E4's age 16,383) passed on
   the RTL and on run `E`'s final netlist (run `w2`, functional cell models
   without assertions), not on the synthesized netlist.
-* Size: 91,523 placed instances in run `K` against the estimate of 50,000,
+* Size: 91,523 placed instances in runs `K` and `L` against the estimate of 50,000,
   section 10 of the specification.

@@ -568,4 +568,5 @@ The following were not checked for the hand-off of run L.
 * Slow and fast extraction corners. The platform's extraction rules hold one.
 * The SRAM timing and power at SS and FF, which rest on typical-only views.
 * Placement of the slice in any orientation but R0.
-* DRC of the whole die. Sign-off's DRC reads 84 of the die's 416 windows.
+* DRC of the whole die. Sign-off's DRC reads 84 of the die's 416 windows;
+  four samples (the default seed, 7, 3 and 11) passed on run L.

@@ -239,6 +239,12 @@ caption).
 * Hold at FF stays within 0.6 ps of its limit, and the setup step from
   global route to extraction (Closure, seventh round, section 3) was not
   worked on.
-* DRC ran on sign-off's sample of 84 windows with its default seed only.
+* DRC reads a sample of 84 of the die's 416 windows. Three more samples
+  were run on run ``L``'s final database after the release run
+  (``signoff run --only drc --seed 7``, ``3`` and ``11``, each with its own
+  ``--out``), and each passed with no marker outside the 15 rules that stock
+  blocks break too. The whole die was not checked, and which bump
+  footprints the four samples hold was not established exactly, since the
+  window boxes are not written out.
 * The determinism of detailed routing across thread counts was seen on this
   design at 8 and 14 threads only.

@@ -70,7 +70,7 @@ The targets of the specification against run `A` (the first pass), run `K`
 | Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | VDD 1.58%, VSS 2.11% (bump footprints of `7d85e30`) | met |
 | Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.18%, VSS 1.66% (estimate, SRAM figures of the specification; run `Kv`) | VDD 1.66%, VSS 2.13% (estimate, SRAM figures of the specification) | met |
 | Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.1 mW | 65.1 mW | met |
-| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | pass | met |
+| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | pass (84 of 416 windows; three more samples, seeds 7, 3 and 11, pass too) | met |
 | clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 444.6 ps, mean 355.2 | latest 444.6 ps, mean 355.2 | **missed** |
 | axil_clk against clk | within 30 ps | -31.5 ps at FF | +3.0 ps at SS, +0.3 ps at FF | +3.0 ps at SS, +0.3 ps at FF | met |
 | Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 31.0 ps at SS, 0 of 846 over | 31.0 ps at SS, 0 of 846 over | met |

@@ -166,9 +166,9 @@ It runs `signoff run signoff/vfv.toml --only lock,design,bench,coverage,mutants`
 detailed placement, then the floorplan and scan check
 (`scripts/check_floorplan.tcl`, which must fail on two bad inputs: a pin on the
 notch and a cut scan link) beside `signoff run --early` on the placed
-database. It took 19.2 minutes (4 threads for the flow, 4 for the checks
-beside it) in the CI run of commit `59b99ba`, from a clean clone with an
-empty HOME. Other targets are listed below.
+database. It took 13.2 minutes (4 threads for the flow, 4 for the checks
+beside it) in the CI run of commit `6c0bf87`, from a clean clone with an
+empty HOME, and 18 minutes at `1440ddb` beside the tree stage of run `L`. Other targets are listed below.
 
 | Target | Action |
 |---|---|

@@ -15,8 +15,8 @@ seed and the counters.
 The picture shows the routed design of run `L` (release 1.1, from its final
 database, by `scripts/layout_picture.py`): standard-cell density per 2.16 um
 bin, the twelve macros, the MAC's notch, pins by edge and the 13 supply bumps
-at the phase (25, 25) um, each over its five M9 pin strips. The supply straps are left out on purpose; the IR maps
-show the grid.
+at the phase (25, 25) um, each over its five M9 pin strips. The supply
+straps are left out on purpose; the IR maps show the grid.
 
 ## Status
 
@@ -100,8 +100,10 @@ record.
 | Bad inputs of the integrator's check | each of the five fails with its fault named, and views-bump-case stops the views (run on run `L`'s views) | not run on its views |
 | Lock | not compared in the run, since the clone had no locked limits beside it; `signoff lock` in the repository gives `LOCK PASS` | the same |
 
-Every figure of the table above was compared with run `L`'s sign-off report,
-own-check logs and manifest.
+Every run `L` figure of this README was compared with run `L`'s sign-off
+report, own-check logs and manifest. The bad inputs of the integrator's
+check ran on run `L`'s views after its `make signoff`
+(`make integrator-check-case views-bump-case`).
 
 ## RTL freeze
 

@@ -39,7 +39,7 @@ VFV_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan grid-drop place cts route final eco ci-place ci-placed ci-floorplan check-floorplan check-floorplan-case
+.PHONY: synth floorplan grid-drop place cts route final ci-place ci-placed ci-floorplan check-floorplan check-floorplan-case
 
 synth:
 	$(VFV_ORFS) synth
@@ -81,29 +81,6 @@ $(VFV_RESULTS)/6_1_fill.odb: $(VFV_RESULTS)/5_route.odb $(VFV_REPO)/flow/eco_vt.
 	$(VFV_ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(VFV_ORFS) run RUN_SCRIPT=$(VFV_REPO)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(VFV_ORFS) run RUN_SCRIPT=$(VFV_REPO)/flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply
-
-# -----------------------------------------------------------------------------
-# Hold repair on the routed database
-# -----------------------------------------------------------------------------
-
-# A copy of the routed results as variant VFV_ECO_VARIANT, repaired by
-# flow/eco.tcl into its 6_1_fill.odb, then the stock final report and GDS.
-VFV_ECO_VARIANT ?= eco
-VFV_ECO_RESULTS  = $(VFV_WORK)/results/asap7/vfv/$(VFV_ECO_VARIANT)
-VFV_ORFS_ECO     = $(subst FLOW_VARIANT=$(VFV_VARIANT),FLOW_VARIANT=$(VFV_ECO_VARIANT),$(VFV_ORFS))
-
-eco:
-	$(VFV_ORFS) $(VFV_RESULTS)/5_route.odb $(VFV_RESULTS)/5_route.sdc
-	$(MAKE) -f $(VFV_REPO)/flow/flow.mk $(VFV_ECO_RESULTS)/6_final.gds
-
-$(VFV_ECO_RESULTS)/6_final.gds: $(VFV_RESULTS)/5_route.odb $(VFV_REPO)/flow/eco.tcl $(VFV_REPO)/flow/scan_hold.tcl $(VFV_REPO)/flow/eco_clock.tcl $(VFV_REPO)/flow/eco_tree.tcl
-	rm -rf $(VFV_ECO_RESULTS)
-	mkdir -p $(VFV_ECO_RESULTS)
-	cp -p $(VFV_RESULTS)/1_* $(VFV_RESULTS)/5_route.* $(VFV_RESULTS)/scan_chains.txt \
-	    $(VFV_RESULTS)/clock_period.txt $(VFV_RESULTS)/mem.json $(VFV_RESULTS)/vfv.bumps $(VFV_ECO_RESULTS)/
-	$(VFV_ORFS_ECO) run RUN_SCRIPT=$(VFV_REPO)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(VFV_ORFS_ECO) do-6_final.sdc do-6_report
-	$(VFV_ORFS_ECO) do-gds
 
 # -----------------------------------------------------------------------------
 # Continuous integration

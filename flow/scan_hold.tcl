@@ -65,12 +65,7 @@ proc vfv_scan_hold_report {label misses} {
 # Repair
 # -----------------------------------------------------------------------------
 
-# On a routed database the caller's parasitics stay, and the caller
-# legalises with its own cells locked.
-set keep_parasitics [expr {[info exists ::vfv_scan_hold_parasitics] && $::vfv_scan_hold_parasitics eq "keep"}]
-if {!$keep_parasitics} {
-    estimate_parasitics -placement
-}
+estimate_parasitics -placement
 set misses [vfv_scan_hold_misses]
 vfv_scan_hold_report "before" $misses
 
@@ -111,14 +106,8 @@ for {set pass 0} {$pass < $hold_passes && [llength $misses]} {incr pass} {
     }
 
     global_connect
-    if {[info procs vfv_legalise] ne ""} {
-        vfv_legalise
-    } else {
-        detailed_placement
-    }
-    if {!$keep_parasitics} {
-        estimate_parasitics -placement
-    }
+    detailed_placement
+    estimate_parasitics -placement
     set misses [vfv_scan_hold_misses]
     vfv_scan_hold_report "after pass [expr {$pass + 1}]" $misses
 }

@@ -157,23 +157,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Strong SLVT buffers only. BUFx8 stages on the trunk took 40 to 46 ps at SS,
 # and SLVT takes about 10% off each stage for a few hundred cells.
 export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-# Clock gates are copied until each copy's registers lie within this span
-# and count (flow/pre_cts.tcl).
-export VFV_CTS_GATE_SPAN      = 60
-export VFV_CTS_GATE_SINKS     = 200
+# The builder is given only the nets below the placeholder roots of
+# flow/cts_entry.tcl, so the leaf drivers' nets get no tree of their own.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {$(CTS_BUF_LIST)} -clk_nets {clk_tree axil_clk_tree}
+# Leaf drivers: a copy of its gate for each group of registers within this
+# span and count, and a buffer for each such group of ungated registers
+export VFV_CTS_GATE_SPAN      = 16
+export VFV_CTS_GATE_SINKS     = 16
+export VFV_CTS_GATE_CELL      = ICGx5_ASAP7_75t_SL
+export VFV_CTS_FREE_CELL      = BUFx12f_ASAP7_75t_SL
 export VFV_CTS_GATE_CLUSTER   = 8 30
-# left whole, since m_axis_tready reaches their enables within its budget
-export VFV_CTS_GATE_KEEP      = u_egress.u_out_gate.u_icg u_egress.u_skid_gate.u_icg
+export VFV_CTS_SRAM_CELL      = BUFx24_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
-# Delay chains after the tree (flow/cts_skew.tcl), in a tree buffer so that
-# they track the tree across corners. The gate's skew is capped so that its
-# registers stay 4 ps inside the 44 ps port window.
-export VFV_CTS_GATE_CELL      = ICGx3_ASAP7_75t_SL
+# The axil_clk chain (flow/cts_skew.tcl) and the port register moves use a
+# tree buffer, so that they track the tree across corners.
 export VFV_CTS_DELAY_CELL     = BUFx12f_ASAP7_75t_SL
-export VFV_CTS_GATE_SKEW      = u_egress.u_out_gate.u_icg 40
-export VFV_CTS_PORT_WINDOW    = 40
 # Port registers farther than this from the mean at the tree stage get a
 # nearer clock net (flow/cts_port_regs.tcl): run E's routed deviation was
 # 1.3 times the estimate, against sign-off's 44.4 ps.

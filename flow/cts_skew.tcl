@@ -19,9 +19,8 @@ proc vfv_clock_arrival {pin_name clock} {
 # Buffers go in one at a time ahead of the load pins, at their centroid, and
 # each is timed before the next. The first one can make the clock earlier,
 # because it takes the wire off a weaker driver, so the loop stops only when
-# less than half of the last stage's delay remains. With at_most, a buffer
-# that would pass the delay is taken out again.
-proc vfv_delay_pins {load_pins clock delay prefix {at_most 0}} {
+# less than half of the last stage's delay remains.
+proc vfv_delay_pins {load_pins clock delay prefix} {
     set block [ord::get_db_block]
     set probe [lindex $load_pins 0]
     set x 0
@@ -49,13 +48,6 @@ proc vfv_delay_pins {load_pins clock delay prefix {at_most 0}} {
         incr added
         estimate_parasitics -placement
         set now [vfv_clock_arrival $probe $clock]
-        if {$at_most && $now > $target + 0.5} {
-            set buffer [[[[sta::sta_to_db_pin [sta::find_pin $probe]] getNet] getFirstOutput] getInst]
-            remove_buffers [$buffer getName]
-            estimate_parasitics -placement
-            incr added -1
-            break
-        }
         if {$now - $last > 1.0} { set stage [expr {$now - $last}] }
         set last $now
     }
@@ -63,44 +55,7 @@ proc vfv_delay_pins {load_pins clock delay prefix {at_most 0}} {
     return $added
 }
 
-# Clock sinks below a net, through the tree's buffers
-proc vfv_tree_sinks {net} {
-    set sinks {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        set output [$inst findITerm Y]
-        if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend sinks {*}[vfv_tree_sinks [$output getNet]]
-        } else {
-            lappend sinks "[$inst getName]/[[$load getMTerm] getName]"
-        }
-    }
-    return $sinks
-}
-
-# -----------------------------------------------------------------------------
-# Egress output gate
-# -----------------------------------------------------------------------------
-
-# The enable of the egress output gate comes from m_axis_tready, and its
-# budget counts from the registers' mean, while the gate is clocked a whole
-# subtree earlier. Its clock is delayed as far as its own registers allow,
-# since they launch m_axis and must stay within the port window of the mean.
 set ::vfv_delay_cell $::env(VFV_CTS_DELAY_CELL)
-lassign $::env(VFV_CTS_GATE_SKEW) gate_name gate_delay
-set mean [mean_clock_arrival clk ss]
-set latest -1e9
-set gate [$block findInst $gate_name]
-if {$gate eq "NULL"} {
-    utl::error FLW 916 "VFV_CTS_GATE_SKEW names $gate_name, which is not in the design"
-}
-foreach sink [vfv_tree_sinks [[$gate findITerm GCLK] getNet]] {
-    set latest [expr {max($latest, [vfv_clock_arrival $sink clk] - $mean)}]
-}
-set room [expr {$::env(VFV_CTS_PORT_WINDOW) - $latest}]
-utl::info FLW 913 [format "%s: registers up to %.1f ps after the mean, %.1f ps of room" $gate_name $latest $room]
-vfv_delay_pins [list $gate_name/CLK] clk [expr {min($gate_delay, $room)}] [string map {. _} $gate_name] 1
 
 # -----------------------------------------------------------------------------
 # axil_clk root

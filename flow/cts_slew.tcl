@@ -20,7 +20,12 @@ set target [expr {$::vfv_slew_limit - 10.0}]
 set buffer_cell BUFx16f_ASAP7_75t_SL
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+foreach {name value} {parasitics -placement prefix clkslew passes 2} {
+    if {![info exists ::vfv_slew_$name]} {
+        set ::vfv_slew_$name $value
+    }
+}
+estimate_parasitics $::vfv_slew_parasitics
 
 proc vfv_load_slew {term} {
     set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
@@ -39,7 +44,7 @@ proc vfv_centroid {loads} {
 }
 
 set added 0
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= $::vfv_slew_passes} {incr pass} {
     set slow {}
     set chained {}
     foreach net [$block getNets] {
@@ -54,7 +59,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
         if {$worst <= $target || ![llength $loads]} continue
         set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [string match clkslew_buf* [[$driver getInst] getName]]} {
+        if {$driver ne "NULL" && [string match ${::vfv_slew_prefix}_buf* [[$driver getInst] getName]]} {
             lappend chained [$net getName]
             continue
         }
@@ -98,12 +103,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             }
             insert_buffer -buffer_cell $buffer_cell -load_pins [lmap load $group {sta::find_pin [lindex $load 0]}] \
                 -location [list [ord::dbu_to_microns $at_x] [ord::dbu_to_microns $at_y]] \
-                -buffer_name clkslew_buf -net_name clkslew_net
+                -buffer_name ${::vfv_slew_prefix}_buf -net_name ${::vfv_slew_prefix}_net
             [[sta::sta_to_db_pin [sta::find_pin [lindex $group 0 0]]] getNet] setSigType CLOCK
             incr added
         }
     }
-    estimate_parasitics -placement
+    if {$pass < $::vfv_slew_passes} {
+        estimate_parasitics $::vfv_slew_parasitics
+    }
     utl::info FLW 920 [format "clock slew pass %d: %d nets over %.0f ps split" $pass [llength $slow] $target]
 }
 utl::info FLW 921 "clock slew: $added buffers added, [llength $chained] split nets still over [format %.0f $target] ps"

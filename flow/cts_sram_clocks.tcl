@@ -2,15 +2,17 @@
 # flow/cts_sram_clocks.tcl  SRAM clock pins back on the register tree
 # -----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
+set block       [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster $::env(VFV_CTS_SRAM_CELL)]
 
 # An SRAM clock pin loads 25 fF, more than a whole leaf of registers, so it
-# gets a buffer of its own. The buffer is a copy of the leaf buffer of the
-# nearest register that shared the SRAM's clock net, driven from that leaf
-# buffer's input, so the SRAM is clocked with the leaf and the leaf keeps its
-# own load. The copy is placed beside the leaf buffer. At the SRAM pin its
-# input wire lengthened the branch net by up to 40 um a macro, and the
-# branch feeding four SRAMs reached 185 ps of slew at SS.
+# gets a buffer of its own, driven from the input of the leaf driver of the
+# nearest register that shared the SRAM's clock net, so the SRAM is clocked
+# with that leaf and the leaf keeps its own load. The buffer is placed beside
+# the leaf driver. At the SRAM pin its input wire lengthened the branch net
+# by up to 40 um a macro, and the branch feeding four SRAMs reached 185 ps of
+# slew at SS. A BUFx12f there drove its 25 fF and up to 37 um of wire at
+# 98 ps on the placement estimate (explore e16), hence the BUFx24.
 dict for {name source} $::vfv_sram_clocks {
     lassign $source net_name registers
     set inst [$block findInst $name]
@@ -44,7 +46,7 @@ dict for {name source} $::vfv_sram_clocks {
     }
 
     set branch_net [[$leaf_buffer findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clkbuf]
+    set buffer [odb::dbInst_create $block $sram_master ${name}_clkbuf]
     set sram_net [odb::dbNet_create $block ${name}_clk]
     $sram_net setSigType CLOCK
     [$buffer findITerm A] connect $branch_net
@@ -54,5 +56,5 @@ dict for {name source} $::vfv_sram_clocks {
     $buffer setLocation $leaf_x $leaf_y
     $buffer setPlacementStatus PLACED
     utl::info FLW 907 [format "%s on its own %s from %s, %.1f um from its register" $name \
-        [[$leaf_buffer getMaster] getName] [$branch_net getName] [ord::dbu_to_microns $distance]]
+        [$sram_master getName] [$branch_net getName] [ord::dbu_to_microns $distance]]
 }

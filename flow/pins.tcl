@@ -110,7 +110,14 @@ set media [vfv_macro_box u_media_table.*]
 set media_west [expr {[lindex $media 0] - 2.0}]
 vfv_place_edge $control south 2.0 $media_west {M5 M7}
 
-# core clock, reset and scan east of the media ways, under the arm
-set test [concat clk rst_n scan_en [vfv_bus scan_in 16] [vfv_bus scan_out 16]]
+# The core clock takes the channel between media ways 2 and 3, the point of
+# the south edge nearest to its tree's root that no macro covers.
+set way2 [vfv_macro_box u_media_table.u_way2.*]
+set way3 [vfv_macro_box u_media_table.u_way3.*]
+set channel [expr {([lindex $way2 2] + [lindex $way3 0]) / 2.0}]
+vfv_place_edge clk south $channel $channel M7
+
+# core reset and scan east of the media ways, under the arm
+set test [concat rst_n scan_en [vfv_bus scan_in 16] [vfv_bus scan_out 16]]
 set media_east [expr {[lindex $media 2] + 2.0}]
 vfv_place_edge $test south $media_east [expr {$::env(VFV_WIDTH) - 2.0}] {M5 M7}

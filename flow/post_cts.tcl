@@ -2,6 +2,14 @@
 # flow/post_cts.tcl    SRAM clocks, slew, skew, constraints, repair
 # -----------------------------------------------------------------------------
 
+# placeholder roots, beside the builder's own
+foreach clock {clk axil_clk} {
+    if {[[ord::get_db_block] findInst ${clock}_root] eq "NULL"} {
+        utl::error FLW 929 "placeholder root ${clock}_root is not in the design"
+    }
+}
+remove_buffers clk_root axil_clk_root
+
 source $::env(VFV_ROOT)/flow/cts_sram_clocks.tcl
 source $::env(VFV_ROOT)/flow/cts_enable.tcl
 source $::env(VFV_ROOT)/flow/cts_slew.tcl

@@ -10,6 +10,7 @@
 
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
+source $::env(VFV_ROOT)/flow/grt_clock_slew.tcl
 report_worst_slack -max
 report_tns
 
@@ -34,3 +35,8 @@ report_tns
 report_worst_slack -min
 
 source $::env(VFV_ROOT)/flow/grt_repair.tcl
+
+# Global-route parasitics of the repaired design, read by the clock checks
+# on this database. With two corners loaded the writer names one file a
+# corner (5_1_grt_ss.spef, 5_1_grt_ff.spef), and both hold the same values.
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef

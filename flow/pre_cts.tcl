@@ -1,9 +1,10 @@
 # -----------------------------------------------------------------------------
-# flow/pre_cts.tcl     clock wire model, gate split, SRAM clock pins
+# flow/pre_cts.tcl     clock entry, leaf drivers, SRAM clock pins
 # -----------------------------------------------------------------------------
 
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on
-# M5 and above, at about 19.
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# and above, and global routes of run L's tree read a median 1.03 times the
+# slew of an M5 estimate.
 set_wire_rc -clock -layer M5
 
 # -----------------------------------------------------------------------------
@@ -23,19 +24,20 @@ set_max_transition -clock_path $::vfv_slew_limit [all_clocks]
 configure_cts_characterization -max_slew [expr {$::vfv_slew_limit * 1e-12}]
 utl::info FLW 918 "clock tree built to $::vfv_slew_limit ps of slew"
 
+source $::env(VFV_ROOT)/flow/cts_entry.tcl
+
 # -----------------------------------------------------------------------------
-# Clock gate split
+# Clock gate copies
 # -----------------------------------------------------------------------------
 
-# The egress entry gates clock about 400 registers each, spread over most of
-# the egress arm, and the SIP entry gates over 90 um. A tree below one gate
-# then needs three or four levels after the gate. Each gate's registers are
-# cut in halves along the longer side of their box until a group fits in
+# Every register is driven by a leaf driver near it, so that gated and
+# ungated registers have the same stages above them. Each gate's registers
+# are cut in halves along the longer side of their box until a group fits in
 # VFV_CTS_GATE_SPAN um and VFV_CTS_GATE_SINKS registers, and every further
 # group gets a copy of the gate, with the same clock, enable and scan enable,
-# at its centroid. Every gate sits at the centroid of its registers. The
-# gates of VFV_CTS_GATE_KEEP stay whole, because copies spread over the arm
-# left their port-timed enables 207 ps short.
+# at its centroid. A gate with a subtree under it (release 1.1) put up to
+# three levels below the gate and seven balancing buffers ahead of the
+# ungated registers.
 set block      [ord::get_db_block]
 set gate_span  [ord::microns_to_dbu $::env(VFV_CTS_GATE_SPAN)]
 set gate_sinks $::env(VFV_CTS_GATE_SINKS)
@@ -88,11 +90,7 @@ foreach gate $gates {
     }
     if {![llength $sinks]} continue
 
-    if {[$gate getName] in $::env(VFV_CTS_GATE_KEEP)} {
-        set groups [list $sinks]
-    } else {
-        set groups [vfv_split_sinks $sinks $gate_span $gate_sinks]
-    }
+    set groups [vfv_split_sinks $sinks $gate_span $gate_sinks]
     lassign [vfv_centroid [lindex $groups 0]] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
@@ -121,9 +119,9 @@ foreach gate $gates {
 }
 utl::info FLW 919 "clock gates: [llength $gates], $copies copies added for spread registers"
 
-# Each gate drives the root buffer of its own subtree. An ICGx1 needed two
-# slew buffers in series on that one net and 38 ps itself (run C), so every
-# gate takes the stronger cell.
+# Each copy drives its group directly. An ICGx3 with up to 24 registers in
+# 20 um left 461 gate nets over 50 ps on the placement estimate (trial t1),
+# so every copy takes the ICGx5.
 set gate_master [[ord::get_db] findMaster $::env(VFV_CTS_GATE_CELL)]
 if {$gate_master eq "NULL"} {
     utl::error FLW 924 "Clock gate cell $::env(VFV_CTS_GATE_CELL) not found."
@@ -137,8 +135,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 925 "clock gates: $resized made $::env(VFV_CTS_GATE_CELL)"
 
-# The gates are sinks of their own top tree. Its leaf buffers take at most
-# VFV_CTS_GATE_CLUSTER gates within a diameter in um. The default of four
+# The leaf drivers are the tree's sinks. Its leaf buffers take at most
+# VFV_CTS_GATE_CLUSTER drivers within a diameter in um. The default of four
 # within 84 um gave leaf wires of up to 47 ps at SS ahead of each gate.
 lassign $::env(VFV_CTS_GATE_CLUSTER) cluster_size cluster_diameter
 set_cts_config -macro_clustering_size $cluster_size -macro_clustering_max_diameter $cluster_diameter
@@ -167,3 +165,43 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 utl::info FLW 905 "SRAM clock pins taken off the tree: [dict size $::vfv_sram_clocks]"
+
+# -----------------------------------------------------------------------------
+# Ungated registers
+# -----------------------------------------------------------------------------
+
+# Left to the tree builder, the ungated registers get a subtree of their own,
+# sparse over the whole die, whose long branches needed slew buffers in
+# series (trials t2 and t3). They are grouped here like the gated registers,
+# each group behind a buffer at its centroid.
+set free_master [[ord::get_db] findMaster $::env(VFV_CTS_FREE_CELL)]
+set groups_added 0
+foreach clock {clk axil_clk} {
+    set tree [$block findNet ${clock}_tree]
+    set sinks {}
+    foreach term [$tree getITerms] {
+        if {![$term isInputSignal]} continue
+        if {![regexp {^(DFF|SDF)} [[[$term getInst] getMaster] getName]]} continue
+        lassign [$term getAvgXY] found x y
+        lappend sinks [list $term [expr {int($x)}] [expr {int($y)}]]
+    }
+    set number 0
+    foreach group [vfv_split_sinks $sinks $gate_span $gate_sinks] {
+        incr number
+        set leaf [odb::dbInst_create $block $free_master ${clock}_free_$number]
+        set net  [odb::dbNet_create $block ${clock}_free_net_$number]
+        $net setSigType CLOCK
+        [$leaf findITerm A] connect $tree
+        [$leaf findITerm Y] connect $net
+        foreach sink $group {
+            set term [lindex $sink 0]
+            $term disconnect
+            $term connect $net
+        }
+        lassign [vfv_centroid $group] x y
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        incr groups_added
+    }
+}
+utl::info FLW 931 "ungated registers: $groups_added groups behind $::env(VFV_CTS_FREE_CELL)"

@@ -37,6 +37,11 @@ slvt-share-case:
 # Clock arrival at the registers
 # -----------------------------------------------------------------------------
 
+# A database before detailed routing is read with the global-route SPEF
+# that flow/post_global_route.tcl writes, where GRT_SPEF names it, and
+# otherwise with placement estimates.
+GRT_SPEF ?=
+
 CLOCK_DIR              = $(CHECK_ROOT)/clock/$(notdir $(basename $(CHECK_DB)))
 CLOCK_INSERTION_MAX_PS = 300
 CLOCK_MATCHING_MAX_PS  = 30
@@ -45,7 +50,8 @@ clock-arrival-%:
 	@mkdir -p $(CLOCK_DIR)
 	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/scripts/clock_arrival.tcl RUN_LOG_NAME_STEM=check_clock_arrival_$* \
 	    VFV_CHECK_DB=$(CHECK_TARGET) VFV_CORNER=$* VFV_CLOCK_DIR=$(CLOCK_DIR)/$* \
-	    VFV_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) VFV_MATCHING_MAX_PS=$(CLOCK_MATCHING_MAX_PS)
+	    VFV_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) VFV_MATCHING_MAX_PS=$(CLOCK_MATCHING_MAX_PS) \
+	    VFV_GRT_SPEF=$(GRT_SPEF)
 
 # Both corners run, so that each has its report even when the first fails.
 clock-arrival:
@@ -83,7 +89,7 @@ clock-slew-%:
 	$(CHECK_RUN) RUN_SCRIPT=$(VFV_REPO)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=check_clock_slew_$* \
 	    VFV_CHECK_DB=$(CHECK_TARGET) VFV_CORNER=$(word 1,$(subst -, ,$*)) VFV_MODE=$(word 2,$(subst -, ,$*)) \
 	    VFV_SPEF=$(call clock_spef,$(word 1,$(subst -, ,$*))) \
-	    VFV_CLOCK_DIR=$(CLOCK_SLEW_DIR)/$* VFV_SLEW_MAX_PS=$(CLOCK_SLEW_MAX_PS)
+	    VFV_CLOCK_DIR=$(CLOCK_SLEW_DIR)/$* VFV_SLEW_MAX_PS=$(CLOCK_SLEW_MAX_PS) VFV_GRT_SPEF=$(GRT_SPEF)
 
 # Every corner and mode runs, so that each has its report even when one fails.
 clock-slew:

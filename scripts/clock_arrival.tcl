@@ -36,6 +36,12 @@ if {$routed} {
     write_spef $spef
     read_spef $spef
     set parasitics "extracted from the routed layout (OpenRCX, $::env(RCX_RULES))"
+} elseif {[info exists ::env(VFV_GRT_SPEF)] && $::env(VFV_GRT_SPEF) ne ""} {
+    if {![file readable $::env(VFV_GRT_SPEF)]} {
+        error "clock arrival: no global-route SPEF $::env(VFV_GRT_SPEF)"
+    }
+    read_spef $::env(VFV_GRT_SPEF)
+    set parasitics "global-route estimate, $::env(VFV_GRT_SPEF)"
 } else {
     # The tree is routed on M5 and above, as the flow estimates it.
     set_wire_rc -clock -layer M5

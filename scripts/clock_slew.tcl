@@ -65,6 +65,12 @@ if {$routed} {
     }
     read_spef $spef
     set parasitics "extracted, $spef"
+} elseif {[info exists ::env(VFV_GRT_SPEF)] && $::env(VFV_GRT_SPEF) ne ""} {
+    if {![file readable $::env(VFV_GRT_SPEF)]} {
+        fail "no global-route SPEF $::env(VFV_GRT_SPEF)"
+    }
+    read_spef $::env(VFV_GRT_SPEF)
+    set parasitics "global-route estimate, $::env(VFV_GRT_SPEF)"
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

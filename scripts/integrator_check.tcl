@@ -258,6 +258,20 @@ if {[string match top* $part]} {
         note a [format "%-12s %4d pins" $key [dict get $edges $key]]
     }
 
+    # clock pins, where the integration notes place them
+    foreach {clock layer} {clk M7 axil_clk M7} {
+        if {![dict exists $lef_shapes $clock]} {
+            fault a "the LEF has no clock pin $clock"
+            continue
+        }
+        lassign [lindex [dict get $lef_shapes $clock] 0] pin_layer x1 y1 x2 y2
+        if {$y1 != 0 || $pin_layer ne $layer} {
+            fault a "clock pin $clock is on $pin_layer at ($x1, $y1), not on $layer at the south edge"
+        } else {
+            note a [format "clock pin %-8s %s at x = %.3f um of the south edge" $clock $pin_layer [expr {($x1 + $x2) / 2.0}]]
+        }
+    }
+
     foreach {name shapes} $lef_shapes {
         if {$name in {VDD VSS}} {
             foreach shape $shapes {

@@ -165,6 +165,9 @@ integrator-check-case:
 	$(call vfv_integrator_case,lef_pin_renamed,LEF pin irq renamed irq_alarm,\
 	    tclsh $(VFV_CASES)/integrator_lef_pin_renamed.tcl $(VFV_VIEWS_OUT) $(VFV_CASE_ROOT)/lef_pin_renamed,\
 	    top_ss,integrator: FAIL (a) LEF pin irq_alarm is not in vfv_ss.lib)
+	$(call vfv_integrator_case,clock_pin_layer,clock pin clk moved from M7 to M5,\
+	    tclsh $(VFV_CASES)/integrator_clock_pin_layer.tcl $(VFV_VIEWS_OUT) $(VFV_CASE_ROOT)/clock_pin_layer,\
+	    top_ss,integrator: FAIL (a) clock pin clk is on M5)
 	$(call vfv_integrator_case,bump_moved,bump VSS_1_0 moved 10 um east,\
 	    tclsh $(VFV_CASES)/integrator_bump_moved.tcl $(VFV_VIEWS_OUT) $(VFV_CASE_ROOT)/bump_moved,\
 	    top_ss,integrator: FAIL (a) bump VSS_1_0)

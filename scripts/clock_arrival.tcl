@@ -57,6 +57,8 @@ source $::env(VFV_SDC_FUNC)
 # The SDC's loads are timed only once the parasitics are read again.
 if {$routed} {
     read_spef $spef
+} elseif {[info exists ::env(VFV_GRT_SPEF)] && $::env(VFV_GRT_SPEF) ne ""} {
+    read_spef $::env(VFV_GRT_SPEF)
 } else {
     estimate_parasitics -placement
 }

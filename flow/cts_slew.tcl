@@ -87,6 +87,14 @@ for {set pass 1} {$pass <= $::vfv_slew_passes} {incr pass} {
                 set at_y [expr {($y + $load_y) / 2}]
             }
             incr added
+            if {!$::vfv_slew_copy} {
+                set pins [lmap load $loads {sta::find_pin "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
+                insert_buffer -buffer_cell [$buffer_master getName] -load_pins $pins \
+                    -location [list [ord::dbu_to_microns $at_x] [ord::dbu_to_microns $at_y]] \
+                    -buffer_name ${::vfv_slew_prefix}_buf -net_name ${::vfv_slew_prefix}_net
+                [[lindex $loads 0 0] getNet] setSigType CLOCK
+                continue
+            }
             set buffer [odb::dbInst_create $block $buffer_master "[$net getName]_${::vfv_slew_prefix}_buf"]
             set buffer_net [odb::dbNet_create $block "[$net getName]_${::vfv_slew_prefix}_net"]
             $buffer_net setSigType CLOCK

@@ -426,3 +426,98 @@ needed.
        after the fakeram.
      - Setup of the synthesized netlist at SS with ideal clocks. Sign-off
        timing of the next routed run.
+
+4. Review of the clock trees
+============================
+
+The rebuilt clock trees (VFV slice specification, section 5.3) were reviewed
+against the requirements and the specification alone, by hand with the
+specification's figures. The findings are K1 to K5 below. The cases that held
+are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The slew split put a BUFx16f in series on 31 nets at the tree stage
+       and on more nets at global route, so those branches were a stage
+       (about 31 ps at SS) later than the rest, against the claim of equal
+       depth. A port register accepted at 30 ps after the mean on a branch
+       split later lands at about 61 ps, outside the 44 ps window, and a
+       hold path from an unsplit to a split leaf at FF loses about 23 ps
+       more than the 35 ps that a direct link launches.
+     - Serious
+     - The split now copies the net's driver (tree buffer or gate copy) for
+       each group of loads, fed from the same inputs, so no register gains
+       a stage. Only the trunk, SRAM clock nets and port nets, which are
+       common to all their registers, keep a buffer in series.
+     - Explore ``c3`` (35 drivers copied, 6 in series). Trial ``t6`` at the
+       tree stage and global route: arrivals, port window and hold, with the
+       project's clock-arrival and clock slew checks.
+   * - K2
+     - With a gate copy driving its group on one net, the port register
+       step has no earlier net of the same gate to move a late register to,
+       and a move onto an ungated net would change what the register
+       captures.
+     - Moderate
+     - No change of function is possible: the step takes as a register's
+       gate the first cell above its net that is not a buffer, so a gated
+       register is only moved to a net under its own gate copy. Fewer moves
+       remain possible. A new copy of the register's gate fed from an
+       earlier net is left open.
+     - Sign-off's equivalence check of the final netlist. The port window
+       of the clock-arrival check at SS and FF.
+   * - K3
+     - The stage table summed to 319.2 ps late, while the text gave 294.2 ps
+       as the register's arrival, and 294.2 ps on the placement estimate
+       leaves nothing for the 3.5% to 11% that run L's latest register grew
+       to extraction and global routes.
+     - Moderate
+     - The table now gives the early arrival too (270.0 ps); the target is
+       held to their mean, which is the check's figure. The miss on global
+       routes is reported by trial, and detailed routing waits until the
+       target is met there.
+     - Trials ``t2`` to ``t6`` on global routes; the release run's
+       clock-arrival check on extracted parasitics.
+   * - K4
+     - The ``axil_clk`` chain is sized at SS only. The reviewer's estimate
+       had the chain, mostly cell delay, scale by about 0.51 to FF against
+       0.75 for the ``clk`` tree, 31 to 38 ps apart at FF.
+     - Moderate
+     - None needed on the trials' figures: the chain is of the tree's own
+       BUFx12f, and on global routes the ``axil_clk`` mean was 18.8 and
+       21.1 ps early at FF (``t2``, ``t4``), against 30 ps.
+     - The clock-arrival check at FF (``axil_clk`` matching), and sign-off's
+       hold between the clocks at FF in both modes.
+   * - K5
+     - The clock terms of the budget tables were too small for the new
+       tree: 10 ps on register paths across root branches (about 21 ps of
+       OCV), 30 ps between the clocks (OCV on the whole insertion on top),
+       and 40 ps for the ``m_axis_tready`` gate enables, which are clocked
+       one ICGx5 stage (32 ps) before registers that can be 44 ps early.
+       The cell figures were those of the ICGx1, and the cell list left out
+       the ICGx5 and BUFx24.
+     - Minor
+     - The ``m_axis_tready`` row of section 9.3 now takes 76 ps for the
+       clock, and section 9.4 lists every tree cell. The internal path rows
+       stay as planning figures, because sign-off times every path with
+       propagated clocks and 5% OCV.
+     - Sign-off timing of the release run, by path group.
+
+Cases that held: hold between registers on one leaf buffer (the 7 ps between
+a BUFx12f and an ICGx5 leaf driver, about 3 ps of OCV and 8 ps of uncertainty
+against 35 ps of clock to output at FF), scan shift (no chain crosses clocks,
+and the scan enable opens every gate copy), the grid and bumps at the moved
+``clk`` pin (the channel lies between the footprints of two bumps, and the M7
+straps leave about 9.5 um free in every 10.8 um), and the distance from the pin
+to the root (99 um against about 98 um). The reviewer found that a double-width,
+double-spacing rule on the upper tree would cost about 0.6% of the west half's
+M4 to M7 tracks, so the cost is not the reason for having none. The reason is
+that the splits hold the slew without it (trial ``t4``, every tree pin under
+52 ps at SS on global routes).

@@ -110,7 +110,7 @@ the block origin goes to (25, 25) um there (with run A's, (25, 35) um).
 
 The signal pins lie on three edges of the L, and none on the notch edges.
 Signals use M1 to M7, and M8 and M9 carry supply only. The table below gives
-the edges and layers of run L's abstract.
+the edges and layers that the flow places.
 
 =======================================  ==========================  ======  =====
 Ports                                    Edge                        Layers  Pins
@@ -119,8 +119,15 @@ Ports                                    Edge                        Layers  Pin
 ``m_axis_*``                             East, below the notch       M4, M6  411
 ``s_axil_*``, ``axil_clk``,              South, west of the media    M5, M7  109
 ``axil_rst_n``, ``irq``                  macros
-``clk``, ``rst_n``, ``scan_*``           South, under the arm        M5, M7  35
+``clk``                                  South, x = 144.4 um         M7      1
+``rst_n``, ``scan_*``                    South, under the arm        M5, M7  34
 =======================================  ==========================  ======  =====
+
+The ``clk`` pin sits in the channel between media ways 2 and 3, the point of
+the south edge nearest to the root of its tree. In run L's abstract (release
+1.1) it was the first pin of the group under the arm, on M5 at x = 167.1 um.
+The integrator's check reports both clock pins and fails when one is not on
+M7 at the south edge.
 
 Stream pins are in byte-lane order, the eight data bits of a lane followed by
 its keep bit, in the same order on both edges. ``m_axis_tready`` is at the
@@ -232,6 +239,12 @@ short because the parser abuts the west edge. The egress budget is longer
 because the queue manager is farther away. ``m_axis_tready`` enables the egress
 output register through one gate level, and its 445 ps includes the queue
 manager's own ready logic.
+
+The chip's share of each budget includes the OCV on the block's clock
+insertion, which its own register does not share. With the 5% derate late at
+the launch and early at the capture, that term is 10% of the insertion, and
+the budgets allow 30 ps for it at SS, so the block holds its latest ``clk``
+register under 300 ps (VFV slice specification, section 5.3).
 
 The hand-off SDC gives each budget as a number at its corner, the budget plus
 the clock arrival at a reference register near the mean. The reference

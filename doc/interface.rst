@@ -78,7 +78,10 @@ Port                    Dir    Width  Clock       Function
 ``axil_clk`` is the core clock divided by two outside the block, with rising
 edges aligned, so the two clocks are synchronous and every path between them is
 timed. In the RTL ``scan_out`` is driven low and ``scan_in`` is unread; the
-chains are stitched after synthesis.
+chains are stitched after synthesis. The pin of each port is given in VFV
+slice integration notes, section 3. Both clock pins are on M7 at the south
+edge, ``clk`` at x = 144.4 um between media ways 2 and 3 and ``axil_clk`` at
+x = 40.4 um.
 
 2.2 Stream header
 -----------------

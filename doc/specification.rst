@@ -509,6 +509,124 @@ leaves the core's seed copy, the tables, the counters and both streams as they
 were. Neither reset alone may start a clear. The clear command crosses to the
 core as a toggle, so both sides of the toggle must agree after either reset.
 
+5.3 Clock trees
+---------------
+
+Both trees are built in the same way, and ``clk`` is described here. Its
+registers and gates cover the whole L, so the tree is an H-tree from a root at
+the middle of its sinks, about (127, 82) um. Every register, gated or not, is
+driven by a leaf driver near it: a copy of its clock gate, or for an ungated
+register a buffer of its group. The tree builder sees only these leaf drivers,
+so every register has the same number of stages above it and no branch needs
+balancing stages. The stages from the pin to a register at SS are listed below,
+with the late (5% derated) delays of the latest register at the end of the tree
+stage of trial ``t6``, the flow of this specification on its own placement
+(placement estimates).
+
+=====  ========================  ===============================  ==========
+Stage  Cell                      Drives                           Delay (ps)
+=====  ========================  ===============================  ==========
+0      Port                      Entry buffer                     10.2
+1      Entry, BUFx16f            Trunk, first half                22.1
+2      Trunk, BUFx16f            Trunk, second half               28.7
+3      Root, BUFx16f             Two H-tree branches              30.0
+4-6    H-tree, BUFx16f           Two to five branches each        111.1
+7      H-tree, BUFx16f           Nine leaf buffers                33.5
+8      Leaf, BUFx16f             Nine leaf drivers                33.4
+9      Gate copy, ICGx5          14 registers                     40.5
+=====  ========================  ===============================  ==========
+
+The late arrival is 309.5 ps and the early one 262.9 ps. The 300 ps target is
+held to their mean, which the project's clock-arrival check reads as 284.7 ps,
+and the mean over every register is 264.4 ps. Stage 6 on this path is a copy
+that the slew split made of an H-tree buffer, and its 53.5 ps include the
+longer wire from its parent. Global routes and extraction move these figures
+(the wire model below).
+
+The entry
+    The ``clk`` pin sits on M7 at x = 144.4 um of the south edge, in the 8 um
+    channel between media ways 2 and 3, which is the point of the south edge
+    nearest to the root that no macro covers (about 98 um from it). The port
+    drives one BUFx16f in the first row above the pin, and that buffer drives
+    the trunk to the root. The trunk's slew at its end is over the build
+    target on a 98 um wire, so the split below puts one BUFx16f half-way
+    along it. The tree builder is given only the net below a placeholder
+    root buffer. It moves that buffer to the middle of the sinks and adds its
+    own root beside it, so the placeholder is removed once the tree is built.
+    The release 1.1 pin at x = 167 um was reached through three buffers in
+    88 ps. ``axil_clk`` keeps its pin at x = 40.4 um and gets the same entry
+    buffer.
+
+Leaf drivers
+    Every clock gate is copied for each group of its registers that fits in
+    16 um and 16 registers, with the same clock, enable and scan enable. Each
+    copy is an ICGx5 SLVT at the centroid of its group and drives the group
+    directly. The 157 gates of the RTL become 2,471 gates in trial ``t6``. The ungated
+    registers are grouped in the same way, each group behind a BUFx12f SLVT
+    at its centroid (317 groups). The tree builder takes at most 8 leaf
+    drivers on a leaf buffer within 30 um. A BUFx12f stage is about 7 ps
+    faster than a gate copy, so the ungated registers arrive a few
+    picoseconds early, well inside the hold uncertainty. The egress output
+    and skid gates are copied too. Their copies are clocked one gate stage
+    before their registers, which section 9.3 takes from the
+    ``m_axis_tready`` budget, so no delay is added ahead of them.
+
+SRAM clock pins
+    An SRAM clock pin loads 25 fF, more than a leaf of registers. It is taken
+    off the tree before the tree is built, and afterwards driven by a BUFx24
+    of its own, fed from the input of the leaf driver of the nearest register
+    that shared its clock net and placed beside that driver, so that the SRAM
+    is clocked with its registers.
+
+Wire model and layers
+    The tree builder and the flow's clock steps estimate clock wires with the
+    resistance and capacitance of M5 (19.3 ohm/um and 0.172 fF/um), and clock
+    nets may take M4 to M7. The model was checked against run ``L``'s tree,
+    rebuilt from the same flow to global route (run ``Lg``), since run
+    ``L``'s final database was not on the machine. Over its 2,945 clock
+    nets the global-route slew at the far load was a median 1.03 times the
+    estimate, and 15 nets read over 55 ps. Those are nets of 2 to 16 loads
+    whose routes went round macros, up to 4 times their estimated slew, and
+    SRAM clock nets. Their guides lay on M4 and M5 with some M6 and M7, and
+    on the lower layers only at the pins. On run ``L``'s tree the mean
+    insertion at SS was 357.5 ps on the tree stage's estimate, 387.9 ps on
+    global routes and 355.2 ps extracted, and the latest register 415.6,
+    460.9 and 444.6 ps, so global routes read the tree about 9% slower than
+    extraction. The tree builder built the same tree for another wire model,
+    another characterization slew and a lower clock-path transition limit
+    (explores ``e3`` and ``e6`` to ``e9``), so the slew is held by the steps
+    after it. No non-default rule is added, because the tree's nets are
+    short and the west half is the densest part of the die.
+
+Slew target
+    After the tree is built, every clock net with a load over 50 ps at SS on
+    the placement estimate is split, which leaves 10 ps for the routed wires.
+    Its loads are cut into two to four groups along the longer side of their
+    box, and the net's driver, a tree buffer or a gate copy, is copied for
+    every group after the first, fed from the same inputs and placed at the
+    group's centroid. Only a net of one load (the trunk, an SRAM clock) or a
+    port's net gets a BUFx16f in series, which all its registers share. The
+    sparse nets that the estimate misses are found on the global routes:
+    before the repairs at global route, every clock net with a load over
+    50 ps at SS on global-route parasitics is split once more in the same
+    way. Detailed routing starts only when every tree pin is under about
+    55 ps on global-route parasitics.
+
+The insertion target
+    The port budgets of section 9.3 count from the mean arrival of the clock
+    at the registers. The chip times a path through a port with the block's
+    insertion as clock path that its own register does not share, so the 5%
+    OCV acts on it twice, late at the launch and early at the capture, which
+    is 10% of the insertion. The integration notes give the chip 30 ps for
+    that term, so the insertion is held under 300 ps at SS. At FF the tree is
+    about 0.75 times as long and the term about 22 ps.
+
+``axil_clk``
+    After the ``clk`` tree is built, BUFx12f stages are added after the
+    ``axil_clk`` entry buffer one at a time until the ``axil_clk`` registers'
+    mean arrival is within half a stage of the ``clk`` mean at SS. The stages
+    are tree buffers, so that the chain scales with the ``clk`` tree at FF.
+
 6. Modes and scan
 =================
 
@@ -632,13 +750,16 @@ Ports                          Edge   Layers  Span (um)        Pins
 ``m_axis_*``                   East   M4, M6  y 1.5 to 75.5    411
 ``s_axil_*``, ``axil_clk``,    South  M5, M7  x 2.0 to 59.6    109
 ``axil_rst_n``, ``irq``
-``clk``, ``rst_n``, scan       South  M5, M7  x 146.5 to 222   35
+``rst_n``, scan                South  M5, M7  x 146.5 to 222   34
 =============================  =====  ======  ===============  =====
 
 Stream pins are spread in byte-lane order, each lane's eight data bits followed
 by its keep bit, and in the same order on both edges, so the data path does not
 cross itself. ``m_axis_tready`` takes the middle of the east edge because it
-fans out to the whole egress register. No pin lies on a notch edge.
+fans out to the whole egress register. The ``clk`` pin is placed apart from
+that table, on M7 in the channel between media ways 2 and 3 (x = 144.4 um of
+the outline in use), nearest to the root of its tree (section 5.3). No pin lies
+on a notch edge.
 
 8. Power grid
 =============
@@ -857,8 +978,8 @@ the 590 ps left, which leaves 182 ps for wire and buffers. X1 then takes
 
 The port budgets count from the mean arrival of the clock at the registers. The
 port registers lie within 5% of the period (44 ps) of that mean, and this is
-taken from each budget below. Paths into a clock-gate enable lose the gate's
-earlier clock instead, about 40 ps.
+taken from each budget below. Paths into a clock-gate enable lose the gate
+copy's earlier clock as well, one ICGx5 stage (about 32 ps), so 76 ps.
 
 =============================  =========  ======  =====  =====  ====  =====  =======
 Port                           Clock      Delay   Unc.   Clock  Reg.  Left   Nominal
@@ -866,11 +987,11 @@ Port                           Clock      Delay   Unc.   Clock  Reg.  Left   Nom
 ``s_axis_*`` inputs            clk        355     25     44     24    441    420
 ``s_axis_tready``              clk        355     25     44     77    388    370
 ``m_axis_*`` outputs           clk        445     25     44     77    298    284
-``m_axis_tready``              clk        445     25     40     45    334    318
+``m_axis_tready``              clk        445     25     76     45    298    284
 ``rst_n``                      clk        445     25     44     24    351    334
 ``s_axil_*`` inputs            axil_clk   890     25     44     24    795    757
 ``s_axil_*`` outputs, ``irq``  axil_clk   890     25     44     77    742    707
-``s_axil_bready``, ``rready``  axil_clk   890     25     40     45    778    741
+``s_axil_bready``, ``rready``  axil_clk   890     25     76     45    742    706
 =============================  =========  ======  =====  =====  ====  =====  =======
 
 All figures are in ps, from a period of 888.8 ps on ``clk`` and 1777.6 ps on
@@ -884,7 +1005,8 @@ them and their registers. The exception is ``m_axis_tready``, which enables the
 411-bit egress output register and the skid register beside it at the east
 edge. Its pin sits at the middle of the edge, and it drives clock-gate enables
 through one gate level instead of about 410 register enables, which fits the
-318 ps. The raw ``rst_n`` reaches only the ready registers, the
+284 ps. Each gate is copied for every 16 of its registers, so the enable
+reaches 78 gate copies over the east arm (trial ``t3``). The raw ``rst_n`` reaches only the ready registers, the
 ``m_axis_tvalid`` register and the reset copy. The copy has a full cycle to fan
 out to the logic.
 
@@ -896,22 +1018,14 @@ The ``clk`` tree is built from the south edge with an insertion delay under
 ``axil_clk`` tree is matched to the ``clk`` tree within 30 ps, because every
 path between them is timed over one core period.
 
-The tree uses the strong SLVT buffers (BUFx16f, BUFx12f and BUFx12). A clock
-gate whose registers spread over more than 60 um, or number more than 200, is
-copied before the tree is built, one copy for each group of its registers,
-with the same clock, enable and scan enable, and every gate is placed at the
-centroid of its registers. Every gate is then made an ICGx3 SLVT, which
-drives its subtree's root without slew buffers in series, and the wrapper's
-ICGx1 serves only the netlist. The egress output and skid gates stay whole,
-because ``m_axis_tready`` reaches their enables within its port budget.
-After the tree is built, the flow adds BUFx12f stages at the ``axil_clk``
-root one at a time until its registers' mean arrival is within half a stage
-of the ``clk`` mean at SS. The stages are tree buffers, so that the chain
-scales with the ``clk`` tree at FF. Each SRAM clock pin gets its own copy of
-the leaf buffer of its nearest register, driven from that leaf's input and
-placed beside it, so that the SRAM is clocked with its registers. The cells between ``m_axis_tready`` and the
-egress clock-gate enables are moved to the gates before repair, because the
-gates are clocked ahead of the registers' mean.
+The tree's structure, its entry, leaf drivers, wire model and targets are
+given in section 5.3. The tree uses the strong SLVT buffers (BUFx16f,
+BUFx12f and BUFx12), ICGx5 gate copies, BUFx12f drivers for the ungated
+registers, BUFx24 for the SRAM clock pins and BUFx16f entry buffers, all
+SLVT. The cells between ``m_axis_tready`` and the egress
+clock-gate enables are moved to the centroid of the gate copies before
+repair, because the placer saw ideal clocks and left them beside the buffer
+control that shares the port, about 100 um west of the gates.
 
 At the end of the tree stage, every ``clk`` port register that arrives more
 than 30 ps from the mean on the placement estimate is moved to a nearer clock
@@ -928,10 +1042,10 @@ with half on M2 and M3, 61.8 ps at the clock pin at TT).
 
 Every pin of both clock trees (buffers, gates, muxes, and register and SRAM
 clock pins) must have a slew under 60 ps at every corner. The SDC states this
-as a clock-path transition limit, so that the tree builder and repair see it,
-and the tree is built to it at SS. After the tree is built, the flow splits
-any clock net whose slew at SS is over 50 ps, which leaves 10 ps for the
-routed wires. The project's own clock slew check reads the slew at every pin
+as a clock-path transition limit, so that repair sees it, and the tree is
+built to it at SS. After the tree is built, the flow splits any clock net
+whose slew at SS is over 50 ps, and does the same again on global-route
+parasitics (section 5.3). The project's own clock slew check reads the slew at every pin
 of each tree at SS, TT and FF in both modes on the final layout, with its
 extracted parasitics, and fails when any pin is over the limit.
 

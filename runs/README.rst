@@ -97,6 +97,11 @@ L          1440ddb   grt      -4.7        -21        +0.3       0               
 L          1440ddb   route                                                0                  closure_8.rst
 L          1440ddb   eco      +5.3        0          +0.6                                    closure_8.rst
 L          1440ddb   signoff  +8.9        0          +0.6                            14,299       closure_8.rst
+Lg         (trial)   grt      -4.7        -21        +0.3       0                            clock_tree_5.rst
+t2         (trial)   grt      -0.8        -1         +10.0      0                            clock_tree_5.rst
+t3         (trial)   grt      +17.5       0          +10.0      0                            clock_tree_5.rst
+t4         (trial)   grt      +14.6       0          +10.0      0                            clock_tree_5.rst
+t6         5af5465   grt      +18.8       0          +10.0      0                            clock_tree_5.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -176,6 +181,11 @@ its final database after run ``K`` was stopped. Run ``L`` is one
 ``make signoff`` from a clean clone of ``1440ddb`` with the sign-off run in
 release form, detailed routing at 14 threads and every other stage at 8; it
 carries the bump footprints of ``7d85e30`` and is release 1.1.
+
+``Lg`` is run ``L``'s synthesis, placement and tree rebuilt from a later
+commit with the same flow to global route, and ``t2`` to ``t6`` are the tree
+attempts that followed release 1.1, each from ``Lg``'s placement except
+``t6``, which is the current flow from synthesis on.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

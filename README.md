@@ -41,6 +41,23 @@ passes on run `L`: check-final, scan-sim, xprop-sim, slvt-share, the IR map,
 the views with their manifest, and the integrator's check of the views at
 SS, TT and FF, whose bad inputs each fail as they must.
 
+After release 1.1 both clock trees were rebuilt in the flow (specification,
+section 5.3; its review in the design review, section 4; record
+`runs/clock_tree_5.rst`). The `clk` pin moved to M7 at x = 144.4 um of the
+south edge, between media ways 2 and 3, with an entry buffer above it. Every
+register is driven by a leaf driver near it, a copy of its clock gate (2,471
+ICGx5) or for an ungated register a BUFx12f of its group (317), so no branch
+needs balancing stages, and clock nets are split where their slew is over
+50 ps on the placement estimate and again on global routes. This tree has
+been run to global route only, in trials. Trial `t6`, the flow of commit
+`5af5465` from synthesis, reads 324.7 ps at the latest `clk` register and
+282.7 ps on the mean at SS on global routes, with setup met (+18.8 ps), hold
+at its 10 ps margin, every `clk` tree pin under 45.7 ps and one `axil_clk`
+pin at 78.2 ps. Run `L`'s tree, rebuilt and read in the same way, reads
+459.3 ps at the latest register and 371.4 ps on the mean. No routed run of the new tree exists yet,
+so release 1.1 stays the hand-off and is rebuilt from `1440ddb`, and release
+1.2 is open.
+
 Run `L` repeats run `K` (release 1.0, commit `97cf357`) in every stage from
 synthesis to detailed routing, pass by pass. It differs only in the bump
 footprints of commit `7d85e30`: each is drawn as five M9 strips of the
@@ -192,15 +209,24 @@ as well.
 ## Open items
 
 * Clock insertion: the latest `clk` register arrives at 444.6 ps at
-  SS in runs `K` and `L` against 300 ps (mean 355.2 ps). About 88 ps go from the
-  `clk` port to the tree's root, and the ungated tree has a balancing chain
-  at its root. Five tree attempts missed it (`runs/clock_tree_3.rst`,
-  `clock_tree_4.rst`, `closure_1.rst`, `closure_4.rst`).
-* Clock-tree slew: 23 tree pins over 60 ps at SS in the own check
-  (worst 132.3 ps at `clkslew_buf16879/A`), none a register clock pin. Most are inputs of
-  leaf and slew-split buffers on long branch nets, which the tree's M5 wire
-  model reads at about 40% of their global-route slew. Sign-off's clock pin
-  slew at TT passes at 50.1 ps.
+  SS in runs `K` and `L` against 300 ps (mean 355.2 ps). The rebuilt tree
+  of the current flow reads 324.7 ps at the latest register and 282.7 ps on
+  the mean on global routes in trial `t6`, and is not yet routed. Its
+  latest registers sit behind the buffers in series that the slew split on
+  global routes adds (`runs/clock_tree_5.rst`).
+* Clock-tree slew: 23 tree pins over 60 ps at SS in the own check on run
+  `L` (worst 132.3 ps at `clkslew_buf16879/A`), none a register clock pin.
+  The rebuilt tree reads every `clk` tree pin under 45.7 ps on global
+  routes in trial `t6`, and one `axil_clk` pin at 78.2 ps, at the input of
+  a buffer that the split there put on the `axil_clk` trunk.
+  Sign-off's clock pin slew at TT passes at 50.1 ps on run `L`.
+* The port register step of the tree stage can move a gated register only
+  to a net under its own gate copy, and with a gate copy for every 16
+  registers few such nets exist (design review, K2).
+* The slew split on global routes puts a buffer in series for each group,
+  which makes those branches a stage later (trial `t4`: latest register
+  from 311.8 to 336.8 ps), because driver copies made there stopped the
+  repair after them (EST-0104, trial `t5`).
 * Hold is met by 0.6 ps at FF at media way 2's `wd_in[17]` in run `L`
   (0.5 ps in run `K`), by a launch clock swap on the routed database.
 * Detailed routing peaks at 40.2 GB at 14 threads (37.6 GB at 8) on a

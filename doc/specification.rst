@@ -609,8 +609,9 @@ Slew target
     sparse nets that the estimate misses are found on the global routes:
     before the repairs at global route, every clock net with a load over
     50 ps at SS on global-route parasitics is split once more in the same
-    way. Detailed routing starts only when every tree pin is under about
-    55 ps on global-route parasitics.
+    way, a tree buffer there being copied through the resizer's buffer
+    insertion. Detailed routing starts only when every tree pin is under
+    about 55 ps on global-route parasitics.
 
 The insertion target
     The port budgets of section 9.3 count from the mean arrival of the clock

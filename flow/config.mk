@@ -169,6 +169,9 @@ export VFV_CTS_GATE_CELL      = ICGx5_ASAP7_75t_SL
 export VFV_CTS_FREE_CELL      = BUFx12f_ASAP7_75t_SL
 export VFV_CTS_GATE_CLUSTER   = 8 30
 export VFV_CTS_SRAM_CELL      = BUFx24_ASAP7_75t_SL
+# Clock nets are split at the tree stage where their estimated slew is this
+# far under the SDC's limit (10 ps on global routes, flow/grt_clock_slew.tcl).
+export VFV_CLOCK_SLEW_MARGIN  = 10
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 

@@ -12,23 +12,25 @@
 # branches (release 1.1 and trials t2 to t5) made those branches a stage
 # later than the rest, and its registers the latest of the tree. A net with
 # one load, such as the trunk, gets a buffer half-way along its wire, and a
-# net driven by a port gets it at the port, for all its loads. The target is
-# 10 ps under the SDC's limit, for the routed wires.
+# net driven by a port gets it at the port, for all its loads. The target
+# lies VFV_CLOCK_SLEW_MARGIN under the SDC's limit, for the routed wires.
 #
-# On global routes every group gets a buffer in series instead: driver copies
-# made there left the parasitics inconsistent for the repair that follows
-# (EST-0104 in repair_design, trial t5).
+# On global routes a tree buffer is copied through insert_buffer, whose new
+# buffer is then fed from the driver's input, because copies made by database
+# edits there left the parasitics inconsistent for the repair that follows
+# (EST-0104 in repair_design, trial t5). A net of any other driver gets a
+# buffer in series for each group there.
 
 set block  [ord::get_db_block]
-set target [expr {$::vfv_slew_limit - 10.0}]
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 set_propagated_clock [all_clocks]
-foreach {name value} {parasitics -placement prefix clkslew passes 2 copy 1} {
+foreach {name value} [list parasitics -placement prefix clkslew passes 2 copy 1 margin $::env(VFV_CLOCK_SLEW_MARGIN)] {
     if {![info exists ::vfv_slew_$name]} {
         set ::vfv_slew_$name $value
     }
 }
+set target [expr {$::vfv_slew_limit - $::vfv_slew_margin}]
 estimate_parasitics $::vfv_slew_parasitics
 
 proc vfv_load_slew {term} {
@@ -123,17 +125,31 @@ for {set pass 1} {$pass <= $::vfv_slew_passes} {incr pass} {
             lappend groups [lrange $sorted $first [expr {$first + $size - 1}]]
         }
 
-        # on global routes, a buffer in series for each group
+        # On global routes a tree buffer is copied through insert_buffer: the
+        # new buffer takes a group and is then fed from the driver's input.
+        # Other drivers get a buffer in series for each group.
         if {!$::vfv_slew_copy} {
-            lassign [$driver getAvgXY] found x y
+            set inst     [$driver getInst]
+            set parallel [expr {[$inst getMaster] eq $buffer_master}]
+            set index 0
             foreach group $groups {
+                incr index
+                if {$parallel && $index == 1} continue
                 lassign [vfv_centroid $group] at_x at_y
                 set pins [lmap load $group {sta::find_pin "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
                 insert_buffer -buffer_cell [$buffer_master getName] -load_pins $pins \
                     -location [list [ord::dbu_to_microns $at_x] [ord::dbu_to_microns $at_y]] \
                     -buffer_name ${::vfv_slew_prefix}_buf -net_name ${::vfv_slew_prefix}_net
-                [[lindex $group 0 0] getNet] setSigType CLOCK
-                incr added
+                set group_net [[lindex $group 0 0] getNet]
+                $group_net setSigType CLOCK
+                if {$parallel} {
+                    set copy [[$group_net getFirstOutput] getInst]
+                    [$copy findITerm A] disconnect
+                    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+                    incr copied
+                } else {
+                    incr added
+                }
             }
             continue
         }

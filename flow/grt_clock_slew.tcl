@@ -17,6 +17,7 @@ set ::vfv_slew_parasitics -global_routing
 set ::vfv_slew_prefix     clkgrt
 set ::vfv_slew_passes     1
 set ::vfv_slew_copy       0
+set ::vfv_slew_margin     10
 global_route -start_incremental
 source $::env(VFV_ROOT)/flow/cts_slew.tcl
 detailed_placement

@@ -204,4 +204,4 @@ foreach clock {clk axil_clk} {
         incr groups_added
     }
 }
-utl::info FLW 931 "ungated registers: $groups_added groups behind $::env(VFV_CTS_FREE_CELL)"
+utl::info FLW 927 "ungated registers: $groups_added groups behind $::env(VFV_CTS_FREE_CELL)"

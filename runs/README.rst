@@ -102,6 +102,7 @@ t2         (trial)   grt      -0.8        -1         +10.0      0               
 t3         (trial)   grt      +17.5       0          +10.0      0                            clock_tree_5.rst
 t4         (trial)   grt      +14.6       0          +10.0      0                            clock_tree_5.rst
 t6         5af5465   grt      +18.8       0          +10.0      0                            clock_tree_5.rst
+t8         (trial)   grt      +8.4        0          +10.0      0                            clock_tree_5.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -185,7 +186,9 @@ carries the bump footprints of ``7d85e30`` and is release 1.1.
 ``Lg`` is run ``L``'s synthesis, placement and tree rebuilt from a later
 commit with the same flow to global route, and ``t2`` to ``t6`` are the tree
 attempts that followed release 1.1, each from ``Lg``'s placement except
-``t6``, which is the current flow from synthesis on.
+``t6``, which is the flow of ``5af5465`` from synthesis on, and ``t8``,
+which is ``t6``'s tree with the split on global routes of the commit after
+it.
 
 The ``rtl1`` netlist is a snapshot of the RTL taken before commit
 ``282d726``, with the insert window at D = 16 and an earlier media table.

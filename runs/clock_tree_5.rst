@@ -59,6 +59,7 @@ routes.
    t5       272.6/294.2  (stopped)                               2,798
    t6       264.4/284.7  282.7/324.7  1/1/1 (78.2)  1,150/2,448  2,201  +18.8/+10.0  21.9  +1.3/-2.5
    t7       (stopped)
+   t8       (t6's)       268.3/291.5  8/7/8 (72.6)  1,137/2,448  2,201  +8.4/+10.0   19.8  -4.8/-8.1
    =======  ===========  ===========  ============  ===========  =====  ===========  ====  ============
 
 What each attempt changed and what it showed:
@@ -128,6 +129,18 @@ What each attempt changed and what it showed:
     of 18 ps) stopped in the split's second pass on a script fault
     (``invalid command name "NULL"``) and was not run again.
 
+``t8``
+    ``t6``'s tree with the split on global routes copying tree buffers
+    through ``insert_buffer``: each new buffer takes its group and is then
+    fed from the driver's input (15 drivers copied, none in series). The
+    repair after it ran through. Every ``clk`` register arrives by 291.5 ps
+    on global routes (median 268.3 ps, 99% by 289.2 ps), and ``axil_clk``
+    is within 4.8 ps of ``clk`` at SS and 8.1 ps at FF. The copies'
+    inputs now load their parents' nets with long wires, and 8 tree pins
+    read over 60 ps at SS (worst 72.6 ps at ``clkgrt_buf21785/A``, a copy
+    fed from ``clkbuf_3_6_0_clk_tree``), 7 at TT and 8 at FF. Setup is met
+    by 8.4 ps and hold by its 10 ps margin.
+
 The explores built only the tree on ``Lg``'s placement. The ones that
 decided something are listed below, with gated and ungated means and latest
 registers on the estimate, before the steps after the tree.
@@ -191,15 +204,19 @@ since run ``L``'s final database was not on the machine.
 4. Not done
 ===========
 
-- No attempt was routed. ``t3``, the nearest, had its latest register at
-  311.8 ps on global routes, and ``t4``, whose tree pins all met the slew,
-  336.8 ps, so the criterion for detailed routing (every tree pin under
-  about 55 ps and the insertion under 300 ps on global routes) was not met.
-- Driver copies on global routes stopped the repair after them (``t5``).
-  The split there is a buffer in series for each group, which costs the
-  insertion that ``t4`` shows.
+- No attempt was routed. ``t8`` met the insertion on global routes
+  (291.5 ps) but not the slew (8 tree pins over 60 ps at SS), and ``t4``
+  the slew but not the insertion (336.8 ps), so the criterion for detailed
+  routing (every tree pin under about 55 ps and the insertion under 300 ps
+  on global routes) was not met by any attempt.
+- The next step is a second pass of the split on global routes, which
+  copies the parents of ``t8``'s copies, with an incremental global route
+  between the passes. It was not run.
+- Driver copies by database edits on global routes stopped the repair after
+  them (``t5``). ``t8`` makes them through ``insert_buffer`` instead.
 - The clock-arrival check read the first trials' global routes with a
   placement estimate on the platform's clock wire model (30 ps slow on the
   mean) until ``70b59b1``. The figures above are from the corrected check.
+- The integrator's new clock pin item and its bad input were not run, since
+  no views of the new tree exist.
 - The release run and its extracted figures are the next step.
-

@@ -53,8 +53,12 @@ been run to global route only, in trials. Trial `t6`, the flow of commit
 `5af5465` from synthesis, reads 324.7 ps at the latest `clk` register and
 282.7 ps on the mean at SS on global routes, with setup met (+18.8 ps), hold
 at its 10 ps margin, every `clk` tree pin under 45.7 ps and one `axil_clk`
-pin at 78.2 ps. Run `L`'s tree, rebuilt and read in the same way, reads
-459.3 ps at the latest register and 371.4 ps on the mean. No routed run of the new tree exists yet,
+pin at 78.2 ps. Its latest registers sat behind buffers that the slew
+split on global routes had put in series. Trial `t8` copies the tree buffers
+there instead: on `t6`'s tree every `clk` register then arrives by 291.5 ps
+(mean 268.3 ps), but the copies' long input wires leave 8 tree pins over
+60 ps at SS (worst 72.6 ps). Run `L`'s tree, rebuilt and read in the same
+way, reads 459.3 ps at the latest register and 371.4 ps on the mean. No routed run of the new tree exists yet,
 so release 1.1 stays the hand-off and is rebuilt from `1440ddb`, and release
 1.2 is open.
 
@@ -210,23 +214,23 @@ as well.
 
 * Clock insertion: the latest `clk` register arrives at 444.6 ps at
   SS in runs `K` and `L` against 300 ps (mean 355.2 ps). The rebuilt tree
-  of the current flow reads 324.7 ps at the latest register and 282.7 ps on
-  the mean on global routes in trial `t6`, and is not yet routed. Its
-  latest registers sit behind the buffers in series that the slew split on
-  global routes adds (`runs/clock_tree_5.rst`).
+  of the current flow reads 291.5 ps at the latest register and 268.3 ps on
+  the mean on global routes in trial `t8`, and is not yet routed
+  (`runs/clock_tree_5.rst`).
 * Clock-tree slew: 23 tree pins over 60 ps at SS in the own check on run
   `L` (worst 132.3 ps at `clkslew_buf16879/A`), none a register clock pin.
-  The rebuilt tree reads every `clk` tree pin under 45.7 ps on global
-  routes in trial `t6`, and one `axil_clk` pin at 78.2 ps, at the input of
-  a buffer that the split there put on the `axil_clk` trunk.
+  The rebuilt tree reads 8 tree pins over 60 ps at SS on global routes in
+  trial `t8` (worst 72.6 ps), the inputs of the buffer copies that the
+  split there makes and their parents' loads. A second pass of that split
+  is the next step and has not been run.
   Sign-off's clock pin slew at TT passes at 50.1 ps on run `L`.
 * The port register step of the tree stage can move a gated register only
   to a net under its own gate copy, and with a gate copy for every 16
   registers few such nets exist (design review, K2).
-* The slew split on global routes puts a buffer in series for each group,
-  which makes those branches a stage later (trial `t4`: latest register
-  from 311.8 to 336.8 ps), because driver copies made there stopped the
-  repair after them (EST-0104, trial `t5`).
+* On global routes the slew split copies only tree buffers. A net of a
+  gate copy or another driver there still gets a buffer in series for each
+  group, which makes its branch a stage later (trial `t4`: latest register
+  from 311.8 to 336.8 ps).
 * Hold is met by 0.6 ps at FF at media way 2's `wd_in[17]` in run `L`
   (0.5 ps in run `K`), by a launch clock swap on the routed database.
 * Detailed routing peaks at 40.2 GB at 14 threads (37.6 GB at 8) on a

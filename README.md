@@ -54,8 +54,8 @@ been run to global route only, in trials. Trial `t6`, the flow of commit
 282.7 ps on the mean at SS on global routes, with setup met (+18.8 ps), hold
 at its 10 ps margin, every `clk` tree pin under 45.7 ps and one `axil_clk`
 pin at 78.2 ps. Its latest registers sat behind buffers that the slew
-split on global routes had put in series. Trial `t8` copies the tree buffers
-there instead: on `t6`'s tree every `clk` register then arrives by 291.5 ps
+split on global routes had put in series. Trial `t8`, with the split of
+commit `8f65dee`, copies the tree buffers there instead: on `t6`'s tree every `clk` register then arrives by 291.5 ps
 (mean 268.3 ps), but the copies' long input wires leave 8 tree pins over
 60 ps at SS (worst 72.6 ps). Run `L`'s tree, rebuilt and read in the same
 way, reads 459.3 ps at the latest register and 371.4 ps on the mean. No routed run of the new tree exists yet,

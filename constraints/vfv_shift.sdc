@@ -43,9 +43,12 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # The fakeram macros have a typical view only, so they carry twice the derate
-# of the standard cells.
+# of the standard cells, on their own setup and hold checks as well as on
+# their clock-to-output arcs.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram*]
 
 # -----------------------------------------------------------------------------
 # Core clock interfaces

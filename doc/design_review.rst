@@ -193,9 +193,10 @@ named by their ``test=`` argument.
        writes of the RTP behind it are made, and writing a count of zero
        would erase them.
      - None
-     - None needed. The rule of M1 covers it. A count write waits for every
-       older pending update of its way and is computed from a merge that
-       already holds the insert, so the later counts land after it. Counts of
+     - None needed. The rule of M1 covers it. A count write is computed from
+       a merge that already holds the insert and replaces the pending insert
+       of its location, so the entry is written once, with the later counts.
+       Counts of
        RTP decided before the message are replaced by the insert, as VFV slice
        interface and behaviour, section 3.6, states.
      - ``test=ways``, with RTP before and behind each rewrite. ``make

@@ -251,12 +251,13 @@ and reaches the engine through the ingress stall of section 3.4.
 
 Each table has a write window. Posted writes (index, way and data) are kept in
 decision order and coalesced per location, so a later write to an index and way
-replaces the data of the pending one. A pending write drains to its SRAM in any
-cycle in which that table does not read, and after its drain it stays visible
-for forwarding for two more cycles. In the dialog and rate windows, a write
-posted in the cycle in which the pending write of its location drains becomes
-the new pending write, and the older one still reaches the SRAM. A merge takes
-the pending write ahead of a drained copy of the same location.
+replaces the data of the pending one. A pending write drains to its SRAM in a
+cycle in which that table does not read, in the order of section 4.4 for the
+media table, and after its drain it stays visible for forwarding for two more
+cycles. In the dialog and rate windows, a write posted in the cycle in which
+the pending write of its location drains becomes the new pending write, and the
+older one still reaches the SRAM. A merge takes the pending write ahead of a
+drained copy of the same location.
 
 A merge takes, for each way, the pending or recently drained write of that
 index and way, else the SRAM read data. The dialog and rate merge is at X1
@@ -359,10 +360,11 @@ The hazards of the block and the mechanism that covers each are listed below.
    * - Back-to-back RTP to one endpoint
      - The count write is posted at R+2 and the next lookup merges at R+2 or
        later.
-   * - Count write against a newer insert or removal of the same entry
-     - Writes are coalesced per location in decision order, so the newer
-       insert or removal replaces the pending count write. A count write is
-       computed from a merged entry that already holds every older update.
+   * - Count write and an insert or removal of the same entry
+     - Writes are coalesced per location in decision order. A newer insert or
+       removal replaces the pending count write, and a count write replaces
+       an older pending insert. A count write is computed from a merged entry
+       that already holds every older update, so nothing is lost.
    * - Write drained between a younger job's read and its use
      - Drained writes stay visible for forwarding for two cycles (S1).
    * - Media set full
@@ -391,8 +393,25 @@ row for the updates of each of D+2 messages plus 8 count entries. The two extra
 rows cover the SIP decisions already issued when the registered full flag
 rises. The window reports full when more than D rows are taken, and the ingress
 stalls while it is full. A SIP decision is not issued without a free row, so
-the window never overflows. Media lookups
-take the SRAM port first, count writes next and window drains last.
+the window never overflows.
+
+Each media way is a port of its own. A lookup or the sweep takes all four
+ways, and writes use the other cycles. In such a cycle one count entry, picked
+in the cycle before, writes its way first. The window then drains the lanes of
+its oldest row, one lane in each way that the count write leaves free. A row
+with its lanes in three ways therefore drains in one cycle, and lanes that
+share a way drain in successive free cycles. A row can drain from the second
+cycle after its post, and the next row from the second cycle after the last
+lane of a row drains or is replaced, so one cycle is lost between rows. A count
+write delays a lane only in its own way, by one cycle for each count write of
+that way.
+
+A count write replaces a pending insert of its way and index, which its merged
+entry already holds, and a later insert or removal of that location replaces a
+pending count entry (section 4.3). A location is therefore pending in one place
+at most, and a count write never waits for an older lane. Count writes to one
+location join in one entry, so the 8 count entries limit only the number of
+distinct locations awaiting a write.
 
 4.5 Dialog and media decisions
 ------------------------------

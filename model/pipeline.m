@@ -744,11 +744,11 @@ end;
 procedure post_count_write(way : way_t; data : media_t);
 begin
   if COUNT_COALESCES then
-    if !media_window[way].pending then
-      media_window[way].message := false;
-      undefine media_window[way].owner;
-    end;
+    -- A pending insert is retired into the count write, which already holds
+    -- it, so the entry drains as a count write and no longer holds a message.
     media_window[way].pending := true;
+    media_window[way].message := false;
+    undefine media_window[way].owner;
     media_window[way].data    := data;
   else
     count_buffer[way].pending := true;

@@ -257,19 +257,19 @@ module vfv_media_table
   logic [ROW_WIDTH:0]   rows_in_use;
   logic [ROWS-1:0]      row_load;
   logic [2:0]           row_kill    [ROWS];
+  logic [2:0]           row_retire  [ROWS];
   logic                 row_release;
-  logic [3:0]           row_pending_way;
 
   // Rows are taken in order from row_tail, drained in order at row_drain and
   // freed in order at row_free. The three pointers are one-hot rings.
 
-  // A later post of the same way and index retires the older lane, so the
-  // window never holds two live lanes of one location.
+  // A later post or count write of the same way and index retires the older
+  // lane, so the window never holds two live copies of one location.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       row_load[r] = post_allocate && row_tail[r];
       for (int l = 0; l < 3; l++) begin
-        row_kill[r][l] = 1'b0;
+        row_kill[r][l] = row_retire[r][l];
         for (int k = 0; k < 3; k++) begin
           if (post_live[k] && {post_way[k], post_index[k]} == {row_way[r][l], row_index[r][l]}) begin
             row_kill[r][l] = 1'b1;
@@ -300,24 +300,15 @@ module vfv_media_table
     assign row_port[r]  = data.port;
   end
 
-  always_comb begin
-    row_pending_way = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      for (int l = 0; l < 3; l++) begin
-        if (row_pending[r][l]) begin
-          row_pending_way[row_way[r][l]] = 1'b1;
-        end
-      end
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Drain
   // ---------------------------------------------------------------------------
 
-  // Drains use the cycles in which no lookup reads. Both choices come from
-  // registers to keep the macro inputs short: a copy of the row at row_drain,
-  // taken one cycle earlier, and a count entry picked one cycle ahead.
+  // Drains use the cycles in which no lookup reads. A count write takes its
+  // way first and the lanes of the row at row_drain take the other ways.
+  // Both choices come from registers to keep the macro inputs short: a copy
+  // of the row at row_drain, taken one cycle earlier, and a count entry
+  // picked one cycle ahead.
   logic                   drain_allowed;
   row_t                   drain_row;
   logic [2:0][1:0]        drain_way;
@@ -328,7 +319,9 @@ module vfv_media_table
   logic [2:0]             drain_kill;
   logic                   drain_used;
   row_t                   drain_source;
+  logic [3:0]             drain_way_ready;
   logic [3:0]             drain_way_valid;
+  logic [3:0]             count_way_busy;
   logic [1:0]             drain_way_lane [4];
   logic [2:0]             drain_lanes;
   logic                   drain_row_done;
@@ -341,6 +334,8 @@ module vfv_media_table
   logic [COUNTS-1:0]      count_choice;
   logic [COUNTS-1:0]      count_next;
   logic [COUNTS-1:0]      count_pick;
+  logic [3:0]             count_next_way;
+  logic [3:0]             count_offer_way;
   count_t                 count_offer;
   logic                   count_offer_pending;
   logic                   count_drain;
@@ -380,17 +375,21 @@ module vfv_media_table
     drain_pending_copy <= drain_pending & ~drain_lanes & ~drain_kill;
   end
 
+  // The lane of each way comes from registers alone, so the address and data
+  // selects settle early and only the enables wait for the lookup and the
+  // count write.
   always_comb begin
     drain_lanes = '0;
     for (int w = 0; w < 4; w++) begin
-      drain_way_valid[w] = 1'b0;
+      drain_way_ready[w] = 1'b0;
       drain_way_lane[w]  = 2'd0;
       for (int l = 2; l >= 0; l--) begin
-        if (drain_allowed && drain_row_ok && drain_pending_copy[l] && drain_way[l] == 2'(w)) begin
-          drain_way_valid[w] = 1'b1;
+        if (drain_row_ok && drain_pending_copy[l] && drain_way[l] == 2'(w)) begin
+          drain_way_ready[w] = 1'b1;
           drain_way_lane[w]  = 2'(l);
         end
       end
+      drain_way_valid[w] = drain_allowed && !count_way_busy[w] && drain_way_ready[w];
       if (drain_way_valid[w]) begin
         drain_lanes[drain_way_lane[w]] = 1'b1;
       end
@@ -398,10 +397,12 @@ module vfv_media_table
     drain_row_done = drain_used && (drain_pending & ~drain_lanes & ~drain_kill) == 3'b000;
   end
 
-  // A count entry waits for every older pending lane of its way. A lane
-  // posted in the same cycle has another location, or it retires the entry.
-  // The entry offered in a free cycle is skipped by the next choice, and an
-  // offer that loses its way to a lane is made again one cycle later.
+  // A count entry needs no wait for older lanes of its way, because its load
+  // retired any lane of its location. The entry offered in a free cycle is
+  // written then, so the next choice skips it. The way of the offer is
+  // registered with the pick, so that only an AND stands between it and the
+  // way port. A picked entry keeps its way, and it stays pending unless a
+  // post retires it in the cycle of the pick.
   always_comb begin
     count_offer         = '0;
     count_offer_pending = 1'b0;
@@ -411,11 +412,15 @@ module vfv_media_table
         count_offer_pending = count_offer_pending | count_pending[e];
       end
     end
-    count_drain = drain_allowed && count_offer_pending && !drain_way_valid[count_offer.way];
+    count_drain = drain_allowed && |count_offer_way;
+
+    for (int w = 0; w < 4; w++) begin
+      count_way_busy[w] = drain_allowed && count_offer_way[w];
+    end
 
     for (int e = 0; e < COUNTS; e++) begin
       count_drained[e] = count_drain && count_pick[e];
-      count_choice[e]  = count_pending[e] && !row_pending_way[count_data[e].way] && !(drain_allowed && count_pick[e]);
+      count_choice[e]  = count_pending[e] && !(drain_allowed && count_pick[e]);
     end
 
     count_next = '0;
@@ -425,13 +430,22 @@ module vfv_media_table
         count_next[e] = 1'b1;
       end
     end
+
+    count_next_way = '0;
+    for (int e = 0; e < COUNTS; e++) begin
+      if (count_next[e] && (count_load[e] || !count_kill[e])) begin
+        count_next_way[count_data[e].way] = 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      count_pick <= '0;
+      count_pick      <= '0;
+      count_offer_way <= '0;
     end else begin
-      count_pick <= count_next;
+      count_pick      <= count_next;
+      count_offer_way <= count_next_way;
     end
   end
 
@@ -448,6 +462,11 @@ module vfv_media_table
         way_addr[w] = sweep_index;
       end else if (lookup_valid) begin
         way_ce[w] = 1'b1;
+      end else if (count_way_busy[w]) begin
+        way_ce[w]    = 1'b1;
+        way_we[w]    = 1'b1;
+        way_addr[w]  = count_offer.index;
+        way_wdata[w] = {1'b1, count_offer.addr, count_offer.port, count_offer.count};
       end else if (drain_way_valid[w]) begin
         way_ce[w]   = 1'b1;
         way_we[w]   = 1'b1;
@@ -455,11 +474,6 @@ module vfv_media_table
         if (drain_way_lane[w] == 2'd0) begin
           way_wdata[w] = {1'b1, drain_row.addr, drain_row.port, 15'd0};
         end
-      end else if (count_drain && count_offer.way == 2'(w)) begin
-        way_ce[w]    = 1'b1;
-        way_we[w]    = 1'b1;
-        way_addr[w]  = count_offer.index;
-        way_wdata[w] = {1'b1, count_offer.addr, count_offer.port, count_offer.count};
       end
     end
   end
@@ -735,7 +749,9 @@ module vfv_media_table
   // ---------------------------------------------------------------------------
 
   // A count write carries the whole entry. It joins a live entry of the same
-  // way and index, and a later SIP update of that location retires it.
+  // way and index and retires a lane of that location, which is older and
+  // already merged into it. A later SIP update of that location retires the
+  // entry in turn.
   logic [COUNTS-1:0] count_same;
   logic [COUNTS-1:0] count_first_free;
   count_t            count_write;
@@ -757,6 +773,12 @@ module vfv_media_table
         if (post_live[k] && {post_way[k], post_index[k]} == {count_data[e].way, count_data[e].index}) begin
           count_kill[e] = 1'b1;
         end
+      end
+    end
+
+    for (int r = 0; r < ROWS; r++) begin
+      for (int l = 0; l < 3; l++) begin
+        row_retire[r][l] = s3_write && {s3_way, s3_index} == {row_way[r][l], row_index[r][l]};
       end
     end
 
@@ -858,10 +880,23 @@ module vfv_media_table
 
   logic [2:0] way_users [4];
 
+  logic       count_lane_twice;
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_users[w] = 3'(sweep_valid) + 3'(lookup_valid) + 3'(drain_way_valid[w])
-                     + 3'(count_drain && count_offer.way == 2'(w));
+      way_users[w] = 3'(sweep_valid) + 3'(lookup_valid) + 3'(drain_way_valid[w]) + 3'(count_way_busy[w]);
+    end
+
+    count_lane_twice = 1'b0;
+    for (int e = 0; e < COUNTS; e++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        for (int l = 0; l < 3; l++) begin
+          if (count_live[e] && row_live[r][l]
+              && {count_data[e].way, count_data[e].index} == {row_way[r][l], row_index[r][l]}) begin
+            count_lane_twice = 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -871,6 +906,11 @@ module vfv_media_table
   a_way3_single: assert property (@(posedge clk) disable iff (!rst_n) way_users[3] <= 3'd1);
 
   a_row_overflow: assert property (@(posedge clk) disable iff (!rst_n) !post_allocate || (row_used & row_tail) == '0);
+
+  a_count_offer: assert property (@(posedge clk) disable iff (!rst_n)
+    count_offer_way == (count_offer_pending ? 4'(1) << count_offer.way : 4'd0));
+
+  a_count_alone: assert property (@(posedge clk) disable iff (!rst_n) !count_lane_twice);
 
   a_count_overflow: assert property (@(posedge clk) disable iff (!rst_n) !s3_write || |count_same || |count_first_free);
 

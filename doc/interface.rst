@@ -101,9 +101,14 @@ Bits       Field            Meaning
 112:106    ``offset``       Byte offset of the UDP payload in the packet
 =========  ===============  ================================================
 
+An address field holds the address as a number with its first octet in the top
+byte (bits 63:56 for ``dst_addr``, 31:24 for ``src_addr``), so the SDP address
+a.b.c.d is matched as ``a<<24 | b<<16 | c<<8 | d``.
+
 A packet's byte n is ``tdata[8*(n mod 32)+7 : 8*(n mod 32)]`` of its segment
-``n / 32``. Byte enables are taken as given and are not checked, except that
-the SIP scanner reads only bytes whose ``tkeep`` bit is set.
+``n / 32``. Byte enables are taken as given and are not checked. A byte
+whose ``tkeep`` bit is low is a null byte and carries no data. The egress
+passes it as received, and the SIP scanner skips it (section 3.3).
 
 ``m_axis_tuser[112:0]`` repeats the ingress header on the first beat of each
 packet and is zero on the other beats. ``m_axis_tuser[119:113]`` carries the
@@ -138,6 +143,19 @@ stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
   still occupy the insert window (D = 8, section 3.6),
 * when the egress buffer is within four beats of full because
   ``m_axis_tready`` has been low.
+
+The insert window of the second case empties at the rate below, so a stall can
+be predicted from the ports. Each RTP packet reads the media table in one
+cycle, and the window writes in the other cycles. In such a cycle the updates
+of the oldest waiting SIP message are written, one in each media way, and an
+RTP packet's count write goes first in its own way. A message whose updates
+lie in different ways therefore leaves the window in one such cycle, and
+updates that share a way leave one a cycle. The first update of a message can
+be written in the second cycle after its decision, and the next message's in
+the second cycle after the last write of the one before, so one cycle is lost
+between messages. A message whose three updates are all in one way thus takes
+four cycles without an RTP read, so back-to-back SIP messages of three beats,
+each with three updates in one way, fill the window and stall the ingress.
 
 AXI4-Lite follows the AXI4-Lite specification with one outstanding write and
 one outstanding read. A write needs both the address and the data channel and
@@ -175,20 +193,26 @@ RTP packets are not rate-limited.
 ----------------
 
 The SIP payload starts at byte ``offset`` of the packet and ends at the last
-byte with ``tkeep`` set. The scanner finds the items below in it. Header names
-are matched without regard to case, and the text after the colon has leading
-spaces and tabs removed. A line ends at CR LF.
+byte with ``tkeep`` set. The scanner reads the payload as its bytes with
+``tkeep`` set, in order, so a null byte anywhere in it is skipped by every
+item below, including the CR LF pair, and never ends a line or a value. The
+scanner finds the items below in the payload. Header names are matched without
+regard to case, and the text after the colon has leading spaces and tabs
+removed. A line ends at CR LF.
 
 ============  =================================================================
 Item          Rule
 ============  =================================================================
 Kind          First line. ``INVITE``, ``ACK``, ``BYE`` or ``CANCEL`` followed by
               a space is that request. ``SIP/2.0`` followed by a space and three
-              digits is a response of that status class (1 to 6). Any other
-              first line that starts with an upper-case letter A to Z is an
-              other request. Anything else is malformed.
+              digits, the first from 1 to 6, is a response of that status
+              class, whatever follows the digits (``SIP/2.0 200OK`` and
+              ``SIP/2.0 2000 OK`` are 2xx responses). Any other first line
+              that starts with an upper-case letter A to Z is an other request,
+              a status line whose first digit is 0, 7, 8 or 9 among them.
+              Anything else is malformed.
 Call-ID       The value of the first ``Call-ID:`` or ``i:`` header line, up to
-              the CR LF. Every byte counts, including trailing spaces. A value
+              the end of its line. Every byte counts, including trailing spaces. A value
               longer than 255 bytes is hashed over its first 255 bytes.
 Address       The dotted decimal value of the first line that starts with
               ``c=IN IP4`` followed by one space, up to the first byte that is
@@ -197,6 +221,13 @@ Address       The dotted decimal value of the first line that starts with
 Port          The decimal value of the first line that starts with ``m=audio``
               followed by one space, one to five digits, value below 65536.
 ============  =================================================================
+
+Every line of the payload is searched for every item, so a Call-ID line after
+the blank line and SDP lines among the headers are found. The end of the
+payload also ends a line, so a Call-ID or ``m=audio`` line without CR LF ends
+with the payload. A header name matches only with the colon right after it
+(``Call-ID :`` is not a Call-ID line), and the SDP prefixes match only as
+written (``C=IN IP4`` is not an address line).
 
 The message has SDP when both the address and the port are found. It is
 malformed when its kind is malformed, when it has no Call-ID or an empty one,
@@ -263,7 +294,7 @@ A message with no dialog is handled as follows:
   ``CALLING`` with a full bucket less one token, takes its SDP endpoint as the
   offer, and is admitted with ``ADMIT_SIP``.
 * When no way can be allocated the INVITE is dropped with reason
-  ``DIALOG_FULL``.
+  ``DIALOG_FULL``, also when its SDP endpoint's media set is full.
 * Every other message with no dialog is dropped with reason ``UNKNOWN_DIALOG``.
 
 Way allocation for a new dialog takes the lowest-numbered way that is free;
@@ -428,20 +459,32 @@ Latency is counted in core cycles from the cycle in which a beat is accepted on
 ``rst_n`` must be held low for at least 4 core cycles. ``s_axis_tready`` is
 low from the first rising edge of ``clk`` at which ``rst_n`` is sampled low, and
 a beat accepted at that edge is handled by running logic. ``m_axis_tvalid`` is
-low from the second such edge. The AXI4-Lite port accepts no new transfer while
-``rst_n`` is low, and a transfer that it has already accepted completes with its
-response. A packet being sent on ``m_axis`` is cut without ``tlast``; the
-queue manager drops a packet whose next first beat arrives before its
-``tlast``. After ``rst_n`` rises the core clears every table in a sweep of 256
-cycles with ``s_axis_tready`` low, loading the seed copy from ``HASH_SEED`` at
-the start. The ingress then discards every beat up to and including the first
-beat with ``tlast``, because it cannot tell whether the parser stopped at a
-packet boundary, and counts them in ``DISCARD_BEATS``. The counters are
-cleared. The AXI4-Lite registers keep their values.
+low from the second such edge. A packet being sent on ``m_axis`` is cut without
+``tlast``; the queue manager drops a packet whose next first beat arrives before
+its ``tlast``.
 
-The first beat after that discard is taken as the first beat of a packet.
-Because the parser is not reset with the slice, the discard never takes a
-packet tail as a new packet.
+After ``rst_n`` rises the core clears every table in a sweep of 256 cycles with
+``s_axis_tready`` low, loading the seed copy from ``HASH_SEED`` at the start.
+``s_axis_tready`` rises 262 core cycles after the first edge at which ``rst_n``
+is sampled high. The ingress then discards every beat up to and including the
+first beat with ``tlast``, because it cannot tell whether the parser stopped at
+a packet boundary, and counts them in ``DISCARD_BEATS``. The first beat after
+that discard is taken as the first beat of a packet. Because the parser is not
+reset with the slice, the discard never takes a packet tail as a new packet.
+
+From the reset until the sweep ends ``STATUS`` reads 0x3 (``CLEARING`` and
+``DISCARDING``), and ``DISCARDING`` stays set until the discard ends. The sweep
+after ``rst_n`` sets no ``IRQ_STATUS`` bit. The counters and ``TICK`` are
+cleared, and ``TICK`` counts from the release of ``rst_n``. The AXI4-Lite
+registers keep their values.
+
+While ``rst_n`` is low the AXI4-Lite port takes no address or data channel. A
+transfer that it has already accepted completes with its response, and a write
+whose address or data was taken before ``rst_n`` fell takes its other channel
+and responds after ``rst_n`` rises. A ``CONTROL.CLEAR`` write taken at the
+first ``axil_clk`` edge that samples ``rst_n`` low has no effect, and no
+``CLEAR_DONE`` follows it, since the sweep after ``rst_n`` clears the tables
+and loads the seed.
 
 5.2 AXI4-Lite reset
 -------------------
@@ -449,7 +492,8 @@ packet tail as a new packet.
 ``axil_rst_n`` must be held low for at least 2 ``axil_clk`` cycles. It returns
 every AXI4-Lite register to its reset value, ends any transfer in progress
 without a response, and clears ``IRQ_STATUS``. It leaves the core's seed copy,
-the tables, the counters and the streams as they were, so traffic continues.
+the tables, the counters, ``TICK`` and the streams as they were, so traffic
+continues.
 While either reset is low the AXI4-Lite port accepts no transfer.
 
 In the first cycle after a reset ends the port that it held accepts a transfer.
@@ -457,19 +501,24 @@ In the first cycle after a reset ends the port that it held accepts a transfer.
 5.3 Table clear and seed
 ------------------------
 
-A write of 1 to ``CONTROL.CLEAR`` starts a clear. Every SIP and RTP packet
-whose first beat is accepted from 8 core cycles after the write response until
-the clear ends gets a drop with reason ``CLEARING`` and makes no table access.
-A packet that starts before the write's data beat is accepted is handled
+A write of 1 to ``CONTROL.CLEAR`` starts a clear. The write response, from
+which this section and section 6 count, is the ``axil_clk`` cycle in which
+``s_axil_bvalid`` rises, whatever ``s_axil_bready`` does. Every SIP and RTP
+packet whose first beat is accepted from 8 core cycles after the write response
+until the clear ends gets a drop with reason ``CLEARING`` and makes no table
+access, except a runt, which is dropped with reason ``RUNT`` as always. A
+packet that starts before the write's data beat is accepted is handled
 normally, and one that starts in between may get either outcome. Other packets
-are admitted as usual, and the clear never stalls the ingress. Older packets are
-decided and their table writes and the window drain. The core then loads its
-seed copy from ``HASH_SEED``, sweeps all tables in 256 cycles, sets
-``IRQ_STATUS.CLEAR_DONE`` and clears ``STATUS.CLEARING``. A packet whose first
-beat is accepted after ``STATUS.CLEARING`` reads zero is handled normally. A
-write of 1 to ``CONTROL.CLEAR`` while a clear or the sweep after ``rst_n`` runs has no effect. A seed write
-takes effect at the next clear or ``rst_n`` only, so that live entries are never
-stranded.
+are admitted as usual, and the clear never stalls the ingress.
+
+Older packets are decided and their table writes and the window drain. The
+core then loads its seed copy from ``HASH_SEED``, sweeps all tables in 256
+cycles, sets ``IRQ_STATUS.CLEAR_DONE`` and clears ``STATUS.CLEARING``. A clear
+under no traffic ends 264 to 274 core cycles after its write response. A packet
+whose first beat is accepted after ``STATUS.CLEARING`` reads zero is handled
+normally. A write of 1 to ``CONTROL.CLEAR`` while a clear or the sweep after
+``rst_n`` runs has no effect. A seed write takes effect at the next clear or
+``rst_n`` only, so that live entries are never stranded.
 
 6. Registers
 ============
@@ -481,7 +530,8 @@ The registers are listed in the table below.
 Offset   Name               Type  Reset       Fields
 =======  =================  ====  ==========  ========================================
 0x000    ``ID``             RO    0x56460001  Block identifier and version
-0x004    ``CONTROL``        WO    0           Bit 0 ``CLEAR``, write 1 to start a clear
+0x004    ``CONTROL``        WO    0           Bit 0 ``CLEAR``, write 1 to start a clear,
+                                              reads as zero
 0x008    ``STATUS``         RO    0           Bit 0 ``CLEARING``, bit 1 ``DISCARDING``
 0x00C    ``HASH_SEED``      RW    0           Seed for the next clear
 0x010    ``TOKEN_PERIOD``   RW    1125        Bits 23:0, core cycles a tick, 0 acts as 1
@@ -509,4 +559,9 @@ an increment. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is
 set. An event sets its ``IRQ_STATUS`` bit even when its enable is clear. A W1C
 write and a new event of the same bit in the same ``axil_clk`` cycle leave the
 bit set. ``TOKEN_PERIOD``, ``BURST`` and ``IDLE_LIMIT`` take effect within 4
-core cycles of the write response.
+core cycles of the write response. A new ``TOKEN_PERIOD`` applies to the tick
+interval that is running, counted from the last tick, so a shorter period can
+end it at once. ``TICK`` is cleared only by ``rst_n`` (section 5.1).
+
+Write strobes select the bytes written, so a write with all strobes low writes
+nothing. Bits 1:0 of an address are ignored.

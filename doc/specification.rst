@@ -438,16 +438,23 @@ from the valid flops as they will be after the message's own removals.
 4.6 Clear and sweep
 -------------------
 
-A clear starts after ``rst_n`` and on a clear command. From a clear command
-onward, new SIP and RTP packets get a ``CLEARING`` drop with no table access.
-Other packets are admitted as usual, and the ingress does not stall. Older
-packets are decided, and their posted writes and the media window drain. The
-core then loads its seed copy from ``HASH_SEED`` and sweeps the tables for 256
-cycles, writing zero to one index of every way and bank each cycle and clearing
-the valid flops and windows. It then raises ``CLEAR_DONE`` and lowers
-``CLEARING``. No write made with the old seed can land after the sweep (S4).
-The external timing of a clear is given in VFV slice interface and behaviour,
-section 5.3.
+A sweep runs after ``rst_n`` and after a clear command. It loads the seed copy
+from ``HASH_SEED`` and then writes zero to one index of every way and bank each
+cycle for 256 cycles, clearing the valid flops and windows as well.
+
+On a clear command, new SIP and RTP packets get a ``CLEARING`` drop with no
+table access. Other packets are admitted as usual, and the ingress does not
+stall. Older packets are decided, and their posted writes and the media window
+drain before the sweep starts. At the end of the sweep the core raises
+``CLEAR_DONE`` and lowers ``CLEARING``. No write made with the old seed can
+land after the sweep (S4).
+
+The sweep after ``rst_n`` runs with the ingress stalled, sets no
+``IRQ_STATUS`` bit, and ``STATUS`` reads ``CLEARING`` and ``DISCARDING`` (0x3)
+from the reset until it ends. ``DISCARDING`` then stays set until the
+ingress discard after the reset ends. The external timing of both sweeps and
+of the discard is given in VFV slice interface and behaviour, sections 5.1 and
+5.3.
 
 The core keeps its own copy of the hash seed and loads it only when a sweep
 starts, because a seed change under live tables would strand every entry.

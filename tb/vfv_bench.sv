@@ -197,6 +197,19 @@ package vfv_bench_pkg;
     bit [19:0] tick_anchor_value = 0;
     longint    tick_period       = 1125;
 
+    // Tick bounds. Under a steady period P the tick in cycle t is
+    // floor((t + offset) / P), counted past 2^20, for an offset that every TICK
+    // read narrows. A read only tells that its value held in some cycle from
+    // its address to its response, and a new TOKEN_PERIOD takes effect within
+    // 4 cycles, so the offset is known as a range.
+    bit        tick_bounded      = 1'b0;
+    bit        tick_frozen       = 1'b0;
+    longint    tick_settle       = 0;
+    longint    tick_offset_low   = 0;
+    longint    tick_offset_high  = 0;
+    longint    tick_count        = 0;
+    int        tick_spread_worst = 0;
+
     // -------------------------------------------------------------------------
     // Utilities
     // -------------------------------------------------------------------------
@@ -233,10 +246,33 @@ package vfv_bench_pkg;
     // Tick estimate and configuration in effect
     // -------------------------------------------------------------------------
 
-    function bit [19:0] tick_at(longint at);
+    function longint floor_divide(longint numerator, longint denominator);
+      if (numerator >= 0)
+        return numerator / denominator;
+      return -((denominator - 1 - numerator) / denominator);
+    endfunction
+
+    // The earliest tick that the reads allow in cycle at, and how many later
+    // ones they allow too. Between a TOKEN_PERIOD write and the first read
+    // under the new period, the estimate from the last tick change seen is
+    // taken with one tick of spread.
+    function bit [19:0] tick_at(longint at, output int spread);
       longint    period;
       bit [19:0] value;
       period = (tick_period == 0) ? 1 : tick_period;
+      if (tick_bounded) begin
+        spread = 0;
+        if (tick_frozen)
+          return 20'(tick_count);
+        value  = 20'(floor_divide(at + tick_offset_low, period));
+        spread = int'(floor_divide(at + tick_offset_high, period) -
+                      floor_divide(at + tick_offset_low, period));
+        if (spread > tick_spread_worst)
+          tick_spread_worst = spread;
+        last_now = value;
+        return value;
+      end
+      spread = 1;
       if (at <= tick_anchor_cycle)
         value = tick_anchor_value;
       else
@@ -245,6 +281,58 @@ package vfv_bench_pkg;
         value = last_now;
       last_now = value;
       return value;
+    endfunction
+
+    // A TICK read whose address came after the period settled
+    function void tick_observe(bit [19:0] value, longint address_cycle, longint response_cycle);
+      longint period;
+      longint low;
+      longint high;
+      if (address_cycle < tick_settle)
+        return;
+      period     = (tick_period == 0) ? 1 : tick_period;
+      tick_count = tick_count + longint'(20'(value - 20'(tick_count)));
+      if (tick_period >= longint'(FROZEN_TICKS)) begin
+        tick_frozen  = 1'b1;
+        tick_bounded = 1'b1;
+        return;
+      end
+      low  = tick_count * period - response_cycle;
+      high = (tick_count + 1) * period - 1 - address_cycle;
+      if (tick_bounded && !tick_frozen) begin
+        if (low < tick_offset_low)
+          low = tick_offset_low;
+        if (high > tick_offset_high)
+          high = tick_offset_high;
+        if (low > high) begin
+          fail($sformatf("TICK read %0d in cycles %0d to %0d, outside the ticks that earlier reads give",
+                         value, address_cycle, response_cycle));
+          low  = tick_count * period - response_cycle;
+          high = (tick_count + 1) * period - 1 - address_cycle;
+        end
+      end
+      tick_offset_low  = low;
+      tick_offset_high = high;
+      tick_frozen      = 1'b0;
+      tick_bounded     = 1'b1;
+    endfunction
+
+    // A new period counts from the last tick, so the first tick under it
+    // comes within the period after the write takes effect.
+    function void tick_unsettle(longint from);
+      tick_bounded = 1'b0;
+      tick_frozen  = 1'b0;
+      tick_settle  = from + 4 + ((tick_period >= longint'(FROZEN_TICKS)) ? 0 : tick_period) + 1;
+    endfunction
+
+    // TICK counts from the release of rst_n, which is placed within two
+    // cycles either way of the first edge that samples rst_n high.
+    function void tick_release(longint release_cycle);
+      tick_bounded     = 1'b1;
+      tick_frozen      = tick_period >= longint'(FROZEN_TICKS);
+      tick_settle      = release_cycle;
+      tick_offset_low  = -release_cycle - 2;
+      tick_offset_high = -release_cycle + 2;
     endfunction
 
     function int burst_at(longint at);
@@ -262,6 +350,7 @@ package vfv_bench_pkg;
     function int model_decide(vfv_packet packet);
       bit [7:0] text[$];
       packet.payload(text);
+      model.now_spread = packet.now_spread;
       return model.decide(packet.packet_class(), packet.runt(), packet.dst_addr(), packet.dst_port(),
                           text, packet.now, packet.burst, packet.idle_limit);
     endfunction
@@ -506,6 +595,8 @@ package vfv_bench_pkg;
         tick_anchor_cycle = cycle;
         tick_anchor_value = 0;
         last_now          = 0;
+        tick_count        = 0;
+        tick_release(cycle);
         core_resets_done++;
       end
     endfunction
@@ -560,7 +651,7 @@ package vfv_bench_pkg;
       end
       if (beat == packet.beats() - 1) begin
         packet.last_cycle  = at;
-        packet.now         = tick_at(at);
+        packet.now         = tick_at(at, packet.now_spread);
         packet.burst       = burst_at(at);
         packet.idle_limit  = idle_at(at);
         packet.sip_measure = sip_pending == 1;
@@ -712,6 +803,7 @@ package vfv_bench_pkg;
       shadow_irq        = 4'h0;
       irq_unknown       = 4'h0;
       tick_period       = 1125;
+      tick_unsettle(cycle);
     endfunction
 
     function void write_done(vfv_axil_request request);
@@ -720,6 +812,7 @@ package vfv_bench_pkg;
         REG_TOKEN_PERIOD: begin
           shadow_period = request.data[23:0];
           tick_period   = (request.data[23:0] == 0) ? 1 : longint'(request.data[23:0]);
+          tick_unsettle(request.response_cycle);
         end
         REG_BURST: begin
           burst_before = int'(shadow_burst);
@@ -937,6 +1030,8 @@ package vfv_bench_pkg;
           fail($sformatf("read of %03h answered %0d", read_current.addr, vif.s_axil_rresp));
         read_current.rdata          = vif.s_axil_rdata;
         read_current.response_cycle = cycle + 1;
+        if (read_current.addr[11:2] == REG_TICK[11:2] && !read_current.write)
+          tick_observe(vif.s_axil_rdata[19:0], read_current.address_cycle, cycle + 1);
         read_current.done           = 1'b1;
         read_current                = null;
       end
@@ -1112,9 +1207,9 @@ package vfv_bench_pkg;
     int        endpoint_serial = 0;
     bit        callid_used[bit [31:0]];
 
-    // Every Call-ID that the tests make is kept apart from those already used,
-    // so that no two calls meet in one dialog by chance. The key holds under any
-    // seed because mix() is a bijection.
+    // Every Call-ID that the tests make is kept apart from those already used
+    // under seed 0. Under another seed two of them share a key only by chance,
+    // as two random 32-bit keys would.
     function bit fresh_callid(string text);
       bit [7:0]  bytes[$];
       bit [31:0] key;
@@ -1133,7 +1228,8 @@ package vfv_bench_pkg;
     endfunction
 
     // Loops here test before the body, because do-while and break loops
-    // returned an empty string from this simulator.
+    // returned an empty string from this simulator. Searches elsewhere copy
+    // their result inside a bounded for loop for the same reason.
     function string next_callid(string stem);
       callid_serial++;
       if (stem == "")
@@ -1162,22 +1258,46 @@ package vfv_bench_pkg;
       return text;
     endfunction
 
-    // Another Call-ID of the same length and hash. Bytes 32 places apart are
-    // rotated alike, so swapping two of them keeps the hash.
-    function string colliding_callid(string text);
-      string other;
-      int    first;
-      other = text;
-      first = 0;
-      while (first + 32 < text.len() && text[first] == text[first + 32])
-        first++;
-      if (first + 32 >= text.len()) begin
-        fail($sformatf("no Call-ID collides with %s", text));
-        return text;
+    // Call-ID pairs of one length whose ring sums, and so keys, are equal at
+    // the seed given with them, made by tests/cases/callid_pairs.py
+    bit [31:0] pair_seed[$];
+    string     pair_first[$];
+    string     pair_second[$];
+
+    function void load_callid_pairs();
+      int        file;
+      int        count;
+      bit [31:0] seed;
+      string     first;
+      string     second;
+      if (pair_seed.size() > 0)
+        return;
+      file = $fopen({case_dir, "/callid_pairs.txt"}, "r");
+      if (file == 0) begin
+        fail($sformatf("cannot open %s/callid_pairs.txt", case_dir));
+        return;
       end
-      other[first]      = text[first + 32];
-      other[first + 32] = text[first];
-      return other;
+      count = $fscanf(file, "%h %s %s", seed, first, second);
+      while (count == 3) begin
+        pair_seed.push_back(seed);
+        pair_first.push_back(first);
+        pair_second.push_back(second);
+        count = $fscanf(file, "%h %s %s", seed, first, second);
+      end
+      $fclose(file);
+      if (pair_seed.size() == 0)
+        fail("no Call-ID pair in callid_pairs.txt");
+    endfunction
+
+    // the stored pair of one seed, or -1
+    function int callid_pair_of(bit [31:0] seed);
+      int found;
+      load_callid_pairs();
+      found = -1;
+      foreach (pair_seed[i])
+        if (pair_seed[i] == seed && found < 0)
+          found = i;
+      return found;
     endfunction
 
     function bit [47:0] endpoint_candidate();
@@ -1230,7 +1350,6 @@ package vfv_bench_pkg;
       bit [31:0] hash;
       int        tries;
 
-      // one length gives about one Call-ID a set, so the lengths vary
       callids.delete();
       tries = 0;
       while (callids.size() < count && tries < 50000) begin
@@ -1406,11 +1525,17 @@ package vfv_bench_pkg;
       return care;
     endfunction
 
-    // The reference takes its tick from an estimate that can sit one tick
-    // early at a tick boundary, so a refill time one tick later is accepted.
-    function bit [63:0] bucket_seen(bit [63:0] word, bit [19:0] last);
-      if (word[31:12] == last + 20'd1)
+    // The design's refill time and activity may lie anywhere in the range of
+    // ticks that the reads allowed for the message that wrote them.
+    function bit [63:0] bucket_seen(bit [63:0] word, bit [19:0] last, bit [19:0] late);
+      if (20'(word[31:12] - last) <= 20'(late - last))
         word[31:12] = last;
+      return word;
+    endfunction
+
+    function bit [63:0] dialog_seen(bit [63:0] word, bit [13:0] activity, bit [13:0] late);
+      if (14'(word[13:0] - activity) <= 14'(late - activity))
+        word[13:0] = activity;
       return word;
     endfunction
 
@@ -1451,10 +1576,13 @@ package vfv_bench_pkg;
       for (int s = 0; s < 256; s++)
         for (int w = 0; w < 4; w++) begin
           if (model.dialogs[s][w].valid) begin
-            void'(table_differs(where, "dialog", s, w, vif.table_word[w][s],
+            void'(table_differs(where, "dialog", s, w,
+                                dialog_seen(vif.table_word[w][s], model.dialogs[s][w].activity,
+                                            model.activity_late[s][w]),
                                 dialog_word(model.dialogs[s][w]), dialog_care(model.dialogs[s][w]),
                                 mismatches));
-            bucket = bucket_seen(vif.table_word[4 + w][s], model.dialogs[s][w].last);
+            bucket = bucket_seen(vif.table_word[4 + w][s], model.dialogs[s][w].last,
+                                 model.last_late[s][w]);
             void'(table_differs(where, "bucket", s, w, bucket,
                                 {32'd0, model.dialogs[s][w].last, model.dialogs[s][w].tokens}, '1,
                                 mismatches));
@@ -1489,7 +1617,8 @@ package vfv_bench_pkg;
       drain();
       compare_tables("at the end of the run");
       if (tables)
-        $display("vfv_tb: %0d table comparisons", table_checks);
+        $display("vfv_tb: %0d table comparisons, tick range at most %0d wide", table_checks,
+                 tick_spread_worst + 1);
       check_counters();
       check_irq();
       if (errors == 0) begin
@@ -2399,9 +2528,7 @@ package vfv_bench_pkg;
       // Full dialog set, every way idle, refreshed in the order 1, 0, 3, 2
       // more than one activity unit apart. Each new INVITE replaces the oldest
       // way, which RTP to the old offers shows. The refreshes and the INVITEs
-      // are spaced so that the way choice uses the set as read. A tick of 16
-      // cycles keeps the estimated tick within the one tick that the bucket
-      // comparison allows.
+      // are spaced so that the way choice uses the set as read.
       configure(24'd16, 12'd4095, 14'd1);
       drain();
       dialog_set_callids(free_dialog_set(), 8, shadow_seed, 1, callids);
@@ -2430,9 +2557,148 @@ package vfv_bench_pkg;
           send(rtp_packet(addrs[age_order[j]], ports[age_order[j]], 64, ADMIT_RTP));
         drain();
       end
+
+      burst_latency(12);
+      burst_latency(24);
       configure(FROZEN_TICKS, 12'd4095, 14'h3fff);
       check_counters();
       check_irq();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: RTP latency after a burst of media updates
+    // -------------------------------------------------------------------------
+
+    bit compact_used[bit [47:0]];
+
+    // an endpoint of short text (10.d.d.d, four port digits) in a set with room
+    function void compact_endpoint(output bit [31:0] addr, output bit [15:0] port);
+      addr = {8'd10, 8'(random_range(0, 9)), 8'(random_range(0, 9)), 8'(random_range(1, 9))};
+      port = 16'(random_range(1000, 9999));
+      while (compact_used.exists({addr, port}) ||
+             model.media_free(media_index(addr, port, model.seed)) < 2) begin
+        addr = {8'd10, 8'(random_range(0, 9)), 8'(random_range(0, 9)), 8'(random_range(1, 9))};
+        port = 16'(random_range(1000, 9999));
+      end
+      compact_used[{addr, port}] = 1'b1;
+    endfunction
+
+    // a new Call-ID of at most max_length characters in one dialog set
+    function string set_callid(bit [7:0] index, int max_length);
+      string     text;
+      bit [7:0]  bytes[$];
+      bit [31:0] hash;
+      string     found;
+      found = "";
+      for (int tries = 0; tries < 100000 && found == ""; tries++) begin
+        text = random_text(random_range(2, max_length));
+        string_bytes(text, bytes);
+        hash = callid_hash(bytes, model.seed);
+        if (hash[7:0] == index && !callid_taken(text))
+          found = text;
+      end
+      if (found == "")
+        fail($sformatf("no Call-ID found for dialog set %0d", index));
+      void'(fresh_callid(found));
+      return found;
+    endfunction
+
+    // IDLE_LIMIT 0. Way 0 of each chosen dialog set holds a call with an offer
+    // and an answer entry and ways 1 to 3 hold calls without SDP, so each
+    // INVITE of the burst replaces way 0 with three media updates. RTP hits
+    // back to back after the egress has emptied must each leave within the
+    // RTP budget.
+    task burst_latency(int sets);
+      string     name;
+      string     callid;
+      bit [7:0]  chosen[$];
+      bit [7:0]  index;
+      bit [31:0] hit_addr[$];
+      bit [15:0] hit_port[$];
+      bit [31:0] addr;
+      bit [15:0] port;
+      vfv_packet burst[$];
+      vfv_packet probes[$];
+      vfv_packet packet;
+      int        worst;
+      int        late;
+      int        length;
+
+      name = $sformatf("burst_latency_%0d", sets);
+      $display("test %s: %0d INVITEs each replacing way 0, then 24 RTP hits", name, sets);
+      configure(FROZEN_TICKS, 12'd4095, 14'd0);
+      drain();
+
+      for (int i = 0; i < 16; i++) begin
+        new_endpoint(addr, port);
+        hit_addr.push_back(addr);
+        hit_port.push_back(port);
+        send(sip_packet("short_invite_sdp.sip", short_callid(), addr, port, ADMIT_SIP, 28));
+      end
+      drain();
+
+      for (int s = 0; s < sets; s++) begin
+        index = free_dialog_set();
+        while (index inside {chosen})
+          index = free_dialog_set();
+        chosen.push_back(index);
+        callid = set_callid(index, 24);
+        new_endpoint(addr, port);
+        send(sip_packet("short_invite_sdp.sip", callid, addr, port, ADMIT_SIP, 28));
+        new_endpoint(addr, port);
+        send(sip_packet("short_200_sdp.sip", callid, addr, port, ADMIT_SIP, 28));
+        for (int w = 1; w < 4; w++)
+          send(sip_packet("short_invite.sip", set_callid(index, 24), 0, 0, ADMIT_SIP, 28));
+      end
+      drain();
+
+      // two-beat INVITEs, back to back
+      foreach (chosen[s]) begin
+        compact_endpoint(addr, port);
+        callid = set_callid(chosen[s], 9);
+        packet = sip_packet("short_invite_sdp.sip", callid, addr, port, ADMIT_SIP, 0);
+        length = packet.bytes.size();
+        packet = sip_packet("short_invite_sdp.sip", callid, addr, port, ADMIT_SIP, 64 - length);
+        packet.label = {name, " ", packet.label};
+        packet.gap   = 0;
+        burst.push_back(packet);
+        send(packet);
+      end
+
+      // RTP starts as soon as the egress is empty, while the window drains
+      wait_sent();
+      while (expected_packet.size() > 0)
+        step();
+
+      for (int i = 0; i < 24; i++) begin
+        packet       = rtp_packet(hit_addr[i % 16], hit_port[i % 16], 64, ADMIT_RTP);
+        packet.label = {name, " ", packet.label};
+        packet.gap   = 0;
+        probes.push_back(packet);
+        send(packet);
+      end
+      drain();
+
+      foreach (burst[i])
+        if (burst[i].beats() != 2)
+          fail($sformatf("%s: %s has %0d beats, not two", name, burst[i].describe(), burst[i].beats()));
+      worst = 0;
+      late  = 0;
+      foreach (probes[i]) begin
+        if (!probes[i].decided)
+          continue;
+        length = int'(probes[i].verdict_cycle - probes[i].first_cycle);
+        if (length > worst)
+          worst = length;
+        if (length > RTP_BUDGET) begin
+          late++;
+          fail($sformatf("%s: first beat of %s accepted in cycle %0d left in cycle %0d, %0d cycles",
+                         name, probes[i].describe(), probes[i].first_cycle,
+                         probes[i].verdict_cycle, length));
+        end
+      end
+      $display("%s: worst RTP first beat %0d cycles, %0d of %0d over %0d", name, worst, late,
+               probes.size(), RTP_BUDGET);
     endtask
 
     // -------------------------------------------------------------------------
@@ -3296,10 +3562,178 @@ package vfv_bench_pkg;
       return lines;
     endfunction
 
+    // Null bytes: tkeep low, any data. The data are drawn from line ends,
+    // colons, spaces and digits, so that a scanner that reads them goes wrong.
+    int null_sent = 0;
+
+    function void add_null(vfv_packet packet, int position, int count);
+      bit [7:0] fill[$];
+      bit [7:0] tricky[8] = '{8'h0d, 8'h0a, ":", " ", "2", ".", "i", 8'h00};
+      for (int k = 0; k < count; k++)
+        fill.push_back(random_range(0, 3) == 0 ? 8'(random32()) : tricky[random_range(0, 7)]);
+      packet.insert_null(position, count, fill);
+      null_sent += count;
+    endfunction
+
+    // payload position of the first match, before any null byte is added
+    function int payload_find(vfv_packet packet, string pattern, int from = 0);
+      bit match;
+      for (int i = packet.offset() + from; i + pattern.len() <= packet.bytes.size(); i++) begin
+        match = 1'b1;
+        for (int k = 0; k < pattern.len(); k++)
+          if (packet.bytes[i + k] != pattern[k])
+            match = 1'b0;
+        if (match)
+          return i - packet.offset();
+      end
+      fail($sformatf("null_bytes: no %s in %s", pattern, packet.describe()));
+      return 0;
+    endfunction
+
+    function void null_label(vfv_packet packet, string where);
+      packet.label = $sformatf("null_bytes %s, %s", where, packet.label);
+    endfunction
+
+    // An INVITE with SDP and null bytes at one place, then RTP, CANCEL and RTP.
+    // The place is a payload position, after the first match of pattern when
+    // one is given, and at most the payload length.
+    task null_call(string where, string pattern, int position, int count, int offset);
+      vfv_packet packet;
+      string     callid;
+      bit [31:0] addr;
+      bit [15:0] port;
+      callid = short_callid();
+      compact_endpoint(addr, port);
+      packet = sip_packet("short_invite_sdp.sip", callid, addr, port, ADMIT_SIP, offset);
+      if (pattern != "")
+        position += payload_find(packet, pattern);
+      if (position > packet.bytes.size() - offset)
+        position = packet.bytes.size() - offset;
+      add_null(packet, position, count);
+      null_label(packet, $sformatf("%s (%0d at %0d)", where, count, position));
+      send(packet);
+      send(rtp_packet(addr, port, 64, ADMIT_RTP));
+      packet = sip_packet("short_cancel.sip", callid, 0, 0, ADMIT_SIP, 28);
+      add_null(packet, packet.bytes.size() - 28 - 1, count);
+      null_label(packet, "before the last LF");
+      send(packet);
+      send(rtp_packet(addr, port, 64, UNKNOWN_MEDIA));
+    endtask
+
+    task null_bytes();
+      vfv_packet packet;
+      vfv_packet second;
+      string     callid;
+      string     other;
+      bit [31:0] addr;
+      bit [15:0] port;
+      int        position;
+      int        length;
+      int        sent_before;
+
+      $display("test null_bytes");
+      sent_before    = null_sent;
+      budget_checked = 1'b1;
+
+      // one to four after the 23 of the address, offset 40, four beats
+      for (int count = 1; count <= 4; count++) begin
+        callid = short_callid();
+        packet = sip_packet("invite_x_sdp.sip", callid, 32'he9b1_fed8, 16'd9139, ADMIT_SIP, 40);
+        add_null(packet, payload_find(packet, "IP4 23") + 6, count);
+        null_label(packet, "after 23 of the address");
+        if (packet.beats() != 4)
+          fail($sformatf("null_bytes: %s has %0d beats, not four", packet.describe(), packet.beats()));
+        send(packet);
+        send(rtp_packet(32'he9b1_fed8, 16'd9139, 64, ADMIT_RTP));
+        send(sip_packet("short_cancel.sip", callid, 0, 0, ADMIT_SIP, 28));
+        send(rtp_packet(32'he9b1_fed8, 16'd9139, 64, UNKNOWN_MEDIA));
+      end
+
+      // after the fourth character of a Call-ID, then CANCELs without them
+      for (int count = 1; count <= 4; count++) begin
+        callid = new_callid("nul-");
+        packet = sip_packet("invite.sip", callid, 0, 0, ADMIT_SIP, 42);
+        add_null(packet, payload_find(packet, "Call-ID: ") + 9 + 4, count);
+        null_label(packet, "after the fourth Call-ID character");
+        send(packet);
+        send(sip_packet("cancel.sip", callid.substr(0, 3), 0, 0, UNKNOWN_DIALOG));
+        send(sip_packet("cancel.sip", callid, 0, 0, ADMIT_SIP));
+      end
+
+      // at every payload position of a short INVITE, at shifting lanes, and
+      // after the last byte
+      for (int p = 0; p <= 64; p++)
+        null_call("sweep", "", p, 1 + p % 4, (p * 7) % 40);
+      null_call("at the start", "", 0, 32, 5);
+
+      // inside items, between CR and LF, and across a segment boundary
+      null_call("inside i:", "i:", 1, 3, 28);
+      null_call("between CR and LF", "\015\012", 1, 2, 28);
+      null_call("between CR and LF", "\015\012m", 1, 4, 28);
+      null_call("inside c=IN IP4", "IN IP4", 3, 2, 28);
+      null_call("inside m=audio", "audio", 2, 2, 28);
+      for (int lane = 28; lane < 32; lane++)
+        null_call("across a segment boundary", "i:", 0, 5, lane - 18);
+      for (int count = 1; count <= 8; count += 7)
+        for (int p = 16; p < 24; p++)
+          null_call("across a segment boundary", "", p, count, 32 - p + (p % 3) - 1);
+      callid = new_callid("boundary-");
+      packet = sip_packet("invite.sip", callid, 0, 0, ADMIT_SIP, 42);
+      position = payload_find(packet, "Call-ID: ");
+      add_null(packet, position + 9 + 12, 3);
+      add_null(packet, position + 4, 2);
+      add_null(packet, position, 6);
+      null_label(packet, "in and around Call-ID: at several places");
+      send(packet);
+      send(sip_packet("short_cancel.sip", callid, 0, 0, ADMIT_SIP, 28));
+
+      // The kept bytes fill two segments and null bytes in the port digits
+      // push the end into a third, once with a last segment of null bytes
+      // only. Another SIP message follows at once.
+      for (int tail = 0; tail < 4; tail++) begin
+        callid = short_callid();
+        compact_endpoint(addr, port);
+        packet = sip_packet("short_invite_sdp.sip", callid, addr, port, ADMIT_SIP, 0);
+        length = packet.bytes.size();
+        packet = sip_packet("short_invite_sdp.sip", callid, addr, port, ADMIT_SIP, 64 - length);
+        position = payload_find(packet, "m=audio ") + 8;
+        case (tail)
+          0: add_null(packet, position + 2, 2);
+          1: add_null(packet, position + 1, 3);
+          2: add_null(packet, position + 3, 5);
+          default: begin
+            add_null(packet, length, 3);
+            add_null(packet, position + 2, 1);
+          end
+        endcase
+        null_label(packet, $sformatf("spilling into a third segment (%0d)", tail));
+        if (packet.beats() != 3)
+          fail($sformatf("null_bytes: %s has %0d beats, not three", packet.describe(),
+                         packet.beats()));
+        packet.gap = 0;
+        send(packet);
+        other = short_callid();
+        second = sip_packet("short_invite.sip", other, 0, 0, ADMIT_SIP, 28);
+        second.gap = 0;
+        null_label(second, "right after a spilled message");
+        send(second);
+        packet = rtp_packet(addr, port, 64, ADMIT_RTP);
+        null_label(packet, "to the spilled message's endpoint");
+        send(packet);
+        send(sip_packet("short_cancel.sip", callid, 0, 0, ADMIT_SIP, 28));
+        send(sip_packet("short_cancel.sip", other, 0, 0, ADMIT_SIP, 28));
+        send(rtp_packet(addr, port, 64, UNKNOWN_MEDIA));
+      end
+      drain();
+      budget_checked = 1'b0;
+      $display("null_bytes: %0d null bytes sent, every egress byte compared", null_sent - sent_before);
+    endtask
+
     task test_scanner();
       string     callid;
       string     token;
       string     stem;
+      int        pair;
       bit [31:0] addr;
       bit [15:0] port;
       vfv_packet packet;
@@ -3418,15 +3852,22 @@ package vfv_bench_pkg;
       send(sip_packet("short_invite_sdp.sip", new_callid("port-"), 32'hffff_ffff, 16'hffff, ADMIT_SIP, 28));
       send(rtp_packet(32'hffff_ffff, 16'hffff, 64, ADMIT_RTP));
 
-      // two Call-IDs of one length and hash are one dialog
-      callid = new_callid("pair-");
-      stem   = colliding_callid(callid);
-      new_endpoint(addr, port);
-      send(sip_packet("invite_sdp.sip", callid, addr, port, ADMIT_SIP));
-      send(rtp_packet(addr, port, 64, ADMIT_RTP));
-      send(sip_packet("cancel.sip", stem, 0, 0, ADMIT_SIP));
-      send(rtp_packet(addr, port, 64, UNKNOWN_MEDIA));
-      send(sip_packet("invite_sdp.sip", stem, addr, port, OUT_OF_STATE));
+      // two Call-IDs of one length and key are one dialog
+      pair = callid_pair_of(model.seed);
+      if (pair < 0) begin
+        fail($sformatf("no Call-ID pair for seed %08h in callid_pairs.txt", model.seed));
+      end else begin
+        callid = pair_first[pair];
+        stem   = pair_second[pair];
+        if (!fresh_callid(callid))
+          fail($sformatf("Call-ID pair of seed %08h meets a Call-ID already used", model.seed));
+        new_endpoint(addr, port);
+        send(sip_packet("invite_sdp.sip", callid, addr, port, ADMIT_SIP));
+        send(rtp_packet(addr, port, 64, ADMIT_RTP));
+        send(sip_packet("cancel.sip", stem, 0, 0, ADMIT_SIP));
+        send(rtp_packet(addr, port, 64, UNKNOWN_MEDIA));
+        send(sip_packet("invite_sdp.sip", stem, addr, port, OUT_OF_STATE));
+      end
 
       // runts of class SIP, and SIP that only just fills two segments
       for (int length = 1; length <= 32; length += 7) begin
@@ -3440,6 +3881,8 @@ package vfv_bench_pkg;
       send(packet);
       send(sip_packet("short_cancel.sip", callid, 0, 0, ADMIT_SIP, 28));
       drain();
+
+      null_bytes();
       check_counters();
     endtask
 
@@ -3571,6 +4014,184 @@ package vfv_bench_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Test: Call-ID keys
+    // -------------------------------------------------------------------------
+
+    function bit [31:0] text_hash(string text, bit [31:0] seed);
+      bit [7:0] bytes[$];
+      string_bytes(text, bytes);
+      return callid_hash(bytes, seed);
+    endfunction
+
+    // Reference keys against values computed apart from the bench, from the
+    // hash as the interface states it
+    function void callid_vectors();
+      string     texts[9]  = '{"1000@pbx.example.net", "1210@pbx.example.net",
+                               "1000@pbx.example.net", "1210@pbx.example.net",
+                               "call-0007-000@gw1", "call-0026-000@gw1", "a", "a", ""};
+      bit [31:0] seeds[9]  = '{32'h0000_0000, 32'h0000_0000, 32'h1234_5678, 32'h1234_5678,
+                               32'hdead_beef, 32'hdead_beef, 32'h0000_0000, 32'h0000_00ff,
+                               32'h9e37_79b9};
+      bit [31:0] hashes[9] = '{32'hf808_22ac, 32'h3e05_bc3b, 32'hda1c_ad28, 32'hab1e_3750,
+                               32'h40bf_a1bc, 32'h97d9_84bf, 32'h75cc_672d, 32'h811e_a89e,
+                               32'h4897_d916};
+      bit [31:0] value;
+      texts[8] = repeat_text("Z", 300);
+      foreach (texts[i]) begin
+        value = text_hash(texts[i], seeds[i]);
+        if (value != hashes[i])
+          fail($sformatf("callid_keys_model: hash of %s at seed %08h is %08h, expected %08h",
+                         texts[i].substr(0, (texts[i].len() > 24) ? 23 : texts[i].len() - 1),
+                         seeds[i], value, hashes[i]));
+      end
+    endfunction
+
+    // Counter-style Call-IDs at the reference level. Random 32-bit keys give
+    // about 1.2 shared pairs in 100,000, so more than 5 fails.
+    function void callid_keys_model(bit [31:0] seed);
+      bit [31:0] key;
+      int        seen[bit [31:0]];
+      int        pairs;
+
+      for (int i = 10000; i < 20000; i++) begin
+        key = text_hash($sformatf("%0d@pbx.example.net", i), seed);
+        seen[key] = 1;
+      end
+      if (seen.num() != 10000)
+        fail($sformatf("callid_keys_model: 10000@ to 19999@pbx.example.net give %0d keys at seed %08h",
+                       seen.num(), seed));
+      $display("callid_keys_model: 10000@ to 19999@pbx.example.net give %0d keys at seed %08h",
+               seen.num(), seed);
+
+      seen.delete();
+      pairs = 0;
+      for (int i = 0; i < 100000; i++) begin
+        key = text_hash($sformatf("%08d", i), seed);
+        if (seen.exists(key)) begin
+          pairs += seen[key];
+          seen[key]++;
+        end else begin
+          seen[key] = 1;
+        end
+      end
+      if (pairs > 5)
+        fail($sformatf("callid_keys_model: 00000000 to 00099999 share %0d key pairs at seed %08h",
+                       pairs, seed));
+      $display("callid_keys_model: 00000000 to 00099999 give %0d keys, %0d shared pairs at seed %08h",
+               seen.num(), pairs, seed);
+
+      collision_pair(seed);
+    endfunction
+
+    // Every stored pair shares its key at its own seed and not at another: the
+    // run's seed, or its own seed with byte 1 changed when the two are equal.
+    function void collision_pair(bit [31:0] seed);
+      bit [31:0] other;
+      bit [31:0] keys[4];
+      load_callid_pairs();
+      foreach (pair_seed[i]) begin
+        other   = (pair_seed[i] == seed) ? pair_seed[i] ^ 32'h0000_0100 : seed;
+        keys[0] = text_hash(pair_first[i], pair_seed[i]);
+        keys[1] = text_hash(pair_second[i], pair_seed[i]);
+        keys[2] = text_hash(pair_first[i], other);
+        keys[3] = text_hash(pair_second[i], other);
+        $display("callid_keys_model: pair %0d of %0d bytes at seed %08h: %08h %08h, at seed %08h: %08h %08h",
+                 i, pair_first[i].len(), pair_seed[i], keys[0], keys[1], other, keys[2], keys[3]);
+        if (pair_first[i].len() != pair_second[i].len() || pair_first[i] == pair_second[i])
+          fail($sformatf("callid_keys_model: pair %0d is not two Call-IDs of one length", i));
+        if (keys[0] != keys[1])
+          fail($sformatf("callid_keys_model: pair %0d does not collide at seed %08h", i, pair_seed[i]));
+        if (keys[2] == keys[3])
+          fail($sformatf("callid_keys_model: pair %0d collides at seed %08h too", i, other));
+      end
+    endfunction
+
+    // Call-IDs that differ in neighbouring digits are separate calls. The
+    // first of each pair is confirmed (the first two pairs) or established
+    // with an offer and an answer, and the second must start its own dialog
+    // and leave them.
+    task callid_pairs();
+      string     firsts[4]  = '{"1000@pbx.example.net", "call-0007-000@gw1",
+                                  "2000@pbx.example.net", "call-0107-000@gw1"};
+      string     seconds[4] = '{"1210@pbx.example.net", "call-0026-000@gw1",
+                                  "2210@pbx.example.net", "call-0126-000@gw1"};
+      bit [31:0] addrs[3];
+      bit [15:0] ports[3];
+      vfv_packet packet;
+      string     name;
+
+      name = $sformatf("callid_pairs seed %08h", model.seed);
+      $display("test %s", name);
+      foreach (firsts[p]) begin
+        foreach (addrs[i])
+          new_endpoint(addrs[i], ports[i]);
+        packet = sip_packet("invite_sdp.sip", firsts[p], addrs[0], ports[0], ADMIT_SIP);
+        packet.label = {name, " ", packet.label};
+        send(packet);
+        packet = sip_packet("short_200_sdp.sip", firsts[p], addrs[1], ports[1], ADMIT_SIP, 28);
+        packet.label = {name, " ", packet.label};
+        send(packet);
+        if (p >= 2)
+          send(sip_packet("short_ack.sip", firsts[p], 0, 0, ADMIT_SIP, 28));
+        packet = sip_packet("invite_sdp.sip", seconds[p], addrs[2], ports[2], ADMIT_SIP);
+        packet.label = {name, " ", packet.label};
+        send(packet);
+        for (int i = 0; i < 3; i++) begin
+          packet = rtp_packet(addrs[i], ports[i], 64, ADMIT_RTP);
+          packet.label = {name, " ", packet.label};
+          send(packet);
+        end
+        send(sip_packet("short_bye.sip", firsts[p], 0, 0, ADMIT_SIP, 28));
+        send(sip_packet("short_cancel.sip", seconds[p], 0, 0, ADMIT_SIP, 28));
+        for (int i = 0; i < 3; i++)
+          send(rtp_packet(addrs[i], ports[i], 64, UNKNOWN_MEDIA));
+        drain();
+      end
+    endtask
+
+    // INVITE and 200 OK of counter-style Call-IDs at the run's seed. Two that
+    // share a key would meet the second INVITE in CONFIRMED. Call-IDs whose
+    // set the reference shows with fewer than two free ways are left out.
+    task callid_counter(int count);
+      string     callid;
+      string     name;
+      bit [31:0] hash;
+      int        planned[int];
+      int        used;
+      int        sent;
+      int        skipped;
+      vfv_packet packet;
+
+      name = $sformatf("callid_counter seed %08h", model.seed);
+      drain();
+      sent    = 0;
+      skipped = 0;
+      for (int i = 10000; sent < count; i++) begin
+        callid = $sformatf("%0d@pbx.example.net", i);
+        hash   = text_hash(callid, model.seed);
+        used   = planned.exists(hash[7:0]) ? planned[hash[7:0]] : 0;
+        for (int w = 0; w < 4; w++)
+          if (model.dialogs[hash[7:0]][w].valid)
+            used++;
+        if (used > 2) begin
+          skipped++;
+          continue;
+        end
+        planned[hash[7:0]] = planned.exists(hash[7:0]) ? planned[hash[7:0]] + 1 : 1;
+        packet = sip_packet("short_invite.sip", callid, 0, 0, ADMIT_SIP, 28);
+        packet.label = {name, " ", packet.label};
+        send(packet);
+        packet = sip_packet("short_200.sip", callid, 0, 0, ADMIT_SIP, 28);
+        packet.label = {name, " ", packet.label};
+        send(packet);
+        sent++;
+      end
+      drain();
+      $display("test %s: %0d Call-IDs from 10000@pbx.example.net, %0d left out for full sets",
+               name, sent, skipped);
+    endtask
+
+    // -------------------------------------------------------------------------
     // Test: seed, AXI4-Lite reset and table clear
     // -------------------------------------------------------------------------
 
@@ -3628,6 +4249,11 @@ package vfv_bench_pkg;
       axil_write(REG_IRQ_ENABLE, 32'h1);
       open_calls(5);
       drain();
+
+      // Call-ID keys at seed 0
+      callid_vectors();
+      callid_keys_model(model.seed);
+      callid_pairs();
 
       // a seed write leaves live calls where they are
       random_traffic(120, 0, 1);
@@ -3717,6 +4343,11 @@ package vfv_bench_pkg;
       for (int i = 0; i < 4; i++)
         send(rtp_packet(addrs[i], ports[i], 64, UNKNOWN_MEDIA));
       drain();
+
+      // Call-ID keys at the new seed
+      callid_keys_model(model.seed);
+      callid_pairs();
+      callid_counter(300);
       check_counters();
       check_irq();
     endtask

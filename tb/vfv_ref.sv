@@ -101,6 +101,29 @@ package vfv_ref_pkg;
     return x;
   endfunction
 
+  // PRESENT 4-bit S-box, entry 0 first
+  localparam bit [3:0] PRESENT_SBOX [16] = '{4'hc, 4'h5, 4'h6, 4'hb, 4'h9, 4'h0, 4'ha, 4'hd,
+                                             4'h3, 4'he, 4'hf, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
+
+  function automatic bit [7:0] sbox(bit [7:0] value);
+    return {PRESENT_SBOX[value[7:4]], PRESENT_SBOX[value[3:0]]};
+  endfunction
+
+  // Call-ID byte i keyed with seed byte i mod 4, then substituted
+  function automatic bit [7:0] callid_key_byte(bit [7:0] c, int i, bit [31:0] seed);
+    return sbox(c ^ seed[8 * (i % 4) +: 8]);
+  endfunction
+
+  // rotate left within the low width bits
+  function automatic bit [31:0] ring_rotate(bit [31:0] value, int amount, int width);
+    bit [31:0] mask;
+    mask = (width == 32) ? 32'hffff_ffff : ((32'h1 << width) - 32'h1);
+    value = value & mask;
+    if (amount == 0)
+      return value;
+    return ((value << amount) | (value >> (width - amount))) & mask;
+  endfunction
+
   function automatic bit [31:0] rotl(bit [31:0] x, int n);
     n = n % 32;
     if (n == 0)
@@ -108,14 +131,43 @@ package vfv_ref_pkg;
     return (x << n) | (x >> (32 - n));
   endfunction
 
+  function automatic bit [31:0] mix_first(bit [31:0] x);
+    x = x ^ (x >> 16);
+    return x + (x << 5);
+  endfunction
+
+  function automatic bit [31:0] mix_second(bit [31:0] x);
+    x = x ^ (x >> 13);
+    x = x + (x << 3);
+    return x ^ (x >> 17);
+  endfunction
+
+  // ring sums R_32, R_31 and R_29
+  function automatic void callid_rings(bit [7:0] text[$], bit [31:0] seed,
+                                       output bit [31:0] ring32, output bit [31:0] ring31,
+                                       output bit [31:0] ring29, output int n);
+    bit [31:0] y;
+    n      = (text.size() > 255) ? 255 : text.size();
+    ring32 = 0;
+    ring31 = 0;
+    ring29 = 0;
+    for (int i = 0; i < n; i++) begin
+      y      = {24'h0, callid_key_byte(text[i], i, seed)};
+      ring32 ^= ring_rotate(y, (8 * i) % 32, 32);
+      ring31 ^= ring_rotate(y, (8 * i) % 31, 31);
+      ring29 ^= ring_rotate(y, (8 * i) % 29, 29);
+    end
+  endfunction
+
   function automatic bit [31:0] callid_hash(bit [7:0] text[$], bit [31:0] seed);
-    bit [31:0] h;
+    bit [31:0] ring32;
+    bit [31:0] ring31;
+    bit [31:0] ring29;
     int        n;
-    n = (text.size() > 255) ? 255 : text.size();
-    h = 0;
-    for (int i = 0; i < n; i++)
-      h = h ^ rotl({24'h0, text[i]}, i % 32);
-    return mix(h ^ seed ^ 32'(n));
+    callid_rings(text, seed, ring32, ring31, ring29, n);
+    return mix_second(mix_first(ring32 ^ seed ^ 32'(n))
+                      ^ rotl(mix_first(ring31 ^ 32'h85eb_ca6b), 7)
+                      ^ rotl(mix_first(ring29 ^ 32'hc2b2_ae35), 19));
   endfunction
 
   function automatic bit [7:0] media_index(bit [31:0] addr, bit [15:0] port, bit [31:0] seed);
@@ -128,6 +180,16 @@ package vfv_ref_pkg;
     bytes.delete();
     for (int i = 0; i < text.len(); i++)
       bytes.push_back(text[i]);
+  endfunction
+
+  // SIP text of a packet: its bytes from offset on, less every byte with tkeep
+  // low, because a null byte carries no data in any item
+  function automatic void sip_text(bit [7:0] bytes[$], bit null_byte[int], int offset,
+                                   ref bit [7:0] text[$]);
+    text.delete();
+    for (int i = offset; i < bytes.size(); i++)
+      if (!null_byte.exists(i))
+        text.push_back(bytes[i]);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -365,6 +427,15 @@ package vfv_ref_pkg;
     dialog_t   saved_dialogs [256][4];
     media_t    saved_media   [256][4];
 
+    // The ports bound a message's tick only to a range, now to now plus
+    // now_spread, so each entry keeps the latest refill time and activity
+    // that its messages may have had in the design.
+    int        now_spread = 0;
+    bit [19:0] last_late           [256][4];
+    bit [13:0] activity_late       [256][4];
+    bit [19:0] saved_last_late     [256][4];
+    bit [13:0] saved_activity_late [256][4];
+
     // counters as the registers show them
     bit [31:0] cnt_admit;
     bit [31:0] cnt_drop;
@@ -407,13 +478,17 @@ package vfv_ref_pkg;
     endfunction
 
     function void save();
-      saved_dialogs = dialogs;
-      saved_media   = media;
+      saved_dialogs       = dialogs;
+      saved_media         = media;
+      saved_last_late     = last_late;
+      saved_activity_late = activity_late;
     endfunction
 
     function void restore();
-      dialogs = saved_dialogs;
-      media   = saved_media;
+      dialogs       = saved_dialogs;
+      media         = saved_media;
+      last_late     = saved_last_late;
+      activity_late = saved_activity_late;
     endfunction
 
     function void count(int packet_class, int reason);
@@ -562,6 +637,14 @@ package vfv_ref_pkg;
       return UNKNOWN_MEDIA;
     endfunction
 
+    function void stamp(bit [7:0] index, int way, bit [19:0] now, bit activity);
+      bit [19:0] late;
+      late = now + 20'(now_spread);
+      last_late[index][way] = late;
+      if (activity)
+        activity_late[index][way] = late[19:6];
+    endfunction
+
     function int sip(vfv_sip_scan scan, bit [19:0] now, int burst, int idle_limit);
       bit [31:0] hash;
       bit [7:0]  index;
@@ -632,6 +715,7 @@ package vfv_ref_pkg;
                                 offer_valid: 0, offer_way: 0, offer_index: 0, answer_valid: 0,
                                 answer_way: 0, answer_index: 0, tokens: 12'(burst - 1),
                                 last: now};
+        stamp(index, way, now, 1'b1);
         if (scan.has_sdp && !enter(index, way, 0, scan.addr, scan.port)) begin
           restore();
           media_updates    = 0;
@@ -654,6 +738,7 @@ package vfv_ref_pkg;
       if (level == 0) begin
         dialogs[index][way].tokens = 0;
         dialogs[index][way].last   = now;
+        stamp(index, way, now, 1'b0);
         event_rate_limited = 1;
         return RATE_LIMITED;
       end
@@ -664,6 +749,7 @@ package vfv_ref_pkg;
       if (!allowed) begin
         dialogs[index][way].tokens = 12'(level - 1);
         dialogs[index][way].last   = now;
+        stamp(index, way, now, 1'b0);
         return OUT_OF_STATE;
       end
       save();
@@ -686,6 +772,7 @@ package vfv_ref_pkg;
       dialogs[index][way].activity = now[19:6];
       dialogs[index][way].tokens   = 12'(level - 1);
       dialogs[index][way].last     = now;
+      stamp(index, way, now, 1'b1);
       return ADMIT_SIP;
     endfunction
 

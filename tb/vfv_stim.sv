@@ -16,6 +16,7 @@ package vfv_stim_pkg;
     int         id             = 0;
     string      label          = "";
     bit [7:0]   bytes[$];
+    bit         null_byte[int];
     bit [112:0] user           = '0;
     int         gap            = 0;
     int         valid_gaps     = 0;
@@ -26,6 +27,7 @@ package vfv_stim_pkg;
     longint     last_cycle     = -1;
     int         accepted_beats = 0;
     bit [19:0]  now            = '0;
+    int         now_spread     = 0;
     int         burst          = 16;
     int         idle_limit     = 16'h3fff;
     bit         limit_either   = 1'b0;
@@ -83,15 +85,36 @@ package vfv_stim_pkg;
       bit [31:0] value;
       value = '0;
       for (int i = 0; i < 32; i++)
-        if (32 * beat + i < bytes.size())
+        if (32 * beat + i < bytes.size() && !null_byte.exists(32 * beat + i))
           value[i] = 1'b1;
       return value;
     endfunction
 
     function void payload(ref bit [7:0] text[$]);
-      text.delete();
-      for (int i = offset(); i < bytes.size(); i++)
-        text.push_back(bytes[i]);
+      sip_text(bytes, null_byte, offset(), text);
+    endfunction
+
+    // count null bytes of any data before payload byte position, or after the
+    // last byte when position is the payload length
+    function void insert_null(int position, int count, bit [7:0] fill[$]);
+      bit [7:0] kept[$];
+      bit       marks[int];
+      int       at;
+      at = offset() + position;
+      for (int i = 0; i <= bytes.size(); i++) begin
+        if (i == at)
+          for (int k = 0; k < count; k++) begin
+            marks[kept.size()] = 1'b1;
+            kept.push_back(fill[k % fill.size()]);
+          end
+        if (i < bytes.size()) begin
+          if (null_byte.exists(i))
+            marks[kept.size()] = 1'b1;
+          kept.push_back(bytes[i]);
+        end
+      end
+      bytes     = kept;
+      null_byte = marks;
     endfunction
 
     function string describe();

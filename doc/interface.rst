@@ -383,27 +383,56 @@ Table clear command under traffic                 Section 5.3
 3.8 Hash functions
 ------------------
 
-All arithmetic is on 32-bit words, ``rotl(x, n)`` rotates left, ``^`` is
-exclusive or and ``+`` wraps. The mixing function is:
+All arithmetic is on 32-bit words unless a width is given, ``rotl(x, n)``
+rotates left, ``^`` is exclusive or and ``+`` wraps. The mixing function is
+applied in two halves:
 
 .. code-block:: text
 
-   mix(x):  x = x ^ (x >> 16)
-            x = x + (x << 5)
-            x = x ^ (x >> 13)
-            x = x + (x << 3)
-            x = x ^ (x >> 17)
-            return x
+   mix_first(x):   x = x ^ (x >> 16)
+                   return x + (x << 5)
+   mix_second(x):  x = x ^ (x >> 13)
+                   x = x + (x << 3)
+                   return x ^ (x >> 17)
+   mix(x) = mix_second(mix_first(x))
 
-For a Call-ID of bytes c[0] to c[n-1] (n at most 255) and the core's seed
-copy ``seed``:
+The Call-ID is taken as its kept bytes in order, c[0] to c[n-1]. A byte with
+``tkeep`` low is not part of it, and a value longer than 255 bytes is hashed
+over its first 255 bytes with n = 255. Each byte is keyed with a byte of the
+core's seed copy ``seed`` and passed through the S-box S, which applies the
+4-bit table P to each nibble:
 
 .. code-block:: text
 
-   h       = xor over i of rotl({24'h0, c[i]}, i mod 32)
-   d       = mix(h ^ seed ^ n)
+   k[i] = seed[8*(i mod 4) +: 8]
+   y[i] = S(c[i] ^ k[i]),   S(v) = {P(v[7:4]), P(v[3:0])}
+
+The table P is given below.
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+v      0   1   2   3   4   5   6   7   8   9   A   B   C   D   E   F
+P(v)   C   5   6   B   9   0   A   D   3   E   F   8   4   7   1   2
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+The bytes are summed into three rings of widths m = 32, 31 and 29 bits, where
+``rotl_m(v, a)`` rotates the m-bit word {(m - 8) zero bits, v} left by a
+within m bits. The three sums and n give the dialog index and tag:
+
+.. code-block:: text
+
+   R_m  = xor over i of rotl_m(y[i], (8*i) mod m)
+   a    = mix_first(R_32 ^ seed ^ n)
+   b    = mix_first({1'b0, R_31} ^ 32'h85ebca6b)
+   c    = mix_first({3'b0, R_29} ^ 32'hc2b2ae35)
+   d    = mix_second(a ^ rotl(b, 7) ^ rotl(c, 19))
    dialog_index = d[7:0]
    tag          = d[31:8]
+
+Two Call-IDs of equal length that differ in one or two bytes, or only within
+four consecutive bytes, never give equal ring sums, because a byte's field
+repeats every 4 bytes in R_32, 31 bytes in R_31 and 29 bytes in R_29. Other
+pairs share a key about as often as random 32-bit keys would, and which pairs
+do depends on the seed.
 
 For a media endpoint of address ``a`` and port ``p``:
 

@@ -60,9 +60,11 @@ gates sit behind wrappers.
 Unit                     Module                  Function
 =======================  ======================  ===============================================
 Ingress                  ``vfv_ingress``         Port registers, ``s_axis_tready``, framing, runt
-                                                 and class, tick counter, discard after reset
-SIP scanner              ``vfv_sip_scanner``     Request or status line, Call-ID fold, ``c=IN
-                                                 IP4`` address, ``m=audio`` port, across segments
+                                                 and class, null byte compaction for the
+                                                 scanner, tick counter, discard after reset
+SIP scanner              ``vfv_sip_scanner``     Request or status line, Call-ID ring sums,
+                                                 ``c=IN IP4`` address, ``m=audio`` port, across
+                                                 segments
 Hash                     ``vfv_hash``            Seed copy, dialog index and tag, media index
 Verdict                  ``vfv_verdict``         Job queue, in-order issue, verdict stream,
                                                  counter events, clear and sweep
@@ -136,15 +138,30 @@ RTP packets are dropped as runts without a table access.
 -------------
 
 Cycle 0 is the cycle in which an accepted beat is held in the ingress port
-registers. In cycle 1 the ingress sends the beat to the egress buffer and the
-SIP scanner, and a first-beat descriptor to the hash unit. The descriptor
-carries a fixed verdict for other packets, runts and packets marked
-``CLEARING``, or the RTP key, or a SIP marker. The hash unit registers one job
-per packet for cycle 3, in arrival order, with the media index of an RTP key
-mixed over cycles 1 and 2, because the two 32-bit additions of the mix do not
-fit one cycle. A SIP message's scan result (kind, dialog index and tag, SDP
-endpoint and its media index, and the tick of its last beat) follows in cycle 6
-after its last beat: three scanner stages and two mixing stages.
+registers. In cycle 1 the ingress sends the beat to the egress buffer, a
+compacted copy of it to the SIP scanner, and a first-beat descriptor to the
+hash unit. The descriptor carries a fixed verdict for other packets, runts and
+packets marked ``CLEARING``, or the RTP key, or a SIP marker. The hash unit
+registers one job per packet for cycle 3, in arrival order, with the media
+index of an RTP key mixed over cycles 1 and 2, because the two 32-bit additions
+of the mix do not fit one cycle. A SIP message's scan result (kind, dialog
+index and tag, SDP endpoint and its media index, and the tick of its last
+beat) follows in cycle 6 after its last beat: three scanner stages and two
+mixing stages. A message with null bytes takes the same cycles as one without.
+
+In the scanner's copy of each beat, the payload bytes with ``tkeep`` set move
+down to be contiguous from the payload's first lane in that beat (the lane of
+``offset`` in the beat that holds it, lane 0 in later beats). Lanes before
+``offset`` keep their bytes. The copy's ``tkeep`` marks exactly the lanes that
+hold bytes, and a count gives the lane after the last of them. The null bytes
+are counted in groups of four lanes. A first level of selection packs each
+group, and three more move each group down by the null bytes of the groups
+below it, low base-4 digit first, so no two bytes meet in a level. The
+payload-lane mask of a beat that follows the first is registered a cycle
+early, so only a first beat decodes its offset here. No byte is carried into
+the next beat, so the copy leaves in the same cycle as the beat. A beat
+without null bytes reaches the scanner unchanged, and the egress keeps the
+original beats.
 
 3.2 RTP path
 ------------
@@ -183,8 +200,9 @@ decision stages are named X1 (R+2) and X2 (R+3).
 Cycle  SIP step
 =====  ======================================================================
 0      Last beat held in the ingress port registers
-1-3    Scanner stages: window matches, lane state, fold and field conversion
-4-5    Call-ID mix to dialog index and tag, media hash of the SDP endpoint
+1-3    Scanner stages: window matches, lane state, ring sums and field conversion
+4-5    Call-ID ring sums mixed to dialog index and tag, media hash of the SDP
+       endpoint
 6      Scan result registered, issue (R), dialog ways and rate banks read
 7      Read data (R+1): tag and idle compares of the dialog set, against the
        read ways and the dialog writes pending and posted in this cycle
@@ -202,6 +220,45 @@ The budget is 14 cycles, when no older SIP message is still undecided. A lone
 message takes 13 cycles. Under the workload, where the last beat can wait in
 the egress buffer behind the backlog that an earlier SIP verdict left, the
 worst measured is 14, so no cycle is spare.
+
+The scanner reads a message as its kept bytes in order. In a beat that is not
+the last, the lanes above the last kept byte are a gap: they end no line, hold
+no byte, and every chain (Call-ID skip and value, address run, digit runs)
+passes through them, so the text goes on at the first payload lane of the
+next beat. In the last beat the payload ends after the last kept byte. Items
+that span beats take their history from the last kept bytes, not from the top
+lanes: the window's 10-byte tail and the lookbehinds of digits, dots, run
+values, address matches, port matches and part ends. A CR at the last kept
+lane is held, through beats without kept bytes, until the next kept byte shows
+whether it ends the line. The start line is found by payload byte number,
+and the Call-ID's position, 255-byte cap and length count kept bytes.
+
+The scanner's third stage sums the Call-ID into the three rings of interface
+section 3.8. Each lane's byte is keyed and passed through the S-box, and is
+wired to a fixed place in each ring (lane j at bit (8 * j) mod m). The lanes'
+sum is then rotated by 8 times the Call-ID position of the segment's lane 0,
+mod m. That rotation starts at minus 8 times the start lane and grows by 8
+times the kept bytes of each beat. It is taken from the previous beat's stage
+C registers, because the start lane is known only late in stage B. The key
+byte of lane j is the seed byte of its position mod 4, so the seed is rotated
+by whole bytes per beat. The 255-byte cap masks lanes in stage C by the same
+position. A held CR that turns out to be a value byte is summed at its own
+position, as lane -1 of the next beat.
+
+The hash unit takes the three ring sums and the length in two stages, given
+below.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+1      ``mix_first`` of the three ring words side by side, and of the SDP
+       endpoint
+2      XOR of the three results with the rotations of section 3.8, then
+       ``mix_second``, giving the dialog index and tag
+=====  ======================================================================
+
+Neither stage has two additions in series. The seed copy is loaded only at a
+sweep, so it is stable while a message is in the scanner and the hash unit.
 
 3.4 Egress
 ----------

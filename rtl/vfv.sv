@@ -87,11 +87,15 @@ module vfv
   logic          beat_valid;
   beat_t         beat;
   logic [19:0]   beat_tick;
+  beat_t         scan_beat;
+  logic [5:0]    scan_end;
   logic          desc_valid;
   job_t          desc;
   logic          scan_valid;
   logic [3:0]    scan_kind;
-  logic [31:0]   scan_callid_fold;
+  logic [31:0]   scan_callid_ring_32;
+  logic [30:0]   scan_callid_ring_31;
+  logic [28:0]   scan_callid_ring_29;
   logic [7:0]    scan_callid_length;
   logic          scan_has_sdp;
   logic [31:0]   scan_sdp_addr;
@@ -155,6 +159,7 @@ module vfv
 
   // control
   logic [31:0]   hash_seed;
+  logic [31:0]   seed_copy;
   logic [23:0]   token_period;
   logic [11:0]   burst;
   logic [13:0]   idle_limit;
@@ -181,6 +186,8 @@ module vfv
     .beat_valid         (beat_valid),
     .beat               (beat),
     .beat_tick          (beat_tick),
+    .scan_beat          (scan_beat),
+    .scan_end           (scan_end),
     .desc_valid         (desc_valid),
     .desc               (desc),
     .token_period       (token_period),
@@ -198,11 +205,15 @@ module vfv
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .beat_valid         (beat_valid),
-    .beat               (beat),
+    .beat               (scan_beat),
+    .beat_end           (scan_end),
     .beat_tick          (beat_tick),
+    .seed               (seed_copy),
     .scan_valid         (scan_valid),
     .scan_kind          (scan_kind),
-    .scan_callid_fold   (scan_callid_fold),
+    .scan_callid_ring_32 (scan_callid_ring_32),
+    .scan_callid_ring_31 (scan_callid_ring_31),
+    .scan_callid_ring_29 (scan_callid_ring_29),
     .scan_callid_length (scan_callid_length),
     .scan_has_sdp       (scan_has_sdp),
     .scan_sdp_addr      (scan_sdp_addr),
@@ -215,11 +226,14 @@ module vfv
     .rst_n              (core_rst_n),
     .hash_seed          (hash_seed),
     .seed_load          (seed_load),
+    .seed_copy          (seed_copy),
     .desc_valid         (desc_valid),
     .desc               (desc),
     .scan_valid         (scan_valid),
     .scan_kind          (scan_kind),
-    .scan_callid_fold   (scan_callid_fold),
+    .scan_callid_ring_32 (scan_callid_ring_32),
+    .scan_callid_ring_31 (scan_callid_ring_31),
+    .scan_callid_ring_29 (scan_callid_ring_29),
     .scan_callid_length (scan_callid_length),
     .scan_has_sdp       (scan_has_sdp),
     .scan_sdp_addr      (scan_sdp_addr),

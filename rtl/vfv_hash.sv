@@ -10,6 +10,7 @@ module vfv_hash
 
   input  logic [31:0] hash_seed,
   input  logic        seed_load,
+  output logic [31:0] seed_copy,
 
   input  logic        desc_valid,
   // The media index field of the descriptor is filled here, not read
@@ -19,7 +20,9 @@ module vfv_hash
 
   input  logic        scan_valid,
   input  logic [3:0]  scan_kind,
-  input  logic [31:0] scan_callid_fold,
+  input  logic [31:0] scan_callid_ring_32,
+  input  logic [30:0] scan_callid_ring_31,
+  input  logic [28:0] scan_callid_ring_29,
   input  logic [7:0]  scan_callid_length,
   input  logic        scan_has_sdp,
   input  logic [31:0] scan_sdp_addr,
@@ -33,7 +36,9 @@ module vfv_hash
   output sip_result_t sip_result
 );
 
-  localparam logic [31:0] MEDIA_KEY = 32'h9e3779b9;
+  localparam logic [31:0] MEDIA_KEY   = 32'h9e3779b9;
+  localparam logic [31:0] RING_KEY_31 = 32'h85ebca6b;
+  localparam logic [31:0] RING_KEY_29 = 32'hc2b2ae35;
 
   // ---------------------------------------------------------------------------
   // Mix, split after each of its two adds
@@ -64,6 +69,8 @@ module vfv_hash
       seed <= hash_seed;
     end
   end
+
+  assign seed_copy = seed;
 
   // ---------------------------------------------------------------------------
   // Jobs: media index of the RTP key
@@ -121,7 +128,10 @@ module vfv_hash
   logic [31:0]           sip_first_addr;
   logic [15:0]           sip_first_port;
   logic [TICK_WIDTH-1:0] sip_first_now;
-  logic [31:0]           dialog_first_mix;
+  logic [31:0]           dialog_first_32;
+  logic [31:0]           dialog_first_31;
+  logic [31:0]           dialog_first_29;
+  logic [31:0]           dialog_joined;
   logic [31:0]           media_first_mix;
   logic [31:0]           dialog_mix;
   logic [7:0]            media_index;
@@ -136,11 +146,14 @@ module vfv_hash
     end
   end
 
-  assign dialog_mix  = mix_second(dialog_first_mix);
+  assign dialog_joined = dialog_first_32 ^ {dialog_first_31[24:0], dialog_first_31[31:25]} ^ {dialog_first_29[12:0], dialog_first_29[31:13]};
+  assign dialog_mix    = mix_second(dialog_joined);
   assign media_index = 8'(mix_second(media_first_mix));
 
   always_ff @(posedge clk) begin
-    dialog_first_mix  <= mix_first(scan_callid_fold ^ seed ^ {24'd0, scan_callid_length});
+    dialog_first_32   <= mix_first(scan_callid_ring_32 ^ seed ^ {24'd0, scan_callid_length});
+    dialog_first_31   <= mix_first({1'b0, scan_callid_ring_31} ^ RING_KEY_31);
+    dialog_first_29   <= mix_first({3'd0, scan_callid_ring_29} ^ RING_KEY_29);
     media_first_mix   <= mix_first(scan_sdp_addr ^ {scan_sdp_port, scan_sdp_port} ^ seed ^ MEDIA_KEY);
     sip_first_kind    <= scan_kind;
     sip_first_has_sdp <= scan_has_sdp;

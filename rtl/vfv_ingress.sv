@@ -21,6 +21,9 @@ module vfv_ingress
   output beat_t        beat,
   output logic [19:0]  beat_tick,
 
+  output beat_t        scan_beat,
+  output logic [5:0]   scan_end,
+
   output logic         desc_valid,
   output job_t         desc,
 
@@ -34,6 +37,50 @@ module vfv_ingress
   output logic         discard_beat,
   output logic         discarding
 );
+
+  // ---------------------------------------------------------------------------
+  // Functions
+  // ---------------------------------------------------------------------------
+
+  // One-hot base-4 digit arithmetic for the null byte counts
+  function automatic logic [3:0] rotate_digit(input logic [3:0] left, input logic [3:0] right);
+    logic [3:0] result;
+    result = 4'd0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        result[(a + b) % 4] = result[(a + b) % 4] | (left[a] & right[b]);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic digit_carry(input logic [3:0] left, input logic [3:0] right);
+    logic result;
+    result = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (a + b >= 4) begin
+          result = result | (left[a] & right[b]);
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [1:0] digit_value(input logic [3:0] digit);
+    return {digit[3] | digit[2], digit[3] | digit[1]};
+  endfunction
+
+  // Sum of two counts whose total is below 32
+  function automatic logic [8:0] add_digits(input logic [8:0] left, input logic [8:0] right);
+    logic       carry_low;
+    logic [3:0] high;
+    logic       carry_high;
+    carry_low  = digit_carry(left[3:0], right[3:0]);
+    high       = rotate_digit(left[7:4], right[7:4]);
+    carry_high = digit_carry(left[7:4], right[7:4]) | (carry_low & high[3]);
+    return {left[8] | right[8] | carry_high, carry_low ? {high[2:0], high[3]} : high, rotate_digit(left[3:0], right[3:0])};
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Ready
@@ -208,6 +255,183 @@ module vfv_ingress
   end
 
   assign beat = '{data: beat_data, keep: beat_keep, last: beat_last, first: beat_first, user: beat_user, verdict_beat: beat_verdict, scan: beat_scan};
+
+  // ---------------------------------------------------------------------------
+  // Null byte compaction for the scanner (cycle 1)
+  // ---------------------------------------------------------------------------
+
+  // The kept payload bytes of each beat move down to the payload's first
+  // lane of that beat. Each byte moves by the number of null payload bytes
+  // below it.
+  logic [2:0]   port_segment;
+  logic [2:0]   segment_count;
+  logic [2:0]   next_segment;
+  logic [6:0]   port_offset;
+  logic         port_payload;
+  logic [31:0]  port_region;
+  logic [31:0]  first_region;
+  logic         follow_beat;
+  logic [31:0]  follow_region;
+  logic         follow_payload;
+  logic [31:0]  port_hole;
+  logic [5:0]   hole_total;
+  logic [5:0]   port_end;
+  logic [31:0]  compact_keep;
+
+  assign port_segment = first ? 3'd0 : segment_count;
+  assign port_offset  = first ? port_user[112:106] : beat_user[112:106];
+  assign next_segment = (port_segment == 3'd4) ? 3'd4 : port_segment + 3'd1;
+
+  // The payload lanes of the next beat of the packet are registered here,
+  // so that only a first beat decodes its offset in the compaction cycle.
+  // The copy of in_packet keeps the compaction off its fanout.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      follow_beat    <= 1'b0;
+      segment_count  <= 3'd0;
+      follow_payload <= 1'b0;
+      follow_region  <= 32'd0;
+    end else if (keep_beat) begin
+      follow_beat    <= ~port_last;
+      segment_count  <= next_segment;
+      follow_payload <= next_segment >= {1'b0, port_offset[6:5]};
+      for (int j = 0; j < 32; j++) begin
+        follow_region[j] <= (next_segment > {1'b0, port_offset[6:5]}) | ((next_segment == {1'b0, port_offset[6:5]}) & (5'(j) >= port_offset[4:0]));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      first_region[j] = (port_user[112:111] == 2'd0) & (5'(j) >= port_user[110:106]);
+    end
+  end
+
+  assign port_payload = follow_beat ? follow_payload : (port_user[112:111] == 2'd0);
+  assign port_region  = follow_beat ? follow_region : first_region;
+  assign port_hole    = port_region & ~port_keep;
+
+  // Null bytes are counted in groups of four lanes. Counts are held as two
+  // one-hot base-4 digits and a bit for 16, so that no sum needs a carry
+  // chain.
+  logic [3:0]   local_count [32];
+  logic [8:0]   group_count [8];
+  logic [8:0]   base [8];
+  logic [8:0]   hole_digits;
+
+  always_comb begin
+    logic [2:0] lower;
+
+    for (int group = 0; group < 8; group++) begin
+      local_count[4*group] = 4'b0001;
+      for (int lane = 1; lane < 4; lane++) begin
+        local_count[4*group + lane] = port_hole[4*group + lane - 1] ? {local_count[4*group + lane - 1][2:0], 1'b0} : local_count[4*group + lane - 1];
+      end
+      group_count[group][3:0] = port_hole[4*group + 3] ? {local_count[4*group + 3][2:0], local_count[4*group + 3][3]} : local_count[4*group + 3];
+      group_count[group][7:4] = (&port_hole[4*group +: 4]) ? 4'b0010 : 4'b0001;
+      group_count[group][8]   = 1'b0;
+    end
+
+    // Exclusive prefix over the groups
+    base[0] = 9'b0_0001_0001;
+    for (int group = 1; group < 8; group++) begin
+      base[group] = group_count[group - 1];
+    end
+    for (int level = 0; level < 3; level++) begin
+      for (int group = 1; group < 8; group++) begin
+        if ((((group - 1) >> level) & 1) == 1) begin
+          lower       = 3'((((group - 1) >> level) << level));
+          base[group] = add_digits(base[group], base[lower]);
+        end
+      end
+    end
+
+    // A beat of 32 null bytes is the one count that the digits cannot hold
+    hole_digits = add_digits(base[7], group_count[7]);
+    hole_total  = (&port_hole) ? 6'd32 : {1'b0, hole_digits[8], digit_value(hole_digits[7:4]), digit_value(hole_digits[3:0])};
+  end
+
+  assign port_end = port_payload ? 6'd32 - hole_total : 6'd0;
+
+  // Compaction. The first step packs each group of four lanes. The next
+  // three move each group down by its base count, taking the low digit,
+  // the high digit and the bit for 16 in turn, so that no two bytes meet in
+  // a step. Lanes below the payload never move because no null byte lies
+  // below them.
+  logic [255:0] step_data [4];
+  logic [31:0]  step_live [3];
+  logic [4:0]   step_amount [2][32];
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        step_data[0][8*(4*group + lane) +: 8] = 8'd0;
+        step_live[0][4*group + lane]          = 1'b0;
+        for (int k = 0; lane + k < 4; k++) begin
+          if (~port_hole[4*group + lane + k] & local_count[4*group + lane + k][k]) begin
+            step_data[0][8*(4*group + lane) +: 8] = step_data[0][8*(4*group + lane) +: 8] | port_data[8*(4*group + lane + k) +: 8];
+            step_live[0][4*group + lane]          = 1'b1;
+          end
+        end
+      end
+    end
+
+    for (int i = 0; i < 32; i++) begin
+      step_data[1][8*i +: 8] = 8'd0;
+      step_live[1][i]        = 1'b0;
+      step_amount[0][i]      = 5'd0;
+      for (int k = 0; k < 4; k++) begin
+        if (i + k < 32) begin
+          if (step_live[0][i + k] & base[(i + k) >> 2][k]) begin
+            step_data[1][8*i +: 8] = step_data[1][8*i +: 8] | step_data[0][8*(i + k) +: 8];
+            step_live[1][i]        = 1'b1;
+            step_amount[0][i]      = step_amount[0][i] | base[(i + k) >> 2][8:4];
+          end
+        end
+      end
+    end
+
+    for (int i = 0; i < 32; i++) begin
+      step_data[2][8*i +: 8] = 8'd0;
+      step_live[2][i]        = 1'b0;
+      step_amount[1][i]      = 5'd0;
+      for (int k = 0; k < 4; k++) begin
+        if (i + 4 * k < 32) begin
+          if (step_live[1][i + 4 * k] & step_amount[0][i + 4 * k][k]) begin
+            step_data[2][8*i +: 8] = step_data[2][8*i +: 8] | step_data[1][8*(i + 4 * k) +: 8];
+            step_live[2][i]        = 1'b1;
+            step_amount[1][i]      = step_amount[1][i] | step_amount[0][i + 4 * k];
+          end
+        end
+      end
+    end
+
+    for (int i = 0; i < 32; i++) begin
+      step_data[3][8*i +: 8] = 8'd0;
+      for (int k = 0; k < 2; k++) begin
+        if (i + 16 * k < 32) begin
+          if (step_live[2][i + 16 * k] & (step_amount[1][i + 16 * k][4] == 1'(k))) begin
+            step_data[3][8*i +: 8] = step_data[3][8*i +: 8] | step_data[2][8*(i + 16 * k) +: 8];
+          end
+        end
+      end
+    end
+
+    for (int j = 0; j < 32; j++) begin
+      compact_keep[j] = port_region[j] ? (hole_total <= 6'(31 - j)) : port_keep[j];
+    end
+  end
+
+  logic [255:0] scan_data;
+  logic [31:0]  scan_keep;
+
+  always_ff @(posedge beat_clk) begin
+    scan_data <= step_data[3];
+    scan_keep <= compact_keep;
+    scan_end  <= port_end;
+  end
+
+  assign scan_beat = '{data: scan_data, keep: scan_keep, last: beat_last, first: beat_first, user: beat_user, verdict_beat: beat_verdict, scan: beat_scan};
 
   // ---------------------------------------------------------------------------
   // Tick counter

@@ -11,11 +11,15 @@ module vfv_sip_scanner
 
   input  logic        beat_valid,
   input  beat_t       beat,
+  input  logic [5:0]  beat_end,
   input  logic [19:0] beat_tick,
+  input  logic [31:0] seed,
 
   output logic        scan_valid,
   output logic [3:0]  scan_kind,
-  output logic [31:0] scan_callid_fold,
+  output logic [31:0] scan_callid_ring_32,
+  output logic [30:0] scan_callid_ring_31,
+  output logic [28:0] scan_callid_ring_29,
   output logic [7:0]  scan_callid_length,
   output logic        scan_has_sdp,
   output logic [31:0] scan_sdp_addr,
@@ -60,9 +64,6 @@ module vfv_sip_scanner
   localparam int HIT_2XX    = 5;
   localparam int HIT_FINAL  = 6;
   localparam int HIT_UPPER  = 7;
-
-  // rotl(k(CR), 31), for a CR held over a segment edge
-  localparam logic [31:0] CR_FOLD = 32'h80000006;
 
   // Lanes -6 to 32 of a segment, as bit (lane + BACK)
   localparam int BACK  = 6;
@@ -194,8 +195,70 @@ module vfv_sip_scanner
     return value;
   endfunction
 
-  function automatic logic [31:0] rotate_left32(input logic [31:0] value, input int amount);
-    return (value << amount) | (value >> ((32 - amount) % 32));
+  // PRESENT 4-bit S-box on each nibble
+  function automatic logic [7:0] substitute(input logic [7:0] value);
+    logic [63:0] table_value;
+    table_value = 64'h21748fe3da09b65c;
+    return {table_value[4*value[7:4] +: 4], table_value[4*value[3:0] +: 4]};
+  endfunction
+
+  // Rotate left within the low width bits
+  function automatic logic [31:0] rotate_ring(input logic [31:0] value, input int amount, input int width);
+    logic [63:0] doubled;
+    logic [31:0] mask;
+    mask    = 32'((64'd1 << width) - 64'd1);
+    doubled = {32'd0, value & mask} << (amount % width);
+    return (doubled[31:0] | 32'(doubled >> width)) & mask;
+  endfunction
+
+  function automatic logic [31:0] rotate_ring_by(input logic [31:0] value, input logic [4:0] amount, input int width);
+    logic [31:0] result;
+    result = value;
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      if (amount[bit_index]) begin
+        result = rotate_ring(result, 1 << bit_index, width);
+      end
+    end
+    return result;
+  endfunction
+
+  // Ring rotation arithmetic, mod width
+  function automatic logic [4:0] ring_add(input logic [4:0] left, input logic [5:0] right, input logic [5:0] width);
+    logic [6:0] sum;
+    sum = 7'(left) + 7'(right);
+    sum = (sum >= 7'(width)) ? sum - 7'(width) : sum;
+    return 5'(sum);
+  endfunction
+
+  // 8 * count mod width
+  function automatic logic [5:0] ring_step(input logic [5:0] count, input int width);
+    logic [5:0] result;
+    result = 6'd0;
+    for (int value = 0; value <= 32; value++) begin
+      if (count == 6'(value)) begin
+        result = 6'((8 * value) % width);
+      end
+    end
+    return result;
+  endfunction
+
+  // Lanes whose code has the given bit set. The code is the lane number
+  // (width 0), -8 * lane mod width for the rings of width 31 and 29, or
+  // -lane mod 4 (width 4).
+  function automatic logic [31:0] lane_mask(input int bit_index, input int width);
+    logic [31:0] mask;
+    logic [5:0]  code;
+    for (int lane = 0; lane < 32; lane++) begin
+      if (width == 0) begin
+        code = 6'(lane);
+      end else if (width == 4) begin
+        code = 6'((4 - lane % 4) % 4);
+      end else begin
+        code = 6'((width - (8 * lane) % width) % width);
+      end
+      mask[lane] = code[bit_index];
+    end
+    return mask;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -204,6 +267,7 @@ module vfv_sip_scanner
 
   logic         in_message;
   logic [2:0]   segment_count;
+  logic [4:0]   payload_count;
   logic [79:0]  tail;
   logic [19:0]  last_tick;
 
@@ -211,6 +275,13 @@ module vfv_sip_scanner
   logic         a_beat;
   logic [2:0]   a_segment;
   logic [6:0]   a_offset;
+  logic         a_payload;
+  logic [4:0]   a_first_lane;
+  logic [4:0]   a_payload_before;
+  logic [5:0]   a_kept;
+  logic [31:0]  a_gap;
+  logic         a_cr_top;
+  logic [79:0]  a_tail_next;
   logic [31:0]  a_lane_ok;
   logic [79:0]  a_tail;
   logic [255:0] a_data;
@@ -229,14 +300,31 @@ module vfv_sip_scanner
   assign a_segment = beat.first ? 3'd0 : segment_count;
   assign a_offset  = beat.user[112:106];
 
+  // Kept payload bytes of earlier beats, saturating at 16 because only the
+  // start line reads them
+  assign a_payload        = a_segment >= {1'b0, a_offset[6:5]};
+  assign a_first_lane     = (a_segment == {1'b0, a_offset[6:5]}) ? a_offset[4:0] : 5'd0;
+  assign a_payload_before = beat.first ? 5'd0 : payload_count;
+  assign a_kept           = beat_end - {1'b0, a_first_lane};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_message    <= 1'b0;
       segment_count <= 3'd0;
+      payload_count <= 5'd0;
     end else if (beat_valid) begin
       in_message <= beat.first ? a_start : in_message & ~beat.last;
       if (a_beat && (a_segment != 3'd4)) begin
         segment_count <= a_segment + 3'd1;
+      end
+      if (a_beat) begin
+        if (!a_payload) begin
+          payload_count <= 5'd0;
+        end else if (6'(a_payload_before) + a_kept >= 6'd16) begin
+          payload_count <= 5'd16;
+        end else begin
+          payload_count <= 5'(6'(a_payload_before) + a_kept);
+        end
       end
     end
   end
@@ -246,12 +334,39 @@ module vfv_sip_scanner
   // off the decode path.
   assign a_tail = beat.first ? 80'd0 : tail;
 
+  // Kept payload bytes arrive packed from the payload's first lane. In a
+  // beat that is not the last, the lanes above them are a gap that every
+  // chain passes through, and the next beat continues the text.
   always_comb begin
     for (int j = 0; j < 32; j++) begin
       a_lane_ok[j] = beat.keep[j] & ((a_segment > {1'b0, a_offset[6:5]}) | ((a_segment == {1'b0, a_offset[6:5]}) & (5'(j) >= a_offset[4:0])));
       a_data[8*j +: 8] = beat.data[8*j +: 8] & {8{a_lane_ok[j]}};
+      a_gap[j] = a_payload & ~beat.last & (6'(j) >= beat_end);
     end
     a_window = {beat.data, a_tail};
+  end
+
+  // Tail of the last ten kept bytes and the CR at the last kept lane
+  always_comb begin
+    logic [335:0] kept_window;
+    logic [79:0] tail_term [33];
+    logic [31:0] cr_lane;
+    logic [31:0] top_lane;
+    kept_window = {a_data, a_tail};
+    for (int e = 0; e <= 32; e++) begin
+      tail_term[e] = kept_window[8*e +: 80] & {80{beat_end == 6'(e)}};
+    end
+    for (int step = 1; step < 33; step = 2 * step) begin
+      for (int e = 0; e + step < 33; e = e + 2 * step) begin
+        tail_term[e] = tail_term[e] | tail_term[e + step];
+      end
+    end
+    a_tail_next = tail_term[0];
+    for (int j = 0; j < 32; j++) begin
+      cr_lane[j]  = a_data[8*j +: 8] == CR;
+      top_lane[j] = beat_end == 6'(j + 1);
+    end
+    a_cr_top = |(cr_lane & top_lane);
   end
 
   // Per-lane classes and line matches
@@ -277,12 +392,12 @@ module vfv_sip_scanner
     for (int j = 0; j < 32; j++) begin
       a_digit[j] = is_digit(beat.data[8*j +: 8]) & a_lane_ok[j];
       a_dot[j]   = (beat.data[8*j +: 8] == ".") & a_lane_ok[j];
-      a_space[j] = ((beat.data[8*j +: 8] == SPACE) | (beat.data[8*j +: 8] == TAB)) & a_lane_ok[j];
+      a_space[j] = (((beat.data[8*j +: 8] == SPACE) | (beat.data[8*j +: 8] == TAB)) & a_lane_ok[j]) | a_gap[j];
     end
     for (int j = 0; j < 31; j++) begin
-      a_end[j] = ~a_lane_ok[j] | ((beat.data[8*j +: 8] == CR) & (beat.data[8*(j + 1) +: 8] == LF) & a_lane_ok[j + 1]);
+      a_end[j] = (~a_lane_ok[j] & ~a_gap[j]) | ((beat.data[8*j +: 8] == CR) & (beat.data[8*(j + 1) +: 8] == LF) & a_lane_ok[j + 1]);
     end
-    a_end[31] = ~a_lane_ok[31];
+    a_end[31] = ~a_lane_ok[31] & ~a_gap[31];
   end
 
   // Stage A registers
@@ -302,8 +417,9 @@ module vfv_sip_scanner
   logic         b_lf_first_lane;
   logic         b_cr_last_lane;
   logic [79:0]  b_tail;
-  logic [2:0]   b_segment;
-  logic [6:0]   b_offset;
+  logic         b_payload;
+  logic [5:0]   b_kept_end;
+  logic [6:0]   b_kind_base;
 
   vfv_clock_gate u_stage_a_gate (
     .clk       (clk),
@@ -332,11 +448,12 @@ module vfv_sip_scanner
     b_address_match <= a_address_match;
     b_port_match    <= a_port_match;
     b_lf_first_lane <= a_data[7:0] == LF;
-    b_cr_last_lane  <= a_data[255:248] == CR;
+    b_cr_last_lane  <= a_cr_top;
     b_tail          <= a_tail;
-    b_segment       <= a_segment;
-    b_offset        <= a_offset;
-    tail            <= a_data[255:176];
+    b_payload       <= a_payload;
+    b_kept_end      <= beat_end;
+    b_kind_base     <= {2'd0, a_first_lane} - {2'd0, a_payload_before};
+    tail            <= a_tail_next;
     if (beat.last) begin
       last_tick <= beat_tick;
     end
@@ -347,20 +464,14 @@ module vfv_sip_scanner
   // ---------------------------------------------------------------------------
 
   // Lookbehind of the previous segment of the message
-  logic [5:0]  back_digit;
-  logic [5:0]  back_dot;
-  logic [23:0] back_nibble;
   logic [5:0]  back_address_match;
   logic [5:0]  back_port_first;
   logic [5:0]  back_part_end [3];
-  logic [29:0] back_value;
 
   // Message state
   logic [1:0]  callid_state;
   logic        callid_pending;
   logic        value_started;
-  logic [4:0]  value_lane;
-  logic [3:0]  value_segment;
   logic [1:0]  address_state;
   logic        port_seen;
 
@@ -375,10 +486,10 @@ module vfv_sip_scanner
 
   always_comb begin
     for (int x = 0; x < BACK; x++) begin
-      x_digit[x]         = ~b_first & back_digit[x];
-      x_dot[x]           = ~b_first & back_dot[x];
+      x_digit[x]         = is_digit(b_tail[8*(x + 4) +: 8]);
+      x_dot[x]           = b_tail[8*(x + 4) +: 8] == ".";
       x_address_match[x] = ~b_first & back_address_match[x];
-      x_nibble[x]        = back_nibble[4*x +: 4];
+      x_nibble[x]        = b_tail[8*(x + 4) +: 4];
     end
     for (int j = 0; j < 32; j++) begin
       x_digit[j + BACK]         = b_digit[j];
@@ -410,8 +521,28 @@ module vfv_sip_scanner
   logic [31:0] b_value_stop;
   logic        b_pending;
 
+  // Gap lanes above the kept bytes, and lanes where a run may end
+  logic        b_empty;
+  logic [31:0] b_gap;
+  logic [32:0] b_live;
+
+  assign b_empty = b_payload & (b_kept_end == 6'd0);
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      b_gap[j] = b_payload & ~b_last & (6'(j) >= b_kept_end);
+    end
+    for (int t = 0; t < 33; t++) begin
+      b_live[t] = b_last | (6'(t) < b_kept_end);
+    end
+  end
+
+  // A held CR waits through empty beats for the next kept byte
+  logic b_wait;
+
+  assign b_wait         = b_empty & ~b_last;
   assign b_crlf_split   = ~b_first & callid_pending & b_lf_first_lane;
-  assign b_cr_held      = ~b_first & callid_pending & ~b_lf_first_lane;
+  assign b_cr_held      = ~b_first & callid_pending & ~b_lf_first_lane & ~b_wait;
   assign b_callid_entry = b_first ? CALLID_SEARCH : (b_crlf_split ? CALLID_DONE : callid_state);
 
   assign b_search        = (b_callid_entry == CALLID_SEARCH) & ~(|b_header);
@@ -428,60 +559,80 @@ module vfv_sip_scanner
       b_value[t]  = b_inside[t] & ~b_skip[t];
     end
     for (int j = 0; j < 32; j++) begin
-      b_value_byte[j]  = b_inside[j] & ~b_end[j] & ~(b_skip[j] & b_space[j]);
+      b_value_byte[j]  = b_inside[j] & ~b_end[j] & ~(b_skip[j] & b_space[j]) & ~b_gap[j];
       b_value_start[j] = b_skip[j] & ~b_space[j] & ~b_end[j];
       b_value_stop[j]  = b_inside[j] & b_end[j];
     end
   end
 
-  // A CR in lane 31 is held out of the fold until the next lane shows
-  // whether it ends the line.
-  assign b_pending = b_value[32] & b_cr_last_lane & ~b_last;
+  // A CR at the last kept lane is held out of the fold until the next kept
+  // byte shows whether it ends the line.
+  assign b_pending = b_value[32] & ~b_last & (b_cr_last_lane | (b_wait & ~b_first & callid_pending));
 
-  // Value position and the 255-byte cap
+  // Value position and the 255-byte cap. Positions count kept bytes, and
+  // a held CR takes the position before lane 0. The position after the
+  // previous beat is summed from that beat's stage C registers, to keep
+  // the start lane off the adder.
+  logic        c_started_before;
+  logic [4:0]  c_start_lane;
+  logic [4:0]  c_start_ring_31;
+  logic [4:0]  c_start_ring_29;
+  logic [1:0]  c_key_shift;
+  logic [8:0]  c_value_next;
+  logic [4:0]  c_ring_next_31;
+  logic [4:0]  c_ring_next_29;
+  logic [4:0]  c_ring_31;
+  logic [4:0]  c_ring_29;
+  logic [9:0]  c_lane_position;
+  logic [5:0]  c_kept_end;
+  logic [9:0]  value_sum;
+  logic [8:0]  value_next;
+  logic [4:0]  ring_next_31;
+  logic [4:0]  ring_next_29;
   logic        b_started_before;
-  logic [3:0]  b_segment_now;
-  logic [31:0] b_cap;
+  logic [8:0]  b_cap_room;
   logic        b_cr_in_cap;
   logic        b_start_here;
   logic [4:0]  b_start_lane;
+  logic [4:0]  b_start_ring_31;
+  logic [4:0]  b_start_ring_29;
+  logic [1:0]  b_start_shift;
+  logic [1:0]  b_key_shift;
   logic        b_stop_here;
   logic        b_stop_in_value;
   logic [4:0]  b_stop_lane;
 
+  assign value_sum        = c_lane_position + {4'd0, c_kept_end};
+  assign value_next       = (value_sum > 10'd256) ? 9'd256 : value_sum[8:0];
+  assign ring_next_31     = ring_add(c_ring_31, ring_step(c_kept_end, 31), 6'd31);
+  assign ring_next_29     = ring_add(c_ring_29, ring_step(c_kept_end, 29), 6'd29);
   assign b_started_before = ~b_first & value_started;
-  assign b_segment_now    = !b_started_before ? 4'd0 : ((value_segment == 4'd15) ? 4'd15 : value_segment + 4'd1);
+  assign b_cap_room       = (value_next >= 9'd255) ? 9'd0 : 9'd255 - value_next;
+  assign b_key_shift      = b_started_before ? value_next[1:0] : b_start_shift;
 
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      if (!b_started_before || (b_segment_now <= 4'd6)) begin
-        b_cap[j] = 1'b1;
-      end else if (b_segment_now == 4'd7) begin
-        b_cap[j] = (j < 31) | (value_lane != 5'd0);
-      end else if (b_segment_now == 4'd8) begin
-        b_cap[j] = 6'(j) + 6'd1 < {1'b0, value_lane};
-      end else begin
-        b_cap[j] = 1'b0;
-      end
-    end
-    b_cr_in_cap = (b_segment_now <= 4'd7) | ((b_segment_now == 4'd8) & (value_lane != 5'd0));
-  end
+  assign b_cr_in_cap      = value_next <= 9'd255;
 
   always_comb begin
     b_start_here    = |b_value_start;
     b_stop_here     = |b_value_stop;
     b_stop_in_value = |(b_value_stop & b_value[31:0]);
-    b_start_lane    = 5'd0;
-    b_stop_lane     = 5'd0;
-    for (int j = 0; j < 32; j++) begin
-      if (b_value_start[j]) begin
-        b_start_lane = b_start_lane | 5'(j);
-      end
-      if (b_value_stop[j]) begin
-        b_stop_lane = b_stop_lane | 5'(j);
-      end
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      b_start_lane[bit_index]    = |(b_value_start & lane_mask(bit_index, 0));
+      b_stop_lane[bit_index]     = |(b_value_stop & lane_mask(bit_index, 0));
+      b_start_ring_31[bit_index] = |(b_value_start & lane_mask(bit_index, 31));
+      b_start_ring_29[bit_index] = |(b_value_start & lane_mask(bit_index, 29));
+    end
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      b_start_shift[bit_index] = |(b_value_start & lane_mask(bit_index, 4));
     end
   end
+
+  // Call-ID position of lane 0, and the ring rotations it gives
+  // The start lane arrives late in this stage, so the position and the
+  // rotations are selected in stage C from the registered parts.
+  assign c_lane_position = c_started_before ? {1'b0, c_value_next} : -{5'd0, c_start_lane};
+  assign c_ring_31       = c_started_before ? c_ring_next_31 : c_start_ring_31;
+  assign c_ring_29       = c_started_before ? c_ring_next_29 : c_start_ring_29;
 
   // Address region of the first c= line
   logic [1:0]  b_address_entry;
@@ -493,7 +644,7 @@ module vfv_sip_scanner
   logic [32:0] b_address_run;
 
   assign b_address_entry  = b_first ? FIELD_SEARCH : address_state;
-  assign b_field_char     = b_digit | b_dot;
+  assign b_field_char     = b_digit | b_dot | b_gap;
   assign b_address_any    = |b_address_match;
   assign b_address_second = two_before(b_address_match);
   assign b_address_chain  = carry_into(b_address_match, b_field_char);
@@ -548,8 +699,8 @@ module vfv_sip_scanner
           b_part_event[k][t] = x_part_end[k][t + BACK] & b_address_run[t] & ~x_dot[t + BACK];
         end
       end
-      // Lane 32 stands for the end of the payload on the last beat only
-      b_part_event[k][32] = b_part_event[k][32] & b_last;
+      // Above the kept bytes a part ends only with the payload
+      b_part_event[k] = b_part_event[k] & b_live;
     end
   end
 
@@ -558,10 +709,7 @@ module vfv_sip_scanner
     for (int x = 0; x < LANES; x++) begin
       x_value[x] = 10'd0;
     end
-    for (int x = BACK - 3; x < BACK; x++) begin
-      x_value[x] = back_value[10*(x - BACK + 3) +: 10] & {10{~b_first}};
-    end
-    for (int x = BACK; x < LANES; x++) begin
+    for (int x = BACK - 3; x < LANES; x++) begin
       x_value[x] = run_value(x_nibble[x - 1], x_nibble[x - 2], x_nibble[x - 3], {x_digit[x - 1] & x_digit[x - 2] & x_digit[x - 3], x_digit[x - 1] & x_digit[x - 2], x_digit[x - 1]});
     end
   end
@@ -606,7 +754,7 @@ module vfv_sip_scanner
       end
       b_port_terminator[t] = ~x_digit[t + BACK] & (earlier | (current & b_port_clear[(t < 6) ? 0 : t - 6]));
     end
-    b_port_terminator[32] = b_port_terminator[32] & b_last;
+    b_port_terminator = b_port_terminator & b_live;
     b_port_hit  = |b_port_terminator;
     b_port_low  = 10'd0;
     b_port_high = 10'd0;
@@ -618,29 +766,23 @@ module vfv_sip_scanner
 
   // Start line tokens, anchored at the payload offset
   logic [335:0] b_window;
-  logic [7:0]   b_position_3;
-  logic [7:0]   b_position_6;
-  logic [7:0]   b_position_10;
   logic [31:0]  b_select_0;
   logic [31:0]  b_select_3;
   logic [31:0]  b_select_6;
   logic [31:0]  b_select_10;
   logic [7:0]   b_kind_hits;
 
-  assign b_window      = {b_data, b_tail};
-  assign b_position_3  = {1'b0, b_offset} + 8'd3;
-  assign b_position_6  = {1'b0, b_offset} + 8'd6;
-  assign b_position_10 = {1'b0, b_offset} + 8'd10;
+  assign b_window = {b_data, b_tail};
 
   always_comb begin
     logic [7:0] status_class;
     logic       status;
     b_kind_hits = 8'd0;
     for (int j = 0; j < 32; j++) begin
-      b_select_0[j]  = (b_segment == {1'b0, b_offset[6:5]}) & (5'(j) == b_offset[4:0]);
-      b_select_3[j]  = (b_segment == b_position_3[7:5]) & (5'(j) == b_position_3[4:0]);
-      b_select_6[j]  = (b_segment == b_position_6[7:5]) & (5'(j) == b_position_6[4:0]);
-      b_select_10[j] = (b_segment == b_position_10[7:5]) & (5'(j) == b_position_10[4:0]);
+      b_select_0[j]  = b_payload & b_live[j] & (b_kind_base == 7'(j));
+      b_select_3[j]  = b_payload & b_live[j] & (b_kind_base + 7'd3 == 7'(j));
+      b_select_6[j]  = b_payload & b_live[j] & (b_kind_base + 7'd6 == 7'(j));
+      b_select_10[j] = b_payload & b_live[j] & (b_kind_base + 7'd10 == 7'(j));
 
       status_class = b_window[8*(j + 8) +: 8];
       status       = text_match(b_window, j + 7, 88'(STATUS_TEXT), 8, 1'b0) & is_digit(status_class) & is_digit(b_window[8*(j + 9) +: 8]) & is_digit(b_window[8*(j + 10) +: 8]);
@@ -656,14 +798,6 @@ module vfv_sip_scanner
     end
   end
 
-  // Fold lanes
-  logic [255:0] b_fold_data;
-
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      b_fold_data[8*j +: 8] = b_data[8*j +: 8] & {8{b_value_byte[j] & b_cap[j] & ~((j == 31) & b_pending)}};
-    end
-  end
 
   // Stage B state
   always_ff @(posedge clk) begin
@@ -671,8 +805,6 @@ module vfv_sip_scanner
       callid_state   <= CALLID_SEARCH;
       callid_pending <= 1'b0;
       value_started  <= 1'b0;
-      value_lane     <= 5'd0;
-      value_segment  <= 4'd0;
       address_state  <= FIELD_SEARCH;
       port_seen      <= 1'b0;
     end else if (b_valid) begin
@@ -687,10 +819,6 @@ module vfv_sip_scanner
       end
       callid_pending <= b_pending;
       value_started  <= b_start_here | b_started_before;
-      value_segment  <= b_segment_now;
-      if (b_start_here) begin
-        value_lane <= b_start_lane;
-      end
       if (b_address_run[32]) begin
         address_state <= FIELD_RUN;
       end else if ((b_address_entry == FIELD_SEARCH) & ~b_address_any) begin
@@ -709,9 +837,10 @@ module vfv_sip_scanner
   logic         c_first;
   logic         c_last;
   logic [255:0] c_fold_data;
+  logic [31:0]  c_value_byte;
+  logic         c_held_top;
   logic         c_cr_fold;
-  logic [4:0]   c_start_lane;
-  logic [3:0]   c_value_segment;
+  logic [8:0]   c_cap_room;
   logic         c_stop_here;
   logic         c_stop_in_value;
   logic [4:0]   c_stop_lane;
@@ -746,10 +875,20 @@ module vfv_sip_scanner
   always_ff @(posedge b_clk) begin
     c_first         <= b_first;
     c_last          <= b_last;
-    c_fold_data     <= b_fold_data;
+    c_fold_data     <= b_data;
+    c_value_byte    <= b_value_byte;
+    c_held_top      <= b_pending;
     c_cr_fold       <= b_cr_held & b_cr_in_cap;
-    c_start_lane    <= b_start_here ? b_start_lane : value_lane;
-    c_value_segment <= b_segment_now;
+    c_started_before <= b_started_before;
+    c_start_lane     <= b_start_lane;
+    c_start_ring_31  <= b_start_ring_31;
+    c_start_ring_29  <= b_start_ring_29;
+    c_key_shift      <= b_key_shift;
+    c_value_next     <= value_next;
+    c_ring_next_31   <= ring_next_31;
+    c_ring_next_29   <= ring_next_29;
+    c_cap_room       <= b_cap_room;
+    c_kept_end      <= b_kept_end;
     c_stop_here     <= b_stop_here;
     c_stop_in_value <= b_stop_in_value;
     c_stop_lane     <= b_stop_lane;
@@ -768,24 +907,43 @@ module vfv_sip_scanner
     c_port_high  <= b_port_high[6:0];
     c_kind_hits  <= b_kind_hits;
 
-    back_digit         <= b_digit[31:26];
-    back_dot           <= b_dot[31:26];
-    back_address_match <= b_address_match[31:26];
-    back_port_first    <= x_port_first[BACK+31:BACK+26];
-    for (int x = 0; x < BACK; x++) begin
-      back_nibble[4*x +: 4] <= b_data[8*(26 + x) +: 4];
-    end
+  end
+
+  // Lookbehind from the six lanes below the kept end. Digits, dots and
+  // run values are decoded again from the tail.
+  // The kept end is below 33, so exactly one term of each select is live
+  logic [5:0] back_address_next;
+  logic [5:0] back_port_next;
+  logic [5:0] back_part_next [3];
+
+  always_comb begin
+    back_address_next = 6'd0;
+    back_port_next    = 6'd0;
     for (int k = 0; k < 3; k++) begin
-      back_part_end[k] <= x_part_end[k][BACK+31:BACK+26];
+      back_part_next[k] = 6'd0;
     end
-    back_value <= {x_value[BACK+31], x_value[BACK+30], x_value[BACK+29]};
+    for (int e = 0; e <= 32; e++) begin
+      back_address_next = back_address_next | (x_address_match[e +: BACK] & {BACK{b_kept_end == 6'(e)}});
+      back_port_next    = back_port_next | (x_port_first[e +: BACK] & {BACK{b_kept_end == 6'(e)}});
+      for (int k = 0; k < 3; k++) begin
+        back_part_next[k] = back_part_next[k] | (x_part_end[k][e +: BACK] & {BACK{b_kept_end == 6'(e)}});
+      end
+    end
+  end
+
+  always_ff @(posedge b_clk) begin
+    back_address_match <= back_address_next;
+    back_port_first    <= back_port_next;
+    back_part_end      <= back_part_next;
   end
 
   // ---------------------------------------------------------------------------
   // Stage C: fold, length, parts, port value, result
   // ---------------------------------------------------------------------------
 
-  logic [31:0] fold_sum;
+  logic [31:0] ring_sum_32;
+  logic [30:0] ring_sum_31;
+  logic [28:0] ring_sum_29;
   logic        length_known;
   logic [7:0]  length_value;
   logic [7:0]  kind_hits;
@@ -796,20 +954,66 @@ module vfv_sip_scanner
   logic [15:0] port_value;
   logic        port_large;
 
-  // Fold by lane, rotated back by the start lane at the end
-  logic [31:0] c_fold_segment;
-  logic [31:0] c_fold_total;
+  // Ring sums. Each lane's keyed S-box byte has a fixed place in each
+  // ring, and the segment is then rotated by its lane-0 position. The held
+  // CR stands in lane -1.
+  logic [31:0] c_key;
+  logic [7:0]  c_cr_byte;
+  logic [7:0]  c_byte [32];
+  logic [31:0] c_place_32;
+  logic [30:0] c_place_31;
+  logic [28:0] c_place_29;
+  logic [31:0] c_term_32 [33];
+  logic [30:0] c_term_31 [33];
+  logic [28:0] c_term_29 [33];
+  logic [31:0] c_ring_total_32;
+  logic [30:0] c_ring_total_31;
+  logic [28:0] c_ring_total_29;
+
+  logic [31:0] c_cap;
+
+  assign c_key       = 32'({seed, seed} >> (8 * c_key_shift));
+
+  // A CR held at the last kept lane is left out of this segment's fold
+  logic [31:0] c_fold_lane;
 
   always_comb begin
-    c_fold_segment = c_cr_fold ? CR_FOLD : 32'd0;
     for (int j = 0; j < 32; j++) begin
-      c_fold_segment = c_fold_segment ^ rotate_left32({24'd0, c_fold_data[8*j +: 8]}, j);
+      c_cap[j]       = ~c_started_before | (c_cap_room > 9'(j));
+      c_fold_lane[j] = c_value_byte[j] & ~(c_held_top & (c_kept_end == 6'(j + 1)));
     end
-    c_fold_total = (c_first ? 32'd0 : fold_sum) ^ c_fold_segment;
+  end
+
+  always_comb begin
+    c_cr_byte = substitute(CR ^ c_key[31:24]) & {8{c_cr_fold}};
+    for (int j = 0; j < 32; j++) begin
+      c_byte[j] = substitute(c_fold_data[8*j +: 8] ^ c_key[8*(j % 4) +: 8]) & {8{c_fold_lane[j] & c_cap[j]}};
+    end
+    // Balanced XOR trees over the 33 placed bytes
+    c_term_32[32] = {c_cr_byte, 24'd0};
+    c_term_31[32] = 31'(rotate_ring({24'd0, c_cr_byte}, 23, 31));
+    c_term_29[32] = 29'(rotate_ring({24'd0, c_cr_byte}, 21, 29));
+    for (int j = 0; j < 32; j++) begin
+      c_term_32[j] = rotate_ring({24'd0, c_byte[j]}, (8 * j) % 32, 32);
+      c_term_31[j] = 31'(rotate_ring({24'd0, c_byte[j]}, (8 * j) % 31, 31));
+      c_term_29[j] = 29'(rotate_ring({24'd0, c_byte[j]}, (8 * j) % 29, 29));
+    end
+    for (int step = 1; step < 33; step = 2 * step) begin
+      for (int j = 0; j + step < 33; j = j + 2 * step) begin
+        c_term_32[j] = c_term_32[j] ^ c_term_32[j + step];
+        c_term_31[j] = c_term_31[j] ^ c_term_31[j + step];
+        c_term_29[j] = c_term_29[j] ^ c_term_29[j + step];
+      end
+    end
+    c_place_32 = c_term_32[0];
+    c_place_31 = c_term_31[0];
+    c_place_29 = c_term_29[0];
+    c_ring_total_32 = (c_first ? 32'd0 : ring_sum_32) ^ rotate_ring_by(c_place_32, {c_key_shift, 3'd0}, 32);
+    c_ring_total_31 = (c_first ? 31'd0 : ring_sum_31) ^ 31'(rotate_ring_by({1'b0, c_place_31}, c_ring_31, 31));
+    c_ring_total_29 = (c_first ? 29'd0 : ring_sum_29) ^ 29'(rotate_ring_by({3'b0, c_place_29}, c_ring_29, 29));
   end
 
   // Length from the start and end positions of the value
-  logic [4:0]  c_end_lane;
   logic [9:0]  c_span;
   logic        c_span_empty;
   logic        c_span_full;
@@ -819,13 +1023,12 @@ module vfv_sip_scanner
 
   always_comb begin
     if (c_crlf_split) begin
-      c_end_lane = 5'd31;
+      c_span = c_lane_position - 10'd1;
     end else if (c_stop_here) begin
-      c_end_lane = c_stop_lane;
+      c_span = c_lane_position + {5'd0, c_stop_lane};
     end else begin
-      c_end_lane = 5'd0;
+      c_span = c_lane_position + 10'd32;
     end
-    c_span         = {c_value_segment, 5'd0} + {5'd0, c_end_lane} - {5'd0, c_start_lane} - {4'd0, c_crlf_split, 5'd0} + {4'd0, ~c_crlf_split & ~c_stop_here, 5'd0};
     c_span_empty   = (c_stop_here & ~c_stop_in_value) | (~c_stop_here & ~c_crlf_split & c_skip_open);
     c_span_full    = c_span > 10'd255;
     c_length_here  = c_crlf_split | c_stop_here | (c_last & (c_value_open | c_skip_open));
@@ -875,13 +1078,11 @@ module vfv_sip_scanner
   logic        c_address_good;
   logic        c_port_good;
   logic        c_malformed;
-  logic [31:0] c_fold_word;
 
   assign c_kind_all     = c_kind_hits | (c_first ? 8'd0 : kind_hits);
   assign c_address_good = c_part_seen[3] & ~(|c_part_large);
   assign c_port_good    = c_port_seen & ~c_port_large;
   assign c_malformed    = (c_kind == KIND_MALFORMED) | ~c_callid_found | (c_length == 8'd0) | (c_address_found != c_port_found) | (c_address_found & ~c_address_good) | (c_port_found & ~c_port_good);
-  assign c_fold_word    = 32'({c_fold_total, c_fold_total} >> c_start_lane);
 
   always_comb begin
     if (c_kind_all[HIT_INVITE]) begin
@@ -916,7 +1117,9 @@ module vfv_sip_scanner
   );
 
   always_ff @(posedge c_clk) begin
-    fold_sum     <= c_fold_total;
+    ring_sum_32  <= c_ring_total_32;
+    ring_sum_31  <= c_ring_total_31;
+    ring_sum_29  <= c_ring_total_29;
     length_known <= c_length_known | c_length_here;
     length_value <= c_length;
     kind_hits    <= c_kind_all;
@@ -948,7 +1151,9 @@ module vfv_sip_scanner
 
   always_ff @(posedge result_clk) begin
     scan_kind          <= c_malformed ? KIND_MALFORMED : c_kind;
-    scan_callid_fold   <= c_fold_word;
+    scan_callid_ring_32 <= c_ring_total_32;
+    scan_callid_ring_31 <= c_ring_total_31;
+    scan_callid_ring_29 <= c_ring_total_29;
     scan_callid_length <= c_length;
     scan_has_sdp       <= c_address_found & c_port_found;
     scan_sdp_addr      <= {c_part_final[0], c_part_final[1], c_part_final[2], c_part_final[3]};

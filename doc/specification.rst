@@ -1204,6 +1204,12 @@ Egress                       20 beats x 404 bits, output and skid    9,090   15,
 Control                      Counters and registers                  825     3,230
 ===========================  ======================================  ======  ======
 
+The figures above are of the RTL before the null-byte compaction and the
+ring sums of the Call-ID hash, which add to the ingress, the scanner and the
+hash unit. A first version of that RTL synthesized flat to 94,685 cells,
+against 78,900 for the RTL before it in the same flow (trial ``t1`` of the
+run records), and its unit figures have not been measured.
+
 The block is about 34,000 instances over the estimate of 50,000. D moves the
 media table by about 420 cells a step of one message, so D = 8, the lowest
 accepted value, removes only about 3,300 cells against D = 16. Most of the

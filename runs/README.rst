@@ -103,6 +103,8 @@ t3         (trial)   grt      +17.5       0          +10.0      0               
 t4         (trial)   grt      +14.6       0          +10.0      0                            clock_tree_5.rst
 t6         5af5465   grt      +18.8       0          +10.0      0                            clock_tree_5.rst
 t8         (trial)   grt      +8.4        0          +10.0      0                            clock_tree_5.rst
+d1         3dfc170   grt      +10.7       0          +10.0      0                            rtl_faults.rst
+t1         (trial)   place    -147.7      -59,905                                            rtl_faults.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off

@@ -20,6 +20,26 @@ straps are left out on purpose; the IR maps show the grid.
 
 ## Status
 
+The RTL and constraints have changed since release 1.1, and the changes
+have not been laid out yet. Count writes of the media table now take their
+way ahead of window drains (commit `101f503`), so RTP verdicts keep their
+10-cycle bound after a burst of SIP media updates. The scanner reads a SIP
+payload as its kept bytes, so a null byte inside it no longer ends a line,
+and the Call-ID hash keys every byte and sums it into rings of 32, 31 and
+29 bits, so that Call-IDs with neighbouring-digit differences no longer
+share a dialog key (commit `2a0578a`, interface section 3.8). The fakeram
+setup and hold checks carry their 10% derate in both modes (commit
+`3dfc170`). The bench passes all 16 items on `2a0578a`, with a test of each
+fault that fails on the RTL before it. Release 1.1 below is therefore of
+the earlier RTL and constraints, and with the fakeram derate its hold at
+FF would read about -4.4 ps. A first version of the new scanner placed at
+-147.7 ps, and the tree stage then stopped on a fault of the flow's slew
+split (trial `t1`), so the timing of the new RTL after placement is not
+known. Trial `d1`, the previous RTL with the derate, meets setup and hold at
+global route with the flow's margins (+10.7 and +10.0 ps, both at fakeram
+inputs). Record: `runs/rtl_faults.rst`. The figures below are those of
+release 1.1.
+
 Release 1.1 is run `L`: one `make signoff` from a clean checkout of commit
 `1440ddb`, with detailed routing at 14 threads, every other stage at 8, and
 the sign-off run in release form
@@ -83,7 +103,7 @@ The targets of the specification against run `A` (the first pass), run `K`
 | SIP verdict after the last beat | 14 cycles | 14 | 14 | 14 | met |
 | Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | met |
 | Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | +8.9 ps (func, SS, to `scan_out[8]`); -29.5 ps before the threshold ECO | +8.9 ps (func, SS, to `scan_out[8]`); -29.4 ps before the threshold ECO | met |
-| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | +0.5 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | +0.6 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | met |
+| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | +0.5 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | +0.6 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | met without the fakeram check derate (about -4.4 ps at FF with it) |
 | Slew | Liberty's 320 ps | 129 pins over | 0 over (302.2 ps at SS) | 0 over (302.2 ps at SS) | met |
 | Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 50.1 ps, 0 of 18,967 over | 50.1 ps, 0 of 18,967 over | met |
 | Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | **missed** |
@@ -212,6 +232,24 @@ as well.
 
 ## Open items
 
+* The layout of the RTL of `2a0578a` (media port order, null bytes, Call-ID
+  hash) with the fakeram check derate, its sign-off in both modes and every
+  own check on it, and a release from it. Before that, the tree stage's stop
+  in `flow/cts_slew.tcl` on trial `t1` (`invalid command name "NULL"`) must
+  be mended, and the new ingress and scanner must close timing: standalone
+  estimates at 888 ps read -192 ps and -153 ps (the previous RTL -48 ps in
+  the scanner), on the null-byte count into the compaction and on the key
+  select into the ring sums (`runs/rtl_faults.rst`).
+* The new RTL synthesizes to 94,685 cells against 78,900 (trial `t1`, first
+  version), and placement reported 54% against 50% in the flow's own
+  utilization figure, so the 70% limit of the L is closer.
+* `make table-compare` fails its `+test=dialogs +tables` run on three
+  bucket entries, on the previous RTL too: the rate table takes `BURST` some
+  cycles after a message's last beat, the reference model at the last beat,
+  and the interface does not say which.
+* In the bench's null-byte sequence an RTP packet to a SIP message's own
+  endpoint leaves one egress cycle idle under an unbroken stream, after which
+  every beat takes 14 cycles, exactly the SIP bound, with no margin.
 * Clock insertion: the latest `clk` register arrives at 444.6 ps at
   SS in runs `K` and `L` against 300 ps (mean 355.2 ps). The rebuilt tree
   of the current flow reads 291.5 ps at the latest register and 268.3 ps on
@@ -232,7 +270,9 @@ as well.
   group, which makes its branch a stage later (trial `t4`: latest register
   from 311.8 to 336.8 ps).
 * Hold is met by 0.6 ps at FF at media way 2's `wd_in[17]` in run `L`
-  (0.5 ps in run `K`), by a launch clock swap on the routed database.
+  (0.5 ps in run `K`), by a launch clock swap on the routed database,
+  without the fakeram check derate; with it that pin needs about 5 ps more
+  (`signoff/pending`, row `fakeram-derate`).
 * Detailed routing peaks at 40.2 GB at 14 threads (37.6 GB at 8) on a
   machine of 48 GB, so nothing else heavy may run beside it.
 * Setup on extraction is 25 ps worse than on global routes. The extracted

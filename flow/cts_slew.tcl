@@ -97,8 +97,8 @@ for {set pass 1} {$pass <= $::vfv_slew_passes} {incr pass} {
                 [[lindex $loads 0 0] getNet] setSigType CLOCK
                 continue
             }
-            set buffer [odb::dbInst_create $block $buffer_master "[$net getName]_${::vfv_slew_prefix}_buf"]
-            set buffer_net [odb::dbNet_create $block "[$net getName]_${::vfv_slew_prefix}_net"]
+            set buffer [odb::dbInst_create $block $buffer_master "[$net getName]_${::vfv_slew_prefix}${pass}_buf"]
+            set buffer_net [odb::dbNet_create $block "[$net getName]_${::vfv_slew_prefix}${pass}_net"]
             $buffer_net setSigType CLOCK
             foreach load $loads {
                 set term [lindex $load 0]
@@ -154,15 +154,17 @@ for {set pass 1} {$pass <= $::vfv_slew_passes} {incr pass} {
             continue
         }
 
-        # the driver keeps the first group and moves to its centroid
+        # The driver keeps the first group and moves to its centroid. Copies
+        # carry the pass in their names, because a net split in the first
+        # pass can be split again in the second.
         set inst [$driver getInst]
         lassign [vfv_centroid [lindex $groups 0]] x y
         $inst setLocation $x $y
         set number 0
         foreach group [lrange $groups 1 end] {
             incr number
-            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_${::vfv_slew_prefix}$number"]
-            set copy_net [odb::dbNet_create $block "[$net getName]_${::vfv_slew_prefix}$number"]
+            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_${::vfv_slew_prefix}${pass}_$number"]
+            set copy_net [odb::dbNet_create $block "[$net getName]_${::vfv_slew_prefix}${pass}_$number"]
             $copy_net setSigType CLOCK
             foreach term [$inst getITerms] {
                 if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue

@@ -108,16 +108,18 @@ tree stage then stopped in the slew split of ``flow/cts_slew.tcl``:
    [INFO FLW-0920] clock slew pass 1: 34 nets over 50 ps split
    Error: cts.tcl, 90 invalid command name "NULL"
 
-The cause of that stop was not found in this round. The split has run
-through on every netlist before, so a clock net of the new netlist takes a
-path of the script that returns no object.
+The second pass split a net that the first pass had split already, and the
+copy's net took the name of the first pass's copy, so ``odb::dbNet_create``
+returned no object. The copies now carry the pass in their names. With that
+change the same netlist ran through both passes (``clock slew pass 2: 13
+nets over 50 ps split``, ``43 drivers copied, 9 buffers in series``); the
+rest of its tree stage was not finished in this round.
 
 4. Not done
 -----------
 
 * The layout of commit ``2a0578a`` or later, the sign-off in both modes and
-  the project's own checks on it. The tree stage's stop above must be
-  mended first.
+  the project's own checks on it.
 * Timing of the new ingress and scanner after placement.
 * ``make table-compare`` fails its ``+test=dialogs +tables`` run on three
   bucket entries, on the previous RTL too: the rate table reads ``BURST``

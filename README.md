@@ -34,8 +34,8 @@ fault that fails on the RTL before it. Release 1.1 below is therefore of
 the earlier RTL and constraints, and with the fakeram derate its hold at
 FF would read about -4.4 ps. A first version of the new scanner placed at
 -147.7 ps, and the tree stage then stopped on a fault of the flow's slew
-split (trial `t1`), so the timing of the new RTL after placement is not
-known. Trial `d1`, the previous RTL with the derate, meets setup and hold at
+split, since mended (trial `t1`), so the timing of the new RTL after the tree
+is not known. Trial `d1`, the previous RTL with the derate, meets setup and hold at
 global route with the flow's margins (+10.7 and +10.0 ps, both at fakeram
 inputs). Record: `runs/rtl_faults.rst`. The figures below are those of
 release 1.1.
@@ -234,15 +234,14 @@ as well.
 
 * The layout of the RTL of `2a0578a` (media port order, null bytes, Call-ID
   hash) with the fakeram check derate, its sign-off in both modes and every
-  own check on it, and a release from it. Before that, the tree stage's stop
-  in `flow/cts_slew.tcl` on trial `t1` (`invalid command name "NULL"`) must
-  be mended, and the new ingress and scanner must close timing: standalone
+  own check on it, and a release from it. The new ingress and scanner must
+  close timing first: standalone
   estimates at 888 ps read -192 ps and -153 ps (the previous RTL -48 ps in
   the scanner), on the null-byte count into the compaction and on the key
   select into the ring sums (`runs/rtl_faults.rst`).
 * The new RTL synthesizes to 94,685 cells against 78,900 (trial `t1`, first
-  version), and placement reported 54% against 50% in the flow's own
-  utilization figure, so the 70% limit of the L is closer.
+  version). CI's placement of `2a0578a` fills 64.3% of the L core (release
+  1.1: 63.9%), under the 70% limit before the tree, hold buffers and repair.
 * `make table-compare` fails its `+test=dialogs +tables` run on three
   bucket entries, on the previous RTL too: the rate table takes `BURST` some
   cycles after a message's last beat, the reference model at the last beat,

@@ -157,8 +157,11 @@ hold bytes, and a count gives the lane after the last of them. The null bytes
 are counted in groups of four lanes. A first level of selection packs each
 group, and three more move each group down by the null bytes of the groups
 below it, low base-4 digit first, so no two bytes meet in a level. The
-payload-lane mask of a beat that follows the first is registered a cycle
-early, so only a first beat decodes its offset here. No byte is carried into
+payload-lane mask, the null lanes and the counts within each group are found
+in cycle 0, from the inputs and the packet state after the beat in the port
+registers, and are registered beside the beat. Cycle 1 thus holds only the
+sums over the groups and the selection levels, and the lane count is a tree
+sum of the group counts. No byte is carried into
 the next beat, so the copy leaves in the same cycle as the beat. A beat
 without null bytes reaches the scanner unchanged, and the egress keeps the
 original beats.

@@ -274,7 +274,6 @@ module vfv_ingress
   logic [31:0]  follow_region;
   logic         follow_payload;
   logic [31:0]  port_hole;
-  logic [5:0]   hole_total;
   logic [5:0]   port_end;
   logic [31:0]  compact_keep;
 
@@ -282,9 +281,26 @@ module vfv_ingress
   assign port_offset  = first ? port_user[112:106] : beat_user[112:106];
   assign next_segment = (port_segment == 3'd4) ? 3'd4 : port_segment + 3'd1;
 
-  // The payload lanes of the next beat of the packet are registered here,
-  // so that only a first beat decodes its offset in the compaction cycle.
-  // The copy of in_packet keeps the compaction off its fanout.
+  // Packet state after the beat at the port, which is the state seen by
+  // the beat arriving at the inputs. The state after a kept beat is decoded
+  // apart from the select, to keep the handshake off the lane decode.
+  logic         next_follow_beat;
+  logic         kept_follow_payload;
+  logic [31:0]  kept_follow_region;
+  logic         next_follow_payload;
+  logic [31:0]  next_follow_region;
+
+  always_comb begin
+    kept_follow_payload = next_segment >= {1'b0, port_offset[6:5]};
+    for (int j = 0; j < 32; j++) begin
+      kept_follow_region[j] = (next_segment > {1'b0, port_offset[6:5]}) | ((next_segment == {1'b0, port_offset[6:5]}) & (5'(j) >= port_offset[4:0]));
+    end
+  end
+
+  assign next_follow_beat    = rst_n & (keep_beat ? ~port_last : follow_beat);
+  assign next_follow_payload = keep_beat ? kept_follow_payload : follow_payload;
+  assign next_follow_region  = keep_beat ? kept_follow_region : follow_region;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       follow_beat    <= 1'b0;
@@ -294,43 +310,73 @@ module vfv_ingress
     end else if (keep_beat) begin
       follow_beat    <= ~port_last;
       segment_count  <= next_segment;
-      follow_payload <= next_segment >= {1'b0, port_offset[6:5]};
-      for (int j = 0; j < 32; j++) begin
-        follow_region[j] <= (next_segment > {1'b0, port_offset[6:5]}) | ((next_segment == {1'b0, port_offset[6:5]}) & (5'(j) >= port_offset[4:0]));
-      end
+      follow_payload <= kept_follow_payload;
+      follow_region  <= kept_follow_region;
     end
   end
+
+  // Payload lanes and null bytes of the arriving beat
+  logic [31:0]  arrive_region;
+  logic         arrive_payload;
+  logic [31:0]  arrive_hole;
+
+  // Offset lane as a group above and a lane within the group
+  logic [3:0] offset_group_below;
+  logic [3:0] offset_group_at;
+  logic [7:0] offset_lane_at_or_below;
 
   always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      offset_group_below[group] = s_axis_tuser[110:109] < 2'(group);
+      offset_group_at[group]    = s_axis_tuser[110:109] == 2'(group);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      offset_lane_at_or_below[lane] = s_axis_tuser[108:106] <= 3'(lane);
+    end
     for (int j = 0; j < 32; j++) begin
-      first_region[j] = (port_user[112:111] == 2'd0) & (5'(j) >= port_user[110:106]);
+      first_region[j] = (s_axis_tuser[112:111] == 2'd0) & (offset_group_below[j / 8] | (offset_group_at[j / 8] & offset_lane_at_or_below[j % 8]));
     end
   end
 
-  assign port_payload = follow_beat ? follow_payload : (port_user[112:111] == 2'd0);
-  assign port_region  = follow_beat ? follow_region : first_region;
-  assign port_hole    = port_region & ~port_keep;
+  assign arrive_region  = next_follow_beat ? next_follow_region : first_region;
+  assign arrive_payload = next_follow_beat ? next_follow_payload : (s_axis_tuser[112:111] == 2'd0);
+  assign arrive_hole    = arrive_region & ~s_axis_tkeep;
 
-  // Null bytes are counted in groups of four lanes. Counts are held as two
-  // one-hot base-4 digits and a bit for 16, so that no sum needs a carry
-  // chain.
+  // Null bytes are counted in groups of four lanes, one cycle ahead of the
+  // compaction. Counts are held as two one-hot base-4 digits and a bit for
+  // 16, so that no sum needs a carry chain.
+  logic [3:0]   arrive_local [32];
+  logic [8:0]   arrive_group [8];
   logic [3:0]   local_count [32];
   logic [8:0]   group_count [8];
+  logic [2:0]   arrive_kept [8];
+  logic [2:0]   group_kept [8];
   logic [8:0]   base [8];
-  logic [8:0]   hole_digits;
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      arrive_local[4*group] = 4'b0001;
+      for (int lane = 1; lane < 4; lane++) begin
+        arrive_local[4*group + lane] = arrive_hole[4*group + lane - 1] ? {arrive_local[4*group + lane - 1][2:0], 1'b0} : arrive_local[4*group + lane - 1];
+      end
+      arrive_group[group][3:0] = arrive_hole[4*group + 3] ? {arrive_local[4*group + 3][2:0], arrive_local[4*group + 3][3]} : arrive_local[4*group + 3];
+      arrive_group[group][7:4] = (&arrive_hole[4*group +: 4]) ? 4'b0010 : 4'b0001;
+      arrive_group[group][8]   = 1'b0;
+      arrive_kept[group]       = 3'(!arrive_hole[4*group]) + 3'(!arrive_hole[4*group + 1]) + 3'(!arrive_hole[4*group + 2]) + 3'(!arrive_hole[4*group + 3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_region  <= arrive_region;
+    port_payload <= arrive_payload;
+    port_hole    <= arrive_hole;
+    local_count  <= arrive_local;
+    group_count  <= arrive_group;
+    group_kept   <= arrive_kept;
+  end
 
   always_comb begin
     logic [2:0] lower;
-
-    for (int group = 0; group < 8; group++) begin
-      local_count[4*group] = 4'b0001;
-      for (int lane = 1; lane < 4; lane++) begin
-        local_count[4*group + lane] = port_hole[4*group + lane - 1] ? {local_count[4*group + lane - 1][2:0], 1'b0} : local_count[4*group + lane - 1];
-      end
-      group_count[group][3:0] = port_hole[4*group + 3] ? {local_count[4*group + 3][2:0], local_count[4*group + 3][3]} : local_count[4*group + 3];
-      group_count[group][7:4] = (&port_hole[4*group +: 4]) ? 4'b0010 : 4'b0001;
-      group_count[group][8]   = 1'b0;
-    end
 
     // Exclusive prefix over the groups
     base[0] = 9'b0_0001_0001;
@@ -345,13 +391,7 @@ module vfv_ingress
         end
       end
     end
-
-    // A beat of 32 null bytes is the one count that the digits cannot hold
-    hole_digits = add_digits(base[7], group_count[7]);
-    hole_total  = (&port_hole) ? 6'd32 : {1'b0, hole_digits[8], digit_value(hole_digits[7:4]), digit_value(hole_digits[3:0])};
   end
-
-  assign port_end = port_payload ? 6'd32 - hole_total : 6'd0;
 
   // Compaction. The first step packs each group of four lanes. The next
   // three move each group down by its base count, taking the low digit,
@@ -359,7 +399,7 @@ module vfv_ingress
   // a step. Lanes below the payload never move because no null byte lies
   // below them.
   logic [255:0] step_data [4];
-  logic [31:0]  step_live [3];
+  logic [31:0]  step_live [4];
   logic [4:0]   step_amount [2][32];
 
   always_comb begin
@@ -408,19 +448,36 @@ module vfv_ingress
 
     for (int i = 0; i < 32; i++) begin
       step_data[3][8*i +: 8] = 8'd0;
+      step_live[3][i]        = 1'b0;
       for (int k = 0; k < 2; k++) begin
         if (i + 16 * k < 32) begin
           if (step_live[2][i + 16 * k] & (step_amount[1][i + 16 * k][4] == 1'(k))) begin
             step_data[3][8*i +: 8] = step_data[3][8*i +: 8] | step_data[2][8*(i + 16 * k) +: 8];
+            step_live[3][i]        = 1'b1;
           end
         end
       end
     end
 
     for (int j = 0; j < 32; j++) begin
-      compact_keep[j] = port_region[j] ? (hole_total <= 6'(31 - j)) : port_keep[j];
+      compact_keep[j] = port_region[j] ? step_live[3][j] : port_keep[j];
     end
   end
+
+  // Lanes that hold a byte, summed over the groups in a tree
+  logic [3:0] kept_pair [4];
+  logic [4:0] kept_half [2];
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      kept_pair[pair] = 4'(group_kept[2*pair]) + 4'(group_kept[2*pair + 1]);
+    end
+    for (int half = 0; half < 2; half++) begin
+      kept_half[half] = 5'(kept_pair[2*half]) + 5'(kept_pair[2*half + 1]);
+    end
+  end
+
+  assign port_end = port_payload ? 6'(kept_half[0]) + 6'(kept_half[1]) : 6'd0;
 
   logic [255:0] scan_data;
   logic [31:0]  scan_keep;

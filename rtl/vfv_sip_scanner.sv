@@ -115,63 +115,61 @@ module vfv_sip_scanner
     return all_ok;
   endfunction
 
-  // Sklansky prefix of (generate, propagate) pairs, lane 0 first. Returns the
-  // carry into each of lanes 0 to 32 from a chain that starts at a generate
-  // lane and runs through propagate lanes.
-  function automatic logic [32:0] carry_into(
+  // One level of a Sklansky prefix over lanes 0 to 31. The prefix chains
+  // below keep every level as a net, because mapping otherwise trades the
+  // trees for ripple chains that are far too slow.
+  function automatic logic [31:0] and_step(input logic [31:0] value, input int level);
+    logic [31:0] result;
+    result = value;
+    for (int i = 0; i < 32; i++) begin
+      if (((i >> level) & 1) == 1) begin
+        result[i] = value[i] & value[((i >> level) << level) - 1];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] or_step(input logic [31:0] value, input int level);
+    logic [31:0] result;
+    result = value;
+    for (int i = 0; i < 32; i++) begin
+      if (((i >> level) & 1) == 1) begin
+        result[i] = value[i] | value[((i >> level) << level) - 1];
+      end
+    end
+    return result;
+  endfunction
+
+  // Carry from a generate lane through propagate lanes
+  function automatic logic [31:0] carry_step(
     input logic [31:0] generate_in,
-    input logic [31:0] propagate_in
+    input logic [31:0] propagate_in,
+    input int          level
   );
-    logic [31:0] generate_out;
-    logic [31:0] propagate_out;
-    logic [4:0]  lower;
-    generate_out  = generate_in;
-    propagate_out = propagate_in;
-    for (int level = 0; level < 5; level++) begin
-      for (int i = 0; i < 32; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          lower            = 5'(((i >> level) << level) - 1);
-          generate_out[i]  = generate_out[i] | (propagate_out[i] & generate_out[lower]);
-          propagate_out[i] = propagate_out[i] & propagate_out[lower];
-        end
+    logic [31:0] result;
+    result = generate_in;
+    for (int i = 0; i < 32; i++) begin
+      if (((i >> level) & 1) == 1) begin
+        result[i] = generate_in[i] | (propagate_in[i] & generate_in[((i >> level) << level) - 1]);
       end
     end
-    return {generate_out, 1'b0};
+    return result;
   endfunction
 
-  // AND of lanes 0 to t-1, for t = 0 to 32
-  function automatic logic [32:0] all_before(input logic [31:0] value);
-    logic [31:0] all_set;
-    logic [4:0]  lower;
-    all_set = value;
-    for (int level = 0; level < 5; level++) begin
-      for (int i = 0; i < 32; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          lower      = 5'(((i >> level) << level) - 1);
-          all_set[i] = all_set[i] & all_set[lower];
-        end
+  // At least two set lanes, from the counts of the two halves
+  function automatic logic [31:0] two_step(
+    input logic [31:0] two_in,
+    input logic [31:0] any_in,
+    input int          level
+  );
+    logic [31:0] result;
+    result = two_in;
+    for (int i = 0; i < 32; i++) begin
+      if (((i >> level) & 1) == 1) begin
+        result[i] = two_in[i] | two_in[((i >> level) << level) - 1] | (any_in[i] & any_in[((i >> level) << level) - 1]);
       end
     end
-    return {all_set, 1'b1};
-  endfunction
-
-  // At least two set lanes among 0 to t-1, for t = 0 to 32
-  function automatic logic [32:0] two_before(input logic [31:0] value);
-    logic [31:0] any_set;
-    logic [31:0] two_set;
-    logic [4:0]  lower;
-    any_set = value;
-    two_set = 32'd0;
-    for (int level = 0; level < 5; level++) begin
-      for (int i = 0; i < 32; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          lower      = 5'(((i >> level) << level) - 1);
-          two_set[i] = two_set[i] | two_set[lower] | (any_set[i] & any_set[lower]);
-          any_set[i] = any_set[i] | any_set[lower];
-        end
-      end
-    end
-    return {two_set, 1'b0};
+    return result;
   endfunction
 
   // Three-digit value of the digit run that ends before a lane
@@ -290,6 +288,7 @@ module vfv_sip_scanner
   logic [31:0]  a_digit;
   logic [31:0]  a_dot;
   logic [31:0]  a_space;
+  logic [31:0]  a_field_char;
   logic [31:0]  a_end;
   logic [31:0]  a_header;
   logic [31:0]  a_address_match;
@@ -393,6 +392,7 @@ module vfv_sip_scanner
       a_digit[j] = is_digit(beat.data[8*j +: 8]) & a_lane_ok[j];
       a_dot[j]   = (beat.data[8*j +: 8] == ".") & a_lane_ok[j];
       a_space[j] = (((beat.data[8*j +: 8] == SPACE) | (beat.data[8*j +: 8] == TAB)) & a_lane_ok[j]) | a_gap[j];
+      a_field_char[j] = a_digit[j] | a_dot[j] | a_gap[j];
     end
     for (int j = 0; j < 31; j++) begin
       a_end[j] = (~a_lane_ok[j] & ~a_gap[j]) | ((beat.data[8*j +: 8] == CR) & (beat.data[8*(j + 1) +: 8] == LF) & a_lane_ok[j + 1]);
@@ -410,6 +410,7 @@ module vfv_sip_scanner
   logic [31:0]  b_digit;
   logic [31:0]  b_dot;
   logic [31:0]  b_space;
+  logic [31:0]  b_field_char;
   logic [31:0]  b_end;
   logic [31:0]  b_header;
   logic [31:0]  b_address_match;
@@ -443,6 +444,7 @@ module vfv_sip_scanner
     b_digit         <= a_digit;
     b_dot           <= a_dot;
     b_space         <= a_space;
+    b_field_char    <= a_field_char;
     b_end           <= a_end;
     b_header        <= a_header;
     b_address_match <= a_address_match;
@@ -503,28 +505,30 @@ module vfv_sip_scanner
     x_nibble[32 + BACK]        = 4'd0;
   end
 
-  // Call-ID line state per lane
-  logic [1:0]  b_callid_entry;
-  logic        b_crlf_split;
-  logic        b_cr_held;
-  logic [32:0] b_header_second;
-  logic [32:0] b_skip_chain;
-  logic [32:0] b_line_chain;
-  logic [32:0] b_all_space;
-  logic [32:0] b_no_end;
-  logic        b_search;
-  logic [32:0] b_skip;
-  logic [32:0] b_inside;
-  logic [32:0] b_value;
-  logic [31:0] b_value_byte;
-  logic [31:0] b_value_start;
-  logic [31:0] b_value_stop;
-  logic        b_pending;
+  // Call-ID line state per lane. The lane chains and their inputs are kept
+  // as nets, because mapping otherwise folds the entry decode into the
+  // prefix trees and rebuilds them as ripple chains about 30 gates deep.
+  (* keep *) logic [1:0]  b_callid_entry;
+  (* keep *) logic        b_crlf_split;
+             logic        b_cr_held;
+  (* keep *) logic [32:0] b_header_second;
+  (* keep *) logic [32:0] b_skip_chain;
+  (* keep *) logic [32:0] b_line_chain;
+  (* keep *) logic [32:0] b_all_space;
+  (* keep *) logic [32:0] b_no_end;
+  (* keep *) logic        b_search;
+  (* keep *) logic [32:0] b_skip;
+  (* keep *) logic [32:0] b_inside;
+  (* keep *) logic [32:0] b_value;
+  (* keep *) logic [31:0] b_value_byte;
+  (* keep *) logic [31:0] b_value_start;
+  (* keep *) logic [31:0] b_value_stop;
+  (* keep *) logic        b_pending;
 
   // Gap lanes above the kept bytes, and lanes where a run may end
-  logic        b_empty;
-  logic [31:0] b_gap;
-  logic [32:0] b_live;
+  (* keep *) logic        b_empty;
+  (* keep *) logic [31:0] b_gap;
+  (* keep *) logic [32:0] b_live;
 
   assign b_empty = b_payload & (b_kept_end == 6'd0);
 
@@ -538,7 +542,7 @@ module vfv_sip_scanner
   end
 
   // A held CR waits through empty beats for the next kept byte
-  logic b_wait;
+  (* keep *) logic b_wait;
 
   assign b_wait         = b_empty & ~b_last;
   assign b_crlf_split   = ~b_first & callid_pending & b_lf_first_lane;
@@ -546,11 +550,75 @@ module vfv_sip_scanner
   assign b_callid_entry = b_first ? CALLID_SEARCH : (b_crlf_split ? CALLID_DONE : callid_state);
 
   assign b_search        = (b_callid_entry == CALLID_SEARCH) & ~(|b_header);
-  assign b_header_second = two_before(b_header);
-  assign b_skip_chain    = carry_into(b_header, b_space);
-  assign b_line_chain    = carry_into(b_header, ~b_end);
-  assign b_all_space     = all_before(b_space);
-  assign b_no_end        = all_before(~b_end);
+  (* keep *) logic [5:1][31:0] b_header_two_level;
+  (* keep *) logic [4:1][31:0] b_header_any_level;
+
+  always_comb begin
+    b_header_two_level[1] = two_step(32'd0, b_header, 0);
+    b_header_any_level[1] = or_step(b_header, 0);
+    for (int level = 1; level < 5; level++) begin
+      b_header_two_level[level + 1] = two_step(b_header_two_level[level], b_header_any_level[level], level);
+      if (level < 4) begin
+        b_header_any_level[level + 1] = or_step(b_header_any_level[level], level);
+      end
+    end
+  end
+
+  assign b_header_second = {b_header_two_level[5], 1'b0};
+
+  (* keep *) logic [5:1][31:0] b_skip_generate;
+  (* keep *) logic [4:1][31:0] b_skip_propagate;
+
+  always_comb begin
+    b_skip_generate[1] = carry_step(b_header, b_space, 0);
+    b_skip_propagate[1] = and_step(b_space, 0);
+    for (int level = 1; level < 5; level++) begin
+      b_skip_generate[level + 1] = carry_step(b_skip_generate[level], b_skip_propagate[level], level);
+      if (level < 4) begin
+        b_skip_propagate[level + 1] = and_step(b_skip_propagate[level], level);
+      end
+    end
+  end
+
+  assign b_skip_chain = {b_skip_generate[5], 1'b0};
+
+  (* keep *) logic [5:1][31:0] b_line_generate;
+  (* keep *) logic [4:1][31:0] b_line_propagate;
+
+  always_comb begin
+    b_line_generate[1] = carry_step(b_header, ~b_end, 0);
+    b_line_propagate[1] = and_step(~b_end, 0);
+    for (int level = 1; level < 5; level++) begin
+      b_line_generate[level + 1] = carry_step(b_line_generate[level], b_line_propagate[level], level);
+      if (level < 4) begin
+        b_line_propagate[level + 1] = and_step(b_line_propagate[level], level);
+      end
+    end
+  end
+
+  assign b_line_chain = {b_line_generate[5], 1'b0};
+
+  (* keep *) logic [5:1][31:0] b_all_space_level;
+
+  always_comb begin
+    b_all_space_level[1] = and_step(b_space, 0);
+    for (int level = 1; level < 5; level++) begin
+      b_all_space_level[level + 1] = and_step(b_all_space_level[level], level);
+    end
+  end
+
+  assign b_all_space = {b_all_space_level[5], 1'b1};
+
+  (* keep *) logic [5:1][31:0] b_no_end_level;
+
+  always_comb begin
+    b_no_end_level[1] = and_step(~b_end, 0);
+    for (int level = 1; level < 5; level++) begin
+      b_no_end_level[level + 1] = and_step(b_no_end_level[level], level);
+    end
+  end
+
+  assign b_no_end = {b_no_end_level[5], 1'b1};
 
   always_comb begin
     for (int t = 0; t < 33; t++) begin
@@ -578,6 +646,7 @@ module vfv_sip_scanner
   logic [4:0]  c_start_ring_31;
   logic [4:0]  c_start_ring_29;
   logic [1:0]  c_key_shift;
+  logic [3:0]  c_key_select;
   logic [8:0]  c_value_next;
   logic [4:0]  c_ring_next_31;
   logic [4:0]  c_ring_next_29;
@@ -590,7 +659,8 @@ module vfv_sip_scanner
   logic [4:0]  ring_next_31;
   logic [4:0]  ring_next_29;
   logic        b_started_before;
-  logic [8:0]  b_cap_room;
+  logic [9:0]  b_position_after;
+  logic [31:0] b_cap;
   logic        b_cr_in_cap;
   logic        b_start_here;
   logic [4:0]  b_start_lane;
@@ -607,10 +677,21 @@ module vfv_sip_scanner
   assign ring_next_31     = ring_add(c_ring_31, ring_step(c_kept_end, 31), 6'd31);
   assign ring_next_29     = ring_add(c_ring_29, ring_step(c_kept_end, 29), 6'd29);
   assign b_started_before = ~b_first & value_started;
-  assign b_cap_room       = (value_next >= 9'd255) ? 9'd0 : 9'd255 - value_next;
   assign b_key_shift      = b_started_before ? value_next[1:0] : b_start_shift;
 
   assign b_cr_in_cap      = value_next <= 9'd255;
+
+  // Lanes under the 255-byte cap, registered as a mask for the fold. A value
+  // that started in the previous beat holds at most 32 bytes after it, so
+  // every lane passes unless the start lies above the kept end, where the
+  // position wraps and saturates.
+  assign b_position_after = {1'b0, c_value_next} + {4'd0, c_kept_end};
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      b_cap[j] = ~b_started_before | (c_started_before ? (b_position_after + 10'(j) < 10'd255) : (c_kept_end >= {1'b0, c_start_lane}));
+    end
+  end
 
   always_comb begin
     b_start_here    = |b_value_start;
@@ -635,20 +716,57 @@ module vfv_sip_scanner
   assign c_ring_29       = c_started_before ? c_ring_next_29 : c_start_ring_29;
 
   // Address region of the first c= line
-  logic [1:0]  b_address_entry;
-  logic [31:0] b_field_char;
-  logic        b_address_any;
-  logic [32:0] b_address_second;
-  logic [32:0] b_address_chain;
-  logic [32:0] b_address_all;
-  logic [32:0] b_address_run;
+  (* keep *) logic [1:0]  b_address_entry;
+             logic        b_address_any;
+  (* keep *) logic [32:0] b_address_second;
+  (* keep *) logic [32:0] b_address_chain;
+  (* keep *) logic [32:0] b_address_all;
+             logic [32:0] b_address_run;
 
   assign b_address_entry  = b_first ? FIELD_SEARCH : address_state;
-  assign b_field_char     = b_digit | b_dot | b_gap;
   assign b_address_any    = |b_address_match;
-  assign b_address_second = two_before(b_address_match);
-  assign b_address_chain  = carry_into(b_address_match, b_field_char);
-  assign b_address_all    = all_before(b_field_char);
+  (* keep *) logic [5:1][31:0] b_address_two_level;
+  (* keep *) logic [4:1][31:0] b_address_any_level;
+
+  always_comb begin
+    b_address_two_level[1] = two_step(32'd0, b_address_match, 0);
+    b_address_any_level[1] = or_step(b_address_match, 0);
+    for (int level = 1; level < 5; level++) begin
+      b_address_two_level[level + 1] = two_step(b_address_two_level[level], b_address_any_level[level], level);
+      if (level < 4) begin
+        b_address_any_level[level + 1] = or_step(b_address_any_level[level], level);
+      end
+    end
+  end
+
+  assign b_address_second = {b_address_two_level[5], 1'b0};
+
+  (* keep *) logic [5:1][31:0] b_address_generate;
+  (* keep *) logic [4:1][31:0] b_address_propagate;
+
+  always_comb begin
+    b_address_generate[1] = carry_step(b_address_match, b_field_char, 0);
+    b_address_propagate[1] = and_step(b_field_char, 0);
+    for (int level = 1; level < 5; level++) begin
+      b_address_generate[level + 1] = carry_step(b_address_generate[level], b_address_propagate[level], level);
+      if (level < 4) begin
+        b_address_propagate[level + 1] = and_step(b_address_propagate[level], level);
+      end
+    end
+  end
+
+  assign b_address_chain = {b_address_generate[5], 1'b0};
+
+  (* keep *) logic [5:1][31:0] b_address_all_level;
+
+  always_comb begin
+    b_address_all_level[1] = and_step(b_field_char, 0);
+    for (int level = 1; level < 5; level++) begin
+      b_address_all_level[level + 1] = and_step(b_address_all_level[level], level);
+    end
+  end
+
+  assign b_address_all = {b_address_all_level[5], 1'b1};
 
   always_comb begin
     for (int t = 0; t < 33; t++) begin
@@ -719,20 +837,34 @@ module vfv_sip_scanner
   // terminator at lane t closes lies in lanes t-6 to t-2, and it is the
   // first when no match lies before lane t-6. That keeps the prefix of
   // earlier matches off the end of the path.
-  logic        b_port_entry_seen;
-  logic [32:0] b_port_clear;
-  logic [32:0] b_port_terminator;
-  logic        b_port_hit;
-  logic [9:0]  b_port_low;
-  logic [9:0]  b_port_high;
+  (* keep *) logic        b_port_entry_seen;
+  (* keep *) logic [32:0] b_port_none;
+  (* keep *) logic [32:0] b_port_clear;
+             logic [32:0] b_port_terminator;
+             logic        b_port_hit;
+             logic [9:0]  b_port_low;
+             logic [9:0]  b_port_high;
 
   assign b_port_entry_seen = ~b_first & port_seen;
-  assign b_port_clear      = all_before(~b_port_match) & {33{~b_port_entry_seen}};
+  assign b_port_clear      = b_port_none & {33{~b_port_entry_seen}};
+
+  (* keep *) logic [5:1][31:0] b_port_none_level;
+
+  always_comb begin
+    b_port_none_level[1] = and_step(~b_port_match, 0);
+    for (int level = 1; level < 5; level++) begin
+      b_port_none_level[level + 1] = and_step(b_port_none_level[level], level);
+    end
+  end
+
+  assign b_port_none = {b_port_none_level[5], 1'b1};
 
   always_comb begin
     logic run;
     logic earlier;
     logic current;
+    logic [32:0] low_lanes;
+    logic [32:0] high_lanes;
     for (int x = 0; x < BACK; x++) begin
       x_port_first[x] = ~b_first & back_port_first[x];
     end
@@ -755,12 +887,14 @@ module vfv_sip_scanner
       b_port_terminator[t] = ~x_digit[t + BACK] & (earlier | (current & b_port_clear[(t < 6) ? 0 : t - 6]));
     end
     b_port_terminator = b_port_terminator & b_live;
-    b_port_hit  = |b_port_terminator;
-    b_port_low  = 10'd0;
-    b_port_high = 10'd0;
-    for (int t = 0; t < 33; t++) begin
-      b_port_low  = b_port_low | (x_value[t + BACK] & {10{b_port_terminator[t]}});
-      b_port_high = b_port_high | (x_value[t + BACK - 3] & {10{b_port_terminator[t]}});
+    b_port_hit = |b_port_terminator;
+    for (int b = 0; b < 10; b++) begin
+      for (int t = 0; t < 33; t++) begin
+        low_lanes[t]  = x_value[t + BACK][b];
+        high_lanes[t] = x_value[t + BACK - 3][b];
+      end
+      b_port_low[b]  = |(low_lanes & b_port_terminator);
+      b_port_high[b] = |(high_lanes & b_port_terminator);
     end
   end
 
@@ -840,7 +974,7 @@ module vfv_sip_scanner
   logic [31:0]  c_value_byte;
   logic         c_held_top;
   logic         c_cr_fold;
-  logic [8:0]   c_cap_room;
+  logic [31:0]  c_cap;
   logic         c_stop_here;
   logic         c_stop_in_value;
   logic [4:0]   c_stop_lane;
@@ -884,10 +1018,11 @@ module vfv_sip_scanner
     c_start_ring_31  <= b_start_ring_31;
     c_start_ring_29  <= b_start_ring_29;
     c_key_shift      <= b_key_shift;
+    c_key_select     <= 4'b0001 << b_key_shift;
     c_value_next     <= value_next;
     c_ring_next_31   <= ring_next_31;
     c_ring_next_29   <= ring_next_29;
-    c_cap_room       <= b_cap_room;
+    c_cap            <= b_cap;
     c_kept_end      <= b_kept_end;
     c_stop_here     <= b_stop_here;
     c_stop_in_value <= b_stop_in_value;
@@ -917,16 +1052,25 @@ module vfv_sip_scanner
   logic [5:0] back_part_next [3];
 
   always_comb begin
-    back_address_next = 6'd0;
-    back_port_next    = 6'd0;
-    for (int k = 0; k < 3; k++) begin
-      back_part_next[k] = 6'd0;
-    end
+    logic [32:0] kept_select;
+    logic [32:0] address_lanes;
+    logic [32:0] port_lanes;
+    logic [32:0] part_lanes [3];
     for (int e = 0; e <= 32; e++) begin
-      back_address_next = back_address_next | (x_address_match[e +: BACK] & {BACK{b_kept_end == 6'(e)}});
-      back_port_next    = back_port_next | (x_port_first[e +: BACK] & {BACK{b_kept_end == 6'(e)}});
+      kept_select[e] = b_kept_end == 6'(e);
+    end
+    for (int b = 0; b < BACK; b++) begin
+      for (int e = 0; e <= 32; e++) begin
+        address_lanes[e] = x_address_match[e + b];
+        port_lanes[e]    = x_port_first[e + b];
+        for (int k = 0; k < 3; k++) begin
+          part_lanes[k][e] = x_part_end[k][e + b];
+        end
+      end
+      back_address_next[b] = |(address_lanes & kept_select);
+      back_port_next[b]    = |(port_lanes & kept_select);
       for (int k = 0; k < 3; k++) begin
-        back_part_next[k] = back_part_next[k] | (x_part_end[k][e +: BACK] & {BACK{b_kept_end == 6'(e)}});
+        back_part_next[k][b] = |(part_lanes[k] & kept_select);
       end
     end
   end
@@ -970,16 +1114,22 @@ module vfv_sip_scanner
   logic [30:0] c_ring_total_31;
   logic [28:0] c_ring_total_29;
 
-  logic [31:0] c_cap;
-
-  assign c_key       = 32'({seed, seed} >> (8 * c_key_shift));
+  // Key bytes from a one-hot copy of the key shift, to keep the shift's
+  // fanout off the fold path
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      c_key[8*i +: 8] = 8'd0;
+      for (int shift = 0; shift < 4; shift++) begin
+        c_key[8*i +: 8] = c_key[8*i +: 8] | (seed[8*((i + shift) % 4) +: 8] & {8{c_key_select[shift]}});
+      end
+    end
+  end
 
   // A CR held at the last kept lane is left out of this segment's fold
   logic [31:0] c_fold_lane;
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      c_cap[j]       = ~c_started_before | (c_cap_room > 9'(j));
       c_fold_lane[j] = c_value_byte[j] & ~(c_held_top & (c_kept_end == 6'(j + 1)));
     end
   end
@@ -1060,11 +1210,11 @@ module vfv_sip_scanner
   end
 
   // Port value from the two run values before its terminator
-  logic [15:0] c_port_sum;
-  logic        c_port_large_here;
-  logic        c_port_seen;
-  logic [15:0] c_port_final;
-  logic        c_port_large;
+             logic [15:0] c_port_sum;
+  (* keep *) logic        c_port_large_here;
+             logic        c_port_seen;
+             logic [15:0] c_port_final;
+             logic        c_port_large;
 
   assign c_port_sum        = 16'(c_port_low) + 16'(c_port_high) * 16'd1000;
   assign c_port_large_here = (c_port_high >= 7'd66) | ((c_port_high == 7'd65) & (c_port_low >= 10'd536));

@@ -332,10 +332,10 @@ layout-picture:
 # project's own checks on the final database. The checks that need nothing
 # from the sign-off run go beside it; the IR map reads its activity, and the
 # views take the IR map. Each check runs even when another fails, and the
-# target fails when any did. The routed ECO (make eco) stays out of it,
-# because its detailed routing holds every kept wire in each worker and runs
-# out of memory on this machine, so the repairs run at global route and the
-# routed database is judged as the flow finishes it.
+# target fails when any did. No routed ECO adds cells, because its detailed
+# routing holds every kept wire in each worker and runs out of memory on this
+# machine, so the repairs run at global route and the routed database takes
+# only the threshold swaps of flow/eco_vt.tcl.
 SIGNOFF_ARGS    ?=
 SIGNOFF_VARIANT ?= $(VFV_VARIANT)
 SIGNOFF_LOG      = build/signoff/vfv.log

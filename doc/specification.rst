@@ -234,7 +234,10 @@ lanes: the window's 10-byte tail and the lookbehinds of digits, dots, run
 values, address matches, port matches and part ends. A CR at the last kept
 lane is held, through beats without kept bytes, until the next kept byte shows
 whether it ends the line. The start line is found by payload byte number,
-and the Call-ID's position, 255-byte cap and length count kept bytes.
+and the Call-ID's position, 255-byte cap and length count kept bytes. The
+lane chains of stage B are prefix trees whose levels are kept as nets
+through synthesis, because mapping otherwise rebuilds them as ripple chains
+about 30 gates deep.
 
 The scanner's third stage sums the Call-ID into the three rings of interface
 section 3.8. Each lane's byte is keyed and passed through the S-box, and is
@@ -244,8 +247,8 @@ mod m. That rotation starts at minus 8 times the start lane and grows by 8
 times the kept bytes of each beat. It is taken from the previous beat's stage
 C registers, because the start lane is known only late in stage B. The key
 byte of lane j is the seed byte of its position mod 4, so the seed is rotated
-by whole bytes per beat. The 255-byte cap masks lanes in stage C by the same
-position. A held CR that turns out to be a value byte is summed at its own
+by whole bytes per beat. The 255-byte cap is decoded from the same position
+into a lane mask in stage B and registered for stage C. A held CR that turns out to be a value byte is summed at its own
 position, as lane -1 of the next beat.
 
 The hash unit takes the three ring sums and the length in two stages, given

@@ -3444,6 +3444,38 @@ package vfv_bench_pkg;
       compare_tables("after the full count entries");
     endtask
 
+    // An INVITE and its CANCEL at spacings of up to seven cycles, so that
+    // the removal is posted around the cycle in which the window row of the
+    // insert is freed. An extra insert every eighth round moves each spacing
+    // through every row. RTP to the endpoint after the CANCEL must miss. The
+    // first RTP waits ten cycles, so that no lookup holds back the drain.
+    task freed_row_removals();
+      bit [31:0] addr;
+      bit [15:0] port;
+      string     callid;
+      vfv_packet packet;
+
+      $display("test freed_row_removals");
+      for (int round = 0; round < 80; round++) begin
+        callid = short_callid();
+        new_endpoint(addr, port);
+        send(sip_packet("short_invite_sdp.sip", callid, addr, port, ADMIT_SIP, 28));
+        packet = sip_packet("short_cancel.sip", callid, 0, 0, ADMIT_SIP, 28);
+        packet.gap = round % 8;
+        send(packet);
+        packet = rtp_packet(addr, port, 64, UNKNOWN_MEDIA);
+        packet.gap = 10;
+        send(packet);
+        send(rtp_packet(addr, port, 64, UNKNOWN_MEDIA));
+        if (round % 8 == 7) begin
+          new_endpoint(addr, port);
+          send(sip_packet("short_invite_sdp.sip", short_callid(), addr, port, ADMIT_SIP, 28));
+        end
+      end
+      drain();
+      compare_tables("after the removals at freed rows");
+    endtask
+
     task test_ways();
       bit [31:0] addrs[$];
       bit [15:0] ports[$];
@@ -3491,6 +3523,7 @@ package vfv_bench_pkg;
       rewrite_counts();
       removal_lanes();
       count_entries();
+      freed_row_removals();
 
       // RTP flood over sets and ways, media changes at the minimum spacing
       for (int round = 0; round < 600; round++) begin
@@ -3729,6 +3762,32 @@ package vfv_bench_pkg;
       $display("null_bytes: %0d null bytes sent, every egress byte compared", null_sent - sent_before);
     endtask
 
+    // A Call-ID line without CR LF ends with the payload. The Call-ID length
+    // moves the end of the payload over every lane of the last segment, where
+    // the lanes above it hold no byte.
+    task callid_at_end();
+      string callid;
+      $display("test callid_at_end");
+      for (int length = 33; length < 65; length++) begin
+        callid = long_callid(length);
+        while (!fresh_callid(callid))
+          callid = long_callid(length);
+        send(sip_packet("short_invite.sip", callid, 0, 0, ADMIT_SIP, 28));
+        send(sip_packet("short_cancel_open.sip", callid, 0, 0, ADMIT_SIP, 28));
+      end
+    endtask
+
+    // Eight spaces inside a header line ahead of the Call-ID line, at every
+    // lane. The Call-ID skip chain passes spaces only after a Call-ID name.
+    task spaces_before_callid();
+      string callid;
+      $display("test spaces_before_callid");
+      callid = new_callid("spaced-");
+      send(sip_packet("short_invite.sip", callid, 0, 0, ADMIT_SIP, 28));
+      for (int offset = 0; offset < 32; offset++)
+        send(sip_packet("cancel_spaced_subject.sip", callid, 0, 0, ADMIT_SIP, offset));
+    endtask
+
     task test_scanner();
       string     callid;
       string     token;
@@ -3868,6 +3927,9 @@ package vfv_bench_pkg;
         send(rtp_packet(addr, port, 64, UNKNOWN_MEDIA));
         send(sip_packet("invite_sdp.sip", stem, addr, port, OUT_OF_STATE));
       end
+
+      callid_at_end();
+      spaces_before_callid();
 
       // runts of class SIP, and SIP that only just fills two segments
       for (int length = 1; length <= 32; length += 7) begin

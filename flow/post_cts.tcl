@@ -9,10 +9,14 @@ foreach clock {clk axil_clk} {
     }
 }
 remove_buffers clk_root axil_clk_root
+set ::vfv_clock_pin_step "tree"
+source $::env(VFV_ROOT)/flow/cts_clock_pins.tcl
 
 source $::env(VFV_ROOT)/flow/cts_sram_clocks.tcl
 source $::env(VFV_ROOT)/flow/cts_enable.tcl
 source $::env(VFV_ROOT)/flow/cts_slew.tcl
+set ::vfv_clock_pin_step "slew split"
+source $::env(VFV_ROOT)/flow/cts_clock_pins.tcl
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -24,6 +28,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(VFV_ROOT)/flow/cts_skew.tcl
 detailed_placement
+set ::vfv_clock_pin_step "delay chains"
+source $::env(VFV_ROOT)/flow/cts_clock_pins.tcl
 
 # -----------------------------------------------------------------------------
 # Constraints on the built tree

@@ -280,7 +280,7 @@ dict for {chain members} $chains {
         set flop_leaf($name)    [[[$inst findITerm CLK] getNet] getName]
         set flop_point($name)   [vfv_center $inst]
         set flop_arrival($name) [get_property [sta::find_pin $name/CLK] arrival_min_rise]
-        if {![string is double -strict $flop_arrival($name)]} {
+        if {![string is double -strict $flop_arrival($name)] || [string match -nocase *inf* $flop_arrival($name)]} {
             utl::error FLW 944 "$name: no clock arrival at its CLK pin."
         }
         dict lappend leaf_members $flop_leaf($name) $name

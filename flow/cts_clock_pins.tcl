@@ -3,8 +3,9 @@
 # -----------------------------------------------------------------------------
 
 # Sourced at points of flow/post_cts.tcl with ::vfv_clock_pin_step naming the
-# point. In run M three of 2,459 gate copies reached the scan reorder with no
-# net on CLK, so their registers had no clock arrival. Each such copy is
+# point. In run M three of 2,459 gate copies had no net on CLK once the tree
+# was built and its placeholder roots removed, so their registers had no
+# clock arrival and the scan reorder stopped. Each such copy is
 # joined to the clock net of the nearest copy of the same gate (the same
 # ENA net), which is the clock its registers had before the tree. A register
 # or buffer without a clock stops the flow.
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
     if {[string match ICG* $master]} {
         if {[$pin getNet] eq "NULL"} { lappend loose $inst }
     } elseif {$pin ne "NULL" && [$pin getNet] eq "NULL" && [regexp {^(DFF|SDF)} $master]} {
-        utl::error FLW 931 "[$inst getName]: register without a clock net at $::vfv_clock_pin_step"
+        utl::error FLW 977 "[$inst getName]: register without a clock net at $::vfv_clock_pin_step"
     }
 }
 
@@ -41,10 +42,10 @@ foreach gate $loose {
         }
     }
     if {$nearest eq ""} {
-        utl::error FLW 932 "[$gate getName]: no clock net on any copy of its gate"
+        utl::error FLW 978 "[$gate getName]: no clock net on any copy of its gate"
     }
     [$gate findITerm CLK] connect $nearest
-    utl::info FLW 933 [format "%s: CLK joined to %s, %.1f um away" [$gate getName] [$nearest getName] \
+    utl::info FLW 979 [format "%s: CLK joined to %s, %.1f um away" [$gate getName] [$nearest getName] \
         [ord::dbu_to_microns $best]]
 }
-utl::info FLW 930 "clock pins at $::vfv_clock_pin_step: [llength $loose] gate copies without a clock net"
+utl::info FLW 980 "clock pins at $::vfv_clock_pin_step: [llength $loose] gate copies without a clock net"

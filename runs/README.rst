@@ -105,6 +105,12 @@ t6         5af5465   grt      +18.8       0          +10.0      0               
 t8         (trial)   grt      +8.4        0          +10.0      0                            clock_tree_5.rst
 d1         3dfc170   grt      +10.7       0          +10.0      0                            rtl_faults.rst
 t1         (trial)   place    -147.7      -59,905                                            rtl_faults.rst
+M          b7a5f79   place    +1.9        0                                                  rtl_faults.rst
+M          06d0440   cts      -282.0      -18,570    +10.0                                   rtl_faults.rst
+M          06d0440   grt      +10.4       0          +10.0      0                            rtl_faults.rst
+M          06d0440   route                                                0                  rtl_faults.rst
+M          06d0440   eco      +6.1        0          +2.8                                    rtl_faults.rst
+M          06d0440   signoff  +6.1        0          +7.0                            15,778       rtl_faults.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off

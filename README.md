@@ -20,25 +20,44 @@ straps are left out on purpose; the IR maps show the grid.
 
 ## Status
 
-The RTL and constraints have changed since release 1.1, and the changes
-have not been laid out yet. Count writes of the media table now take their
-way ahead of window drains (commit `101f503`), so RTP verdicts keep their
-10-cycle bound after a burst of SIP media updates. The scanner reads a SIP
-payload as its kept bytes, so a null byte inside it no longer ends a line,
-and the Call-ID hash keys every byte and sums it into rings of 32, 31 and
-29 bits, so that Call-IDs with neighbouring-digit differences no longer
-share a dialog key (commit `2a0578a`, interface section 3.8). The fakeram
-setup and hold checks carry their 10% derate in both modes (commit
-`3dfc170`). The bench passes all 16 items on `2a0578a`, with a test of each
-fault that fails on the RTL before it. Release 1.1 below is therefore of
-the earlier RTL and constraints, and with the fakeram derate its hold at
-FF would read about -4.4 ps. A first version of the new scanner placed at
--147.7 ps, and the tree stage then stopped on a fault of the flow's slew
-split, since mended (trial `t1`), so the timing of the new RTL after the tree
-is not known. Trial `d1`, the previous RTL with the derate, meets setup and hold at
-global route with the flow's margins (+10.7 and +10.0 ps, both at fakeram
-inputs). Record: `runs/rtl_faults.rst`. The figures below are those of
-release 1.1.
+Run `M` lays out the RTL and constraints of issue 26's four mends in one
+run of the flow: count writes of the media table take their way ahead of
+window drains (commit `101f503`), the scanner reads a SIP payload as its
+kept bytes and the Call-ID hash keys every byte into rings of 32, 31 and 29
+bits (commit `2a0578a`, interface section 3.8), and the fakeram setup and
+hold checks carry their 10% derate in both modes (commit `3dfc170`). The
+ingress and scanner were restructured for timing before it (commits
+`a57a2e9` and `b7a5f79`, the same outputs in every cycle). Synthesis and
+placement ran at `b7a5f79`; the tree stage stopped there on three clock
+gate copies left without a clock, and the run resumed at the tree stage
+from commit `06d0440`, which joins such copies to their gate's clock. Its
+sign-off run (release form) gave
+
+    SIGNOFF FAIL vfv (not signed off): 27 passed; failed: electrical, record;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run `M` is therefore **not signed off**, and release 1.1 below stays the
+hand-off. Setup (+6.1 ps) and hold (+7.0 ps, with the fakeram derate) pass
+in both modes at SS, TT and FF, and so do DRC, LVS, equivalence, the bench
+(16 of 16, SIP verdict 14 cycles, RTP 9), coverage, mutants and IR. At
+the fakeram inputs, with their 55 ps checks, the worst setup is +14.7 ps
+(SS, media way 3 `addr_in[3]`) and the worst hold +8.8 ps (FF, rate bank 0
+`wd_in[8]`), read in mode `func` by an own OpenSTA query of the sign-off
+netlist and parasitics (`runs/rtl_faults.rst`, section 5). The
+electrical item fails on data slew: 68 pins over the 320 ps limit at SS,
+most of them scan enable pins of the egress entries' clock gate copies (up
+to 383 ps), and four logic pins at 544 to 602 ps that the flow's slew step
+read at about 310 ps. The record item fails because `design.json` keeps the
+figures of release 1.1. Of the own checks, the clock-arrival check now
+passes (latest `clk` register 287.4 ps at SS against 300 ps), and the
+clock-slew check still fails with 5 tree pins over 60 ps at SS (worst
+96.0 ps), none a register clock pin. Record: `runs/rtl_faults.rst`,
+section 5.
+
+![Routed layout of run M](runs/routed_m.png)
+
+The picture above is run `M`'s final database, drawn by
+`scripts/layout_picture.py` in the same way as release 1.1's below.
 
 Release 1.1 is run `L`: one `make signoff` from a clean checkout of commit
 `1440ddb`, with detailed routing at 14 threads, every other stage at 8, and
@@ -68,8 +87,8 @@ south edge, between media ways 2 and 3, with an entry buffer above it. Every
 register is driven by a leaf driver near it, a copy of its clock gate (2,471
 ICGx5) or for an ungated register a BUFx12f of its group (317), so no branch
 needs balancing stages, and clock nets are split where their slew is over
-50 ps on the placement estimate and again on global routes. This tree has
-been run to global route only, in trials. Trial `t6`, the flow of commit
+50 ps on the placement estimate and again on global routes. Run `M` is
+the first routed run of this tree (figures above). Trial `t6`, the flow of commit
 `5af5465` from synthesis, reads 324.7 ps at the latest `clk` register and
 282.7 ps on the mean at SS on global routes, with setup met (+18.8 ps), hold
 at its 10 ps margin, every `clk` tree pin under 45.7 ps and one `axil_clk`
@@ -78,9 +97,9 @@ split on global routes had put in series. Trial `t8`, with the split of
 commit `8f65dee`, copies the tree buffers there instead: on `t6`'s tree every `clk` register then arrives by 291.5 ps
 (mean 268.3 ps), but the copies' long input wires leave 8 tree pins over
 60 ps at SS (worst 72.6 ps). Run `L`'s tree, rebuilt and read in the same
-way, reads 459.3 ps at the latest register and 371.4 ps on the mean. No routed run of the new tree exists yet,
-so release 1.1 stays the hand-off and is rebuilt from `1440ddb`, and release
-1.2 is open.
+way, reads 459.3 ps at the latest register and 371.4 ps on the mean. Release
+1.1 stays the hand-off and is rebuilt from `1440ddb`, and release 1.2 is open
+until a run of the new RTL passes sign-off.
 
 Run `L` repeats run `K` (release 1.0, commit `97cf357`) in every stage from
 synthesis to detailed routing, pass by pass. It differs only in the bump
@@ -91,44 +110,53 @@ The cut straps raise the static drop at the workload from 1.23% to 1.58% on
 VDD and from 1.68% to 2.11% on VSS, inside the 2.4% limit. Record:
 `runs/closure_8.rst`.
 
-The targets of the specification against run `A` (the first pass), run `K`
-(release 1.0) and run `L` (release 1.1) are given in the table below. Run
-`A`'s figures come from commits `44f370e` to `51f2a11`, run `K`'s from
-`97cf357`, and run `L`'s from `1440ddb`.
+The targets of the specification against run `M` (the new RTL, not signed
+off), run `K` (release 1.0) and run `L` (release 1.1) are given in the table
+below. Run `M`'s figures come from commit `06d0440` (synthesis and placement
+at `b7a5f79`), run `K`'s from `97cf357`, and run `L`'s from `1440ddb`. The
+state column is that of release 1.1, the hand-off. Run `A`, the first pass,
+is in `runs/signoff_pass_1.rst`.
 
-| Target | Limit | Run `A` (sign-off) | Run `K` (release 1.0, sign-off) | Run `L` (release 1.1, sign-off) | State |
+| Target | Limit | Run `M` (new RTL, not signed off) | Run `K` (release 1.0, sign-off) | Run `L` (release 1.1, sign-off) | State |
 |---|---|---|---|---|---|
 | Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100% | 100% | 100% | met |
 | RTP verdict, not behind a SIP verdict | 10 cycles | 9 | 9 | 9 | met |
 | SIP verdict after the last beat | 14 cycles | 14 | 14 | 14 | met |
-| Bench, coverage, mutants | pass | pass, 26 of 30 mutants | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | met |
-| Setup, both modes, SS and FF | 0 ps | -205.5 ps (func, SS) | +8.9 ps (func, SS, to `scan_out[8]`); -29.5 ps before the threshold ECO | +8.9 ps (func, SS, to `scan_out[8]`); -29.4 ps before the threshold ECO | met |
-| Hold, both modes, SS and FF | 0 ps | -87.3 ps (FF), 3,169 endpoints | +0.5 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | +0.6 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | met without the fakeram check derate (about -4.4 ps at FF with it) |
-| Slew | Liberty's 320 ps | 129 pins over | 0 over (302.2 ps at SS) | 0 over (302.2 ps at SS) | met |
-| Clock pin slew at TT (sign-off) | 60 ps | 80.3 ps, 45 pins | 50.1 ps, 0 of 18,967 over | 50.1 ps, 0 of 18,967 over | met |
-| Every clock-tree pin, own check | 60 ps | 861 pins over at SS | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | **missed** |
-| Port buffers | every port | 6 scan inputs without | every port buffered | every port buffered | met |
-| Static IR drop at the workload | 2.4% | VDD 3.34%, VSS 4.14% | VDD 1.23%, VSS 1.68% | VDD 1.58%, VSS 2.11% (bump footprints of `7d85e30`) | met |
-| Static IR drop at 1.25 times the peak | 3% | VDD 4.93%, VSS 5.29% (double count) | VDD 1.18%, VSS 1.66% (estimate, SRAM figures of the specification; run `Kv`) | VDD 1.66%, VSS 2.13% (estimate, SRAM figures of the specification) | met |
-| Power at the workload (TT) | goal | 93.7 mW (with the old macro figure) | 65.1 mW | 65.1 mW | met |
-| DRC | no error beyond a stock block's | M9.W.5 at 11 bump pads | pass | pass (84 of 416 windows; three more samples, seeds 7, 3 and 11, pass too) | met |
-| clk insertion at SS | under 300 ps | latest 420.1 ps, mean 341.1 | latest 444.6 ps, mean 355.2 | latest 444.6 ps, mean 355.2 | **missed** |
-| axil_clk against clk | within 30 ps | -31.5 ps at FF | +3.0 ps at SS, +0.3 ps at FF | +3.0 ps at SS, +0.3 ps at FF | met |
-| Port registers near the mean arrival | 5% of the period (44.4 ps) | pass | 31.0 ps at SS, 0 of 846 over | 31.0 ps at SS, 0 of 846 over | met |
+| Bench, coverage, mutants | pass | pass (16 of 16 bench items, 98.9% of lines; mutants 27 of 30 and 19 of 20) | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | pass (16 of 16 bench items, 99.0% of lines; mutants pass) | met |
+| Setup, both modes, SS and FF | 0 ps | +6.1 ps | +8.9 ps (func, SS, to `scan_out[8]`); -29.5 ps before the threshold ECO | +8.9 ps (func, SS, to `scan_out[8]`); -29.4 ps before the threshold ECO | met |
+| Hold, both modes, SS and FF | 0 ps | +7.0 ps, with the fakeram check derate | +0.5 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | +0.6 ps (FF, media way 2 `wd_in[17]`), +14.0 ps (TT), +26.1 ps (SS); -0.5 ps before the launch clock swaps | met without the fakeram check derate (about -4.4 ps at FF with it) |
+| Slew | Liberty's 320 ps | **68 pins over at SS (601.8 ps)** | 0 over (302.2 ps at SS) | 0 over (302.2 ps at SS) | met |
+| Clock pin slew at TT (sign-off) | 60 ps | pass (clocks item, 19,886 clock pins) | 50.1 ps, 0 of 18,967 over | 50.1 ps, 0 of 18,967 over | met |
+| Every clock-tree pin, own check | 60 ps | 5 pins over at SS (96.0 ps), 4 at TT, 4 at FF; no register pin | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | **missed** |
+| Port buffers | every port | every port buffered (structure passes) | every port buffered | every port buffered | met |
+| Static IR drop at the workload | 2.4% | 1.80% and 2.33% (sign-off ir item) | VDD 1.23%, VSS 1.68% | VDD 1.58%, VSS 2.11% (bump footprints of `7d85e30`) | met |
+| Static IR drop at 1.25 times the peak | 3% | see Status | VDD 1.18%, VSS 1.66% (estimate, SRAM figures of the specification; run `Kv`) | VDD 1.66%, VSS 2.13% (estimate, SRAM figures of the specification) | met |
+| Power at the workload (TT) | goal | 76.9 mW | 65.1 mW | 65.1 mW | met |
+| DRC | no error beyond a stock block's | pass (258 rules) | pass | pass (84 of 416 windows; three more samples, seeds 7, 3 and 11, pass too) | met |
+| clk insertion at SS | under 300 ps | latest 287.4 ps, mean 259.1 | latest 444.6 ps, mean 355.2 | latest 444.6 ps, mean 355.2 | **missed** |
+| axil_clk against clk | within 30 ps | +2.1 ps at SS, -2.4 ps at FF | +3.0 ps at SS, +0.3 ps at FF | +3.0 ps at SS, +0.3 ps at FF | met |
+| Port registers near the mean arrival | 5% of the period (44.4 ps) | 18.6 ps at SS, 0 of 1,011 over | 31.0 ps at SS, 0 of 846 over | 31.0 ps at SS, 0 of 846 over | met |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass | pass | met |
 | Routing, LVS, placement, grid, macros | pass | pass | pass (the same) | pass (the same; 65 bump pins) | met |
-| Scan chains, shift simulation | every chain intact | 16 chains intact | 16 chains intact, shift passes | 16 chains intact, shift passes | met |
-| SLVT share of cells | at most 28% | 8.77% of logic | 9.37% of cells | 9.37% of cells | met |
-| Utilization of the L | at most 70% placed | 65.3% routed | 63.9% | 63.9% | met |
+| Scan chains, shift simulation | every chain intact | 16 chains intact, shift passes | 16 chains intact, shift passes | 16 chains intact, shift passes | met |
+| SLVT share of cells | at most 28% | 11.17% of cells | 9.37% of cells | 9.37% of cells | met |
+| Utilization of the L | at most 70% placed | placement passes | 63.9% | 63.9% | met |
 | Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
-| Placed instances | about 50,000 | 85,229 | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | over the estimate |
-| Hand-off views and integrator's check | complete, consistent | run `A`'s views | 24 files with manifest (SIGNOFF PASS, run `Kv`); integrator's check fails the bump item at 9 of 13 bumps, items b to d pass | 24 files with manifest (SIGNOFF PASS); integrator's check passes every item at SS, TT and FF (13 of 13 bumps), and fails on each of its five bad inputs | met |
+| Placed instances | about 50,000 | 86,760 cells without buffers and ties (sign-off's count) | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | over the estimate |
+| Hand-off views and integrator's check | complete, consistent | see Status | 24 files with manifest (SIGNOFF PASS, run `Kv`); integrator's check fails the bump item at 9 of 13 bumps, items b to d pass | 24 files with manifest (SIGNOFF PASS); integrator's check passes every item at SS, TT and FF (13 of 13 bumps), and fails on each of its five bad inputs | met |
 
 ## Releases
 
 Each release was made from a clean clone of the repository with an empty
 `build/` folder. Release 1.1 is the hand-off; release 1.0 is kept for its
-record.
+record. Run `M` of the new RTL (`make NUM_CORES=8 ROUTE_CORES=14
+SIGNOFF_ARGS=--release signoff` in a clean clone, resumed at the tree stage
+at `06d0440`; tree stage 18 min, global route 38 min, detailed routing 59 min
+at 14 threads with no violation, 41.4 GB) is not a release, because its
+sign-off run fails the electrical and record items (Status). No ECO script
+or metal patch of release 1.1 is left outside the flow: its launch clock and
+threshold swaps are the flow's own `flow/eco_vt.tcl`, which run `M` ran too
+(225 swaps, no launch clock swap needed).
 
 | Item | Release 1.1 | Release 1.0 |
 |---|---|---|
@@ -232,16 +260,27 @@ as well.
 
 ## Open items
 
-* The layout of the RTL of `2a0578a` (media port order, null bytes, Call-ID
-  hash) with the fakeram check derate, its sign-off in both modes and every
-  own check on it, and a release from it. The new ingress and scanner must
-  close timing first: standalone
-  estimates at 888 ps read -192 ps and -153 ps (the previous RTL -48 ps in
-  the scanner), on the null-byte count into the compaction and on the key
-  select into the ring sums (`runs/rtl_faults.rst`).
-* The new RTL synthesizes to 94,685 cells against 78,900 (trial `t1`, first
-  version). CI's placement of `2a0578a` fills 64.3% of the L core (release
-  1.1: 63.9%), under the 70% limit before the tree, hold buffers and repair.
+* Sign-off of the new RTL: run `M` fails the electrical item on data slew,
+  68 pins over 320 ps at SS. Most are scan enable pins of the egress
+  entries' clock gate copies (up to 383 ps), because every copy of a gate
+  loads the same scan enable net, which is not buffered after the copies are
+  made. Four logic pins read 544 to 602 ps (`_131320_/B1`, `_131182_/B2`,
+  `_130857_/A3`, `_127382_/B2`), whose nets the flow's slew step read at
+  about 310 ps on its own parasitics. The next run needs both mended;
+  neither was tried (`runs/rtl_faults.rst`, section 6).
+* The record item of sign-off fails on run `M`, because `design.json` keeps
+  release 1.1's figures (cells 78,888, power 65.1 mW); it is brought up to
+  date with the release that replaces 1.1.
+* Three clock gate copies were left without a clock after the tree in run
+  `M`; `flow/cts_clock_pins.tcl` joins them, but which step drops them is
+  not known.
+* Mutants in run `M`'s sign-off: 27 of 30 and 19 of 20 (bars 26 and 14).
+  Media table mutants 15 (`count_match`), 23 (`count_offer_way` on a clear)
+  and 29 (`way_count`) and mutant 109 survive; 23 and 29 were not drawn
+  before and have no test yet. Mutant 15 was not reached by 200,000 random
+  packets, since count entry 6 is loaded only with entries 0 to 5 all live.
+* The new RTL synthesizes to 94,636 cells (run `M`) against 78,888 for
+  release 1.1, and the block's cell area rose from 14,298 to 15,778 um2.
 * `make table-compare` fails its `+test=dialogs +tables` run on three
   bucket entries, on the previous RTL too: the rate table takes `BURST` some
   cycles after a message's last beat, the reference model at the last beat,
@@ -249,18 +288,13 @@ as well.
 * In the bench's null-byte sequence an RTP packet to a SIP message's own
   endpoint leaves one egress cycle idle under an unbroken stream, after which
   every beat takes 14 cycles, exactly the SIP bound, with no margin.
-* Clock insertion: the latest `clk` register arrives at 444.6 ps at
-  SS in runs `K` and `L` against 300 ps (mean 355.2 ps). The rebuilt tree
-  of the current flow reads 291.5 ps at the latest register and 268.3 ps on
-  the mean on global routes in trial `t8`, and is not yet routed
-  (`runs/clock_tree_5.rst`).
-* Clock-tree slew: 23 tree pins over 60 ps at SS in the own check on run
-  `L` (worst 132.3 ps at `clkslew_buf16879/A`), none a register clock pin.
-  The rebuilt tree reads 8 tree pins over 60 ps at SS on global routes in
-  trial `t8` (worst 72.6 ps), the inputs of the buffer copies that the
-  split there makes and their parents' loads. A second pass of that split
-  is the next step and has not been run.
-  Sign-off's clock pin slew at TT passes at 50.1 ps on run `L`.
+* Clock insertion: the latest `clk` register arrives at 444.6 ps at SS in
+  release 1.1 (runs `K` and `L`) against 300 ps. The rebuilt tree meets it
+  in run `M` (287.4 ps, mean 259.1 ps), which is not signed off.
+* Clock-tree slew: 23 tree pins over 60 ps at SS in the own check on
+  release 1.1 (worst 132.3 ps), and 5 in run `M` (worst 96.0 ps at
+  `clkgrt_buf23286/A`, driven by another buffer of the split on global
+  routes), none a register clock pin. Sign-off's clock pin slew passes.
 * The port register step of the tree stage can move a gated register only
   to a net under its own gate copy, and with a gate copy for every 16
   registers few such nets exist (design review, K2).
@@ -268,11 +302,12 @@ as well.
   gate copy or another driver there still gets a buffer in series for each
   group, which makes its branch a stage later (trial `t4`: latest register
   from 311.8 to 336.8 ps).
-* Hold is met by 0.6 ps at FF at media way 2's `wd_in[17]` in run `L`
-  (0.5 ps in run `K`), by a launch clock swap on the routed database,
+* Hold in release 1.1 is met by 0.6 ps at FF at media way 2's `wd_in[17]`
   without the fakeram check derate; with it that pin needs about 5 ps more
-  (`signoff/pending`, row `fakeram-derate`).
-* Detailed routing peaks at 40.2 GB at 14 threads (37.6 GB at 8) on a
+  (`signoff/pending`, row `fakeram-derate`). Run `M` meets it with the
+  derate (+8.8 ps at the worst fakeram input) but is not signed off.
+* Detailed routing peaks at 41.4 GB at 14 threads in run `M` (40.2 GB in
+  run `L`, 37.6 GB at 8) on a
   machine of 48 GB, so nothing else heavy may run beside it.
 * Setup on extraction is 25 ps worse than on global routes. The extracted
   worst path had +20.2 ps on global routes, just outside the second setup

@@ -18,8 +18,9 @@ trials that were run and what each decided.
 The SDC derated only the clock-to-output arcs of the fakeram macros
 (``-cell_delay``). Their setup and hold checks take ``-cell_check``, which
 is now 1.10 early and late in both modes (commit ``3dfc170``). The hand-off
-SDC is written by ``write_sdc`` from these constraints, and no views have
-been written since, so that it carries the derate is not yet seen.
+SDC is written by ``write_sdc`` from these constraints. Run ``M``'s six
+view SDC files each carry four ``set_timing_derate -cell_check`` lines (1.10
+early and late, for both fakeram cells).
 Release 1.1 closes hold at media way 2 ``wd_in[17]`` with +0.6 ps at FF
 without this derate, which is about -4.4 ps with it.
 
@@ -217,6 +218,14 @@ netlist, SPEF and SDC of run ``M``, one corner a session, ``report_checks
 
    SS: u_media_table.u_way3.u_macro/addr_in[3]   -55.00 library setup time   14.67 slack (MET)
    FF: u_rate_table.u_bank0.u_macro/wd_in[8]      55.00 library hold time     8.76 slack (MET)
+
+The project's checks after sign-off pass on run ``M``: the IR map at
+1.25 times the peak (VDD 1.94%, VSS 2.33%, limit 3%), the 24 views with
+their manifest, and the integrator's check at SS, TT and FF (13 of 13
+bumps, 948 ports, worst port setup +44.1 ps at ``s_axis_tuser[109]``).
+Beside sign-off, check-final, scan-sim, xprop-sim, slvt-share (11.17%) and
+clock-arrival pass, and clock-slew fails (``make signoff: failed:
+clock-slew signoff``).
 
 The data slew misses are of two kinds. The scan enable pins of the egress
 entries' clock gate copies read up to 383 ps, since every copy of a gate

@@ -51,7 +51,11 @@ read at about 310 ps. The record item fails because `design.json` keeps the
 figures of release 1.1. Of the own checks, the clock-arrival check now
 passes (latest `clk` register 287.4 ps at SS against 300 ps), and the
 clock-slew check still fails with 5 tree pins over 60 ps at SS (worst
-96.0 ps), none a register clock pin. Record: `runs/rtl_faults.rst`,
+96.0 ps), none a register clock pin. Every other own check passes on run
+`M`: check-final, scan-sim, xprop-sim, slvt-share (11.17%), the IR map at
+1.25 times the peak (VDD 1.94%, VSS 2.33%), the 24 views with their
+manifest (whose SDC files carry the fakeram check derate) and the
+integrator's check at SS, TT and FF. Record: `runs/rtl_faults.rst`,
 section 5.
 
 ![Routed layout of run M](runs/routed_m.png)
@@ -129,8 +133,8 @@ is in `runs/signoff_pass_1.rst`.
 | Clock pin slew at TT (sign-off) | 60 ps | pass (clocks item, 19,886 clock pins) | 50.1 ps, 0 of 18,967 over | 50.1 ps, 0 of 18,967 over | met |
 | Every clock-tree pin, own check | 60 ps | 5 pins over at SS (96.0 ps), 4 at TT, 4 at FF; no register pin | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | 23 pins over at SS (132.3 ps), 15 at TT, 16 at FF; no register pin | **missed** |
 | Port buffers | every port | every port buffered (structure passes) | every port buffered | every port buffered | met |
-| Static IR drop at the workload | 2.4% | 1.80% and 2.33% (sign-off ir item) | VDD 1.23%, VSS 1.68% | VDD 1.58%, VSS 2.11% (bump footprints of `7d85e30`) | met |
-| Static IR drop at 1.25 times the peak | 3% | see Status | VDD 1.18%, VSS 1.66% (estimate, SRAM figures of the specification; run `Kv`) | VDD 1.66%, VSS 2.13% (estimate, SRAM figures of the specification) | met |
+| Static IR drop at the workload | 2.4% | 1.80% and 2.33% (sign-off's ir item) | VDD 1.23%, VSS 1.68% | VDD 1.58%, VSS 2.11% (bump footprints of `7d85e30`) | met |
+| Static IR drop at 1.25 times the peak | 3% | VDD 1.94%, VSS 2.33% (estimate) | VDD 1.18%, VSS 1.66% (estimate, SRAM figures of the specification; run `Kv`) | VDD 1.66%, VSS 2.13% (estimate, SRAM figures of the specification) | met |
 | Power at the workload (TT) | goal | 76.9 mW | 65.1 mW | 65.1 mW | met |
 | DRC | no error beyond a stock block's | pass (258 rules) | pass | pass (84 of 416 windows; three more samples, seeds 7, 3 and 11, pass too) | met |
 | clk insertion at SS | under 300 ps | latest 287.4 ps, mean 259.1 | latest 444.6 ps, mean 355.2 | latest 444.6 ps, mean 355.2 | **missed** |
@@ -143,7 +147,7 @@ is in `runs/signoff_pass_1.rst`.
 | Utilization of the L | at most 70% placed | placement passes | 63.9% | 63.9% | met |
 | Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
 | Placed instances | about 50,000 | 86,760 cells without buffers and ties (sign-off's count) | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | 73,730 cells without buffers and ties (sign-off's count), 91,523 placed | over the estimate |
-| Hand-off views and integrator's check | complete, consistent | see Status | 24 files with manifest (SIGNOFF PASS, run `Kv`); integrator's check fails the bump item at 9 of 13 bumps, items b to d pass | 24 files with manifest (SIGNOFF PASS); integrator's check passes every item at SS, TT and FF (13 of 13 bumps), and fails on each of its five bad inputs | met |
+| Hand-off views and integrator's check | complete, consistent | 24 files with manifest (SIGNOFF FAIL); integrator's check passes at SS, TT and FF | 24 files with manifest (SIGNOFF PASS, run `Kv`); integrator's check fails the bump item at 9 of 13 bumps, items b to d pass | 24 files with manifest (SIGNOFF PASS); integrator's check passes every item at SS, TT and FF (13 of 13 bumps), and fails on each of its five bad inputs | met |
 
 ## Releases
 

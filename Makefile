@@ -253,8 +253,9 @@ media-drain-proof-case:
 model:
 	$(MAKE) -f model/Makefile
 
-# planted faults in the early dialog compare, which the pipeline model must catch
-MODEL_CASES = model_early_without_post:early.set.differs model_wrapped_always_idle:idle.compares.disagree
+# planted faults, each with the error that the pipeline model must report
+MODEL_CASES = model_early_without_post:early.set.differs model_wrapped_always_idle:idle.compares.disagree \
+              model_removal_ignores_valid:verdict.differs.from.reference
 
 .PHONY: model-case
 model-case:

@@ -145,17 +145,23 @@ stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
   ``m_axis_tready`` has been low.
 
 The insert window of the second case empties at the rate below, so a stall can
-be predicted from the ports. Each RTP packet reads the media table in one
-cycle, and the window writes in the other cycles. In such a cycle the updates
-of the oldest waiting SIP message are written, one in each media way, and an
-RTP packet's count write goes first in its own way. A message whose updates
-lie in different ways therefore leaves the window in one such cycle, and
-updates that share a way leave one a cycle. The first update of a message can
-be written in the second cycle after its decision, and the next message's in
-the second cycle after the last write of the one before, so one cycle is lost
-between messages. A message whose three updates are all in one way thus takes
-four cycles without an RTP read, so back-to-back SIP messages of three beats,
-each with three updates in one way, fill the window and stall the ingress.
+be predicted from the ports. A removal is made when its message is decided and
+writes nothing later, so a message waits in the window only for its insert,
+and a message without an insert never enters it. Each RTP packet reads the
+media table in one cycle, and the window writes in the other cycles. In such a
+cycle the insert of the oldest waiting SIP message is written, and an RTP
+packet's count write goes first in its own way. An insert can be written in
+the second cycle after its decision, and the next message's insert in the
+second cycle after the one before, so one cycle is lost between messages.
+
+A way therefore needs, over any stretch of cycles, one cycle without a read
+for each count write and each insert in it, plus one for each message that
+follows another. A SIP message of two beats brings two cycles without a read
+and needs two at most, so SIP messages alone never fill the window. In a
+sustained flood of 64-byte RTP packets with one SIP message of two beats in
+every eight packets, each 16 cycles hold 9 without a read and need at most 7
+count writes, 1 insert and 1 lost cycle in one way, so the window never fills,
+whichever ways the entries and updates occupy.
 
 AXI4-Lite follows the AXI4-Lite specification with one outstanding write and
 one outstanding read. A write needs both the address and the data channel and

@@ -418,8 +418,9 @@ The hazards of the block and the mechanism that covers each are listed below.
      - The RTP job issues after the SIP job, and its media merge includes the
        SIP message's updates, whether pending, drained or written.
    * - RTP after an accepted BYE
-     - Both media entries of the dialog are removed. Each removal is a media
-       update, matched by way and index.
+     - Both media entries of the dialog are removed. Each removal clears its
+       valid flop when posted, and the lookup takes an entry only where its
+       valid flop is set.
    * - Back-to-back RTP to one endpoint
      - The count write is posted at R+2 and the next lookup merges at R+2 or
        later.
@@ -447,32 +448,39 @@ decision and their write. A message makes at most three updates. A new dialog
 that replaces another removes the old dialog's offer and answer entries and
 inserts its own offer. Any other message makes at most two, a removal and an
 insert on one side or the removal of both entries. Each update already has its
-way, so a drain is one write.
+way. A removal clears the entry's valid flop when it is posted and writes no
+SRAM word, because a lookup takes an entry from any source below the post
+register only where its valid flop is set. The word of a removed entry keeps
+its old data until an insert or the sweep writes it. A message therefore
+leaves one insert in the window at most, and its drain is one write.
 
-The window depth is set by D, the number of SIP messages whose updates it holds.
+The window depth is set by D, the number of SIP messages whose inserts it holds.
 Any value from 8 to 24 is accepted, and D = 8 is used, because it comes
 nearest the estimate of 50,000 placed instances (section 10). The window has a
-row for the updates of each of D+2 messages plus 8 count entries. The two extra
+row for the insert of each of D+2 messages plus 8 count entries. The two extra
 rows cover the SIP decisions already issued when the registered full flag
-rises. The window reports full when more than D rows are taken, and the ingress
-stalls while it is full. A SIP decision is not issued without a free row, so
+rises. A message without an insert takes no row. The window reports full when
+more than D rows are taken, and the ingress stalls while it is full. A SIP decision is not issued without a free row, so
 the window never overflows.
 
 Each media way is a port of its own. A lookup or the sweep takes all four
 ways, and writes use the other cycles. In such a cycle one count entry, picked
-in the cycle before, writes its way first. The window then drains the lanes of
-its oldest row, one lane in each way that the count write leaves free. A row
-with its lanes in three ways therefore drains in one cycle, and lanes that
-share a way drain in successive free cycles. A row can drain from the second
-cycle after its post, and the next row from the second cycle after the last
-lane of a row drains or is replaced, so one cycle is lost between rows. A count
-write delays a lane only in its own way, by one cycle for each count write of
-that way.
+in the cycle before, writes its way first. The insert of the oldest row is
+written if the count write leaves its way free. A row can drain from the
+second cycle after its post, and the next row from the second cycle after the
+insert of a row drains or is replaced, so one cycle is lost between rows. A
+count write delays an insert only in its own way, by one cycle for each count
+write of that way.
+
+Under the sustained 64-byte RTP flood with one SIP message in eight packets,
+each 16 cycles hold 7 lookups and 9 cycles without one. If every hit entry and
+every insert lies in one way, that way needs 7 count writes, 1 insert and the
+cycle lost between rows, which is 9, so the window does not grow.
 
 A count write replaces a pending insert of its way and index, which its merged
 entry already holds, and a later insert or removal of that location replaces a
 pending count entry (section 4.3). A location is therefore pending in one place
-at most, and a count write never waits for an older lane. Count writes to one
+at most, and a count write never waits for an older insert. Count writes to one
 location join in one entry, so the 8 count entries limit only the number of
 distinct locations awaiting a write.
 

@@ -138,9 +138,12 @@ export POST_GLOBAL_ROUTE_TCL   = $(VFV_ROOT)/flow/post_global_route.tcl
 export VFV_GRT_TNS_PERCENT     = 100
 
 # Routed slew ran up to 43% over its global-route estimate on long nets
-# (run A), so repair aims below the Liberty limit.
-export SLEW_MARGIN = 20
-export CAP_MARGIN  = 10
+# (run A), so repair aims below the Liberty limit. The last slew round of
+# the global-route stage, after hold repair, aims at 70% of the limit, which
+# leaves room for that 43%.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 10
+export VFV_GRT_SLEW_MARGIN   = 30
 
 # -----------------------------------------------------------------------------
 # Placement

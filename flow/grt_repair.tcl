@@ -44,6 +44,24 @@ foreach round {1 2} {
     estimate_parasitics -global_routing
     report_worst_slack -min
 }
+
+# Slew after the last buffers. Hold repair is the last step that adds cells,
+# and no step after it repaired slew. Run M's sign-off found data pins up to
+# 602 ps at SS against the 320 ps limit. Slew, capacitance and fanout are
+# repaired once more, with the wider slew margin, and hold is read again.
+global_route -start_incremental
+repair_design -slew_margin $::env(VFV_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -min
+
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set violators [sta::redirect_string_end]
+puts $violators
+utl::info FLW 992 "Pins over a slew, capacitance or fanout limit on global routes: [regexp -all -line {\(VIOLATED\)$} $violators]"
+
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -191,13 +191,15 @@ begin
          & (!a.valid | (a.endpoint = b.endpoint & a.count = b.count));
 end;
 
+-- A removal leaves the media word as it was, so only the word of a valid entry
+-- is compared.
 function tables_agree() : boolean;
 begin
   for w : way_t do
     if !dialog_equal(dialog_sram[w], ref_dialog[w]) then return false; end;
     if ref_dialog[w].valid & rate_sram[w] != ref_rate[w] then return false; end;
-    if !media_equal(media_sram[w], ref_media[w]) then return false; end;
     if media_valid[w] != ref_valid[w] then return false; end;
+    if ref_valid[w] & !media_equal(media_sram[w], ref_media[w]) then return false; end;
   end;
   return true;
 end;
@@ -707,6 +709,8 @@ begin
   end;
 end;
 
+-- The valid flop gates every source, because a removal is held by the flop
+-- alone and the word below it can still hold the removed entry.
 procedure merge_media(var data : media_set_t);
 begin
   for w : way_t do
@@ -717,6 +721,9 @@ begin
     elsif !isundefined(media_drained[w].age) then
       data[w] := media_drained[w].data;
     end;
+    cover "removed entry's word gated by its valid flop"
+      data[w].valid & !media_valid[w];
+    data[w].valid := data[w].valid & media_valid[w];
   end;
 end;
 
@@ -728,11 +735,19 @@ procedure post_media_update(way : way_t; data : media_t; owner : seq_t);
 begin
   cover "insert or removal onto a pending count write"
     media_window[way].pending & !media_window[way].message;
-  media_window[way].pending := true;
-  media_window[way].message := true;
-  media_window[way].owner   := owner;
-  media_window[way].data    := data;
-  media_valid[way]          := data.valid;
+  media_valid[way] := data.valid;
+
+  -- A removal ends in the valid flop and takes no window entry. It retires
+  -- whatever the window holds for the way, and the word keeps its old data.
+  if data.valid then
+    media_window[way].pending := true;
+    media_window[way].message := true;
+    media_window[way].owner   := owner;
+    media_window[way].data    := data;
+  else
+    undefine media_window[way];
+    media_window[way].pending := false;
+  end;
 
   -- a count write older than this update must never land after it
   if count_buffer[way].pending then

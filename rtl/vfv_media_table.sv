@@ -40,14 +40,23 @@ module vfv_media_table
   localparam int COUNTS      = 8;
   localparam int COUNT_WIDTH = $clog2(COUNTS);
 
-  // One row holds the updates of one SIP message. Lane 0 is the insert, the
-  // only lane with an endpoint, and lanes 1 and 2 are removals.
+  // The post register holds the updates of one SIP message. Lane 0 is the
+  // insert, the only lane with an endpoint, and lanes 1 and 2 are removals.
+  // A row of the window keeps the insert alone: a removal is made in the
+  // valid flops at its post and writes no SRAM word (see the valid flops).
   typedef struct packed {
     logic [2:0][1:0] way;
     logic [2:0][7:0] index;
     logic [31:0]     addr;
     logic [15:0]     port;
   } row_t;
+
+  typedef struct packed {
+    logic [1:0]  way;
+    logic [7:0]  index;
+    logic [31:0] addr;
+    logic [15:0] port;
+  } insert_t;
 
   typedef struct packed {
     logic [1:0]  way;
@@ -205,12 +214,18 @@ module vfv_media_table
     post_live[2] = post_strobe && post_lanes[2]
                    && !(post_lanes[0] && {post_way[0], post_index[0]} == {post_way[2], post_index[2]})
                    && !(post_lanes[1] && {post_way[1], post_index[1]} == {post_way[2], post_index[2]});
-    post_allocate = |post_live;
+    post_allocate = post_live[0];
   end
 
   // ---------------------------------------------------------------------------
   // Valid flops
   // ---------------------------------------------------------------------------
+
+  // The valid flops hold the valid bit of every entry, and a lookup takes an
+  // SRAM entry as valid only where its flop is set. A removal therefore ends
+  // at its post and needs no way port, and the word of a removed entry keeps
+  // its old data until an insert or the sweep writes it. An insert sets its
+  // flop at its post and is written by the window.
 
   logic [3:0] media_valid [256];
 
@@ -244,44 +259,42 @@ module vfv_media_table
   // Window rows
   // ---------------------------------------------------------------------------
 
-  logic [ROWS-1:0]      row_used;
-  logic [2:0]           row_live    [ROWS];
-  logic [2:0]           row_pending [ROWS];
-  logic [2:0][1:0]      row_way     [ROWS];
-  logic [2:0][7:0]      row_index   [ROWS];
-  logic [31:0]          row_addr    [ROWS];
-  logic [15:0]          row_port    [ROWS];
-  logic [ROWS-1:0]      row_tail;
-  logic [ROWS-1:0]      row_drain;
-  logic [ROWS-1:0]      row_free;
-  logic [ROW_WIDTH:0]   rows_in_use;
-  logic [ROWS-1:0]      row_load;
-  logic [2:0]           row_kill    [ROWS];
-  logic [2:0]           row_retire  [ROWS];
-  logic                 row_release;
+  logic [ROWS-1:0] row_used;
+  logic [ROWS-1:0] row_live;
+  logic [ROWS-1:0] row_pending;
+  insert_t         row_data    [ROWS];
+  logic [ROWS-1:0] row_tail;
+  logic [ROWS-1:0] row_drain;
+  logic [ROWS-1:0] row_free;
+  logic [ROW_WIDTH:0] rows_in_use;
+  logic [ROWS-1:0] row_load;
+  logic [ROWS-1:0] row_kill;
+  logic [ROWS-1:0] row_retire;
+  logic            row_release;
+  insert_t         post_insert;
 
   // Rows are taken in order from row_tail, drained in order at row_drain and
   // freed in order at row_free. The three pointers are one-hot rings.
 
+  assign post_insert = '{way: post_way[0], index: post_index[0], addr: post_row.addr, port: post_row.port};
+
   // A later post or count write of the same way and index retires the older
-  // lane, so the window never holds two live copies of one location.
+  // insert, so the window never holds two live copies of one location.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       row_load[r] = post_allocate && row_tail[r];
-      for (int l = 0; l < 3; l++) begin
-        row_kill[r][l] = row_retire[r][l];
-        for (int k = 0; k < 3; k++) begin
-          if (post_live[k] && {post_way[k], post_index[k]} == {row_way[r][l], row_index[r][l]}) begin
-            row_kill[r][l] = 1'b1;
-          end
+      row_kill[r] = row_retire[r];
+      for (int k = 0; k < 3; k++) begin
+        if (post_live[k] && {post_way[k], post_index[k]} == {row_data[r].way, row_data[r].index}) begin
+          row_kill[r] = 1'b1;
         end
       end
     end
   end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    logic row_clock;
-    row_t data;
+    logic    row_clock;
+    insert_t data;
 
     vfv_clock_gate u_gate (
       .clk       (clk),
@@ -291,13 +304,10 @@ module vfv_media_table
     );
 
     always_ff @(posedge row_clock) begin
-      data <= post_row;
+      data <= post_insert;
     end
 
-    assign row_way[r]   = data.way;
-    assign row_index[r] = data.index;
-    assign row_addr[r]  = data.addr;
-    assign row_port[r]  = data.port;
+    assign row_data[r] = data;
   end
 
   // ---------------------------------------------------------------------------
@@ -305,48 +315,42 @@ module vfv_media_table
   // ---------------------------------------------------------------------------
 
   // Drains use the cycles in which no lookup reads. A count write takes its
-  // way first and the lanes of the row at row_drain take the other ways.
-  // Both choices come from registers to keep the macro inputs short: a copy
-  // of the row at row_drain, taken one cycle earlier, and a count entry
-  // picked one cycle ahead.
-  logic                   drain_allowed;
-  row_t                   drain_row;
-  logic [2:0][1:0]        drain_way;
-  logic [2:0][7:0]        drain_index;
-  logic                   drain_row_ok;
-  logic [2:0]             drain_pending;
-  logic [2:0]             drain_pending_copy;
-  logic [2:0]             drain_kill;
-  logic                   drain_used;
-  row_t                   drain_source;
-  logic [3:0]             drain_way_ready;
-  logic [3:0]             drain_way_valid;
-  logic [3:0]             count_way_busy;
-  logic [1:0]             drain_way_lane [4];
-  logic [2:0]             drain_lanes;
-  logic                   drain_row_done;
-  logic [COUNTS-1:0]      count_live;
-  logic [COUNTS-1:0]      count_pending;
-  count_t [COUNTS-1:0]    count_data;
-  logic [COUNTS-1:0]      count_load;
-  logic [COUNTS-1:0]      count_kill;
-  logic [COUNTS-1:0]      count_drained;
-  logic [COUNTS-1:0]      count_choice;
-  logic [COUNTS-1:0]      count_next;
-  logic [COUNTS-1:0]      count_pick;
-  logic [3:0]             count_next_way;
-  logic [3:0]             count_offer_way;
-  count_t                 count_offer;
-  logic                   count_offer_pending;
-  logic                   count_drain;
+  // way first and the insert of the row at row_drain is written if its way
+  // is left free. Both choices come from registers to keep the macro inputs
+  // short: a copy of the row at row_drain, taken one cycle earlier, and a
+  // count entry picked one cycle ahead.
+  logic              drain_allowed;
+  insert_t           drain_row;
+  logic              drain_row_ok;
+  logic              drain_pending;
+  logic              drain_pending_copy;
+  logic              drain_kill;
+  logic              drain_used;
+  insert_t           drain_source;
+  logic [3:0]        drain_way_valid;
+  logic [3:0]        count_way_busy;
+  logic              drain_written;
+  logic              drain_row_done;
+  logic [COUNTS-1:0] count_live;
+  logic [COUNTS-1:0] count_pending;
+  count_t [COUNTS-1:0] count_data;
+  logic [COUNTS-1:0] count_load;
+  logic [COUNTS-1:0] count_kill;
+  logic [COUNTS-1:0] count_drained;
+  logic [COUNTS-1:0] count_choice;
+  logic [COUNTS-1:0] count_next;
+  logic [COUNTS-1:0] count_pick;
+  logic [3:0]        count_next_way;
+  logic [3:0]        count_offer_way;
+  count_t            count_offer;
+  logic              count_offer_pending;
+  logic              count_drain;
 
   assign drain_allowed = !lookup_valid && !sweep_valid;
-  assign drain_way     = drain_row.way;
-  assign drain_index   = drain_row.index;
 
   always_comb begin
-    drain_pending = '0;
-    drain_kill    = '0;
+    drain_pending = 1'b0;
+    drain_kill    = 1'b0;
     drain_used    = 1'b0;
     drain_source  = '0;
     for (int r = 0; r < ROWS; r++) begin
@@ -354,10 +358,7 @@ module vfv_media_table
         drain_pending = drain_pending | row_pending[r];
         drain_kill    = drain_kill | row_kill[r];
         drain_used    = drain_used | row_used[r];
-        drain_source.way   = drain_source.way | row_way[r];
-        drain_source.index = drain_source.index | row_index[r];
-        drain_source.addr  = drain_source.addr | row_addr[r];
-        drain_source.port  = drain_source.port | row_port[r];
+        drain_source  = drain_source | row_data[r];
       end
     end
   end
@@ -372,33 +373,23 @@ module vfv_media_table
 
   always_ff @(posedge clk) begin
     drain_row          <= drain_source;
-    drain_pending_copy <= drain_pending & ~drain_lanes & ~drain_kill;
+    drain_pending_copy <= drain_pending && !drain_written && !drain_kill;
   end
 
-  // The lane of each way comes from registers alone, so the address and data
+  // The way of the insert comes from registers alone, so the address and data
   // selects settle early and only the enables wait for the lookup and the
   // count write.
   always_comb begin
-    drain_lanes = '0;
     for (int w = 0; w < 4; w++) begin
-      drain_way_ready[w] = 1'b0;
-      drain_way_lane[w]  = 2'd0;
-      for (int l = 2; l >= 0; l--) begin
-        if (drain_row_ok && drain_pending_copy[l] && drain_way[l] == 2'(w)) begin
-          drain_way_ready[w] = 1'b1;
-          drain_way_lane[w]  = 2'(l);
-        end
-      end
-      drain_way_valid[w] = drain_allowed && !count_way_busy[w] && drain_way_ready[w];
-      if (drain_way_valid[w]) begin
-        drain_lanes[drain_way_lane[w]] = 1'b1;
-      end
+      drain_way_valid[w] = drain_allowed && !count_way_busy[w] && drain_row_ok && drain_pending_copy
+                           && drain_row.way == 2'(w);
     end
-    drain_row_done = drain_used && (drain_pending & ~drain_lanes & ~drain_kill) == 3'b000;
+    drain_written  = |drain_way_valid;
+    drain_row_done = drain_used && !(drain_pending && !drain_written && !drain_kill);
   end
 
-  // A count entry needs no wait for older lanes of its way, because its load
-  // retired any lane of its location. The entry offered in a free cycle is
+  // A count entry needs no wait for an older insert of its way, because its
+  // load retired any insert of its location. The entry offered in a free cycle is
   // written then, so the next choice skips it. The way of the offer is
   // registered with the pick, so that only an AND stands between it and the
   // way port. A picked entry keeps its way, and it stays pending unless a
@@ -468,18 +459,16 @@ module vfv_media_table
         way_addr[w]  = count_offer.index;
         way_wdata[w] = {1'b1, count_offer.addr, count_offer.port, count_offer.count};
       end else if (drain_way_valid[w]) begin
-        way_ce[w]   = 1'b1;
-        way_we[w]   = 1'b1;
-        way_addr[w] = drain_index[drain_way_lane[w]];
-        if (drain_way_lane[w] == 2'd0) begin
-          way_wdata[w] = {1'b1, drain_row.addr, drain_row.port, 15'd0};
-        end
+        way_ce[w]    = 1'b1;
+        way_we[w]    = 1'b1;
+        way_addr[w]  = drain_row.index;
+        way_wdata[w] = {1'b1, drain_row.addr, drain_row.port, 15'd0};
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Row pointers and lane state
+  // Row pointers and row state
   // ---------------------------------------------------------------------------
 
   // A row is freed in the cycle after its last drain, because a lookup read
@@ -487,7 +476,7 @@ module vfv_media_table
   always_comb begin
     row_release = 1'b0;
     for (int r = 0; r < ROWS; r++) begin
-      if (row_free[r] && row_used[r] && row_pending[r] == 3'b000) begin
+      if (row_free[r] && row_used[r] && !row_pending[r]) begin
         row_release = 1'b1;
       end
     end
@@ -496,30 +485,28 @@ module vfv_media_table
   always_ff @(posedge clk) begin
     if (clear) begin
       row_used    <= '0;
+      row_live    <= '0;
+      row_pending <= '0;
       row_tail    <= ROWS'(1);
       row_drain   <= ROWS'(1);
       row_free    <= ROWS'(1);
       rows_in_use <= '0;
-      for (int r = 0; r < ROWS; r++) begin
-        row_live[r]    <= '0;
-        row_pending[r] <= '0;
-      end
     end else begin
       for (int r = 0; r < ROWS; r++) begin
         if (row_load[r]) begin
           row_used[r]    <= 1'b1;
-          row_live[r]    <= post_live;
-          row_pending[r] <= post_live;
+          row_live[r]    <= 1'b1;
+          row_pending[r] <= 1'b1;
         end else if (row_release && row_free[r]) begin
           row_used[r]    <= 1'b0;
-          row_live[r]    <= '0;
-          row_pending[r] <= '0;
+          row_live[r]    <= 1'b0;
+          row_pending[r] <= 1'b0;
         end else if (row_drain[r]) begin
-          row_live[r]    <= row_live[r] & ~row_kill[r];
-          row_pending[r] <= row_pending[r] & ~row_kill[r] & ~drain_lanes;
+          row_live[r]    <= row_live[r] && !row_kill[r];
+          row_pending[r] <= row_pending[r] && !row_kill[r] && !drain_written;
         end else begin
-          row_live[r]    <= row_live[r] & ~row_kill[r];
-          row_pending[r] <= row_pending[r] & ~row_kill[r];
+          row_live[r]    <= row_live[r] && !row_kill[r];
+          row_pending[r] <= row_pending[r] && !row_kill[r];
         end
       end
 
@@ -568,6 +555,19 @@ module vfv_media_table
     s1_port  <= lookup_port;
   end
 
+  // The valid flops of the set as they stand after this cycle's post, so that
+  // R+2 needs only its own cycle's post on top of them.
+  logic [3:0] s1_flop_valid;
+
+  always_comb begin
+    s1_flop_valid = media_valid[s1_index];
+    for (int k = 0; k < 3; k++) begin
+      if (post_live[k] && post_index[k] == s1_index) begin
+        s1_flop_valid[post_way[k]] = (k == 0);
+      end
+    end
+  end
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       s1_entry[w] = way_rdata[w];
@@ -585,6 +585,7 @@ module vfv_media_table
   logic [15:0] s2_port;
   logic [3:0]  s2_sram_hit;
   logic [14:0] s2_sram_count [4];
+  logic [3:0]  s2_flop_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -599,6 +600,7 @@ module vfv_media_table
     s2_addr     <= s1_addr;
     s2_port     <= s1_port;
     s2_sram_hit <= s1_valid ? s1_hit : 4'b0000;
+    s2_flop_valid <= s1_flop_valid;
     for (int w = 0; w < 4; w++) begin
       s2_sram_count[w] <= s1_entry[w].count;
     end
@@ -607,6 +609,8 @@ module vfv_media_table
   // Sources from newest to oldest: the post register, the count write in
   // R+3, the count entries, the rows and the SRAM data. Each source holds at
   // most one live copy of a location, so each is an OR over its entries.
+  // Below the post register, a way hits only where its valid flop is set: a
+  // cleared flop means a removal that no source below holds.
   logic        s3_valid;
   logic        s3_hit;
   logic [1:0]  s3_way;
@@ -665,12 +669,10 @@ module vfv_media_table
     row_match = '0;
     row_hit   = '0;
     for (int r = 0; r < ROWS; r++) begin
-      for (int l = 0; l < 3; l++) begin
-        if (row_live[r][l] && row_index[r][l] == s2_index) begin
-          row_match[row_way[r][l]] = 1'b1;
-          if (l == 0 && row_addr[r] == s2_addr && row_port[r] == s2_port) begin
-            row_hit[row_way[r][l]] = 1'b1;
-          end
+      if (row_live[r] && row_data[r].index == s2_index) begin
+        row_match[row_data[r].way] = 1'b1;
+        if (row_data[r].addr == s2_addr && row_data[r].port == s2_port) begin
+          row_hit[row_data[r].way] = 1'b1;
         end
       end
     end
@@ -689,16 +691,16 @@ module vfv_media_table
         way_hit[w]   = post_hit[w];
         way_count[w] = '0;
       end else if (next_match[w]) begin
-        way_hit[w]   = next_hit;
+        way_hit[w]   = s2_flop_valid[w] && next_hit;
         way_count[w] = s3_count_next;
       end else if (count_match[w]) begin
-        way_hit[w]   = count_hit[w];
+        way_hit[w]   = s2_flop_valid[w] && count_hit[w];
         way_count[w] = count_entry_count[w];
       end else if (row_match[w]) begin
-        way_hit[w]   = row_hit[w];
+        way_hit[w]   = s2_flop_valid[w] && row_hit[w];
         way_count[w] = '0;
       end else begin
-        way_hit[w]   = s2_sram_hit[w];
+        way_hit[w]   = s2_flop_valid[w] && s2_sram_hit[w];
         way_count[w] = s2_sram_count[w];
       end
     end
@@ -749,7 +751,7 @@ module vfv_media_table
   // ---------------------------------------------------------------------------
 
   // A count write carries the whole entry. It joins a live entry of the same
-  // way and index and retires a lane of that location, which is older and
+  // way and index and retires an insert of that location, which is older and
   // already merged into it. A later SIP update of that location retires the
   // entry in turn.
   logic [COUNTS-1:0] count_same;
@@ -777,9 +779,7 @@ module vfv_media_table
     end
 
     for (int r = 0; r < ROWS; r++) begin
-      for (int l = 0; l < 3; l++) begin
-        row_retire[r][l] = s3_write && {s3_way, s3_index} == {row_way[r][l], row_index[r][l]};
-      end
+      row_retire[r] = s3_write && {s3_way, s3_index} == {row_data[r].way, row_data[r].index};
     end
 
     count_write.way   = s3_way;
@@ -880,21 +880,19 @@ module vfv_media_table
 
   logic [2:0] way_users [4];
 
-  logic       count_lane_twice;
+  logic       count_row_twice;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       way_users[w] = 3'(sweep_valid) + 3'(lookup_valid) + 3'(drain_way_valid[w]) + 3'(count_way_busy[w]);
     end
 
-    count_lane_twice = 1'b0;
+    count_row_twice = 1'b0;
     for (int e = 0; e < COUNTS; e++) begin
       for (int r = 0; r < ROWS; r++) begin
-        for (int l = 0; l < 3; l++) begin
-          if (count_live[e] && row_live[r][l]
-              && {count_data[e].way, count_data[e].index} == {row_way[r][l], row_index[r][l]}) begin
-            count_lane_twice = 1'b1;
-          end
+        if (count_live[e] && row_live[r]
+            && {count_data[e].way, count_data[e].index} == {row_data[r].way, row_data[r].index}) begin
+          count_row_twice = 1'b1;
         end
       end
     end
@@ -910,7 +908,7 @@ module vfv_media_table
   a_count_offer: assert property (@(posedge clk) disable iff (!rst_n)
     count_offer_way == (count_offer_pending ? 4'(1) << count_offer.way : 4'd0));
 
-  a_count_alone: assert property (@(posedge clk) disable iff (!rst_n) !count_lane_twice);
+  a_count_alone: assert property (@(posedge clk) disable iff (!rst_n) !count_row_twice);
 
   a_count_overflow: assert property (@(posedge clk) disable iff (!rst_n) !s3_write || |count_same || |count_first_free);
 

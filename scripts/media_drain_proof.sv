@@ -123,7 +123,7 @@ module vfv_media_drain_proof
   // term of drain_allowed changes nothing.
   always_comb begin
     if (settle >= 3'd5 && sweep_valid) begin
-      assert (!u_media.drain_row_ok || u_media.drain_pending_copy == 3'b000);
+      assert (!u_media.drain_row_ok || !u_media.drain_pending_copy);
       assert (u_media.count_pending == '0);
     end
   end
@@ -172,7 +172,7 @@ module vfv_media_drain_proof
       assert (tails == 5'd1 && drains == 5'd1 && frees == 5'd1);
       assert (5'(u_media.rows_in_use) == rows_used);
       for (int r = 0; r < 10; r++) begin
-        assert (u_media.row_used[r] || u_media.row_pending[r] == 3'b000);
+        assert (u_media.row_used[r] || !u_media.row_pending[r]);
       end
       assert ((u_media.count_pending & ~u_media.count_live) == '0);
     end

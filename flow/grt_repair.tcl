@@ -48,19 +48,40 @@ foreach round {1 2} {
 # Slew after the last buffers. Hold repair is the last step that adds cells,
 # and no step after it repaired slew. Run M's sign-off found data pins up to
 # 602 ps at SS against the 320 ps limit. Slew, capacitance and fanout are
-# repaired once more, with the wider slew margin, and hold is read again.
+# repaired with the wider slew margin, and again after each incremental
+# route, since a buffer's legal place and its nets' new routes move the
+# slew (run N: 57 pins over the limit after one round, up to 358.7 ps).
+proc vfv_limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set violators [sta::redirect_string_end]
+    return [regexp -all -line {\(VIOLATED\)$} $violators]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    global_route -start_incremental
+    repair_design -slew_margin $::env(VFV_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set violators [vfv_limit_violators]
+    utl::info FLW 992 "Slew round $round: $violators pins over a slew, capacitance or fanout limit on global routes"
+    if {!$violators} break
+}
+
+# The slew buffers take hold back (run N: +4.7 to -3.9 ps), so hold is
+# repaired once more.
 global_route -start_incremental
-repair_design -slew_margin $::env(VFV_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -min
-
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set violators [sta::redirect_string_end]
 puts $violators
-utl::info FLW 992 "Pins over a slew, capacitance or fanout limit on global routes: [regexp -all -line {\(VIOLATED\)$} $violators]"
+utl::info FLW 993 "Pins over a slew, capacitance or fanout limit on global routes after hold repair: [regexp -all -line {\(VIOLATED\)$} $violators]"
 
 check_placement -verbose
 

@@ -40,13 +40,13 @@ TABLE_BENCH  = tb/vfv_ref.sv tb/vfv_stim.sv tb/vfv_axil_request.sv tb/vfv_tb_if.
                tb/vfv_bench.sv tb/vfv_tb.sv tb/vfv_table_probe.sv
 TABLE_RUNS   = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-# $(call table_build,RUN_DIR,RTL_DIR)
-table_build = verilator --binary --timing --timescale 1ns/1ps -j $(TABLE_JOBS) --build-jobs $(TABLE_JOBS) \
+# $(call table_build,RUN_DIR,RTL_DIR,OPTIONS)
+table_build = verilator --binary --timing $(3) --timescale 1ns/1ps -j $(TABLE_JOBS) --build-jobs $(TABLE_JOBS) \
                 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
                 --Mdir $(1)/obj -o ../bench --top-module vfv_tb $(TABLE_MODELS) \
                 $(patsubst rtl/%,$(2)/%,$(shell cat rtl/filelist.f)) $(TABLE_BENCH) > $(1)/build.log 2>&1
 
-.PHONY: table-compare table-compare-case way-choice-case
+.PHONY: table-compare table-compare-case table-valid-case way-choice-case
 
 # every bench run with the comparison at its end and after the drains
 table-compare:
@@ -71,6 +71,28 @@ table-compare-case:
 	grep -q 'table comparison at the end of the run: .* entries differ' $(TABLE_WORK)/case/run.log
 	grep -q 'BENCH FAIL' $(TABLE_WORK)/case/run.log
 	@echo "table-compare-case: the comparison failed on the count fault, as it must"
+
+# Media table faults that no port of the media run shows: a removal that leaves
+# its valid flop set, and a clear that leaves a count write offered to way 2,
+# which writes a word into set 0 of that way. Each comes with the kind of entry
+# that the comparison must report. The second fault also trips an assertion of
+# the media table, so the bench is built without assertions.
+TABLE_CASES = media_removal_flop_kept:media-valid media_offer_way_clear:removed-media
+
+table-valid-case:
+	@for fault in $(TABLE_CASES); do \
+	  name=$${fault%%:*}; entry=$$(echo $${fault##*:} | tr '-' ' '); work=$(TABLE_WORK)/$$name; \
+	  rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/rtl || exit 1; \
+	  patch -s -d $$work -p1 < tests/cases/$$name.patch || exit 1; \
+	  $(call table_build,$$work,$$work/rtl,--no-assert) || exit 1; \
+	  timeout 120 $$work/bench +verilator+seed+1 +test=media +tables > $$work/run.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$work/run.log && \
+	     grep -q "^ERROR.*table comparison at the end of the run: $$entry set" $$work/run.log; then \
+	    echo "table-valid-case: the comparison failed on $$name, as it must"; \
+	  else \
+	    echo "table-valid-case: the comparison missed $$name, see $$work/run.log"; exit 1; \
+	  fi; \
+	done
 
 # way choice faults that the dialog and media runs must catch
 way-choice-case:
@@ -362,7 +384,8 @@ signoff: final
 
 # bad inputs that each own check must fail on
 cases: check-floorplan-case scan-sim-case xprop-sim-case slvt-share-case clock-arrival-case clock-slew-case \
-       ir-map-case views-case views-bump-case integrator-check-case table-compare-case way-choice-case \
+       ir-map-case views-case views-bump-case integrator-check-case table-compare-case table-valid-case \
+       way-choice-case \
        bench-assert-case early-compare-case idle-wrap-case media-drain-proof-case
 
 check-final:

@@ -1543,6 +1543,11 @@ package vfv_bench_pkg;
       return entry.valid ? {entry.valid, entry.addr, entry.port, entry.count} : 64'd0;
     endfunction
 
+    // A removed entry's word is zero or holds an endpoint once entered there.
+    function bit media_kept(int set, int way, bit [63:0] word);
+      return word == 64'd0 || (word[63] && model.media_entered.exists({8'(set), 2'(way), word[62:15]}));
+    endfunction
+
     function bit table_differs(string where, string table_name, int set, int way,
                                bit [63:0] seen, bit [63:0] expected, bit [63:0] care,
                                ref int mismatches);
@@ -1556,8 +1561,13 @@ package vfv_bench_pkg;
     endfunction
 
     // A valid dialog is compared with its bucket, an invalid one by its valid
-    // bit alone, since a removal leaves the rest. An invalid media entry must
-    // be zero, because removals and the sweep write zero.
+    // bit alone, since a removal leaves the rest. A media entry is valid by its
+    // valid flop. A removal clears the flop alone and the word keeps its old
+    // data until an insert or the sweep writes it, so an invalid entry's word
+    // is only checked against the endpoints entered there since the last
+    // clear, with any count. The flops are reached through a bind into the media
+    // table, which the flat design of the mutant runs does not have, so there
+    // the words alone are compared.
     task compare_tables(string where);
       int        mismatches;
       bit [63:0] bucket;
@@ -1568,6 +1578,13 @@ package vfv_bench_pkg;
                        vif.table_probes, TABLE_PROBES));
         return;
       end
+      if (vif.valid_probes > 1) begin
+        fail($sformatf("table comparison %s: %0d media valid probes bound", where,
+                       vif.valid_probes));
+        return;
+      end
+      if (vif.valid_probes == 0)
+        $display("table comparison %s: no media valid probe bound, valid flops not compared", where);
 
       // window drains
       step(64);
@@ -1590,8 +1607,15 @@ package vfv_bench_pkg;
             void'(table_differs(where, "dialog", s, w, vif.table_word[w][s], 64'd0,
                                 64'h8000_0000_0000_0000, mismatches));
           end
-          void'(table_differs(where, "media", s, w, vif.table_word[8 + w][s],
-                              media_word(model.media[s][w]), '1, mismatches));
+          if (vif.valid_probes == 1)
+            void'(table_differs(where, "media valid", s, w, 64'(vif.media_valid[s][w]),
+                                64'(model.media[s][w].valid), '1, mismatches));
+          if (model.media[s][w].valid)
+            void'(table_differs(where, "media", s, w, vif.table_word[8 + w][s],
+                                media_word(model.media[s][w]), '1, mismatches));
+          else if (!media_kept(s, w, vif.table_word[8 + w][s]))
+            void'(table_differs(where, "removed media", s, w, vif.table_word[8 + w][s], 64'd0, '1,
+                                mismatches));
         end
       if (mismatches > 0)
         fail($sformatf("table comparison %s: %0d entries differ from the reference", where,
@@ -3049,6 +3073,192 @@ package vfv_bench_pkg;
       ready_mode = READY_HIGH;
       drain();
       check_counters();
+
+      // The way 0 flood needs empty tables. The reference clears its own at the
+      // first packet after the clear, so one packet is sent before it starts.
+      run_clear();
+      send(other_packet(64));
+      drain();
+      way0_flood();
+      check_counters();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Way 0 flood
+    // -------------------------------------------------------------------------
+
+    localparam int FLOOD_SETS     = 30;
+    localparam int FLOOD_MESSAGES = 120;
+    localparam int FLOOD_RTP      = 7;
+
+    // a compact endpoint in one given media set
+    function void compact_endpoint_in(bit [7:0] index, output bit [31:0] addr,
+                                      output bit [15:0] port);
+      addr = {8'd10, 8'(random_range(0, 9)), 8'(random_range(0, 9)), 8'(random_range(1, 9))};
+      port = 16'(random_range(1000, 9999));
+      while (compact_used.exists({addr, port}) || media_index(addr, port, model.seed) != index) begin
+        addr = {8'd10, 8'(random_range(0, 9)), 8'(random_range(0, 9)), 8'(random_range(1, 9))};
+        port = 16'(random_range(1000, 9999));
+      end
+      compact_used[{addr, port}] = 1'b1;
+    endfunction
+
+    // TOKEN_PERIOD 1, BURST 4,095 and IDLE_LIMIT 0 from empty tables. Thirty
+    // dialog sets hold four calls each, filled in way order, and every offer
+    // and answer has a media set of its own, so all 240 entries are in way 0.
+    // Then 120 times seven RTP packets of two beats to way 0 entries and one
+    // two-beat INVITE that replaces the oldest call of a full set, removing
+    // two way 0 entries and inserting its offer in way 0 of a set freed
+    // earlier. Every RTP hit writes its count in way 0, so the message's
+    // updates must fit in the cycles left, and the ingress must not stall.
+    task way0_flood();
+      bit [7:0]  sets[$];
+      bit [7:0]  index;
+      bit        media_used[256];
+      bit [7:0]  free_sets[$];
+      bit [31:0] entry_addr[$];
+      bit [15:0] entry_port[$];
+      bit [7:0]  entry_index[$];
+      int        entered_by[$];
+      int        removed_by[$];
+      int        candidates[$];
+      int        chosen[$];
+      bit [31:0] addr;
+      bit [15:0] port;
+      string     callid;
+      vfv_packet packet;
+      vfv_packet flood[$];
+      int        entry;
+      int        slot;
+      int        length;
+      longint    stalls;
+      longint    span;
+      int        queued_worst;
+
+      $display("test way0_flood: %0d full dialog sets, then %0d INVITEs replacing way 0 under RTP",
+               FLOOD_SETS, FLOOD_MESSAGES);
+      configure(24'd1, 12'd4095, 14'd0);
+      drain();
+      for (int s = 0; s < 256; s++) begin
+        media_used[s] = model.media_free(8'(s)) != 4;
+        if (dialog_set_used(s))
+          fail($sformatf("way0_flood: dialog set %0d is not empty", s));
+      end
+
+      // Calls in set order and way order. The call of set s and way w holds
+      // entries 8 s + 2 w and the next, and message 30 w + s replaces it.
+      for (int s = 0; s < FLOOD_SETS; s++) begin
+        index = free_dialog_set();
+        while (index inside {sets})
+          index = free_dialog_set();
+        sets.push_back(index);
+      end
+      for (int s = 0; s < FLOOD_SETS; s++)
+        for (int w = 0; w < 4; w++) begin
+          for (int side = 0; side < 2; side++) begin
+            new_endpoint(addr, port);
+            while (media_used[media_index(addr, port, model.seed)])
+              new_endpoint(addr, port);
+            media_used[media_index(addr, port, model.seed)] = 1'b1;
+            entry_addr.push_back(addr);
+            entry_port.push_back(port);
+            entry_index.push_back(media_index(addr, port, model.seed));
+            entered_by.push_back(-1);
+            removed_by.push_back(FLOOD_SETS * w + s);
+          end
+          callid = set_callid(sets[s], 24);
+          send(sip_packet("short_invite_sdp.sip", callid, entry_addr[entry_addr.size() - 2],
+                          entry_port[entry_port.size() - 2], ADMIT_SIP, 28));
+          send(sip_packet("short_200_sdp.sip", callid, entry_addr[entry_addr.size() - 1],
+                          entry_port[entry_port.size() - 1], ADMIT_SIP, 28));
+          send(sip_packet("short_ack.sip", callid, 0, 0, ADMIT_SIP, 28));
+        end
+      drain();
+      for (int s = 0; s < 256; s++)
+        if (!media_used[s])
+          free_sets.push_back(8'(s));
+      for (int s = 0; s < 256; s++)
+        for (int w = 1; w < 4; w++)
+          if (model.media[s][w].valid)
+            fail($sformatf("way0_flood: media set %0d way %0d is taken", s, w));
+
+      // The whole flood is queued before it starts, so that the driver offers
+      // one beat every cycle. An offer goes to the set that has been free the
+      // longest, and RTP goes to entries that no message near it changes.
+      for (int k = 0; k < FLOOD_MESSAGES; k++) begin
+        candidates.delete();
+        foreach (removed_by[e])
+          if ((removed_by[e] < 0 || removed_by[e] > k) && (entered_by[e] < 0 || entered_by[e] + 1 < k))
+            candidates.push_back(e);
+        chosen.delete();
+        while (chosen.size() < FLOOD_RTP) begin
+          slot = candidates[random_range(0, candidates.size() - 1)];
+          if (!(slot inside {chosen}))
+            chosen.push_back(slot);
+        end
+        foreach (chosen[i]) begin
+          packet = rtp_packet(entry_addr[chosen[i]], entry_port[chosen[i]], 64, ADMIT_RTP);
+          packet.label = {"way0_flood ", packet.label};
+          flood.push_back(packet);
+        end
+
+        entry = 8 * (k % FLOOD_SETS) + 2 * (k / FLOOD_SETS);
+        index = free_sets.pop_front();
+        compact_endpoint_in(index, addr, port);
+        callid = set_callid(sets[k % FLOOD_SETS], 9);
+        packet = sip_packet("short_invite_sdp.sip", callid, addr, port, ADMIT_SIP, 0);
+        length = packet.bytes.size();
+        packet = sip_packet("short_invite_sdp.sip", callid, addr, port, ADMIT_SIP, 64 - length);
+        packet.label = {"way0_flood ", packet.label};
+        flood.push_back(packet);
+        free_sets.push_back(entry_index[entry]);
+        free_sets.push_back(entry_index[entry + 1]);
+        entry_addr.push_back(addr);
+        entry_port.push_back(port);
+        entry_index.push_back(index);
+        entered_by.push_back(k);
+        removed_by.push_back(-1);
+      end
+
+      stalls         = stall_cycles;
+      measuring      = 1'b1;
+      budget_checked = 1'b1;
+      offered        = 0;
+      accepted       = 0;
+      rtp_worst      = 0;
+      sip_worst      = 0;
+      rtp_measured   = 0;
+      sip_measured   = 0;
+      foreach (flood[i]) begin
+        flood[i].gap = 0;
+        send(flood[i]);
+      end
+      wait_sent();
+      measuring = 1'b0;
+      stalls    = stall_cycles - stalls;
+      drain();
+      budget_checked = 1'b0;
+
+      queued_worst = 0;
+      foreach (flood[i]) begin
+        if (flood[i].packet_class() == CLASS_RTP && flood[i].decided &&
+            flood[i].verdict_cycle - flood[i].first_cycle > queued_worst)
+          queued_worst = int'(flood[i].verdict_cycle - flood[i].first_cycle);
+        if (flood[i].beats() != 2)
+          fail($sformatf("way0_flood: %s has %0d beats, not two", flood[i].describe(),
+                         flood[i].beats()));
+        if (!flood[i].decided)
+          fail($sformatf("way0_flood: %s got no verdict", flood[i].describe()));
+      end
+      span = flood[flood.size() - 1].last_cycle - flood[0].first_cycle + 1;
+      $display("way0_flood: %0d beats accepted of %0d offered in %0d cycles, %0d stall cycles",
+               accepted, offered, span, stalls);
+      $display("way0_flood: worst RTP verdict %0d cycles over %0d with no SIP ahead, %0d over all %0d",
+               rtp_worst, rtp_measured, queued_worst, FLOOD_RTP * FLOOD_MESSAGES);
+      $display("way0_flood: worst SIP verdict %0d cycles over %0d", sip_worst, sip_measured);
+      if (stalls != 0 || accepted != offered || span != 2 * flood.size())
+        fail($sformatf("way0_flood: the ingress stalled %0d cycles, %0d beats in %0d cycles",
+                       stalls, accepted, span));
     endtask
 
     // -------------------------------------------------------------------------

@@ -427,6 +427,10 @@ package vfv_ref_pkg;
     dialog_t   saved_dialogs [256][4];
     media_t    saved_media   [256][4];
 
+    // Endpoints entered at each location since the last clear, keyed by set,
+    // way, address and port. A removed entry's word may still hold any of them.
+    bit        media_entered [bit [57:0]];
+
     // The ports bound a message's tick only to a range, now to now plus
     // now_spread, so each entry keeps the latest refill time and activity
     // that its messages may have had in the design.
@@ -463,6 +467,7 @@ package vfv_ref_pkg;
           dialogs[s][w] = '0;
           media[s][w]   = '0;
         end
+      media_entered.delete();
       seed = new_seed;
     endfunction
 
@@ -596,6 +601,7 @@ package vfv_ref_pkg;
       pointer_index = answer ? dialogs[set][way].answer_index : dialogs[set][way].offer_index;
       if (pointer_valid && pointer_index == index) begin
         media[index][pointer_way] = '{valid: 1, addr: addr, port: port, count: 0};
+        media_entered[{index, pointer_way, addr, port}] = 1'b1;
         media_updates++;
         return 1;
       end
@@ -604,6 +610,7 @@ package vfv_ref_pkg;
       if (free_way < 0)
         return 0;
       media[index][free_way] = '{valid: 1, addr: addr, port: port, count: 0};
+      media_entered[{index, 2'(free_way), addr, port}] = 1'b1;
       media_updates++;
       if (answer) begin
         dialogs[set][way].answer_valid = 1;

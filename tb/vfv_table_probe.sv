@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// tb/vfv_table_probe.sv   SRAM write copies for the table comparison
+// tb/vfv_table_probe.sv   SRAM writes and media valid flops for the table comparison
 // -----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -44,5 +44,21 @@ module vfv_table_probe #(
 
 endmodule
 
+// A removed media entry is cleared in the media table's valid flops alone, so
+// the flops are copied as well.
+module vfv_valid_probe (
+  input logic       clk,
+  input logic [3:0] media_valid [256]
+);
+
+  initial
+    vfv_tb.bus.valid_probes++;
+
+  always @(posedge clk)
+    vfv_tb.bus.media_valid <= media_valid;
+
+endmodule
+
 bind fakeram_256x64  vfv_table_probe #(.BITS(64)) u_table_probe (.*);
 bind fakeram7_256x32 vfv_table_probe #(.BITS(32)) u_table_probe (.*);
+bind vfv_media_table vfv_valid_probe u_valid_probe (.*);

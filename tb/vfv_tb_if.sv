@@ -56,4 +56,8 @@ interface vfv_tb_if;
   int           table_probes   = 0;
   logic [63:0]  table_word [12][256];
 
+  // media valid flops, copied by the valid probe where that bench binds it
+  int           valid_probes   = 0;
+  logic [3:0]   media_valid [256];
+
 endinterface

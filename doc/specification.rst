@@ -1220,9 +1220,9 @@ Control                      Counters and registers                  825     3,2
 
 The figures above are of the RTL before the null-byte compaction and the
 ring sums of the Call-ID hash, which add to the ingress, the scanner and the
-hash unit. The RTL with them synthesizes flat to 94,636 cells, against
-78,888 before (run ``M`` of the run records), and its unit figures have not
-been measured.
+hash unit, and before the window rows were cut to one insert each. The
+current RTL synthesizes flat to 93,599 cells (run ``N`` of the run records),
+and its unit figures have not been measured.
 
 The block is about 34,000 instances over the estimate of 50,000. D moves the
 media table by about 420 cells a step of one message, so D = 8, the lowest

@@ -111,6 +111,13 @@ M          06d0440   grt      +10.4       0          +10.0      0               
 M          06d0440   route                                                0                  rtl_faults.rst
 M          06d0440   eco      +6.1        0          +2.8                                    rtl_faults.rst
 M          06d0440   signoff  +6.1        0          +7.0                            15,778       rtl_faults.rst
+N          7ddc616   place    -37.9       -64                                                way_flood.rst
+N          7ddc616   cts      -1,053.5    -1.10e6                                            way_flood.rst
+N          7ddc616   grt      (stopped)                                                      way_flood.rst
+N          9ecb359   grt      -53.5                  +10.0      0                            way_flood.rst
+N          9ecb359   route                                                0                  way_flood.rst
+N          9ecb359   eco      +7.6        0          -3.2                                    way_flood.rst
+N          16a470a   signoff  +7.6        0          +2.9                       15,567       way_flood.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -205,3 +212,12 @@ D = 8, which is also what CI places. ``ci`` is ``make ci`` from a clean
 clone with an empty HOME, which took 18.7 minutes in all and gave the same
 placement as ``base``, now with every supply pin connected. The flow hooks were first brought up on a throw-away netlist with the
 block's ports and macro names, which is not recorded here.
+
+Run ``N`` is ``make NUM_CORES=8 ROUTE_CORES=14 final`` from a clean clone of
+``7ddc616``; its global-route stage was stopped in detailed routing to add
+the repeated slew rounds of ``9ecb359``, and the flow went on from the tree
+stage's database. Its sign-off row is ``make SIGNOFF_ARGS=--record
+signoff`` in the same clone at ``16a470a``, which failed the ir item only.
+Its eco row's hold is the flow's own reading on extraction, in mode ``func``
+with the scan enable free (``scan_in[10]`` to a chain's first flop), which
+sign-off reads at +8.0 ps or more.

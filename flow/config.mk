@@ -179,6 +179,10 @@ export VFV_CTS_GATE_CELL      = ICGx5_ASAP7_75t_SL
 export VFV_CTS_FREE_CELL      = BUFx12f_ASAP7_75t_SL
 export VFV_CTS_GATE_CLUSTER   = 8 30
 export VFV_CTS_SRAM_CELL      = BUFx24_ASAP7_75t_SL
+# SRAM clock buffers stand this far from each other and from the leaf drivers
+# that feed them (flow/cts_sram_clocks.tcl), so that no two share a stretch of
+# VSS rail and its vias
+export VFV_CTS_SRAM_SPACING   = 5.4
 # Clock nets are split at the tree stage where their estimated slew is this
 # far under the SDC's limit (10 ps on global routes, flow/grt_clock_slew.tcl).
 export VFV_CLOCK_SLEW_MARGIN  = 10

@@ -5,6 +5,77 @@
 set block       [ord::get_db_block]
 set sram_master [[ord::get_db] findMaster $::env(VFV_CTS_SRAM_CELL)]
 
+# -----------------------------------------------------------------------------
+# Sites of the SRAM clock buffers
+# -----------------------------------------------------------------------------
+
+# Each SRAM clock buffer draws about 30 uW at the workload, as much as its leaf
+# driver. Put beside the leaf driver, the four buffers of one leaf were
+# legalized into four adjacent rows at the end of a channel (run N), two to a
+# VSS rail, and the static drop there on VSS read 18.0 mV (2.57%) against
+# 2.4%, where the rows around read 14 to 15 mV. So each buffer is kept
+# VFV_CTS_SRAM_SPACING um (centre to centre) from every other SRAM clock
+# buffer and from every leaf driver that feeds one. The candidates lie on
+# the leaf driver's column at whole multiples of the spacing, towards the
+# core's middle row first, then on its row; the first that lies in the core,
+# clear of every macro and its halo, is taken, and the legalizer places it.
+# On run N's final database, the four buffers moved 5.4 um apart down the
+# channel read 15.6 mV at the nearest to the leaf driver, and the worst
+# point, on rate bank 3, 15.7 mV (2.24%).
+set sram_spacing [ord::microns_to_dbu $::env(VFV_CTS_SRAM_SPACING)]
+set core         [$block getCoreArea]
+set core_mid_y   [expr {([$core yMin] + [$core yMax]) / 2}]
+set macro_halo   [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
+set macro_boxes  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
+                                  [expr {[$box xMax] + $macro_halo}] [expr {[$box yMax] + $macro_halo}]]
+    }
+}
+set sram_width  [$sram_master getWidth]
+set sram_height [$sram_master getHeight]
+set ::vfv_sram_taken {}
+
+proc vfv_sram_site_free {x y} {
+    upvar #0 core core macro_boxes macro_boxes sram_width w sram_height h sram_spacing spacing
+    set x1 [expr {$x + $w}]
+    set y1 [expr {$y + $h}]
+    if {$x < [$core xMin] || $y < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+        return 0
+    }
+    foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} {
+            return 0
+        }
+    }
+    foreach taken $::vfv_sram_taken {
+        lassign $taken tx ty
+        if {hypot($x - $tx, $y - $ty) < $spacing} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc vfv_sram_site {leaf_x leaf_y} {
+    upvar #0 core_mid_y mid_y sram_spacing spacing
+    set toward [expr {$leaf_y > $mid_y ? -1 : 1}]
+    for {set step 1} {$step <= 24} {incr step} {
+        set d [expr {$step * $spacing}]
+        foreach {dx dy} [list 0 [expr {$toward * $d}] 0 [expr {-$toward * $d}] [expr {-$d}] 0 $d 0] {
+            set x [expr {$leaf_x + $dx}]
+            set y [expr {$leaf_y + $dy}]
+            if {[vfv_sram_site_free $x $y]} {
+                return [list $x $y]
+            }
+        }
+    }
+    return {}
+}
+
 # An SRAM clock pin loads 25 fF, more than a whole leaf of registers, so it
 # gets a buffer of its own, driven from the input of the leaf driver of the
 # nearest register that shared the SRAM's clock net, so the SRAM is clocked
@@ -53,8 +124,18 @@ dict for {name source} $::vfv_sram_clocks {
     [$buffer findITerm Y] connect $sram_net
     $pin connect $sram_net
     lassign [$leaf_buffer getLocation] leaf_x leaf_y
-    $buffer setLocation $leaf_x $leaf_y
+    if {[lsearch -exact $::vfv_sram_taken [list $leaf_x $leaf_y]] < 0} {
+        lappend ::vfv_sram_taken [list $leaf_x $leaf_y]
+    }
+    set site [vfv_sram_site $leaf_x $leaf_y]
+    if {$site eq ""} {
+        utl::error FLW 994 "$name: no site $::env(VFV_CTS_SRAM_SPACING) um clear of the other SRAM clock buffers"
+    }
+    lassign $site x y
+    lappend ::vfv_sram_taken $site
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 907 [format "%s on its own %s from %s, %.1f um from its register" $name \
-        [$sram_master getName] [$branch_net getName] [ord::dbu_to_microns $distance]]
+    utl::info FLW 907 [format "%s on its own %s from %s, %.1f um from its register, at (%.2f, %.2f) um, %.1f um from the leaf driver" \
+        $name [$sram_master getName] [$branch_net getName] [ord::dbu_to_microns $distance] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]]
 }

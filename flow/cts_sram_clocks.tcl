@@ -19,9 +19,10 @@ set sram_master [[ord::get_db] findMaster $::env(VFV_CTS_SRAM_CELL)]
 # the leaf driver's column at whole multiples of the spacing, towards the
 # core's middle row first, then on its row; the first that lies in the core,
 # clear of every macro and its halo, is taken, and the legalizer places it.
-# On run N's final database, the four buffers moved 5.4 um apart down the
-# channel read 15.6 mV at the nearest to the leaf driver, and the worst
-# point, on rate bank 3, 15.7 mV (2.24%).
+# The project's IR map at 1.0 times the peak (scripts/ir_map.tcl) read VSS
+# 15.4 mV on run N's final database, 4.5 mV of it in M4 to M1 and their vias,
+# and 12.9 mV (2.5 mV there) with the four buffers moved 3.2 to 18.4 um down
+# the channel, 4.9 to 5.7 um apart.
 set sram_spacing [ord::microns_to_dbu $::env(VFV_CTS_SRAM_SPACING)]
 set core         [$block getCoreArea]
 set core_mid_y   [expr {([$core yMin] + [$core yMax]) / 2}]

@@ -183,6 +183,9 @@ export VFV_CTS_SRAM_CELL      = BUFx24_ASAP7_75t_SL
 # that feed them (flow/cts_sram_clocks.tcl), so that no two share a stretch of
 # VSS rail and its vias
 export VFV_CTS_SRAM_SPACING   = 5.4
+# The flow's stages see only the platform's variables and the VFV ones, so the
+# macros' halo goes to the tree stage under a name of its own
+export VFV_MACRO_HALO        := $(firstword $(MACRO_PLACE_HALO))
 # Clock nets are split at the tree stage where their estimated slew is this
 # far under the SDC's limit (10 ps on global routes, flow/grt_clock_slew.tcl).
 export VFV_CLOCK_SLEW_MARGIN  = 10

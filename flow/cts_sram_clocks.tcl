@@ -26,7 +26,7 @@ set sram_master [[ord::get_db] findMaster $::env(VFV_CTS_SRAM_CELL)]
 set sram_spacing [ord::microns_to_dbu $::env(VFV_CTS_SRAM_SPACING)]
 set core         [$block getCoreArea]
 set core_mid_y   [expr {([$core yMin] + [$core yMax]) / 2}]
-set macro_halo   [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
+set macro_halo   [ord::microns_to_dbu $::env(VFV_MACRO_HALO)]
 set macro_boxes  {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -23,30 +23,34 @@ set sram_master [[ord::get_db] findMaster $::env(VFV_CTS_SRAM_CELL)]
 # 15.4 mV on run N's final database, 4.5 mV of it in M4 to M1 and their vias,
 # and 12.9 mV (2.5 mV there) with the four buffers moved 3.2 to 18.4 um down
 # the channel, 4.9 to 5.7 um apart.
-set sram_spacing [ord::microns_to_dbu $::env(VFV_CTS_SRAM_SPACING)]
-set core         [$block getCoreArea]
-set core_mid_y   [expr {([$core yMin] + [$core yMax]) / 2}]
-set macro_halo   [ord::microns_to_dbu $::env(VFV_MACRO_HALO)]
-set macro_boxes  {}
+# This file is sourced inside a procedure of the flow, so what its own
+# procedures share is global.
+set ::vfv_sram_spacing [ord::microns_to_dbu $::env(VFV_CTS_SRAM_SPACING)]
+set ::vfv_sram_core    [$block getCoreArea]
+set macro_halo         [ord::microns_to_dbu $::env(VFV_MACRO_HALO)]
+set ::vfv_sram_macros  {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        lappend macro_boxes [list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
+        lappend ::vfv_sram_macros [list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
                                   [expr {[$box xMax] + $macro_halo}] [expr {[$box yMax] + $macro_halo}]]
     }
 }
-set sram_width  [$sram_master getWidth]
-set sram_height [$sram_master getHeight]
+set ::vfv_sram_width  [$sram_master getWidth]
+set ::vfv_sram_height [$sram_master getHeight]
 set ::vfv_sram_taken {}
 
 proc vfv_sram_site_free {x y} {
-    upvar #0 core core macro_boxes macro_boxes sram_width w sram_height h sram_spacing spacing
+    set core    $::vfv_sram_core
+    set w       $::vfv_sram_width
+    set h       $::vfv_sram_height
+    set spacing $::vfv_sram_spacing
     set x1 [expr {$x + $w}]
     set y1 [expr {$y + $h}]
     if {$x < [$core xMin] || $y < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
         return 0
     }
-    foreach box $macro_boxes {
+    foreach box $::vfv_sram_macros {
         lassign $box bx0 by0 bx1 by1
         if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} {
             return 0
@@ -62,7 +66,8 @@ proc vfv_sram_site_free {x y} {
 }
 
 proc vfv_sram_site {leaf_x leaf_y} {
-    upvar #0 core_mid_y mid_y sram_spacing spacing
+    set mid_y   [expr {([$::vfv_sram_core yMin] + [$::vfv_sram_core yMax]) / 2}]
+    set spacing $::vfv_sram_spacing
     set toward [expr {$leaf_y > $mid_y ? -1 : 1}]
     for {set step 1} {$step <= 24} {incr step} {
         set d [expr {$step * $spacing}]

@@ -118,6 +118,12 @@ N          9ecb359   grt      -53.5                  +10.0      0               
 N          9ecb359   route                                                0                  way_flood.rst
 N          9ecb359   eco      +7.6        0          -3.2                                    way_flood.rst
 N          16a470a   signoff  +7.6        0          +2.9                       15,567       way_flood.rst
+P          0e948a9   place                                                                   sram_clock_spacing.rst
+P          4ada1a4   cts                                                                     sram_clock_spacing.rst
+P          4ada1a4   grt      +3.9                   +1.0       0                            sram_clock_spacing.rst
+P          4ada1a4   route                                                0                  sram_clock_spacing.rst
+P          4ada1a4   eco      +7.2        0          -10.3                                   sram_clock_spacing.rst
+Ps         4ada1a4   signoff  +7.2                   -10.3                                   sram_clock_spacing.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -221,3 +227,10 @@ signoff`` in the same clone at ``16a470a``, which failed the ir item only.
 Its eco row's hold is the flow's own reading on extraction, in mode ``func``
 with the scan enable free (``scan_in[10]`` to a chain's first flop), which
 sign-off reads at +8.0 ps or more.
+
+Run ``P`` is ``make NUM_CORES=8 ROUTE_CORES=14 final`` from a clean clone of
+``0e948a9``, with the SRAM clock buffers kept 5.4 um apart; its tree stage
+stopped twice on faults of that script and was run again from the placed
+database at ``f4131e0`` and ``4ada1a4``. Its row ``Ps`` is sign-off's slack
+and electrical checks alone on its final database, which failed hold at FF
+(rate bank 3 ``addr_in[1]``) and slew (11 pins).

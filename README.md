@@ -12,35 +12,49 @@ seed and the counters.
 
 ## Status
 
-Run `N` lays out the current RTL: the mends of the media port order, the
-Call-ID hash, null bytes and the fakeram check derate, and a media table in
-which a removal ends in the valid flops and writes no way (commit
-`7ddc616`, interface section 2.3), so that a way holding every hit entry and
-every update keeps up with the 64-byte RTP flood. The layout is one
-`make NUM_CORES=8 ROUTE_CORES=14 final` from synthesis on a clean clone of
-commit `9ecb359`, and the sign-off run and own checks are
-`make SIGNOFF_ARGS=--record signoff` in that clone at commit `16a470a`,
-which adds only bench tests. Its sign-off run gave
+Release 1.1 (run `L`) is still the hand-off; no later run is signed off.
+
+Run `P` is the latest layout: `make NUM_CORES=8 ROUTE_CORES=14 final` from a
+clean clone, with synthesis and placement at commit `0e948a9` and the tree
+stage onwards at commit `4ada1a4`, which keeps the SRAM clock buffers
+5.4 um from each other and from the leaf drivers that feed them
+(`flow/cts_sram_clocks.tcl`). It carries the same RTL and constraints as
+run `N`. Detailed routing ended with 0 violations (1 h 2 min at 14
+threads, 41.2 GB peak). Sign-off's slack and electrical checks alone on its
+final database fail:
+
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst _127125_/B1 0.3348 ns (at most 0.32)
+            fail slew/func/FF: 10 pins over; worst u_egress.g_entry[0].u_gate.u_icg_split1/SE 0.3304 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.010293 ns (at least 0), u_rate_table.pending_index[1]$_DFF_P_/QN to u_rate_table.u_bank3.u_macro/addr_in[1]
+
+Setup passes at +7.2 ps. The hold miss comes from the buffer placement
+itself: rate bank 3's SRAM clock buffer now stands 21.6 um from its leaf
+driver, its output wire took two slew-split buffers, and the bank is
+clocked 101.5 ps after the launching register at FF. Sign-off's IR item,
+the reason for the change, has not been read on run `P`. Record:
+`runs/sram_clock_spacing.rst`.
+
+Run `N` (layout at commit `9ecb359`, sign-off run `make
+SIGNOFF_ARGS=--record signoff` at commit `16a470a`) lays out the same RTL
+with the SRAM clock buffers beside their leaf drivers. Its sign-off run gave
 
     SIGNOFF FAIL vfv (not signed off): 26 passed; failed: ir; not applicable:
     lock, frozen, antenna, rebuilt, levels, faults, record
 
-Run `N` is therefore **not signed off**, and release 1.1 stays the
-hand-off. The one failed item is the static drop on VSS at the workload,
-2.57% against 2.4% (18.0 mV), at six rail points at the east end of two
-rows in the channel between dialog way 2 and rate bank 2, where the SRAM
-clock buffers (BUFx24) of four macros stand one above another; VDD passes
-at 1.82%. Setup (+7.6 ps), hold (+2.9 ps, with the fakeram check derate),
-slew (worst 308.4 ps against 320 ps), clocks, DRC, LVS, equivalence, the
-bench (16 of 16), coverage (98.9% of lines), mutants (29 of 30, 19 of 20)
-and power (76.4 mW) pass in both modes at SS, TT and FF. Of the own checks,
-clock-slew fails with 3 tree pins over 60 ps at SS (worst 84.2 ps, no
-register clock pin); check-final, scan-sim, xprop-sim, slvt-share (11.17%),
-clock-arrival (latest `clk` register 294.3 ps at SS against 300 ps) and the
-IR map at 1.25 times the peak (VDD 1.96%, VSS 2.75%, against 3%) pass.
-The 24 hand-off views were written with their manifest (marked SIGNOFF
-FAIL), and the integrator's check passes at SS, TT and FF. Record:
-`runs/way_flood.rst`.
+The one failed item is the static drop on VSS at the workload, 2.57%
+against 2.4% (18.0 mV), where the SRAM clock buffers of four macros stood
+in adjacent rows at the east end of the channel between dialog way 2 and
+rate bank 2; VDD passes at 1.82%. Setup (+7.6 ps), hold (+2.9 ps, with
+the fakeram check derate), slew (worst 308.4 ps against 320 ps), clocks,
+DRC, LVS, equivalence, the bench (16 of 16), coverage (98.9% of lines),
+mutants (29 of 30, 19 of 20) and power (76.4 mW) pass in both modes at SS,
+TT and FF. Of the own checks, clock-slew fails with 3 tree pins over 60 ps
+at SS (worst 84.2 ps, no register clock pin); check-final, scan-sim,
+xprop-sim, slvt-share (11.17%), clock-arrival (latest `clk` register
+294.3 ps at SS against 300 ps) and the IR map at 1.25 times the peak (VDD
+1.96%, VSS 2.75%, against 3%) pass. Record: `runs/way_flood.rst`.
 
 ![Routed layout of run N](runs/routed.png)
 
@@ -86,24 +100,24 @@ given in the table below. Run `A`, the first pass, is in
 ## Releases
 
 Each release was made from a clean clone of the repository with an empty
-`build/` folder. Release 1.2 is the hand-off; releases 1.1 and 1.0 are kept
-for their records. No ECO script or metal patch exists outside the flow: the
+`build/` folder. Release 1.1 is the hand-off, and release 1.0 is kept for
+its record. No ECO script or metal patch exists outside the flow: the
 threshold and clock swaps on the routed database are the flow's own
 `flow/eco_vt.tcl`, which every release ran.
 
-| Item | Run `N` (not a release) | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Commit | `9ecb359` (layout), `16a470a` (sign-off run) | `1440ddb` | `97cf357` |
-| Run | `make NUM_CORES=8 ROUTE_CORES=14 final`: synthesis to placement 19 min, tree stage 16 min, global route 45 min, detailed routing 1 h 5 min at 14 threads (0 violations, 40.3 GB peak), final stage about 15 min; `make SIGNOFF_ARGS=--record signoff` | `L`: `make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff`, 4 h 11 min | `K`: `make NUM_CORES=8 SIGNOFF_ARGS=--release signoff` |
-| Record | `runs/way_flood.rst` | `runs/closure_8.rst` | `runs/closure_7.rst` |
-| Sign-off | `SIGNOFF FAIL vfv: 26 passed; failed: ir` | `SIGNOFF PASS vfv: 28 passed` | `SIGNOFF PASS vfv: 28 passed` |
-| Own checks failing | clock-slew (3 tree pins over 60 ps at SS) | clock-arrival (444.6 ps), clock-slew (23 pins) | the same, and integrator-check |
+| Item | Run `P` (not a release) | Run `N` (not a release) | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| Commit | `0e948a9` (synthesis, placement), `4ada1a4` (tree stage onwards) | `9ecb359` (layout), `16a470a` (sign-off run) | `1440ddb` | `97cf357` |
+| Run | `make NUM_CORES=8 ROUTE_CORES=14 final`: tree stage 17 min, global route 40 min, detailed routing 1 h 2 min at 14 threads (0 violations, 41.2 GB peak); `signoff run --only slack,electrical` | `make NUM_CORES=8 ROUTE_CORES=14 final`: synthesis to placement 19 min, tree stage 16 min, global route 45 min, detailed routing 1 h 5 min at 14 threads (0 violations, 40.3 GB peak), final stage about 15 min; `make SIGNOFF_ARGS=--record signoff` | `L`: `make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff`, 4 h 11 min | `K`: `make NUM_CORES=8 SIGNOFF_ARGS=--release signoff` |
+| Record | `runs/sram_clock_spacing.rst` | `runs/way_flood.rst` | `runs/closure_8.rst` | `runs/closure_7.rst` |
+| Sign-off | slack (hold -10.3 ps at FF) and electrical (11 pins over) fail; the other checks not yet read | `SIGNOFF FAIL vfv: 26 passed; failed: ir` | `SIGNOFF PASS vfv: 28 passed` | `SIGNOFF PASS vfv: 28 passed` |
+| Own checks failing | not yet read | clock-slew (3 tree pins over 60 ps at SS) | clock-arrival (444.6 ps), clock-slew (23 pins) | the same, and integrator-check |
 
 ## RTL freeze
 
 RTL freeze was declared with run `A` at commit `81f8be2`. The dialog table
 was changed after freeze at commit `9830258`, with run `A`'s setup report as
-the reason (`runs/setup_dialog.rst`). Release 1.2 carries later RTL changes:
+the reason (`runs/setup_dialog.rst`). Runs `N` and `P` carry later RTL changes, not yet in a release:
 the media port order (`101f503`), the Call-ID hash and null bytes
 (`2a0578a`), the ingress and scanner timing (`a57a2e9`, `b7a5f79`) and
 removals in the valid flops (`7ddc616`), each with its bench tests
@@ -190,14 +204,23 @@ as well.
 
 ## Open items
 
+* Run `P` misses hold at FF by 10.3 ps at rate bank 3 `addr_in[1]` (2
+  endpoints): the SRAM clock buffer placement of commit `0e948a9` put the
+  bank's buffer 21.6 um from its leaf driver, away from the bank's clock
+  pin, and the tree stage split its output wire twice. The threshold ECO's
+  launch clock swaps walk up through buffers only and stop at the
+  launching register's gate copy. Next: keep each buffer on the side of
+  its leaf driver that faces its SRAM's clock pin, with a cap on the
+  distance, and let the walk step over a gate copy.
+* Run `P` misses slew at 11 pins: `_127125_/B1` (334.8 ps at SS, 41 um of
+  wire from an INVx1, over after the global-route stage's last hold round,
+  which no slew round follows) and ten `SE` pins of one scan enable net
+  (330.4 ps at FF).
 * Static IR drop at the workload: run `N`'s VSS rail reaches 2.57% against
-  2.4% at six points at the east end of two rows in the channel between
-  dialog way 2 and rate bank 2 (x = 121.4 um, y = 153.9 um), where the SRAM
-  clock buffers of rate banks 2 and 3 and dialog ways 2 and 3 (BUFx24, about
-  32 uW each) stand one above another. The IR map at 1.25 times the peak
-  passes (2.75% against 3%). The tree stage places each SRAM clock buffer
-  beside its nearest register's leaf, with nothing to keep them apart; no
-  fix was tried. Release 1.2 needs a run from the tree stage with one.
+  2.4% where four SRAM clock buffers stood in adjacent rows. The project's
+  IR map puts the spacing of run `P` at 2.5 mV less there on run `N`
+  (`runs/sram_clock_spacing.rst`), but sign-off's IR item has not been read
+  on run `P`.
 * Clock-tree slew: 3 tree pins over 60 ps at SS in run `N` (worst 84.2 ps at
   `clkbuf_3_2_0_clk_tree_clkslew2_1/A`, driven by `clkbuf_2_1_0_clk_tree`),
   none a register clock pin. Sign-off's clock pin slew passes (42.3 ps at
@@ -237,4 +260,4 @@ as well.
   estimate of 50,000 (specification, section 10).
 * Release 1.1 (run `L`) misses clock insertion (444.6 ps at SS) and meets
   hold without the fakeram check derate only; run `N` meets both but is
-  not signed off.
+  not signed off, and run `P` misses hold (above).

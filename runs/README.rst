@@ -124,6 +124,7 @@ P          4ada1a4   grt      +3.9                   +1.0       0               
 P          4ada1a4   route                                                0                  sram_clock_spacing.rst
 P          4ada1a4   eco      +7.2        0          -10.3                                   sram_clock_spacing.rst
 Ps         4ada1a4   signoff  +7.2                   -10.3                                   sram_clock_spacing.rst
+P          4ada1a4   signoff  +7.2        0          -10.3                      15,590       sram_clock_spacing.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -233,4 +234,5 @@ Run ``P`` is ``make NUM_CORES=8 ROUTE_CORES=14 final`` from a clean clone of
 stopped twice on faults of that script and was run again from the placed
 database at ``f4131e0`` and ``4ada1a4``. Its row ``Ps`` is sign-off's slack
 and electrical checks alone on its final database, which failed hold at FF
-(rate bank 3 ``addr_in[1]``) and slew (11 pins).
+(rate bank 3 ``addr_in[1]``) and slew (11 pins); its sign-off row is the
+whole ``make signoff`` in its clone, which failed those two checks only.

@@ -120,9 +120,42 @@ only, so they stop at the gate copy and tried nothing. ``_127125_/B1`` is
 41 um of wire over media ways 1 and 2 from an INVx1, and the ten ``SE``
 pins share one scan enable net from a BUFx24.
 
-So run ``P`` is not signed off. The whole sign-off run and the own checks
-(``make signoff`` in the clone) were started on its final database for the
-static drop; their result is not part of this record.
+The whole sign-off run (``make NUM_CORES=8 ROUTE_CORES=14 signoff`` in the
+clone, at ``4ada1a4``) then gave:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1291 s
+   SIGNOFF FAIL vfv (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The mend holds: the static drop at the workload is VDD 1.69% and VSS 2.25%
+(15.7 mV, on rate bank 3's macro at 160.8, 137.6 um, the point that read
+15.7 mV in run ``N`` too), against 2.4%. Run ``N`` against run ``P`` is
+given below.
+
+=============================  ==========================  ==========================
+Figure                         Run ``N``                   Run ``P``
+=============================  ==========================  ==========================
+Static drop at the workload    VDD 1.82%, VSS 2.57%        VDD 1.69%, VSS 2.25%
+Setup, both modes              +7.6 ps                     +7.2 ps
+Hold, both modes               +2.9 ps                     -10.3 ps (FF, rate bank 3)
+Data slew                      308.4 ps, none over         334.8 ps, 11 pins over
+Power at the workload          76.4 mW                     76.5 mW
+Cell area                      15,567 um2                  15,590 um2
+Wire                           879,983 um                  884,590 um
+Clock-tree pins over 60 ps     3 at SS (84.2 ps)           3 at SS (66.7 ps)
+Latest ``clk`` register (SS)   294.3 ps                    287.0 ps
+=============================  ==========================  ==========================
+
+Bench (16 of 16 items: throughput 100%, RTP 9 and SIP 14 cycles; the
+``way0_flood``, ``burst_latency``, ``callid`` and ``null_bytes`` tests
+pass), coverage (98.9% of lines), mutants (survivors 15 and 108, as in
+run ``N``), DRC, LVS, equivalence, gatesim, clocks and the record pass. Of
+the own checks, check-final, scan-sim, xprop-sim, slvt-share (11.29%) and
+clock-arrival pass, and clock-slew fails (3 pins at SS, 2 at TT, 3 at FF,
+no register clock pin). The IR map at 1.25 times the peak passes (VDD
+1.78%, VSS 2.24%, against 3%); the views and the integrator's check had not
+ended when this record was written.
 
 5. Next
 -------

@@ -20,21 +20,29 @@ stage onwards at commit `4ada1a4`, which keeps the SRAM clock buffers
 5.4 um from each other and from the leaf drivers that feed them
 (`flow/cts_sram_clocks.tcl`). It carries the same RTL and constraints as
 run `N`. Detailed routing ended with 0 violations (1 h 2 min at 14
-threads, 41.2 GB peak). Sign-off's slack and electrical checks alone on its
-final database fail:
+threads, 41.2 GB peak). Its sign-off run (`make NUM_CORES=8 ROUTE_CORES=14
+signoff` in the clone) gave
 
-    FAIL  electrical   9 of 13 items passed
-            fail slew/func/SS: 1 pins over; worst _127125_/B1 0.3348 ns (at most 0.32)
-            fail slew/func/FF: 10 pins over; worst u_egress.g_entry[0].u_gate.u_icg_split1/SE 0.3304 ns (at most 0.32)
-    FAIL  slack        34 of 36 items passed
-            fail hold/func/FF: -0.010293 ns (at least 0), u_rate_table.pending_index[1]$_DFF_P_/QN to u_rate_table.u_bank3.u_macro/addr_in[1]
+    SIGNOFF FAIL vfv (not signed off): 26 passed; failed: slack, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Setup passes at +7.2 ps. The hold miss comes from the buffer placement
-itself: rate bank 3's SRAM clock buffer now stands 21.6 um from its leaf
-driver, its output wire took two slew-split buffers, and the bank is
-clocked 101.5 ps after the launching register at FF. Sign-off's IR item,
-the reason for the change, has not been read on run `P`. Record:
-`runs/sram_clock_spacing.rst`.
+The static drop at the workload now passes, VDD 1.69% and VSS 2.25%
+against 2.4%. Hold misses by 10.3 ps at FF in both modes, from
+`u_rate_table.pending_index[1]` to rate bank 3 `addr_in[1]` (2 of 42,506
+endpoints), and 11 pins are over the 320 ps slew limit (`_127125_/B1` at
+334.8 ps at SS, ten `SE` pins of one scan enable net at 330.4 ps at FF).
+The hold miss comes from the buffer placement itself: rate bank 3's SRAM
+clock buffer stands 21.6 um from its leaf driver, its output wire took two
+slew-split buffers, and the bank is clocked 101.5 ps after the launching
+register at FF. Setup (+7.2 ps), power (76.5 mW), DRC, LVS, equivalence,
+the bench (16 of 16), coverage (98.9% of lines), mutants, clocks and the
+record pass. Of the own checks, check-final, scan-sim, xprop-sim,
+slvt-share (11.29%) and clock-arrival (latest `clk` register 287.0 ps at
+SS) pass, and clock-slew fails (3 tree pins over 60 ps at SS, worst
+66.7 ps, no register clock pin). The IR map at 1.25 times the peak passes
+(VDD 1.78%, VSS 2.24%, against 3%). The views of run `P` and the
+integrator's check had not ended when this was written; views of a run not
+signed off carry SIGNOFF FAIL in their manifest and are no hand-off. Record: `runs/sram_clock_spacing.rst`.
 
 Run `N` (layout at commit `9ecb359`, sign-off run `make
 SIGNOFF_ARGS=--record signoff` at commit `16a470a`) lays out the same RTL
@@ -108,10 +116,10 @@ threshold and clock swaps on the routed database are the flow's own
 | Item | Run `P` (not a release) | Run `N` (not a release) | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|
 | Commit | `0e948a9` (synthesis, placement), `4ada1a4` (tree stage onwards) | `9ecb359` (layout), `16a470a` (sign-off run) | `1440ddb` | `97cf357` |
-| Run | `make NUM_CORES=8 ROUTE_CORES=14 final`: tree stage 17 min, global route 40 min, detailed routing 1 h 2 min at 14 threads (0 violations, 41.2 GB peak); `signoff run --only slack,electrical` | `make NUM_CORES=8 ROUTE_CORES=14 final`: synthesis to placement 19 min, tree stage 16 min, global route 45 min, detailed routing 1 h 5 min at 14 threads (0 violations, 40.3 GB peak), final stage about 15 min; `make SIGNOFF_ARGS=--record signoff` | `L`: `make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff`, 4 h 11 min | `K`: `make NUM_CORES=8 SIGNOFF_ARGS=--release signoff` |
+| Run | `make NUM_CORES=8 ROUTE_CORES=14 final`: tree stage 17 min, global route 40 min, detailed routing 1 h 2 min at 14 threads (0 violations, 41.2 GB peak); `make NUM_CORES=8 ROUTE_CORES=14 signoff` | `make NUM_CORES=8 ROUTE_CORES=14 final`: synthesis to placement 19 min, tree stage 16 min, global route 45 min, detailed routing 1 h 5 min at 14 threads (0 violations, 40.3 GB peak), final stage about 15 min; `make SIGNOFF_ARGS=--record signoff` | `L`: `make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff`, 4 h 11 min | `K`: `make NUM_CORES=8 SIGNOFF_ARGS=--release signoff` |
 | Record | `runs/sram_clock_spacing.rst` | `runs/way_flood.rst` | `runs/closure_8.rst` | `runs/closure_7.rst` |
-| Sign-off | slack (hold -10.3 ps at FF) and electrical (11 pins over) fail; the other checks not yet read | `SIGNOFF FAIL vfv: 26 passed; failed: ir` | `SIGNOFF PASS vfv: 28 passed` | `SIGNOFF PASS vfv: 28 passed` |
-| Own checks failing | not yet read | clock-slew (3 tree pins over 60 ps at SS) | clock-arrival (444.6 ps), clock-slew (23 pins) | the same, and integrator-check |
+| Sign-off | `SIGNOFF FAIL vfv: 26 passed; failed: slack, electrical` | `SIGNOFF FAIL vfv: 26 passed; failed: ir` | `SIGNOFF PASS vfv: 28 passed` | `SIGNOFF PASS vfv: 28 passed` |
+| Own checks failing | clock-slew (3 tree pins over 60 ps at SS) | clock-slew (3 tree pins over 60 ps at SS) | clock-arrival (444.6 ps), clock-slew (23 pins) | the same, and integrator-check |
 
 ## RTL freeze
 
@@ -216,15 +224,9 @@ as well.
   wire from an INVx1, over after the global-route stage's last hold round,
   which no slew round follows) and ten `SE` pins of one scan enable net
   (330.4 ps at FF).
-* Static IR drop at the workload: run `N`'s VSS rail reaches 2.57% against
-  2.4% where four SRAM clock buffers stood in adjacent rows. The project's
-  IR map puts the spacing of run `P` at 2.5 mV less there on run `N`
-  (`runs/sram_clock_spacing.rst`), but sign-off's IR item has not been read
-  on run `P`.
-* Clock-tree slew: 3 tree pins over 60 ps at SS in run `N` (worst 84.2 ps at
-  `clkbuf_3_2_0_clk_tree_clkslew2_1/A`, driven by `clkbuf_2_1_0_clk_tree`),
-  none a register clock pin. Sign-off's clock pin slew passes (42.3 ps at
-  TT).
+* Clock-tree slew: 3 tree pins over 60 ps at SS in run `P` (worst 66.7 ps
+  at `clkbuf_3_2_0_clk_tree_clkslew2_1/A`), none a register clock pin.
+  Sign-off's clock pin slew passes.
 * After the global-route stage's last hold round, setup read -53.5 ps on
   global routes (a path into dialog way 1 `addr_in[6]` carried four of its
   buffers) and -76.6 ps on extraction, before the threshold ECO brought it

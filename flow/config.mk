@@ -183,6 +183,9 @@ export VFV_CTS_SRAM_CELL      = BUFx24_ASAP7_75t_SL
 # that feed them (flow/cts_sram_clocks.tcl), so that no two share a stretch of
 # VSS rail and its vias
 export VFV_CTS_SRAM_SPACING   = 5.4
+# and within this distance of their leaf driver, on the side nearest their
+# SRAM's clock pin, so that the wire to the SRAM takes no slew split
+export VFV_CTS_SRAM_REACH     = 10.8
 # The flow's stages see only the platform's variables and the VFV ones, so the
 # macros' halo goes to the tree stage under a name of its own
 export VFV_MACRO_HALO        := $(firstword $(MACRO_PLACE_HALO))

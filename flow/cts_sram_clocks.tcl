@@ -15,10 +15,17 @@ set sram_master [[ord::get_db] findMaster $::env(VFV_CTS_SRAM_CELL)]
 # VSS rail, and the static drop there on VSS read 18.0 mV (2.57%) against
 # 2.4%, where the rows around read 14 to 15 mV. So each buffer is kept
 # VFV_CTS_SRAM_SPACING um (centre to centre) from every other SRAM clock
-# buffer and from every leaf driver that feeds one. The candidates lie on
-# the leaf driver's column at whole multiples of the spacing, towards the
-# core's middle row first, then on its row; the first that lies in the core,
-# clear of every macro and its halo, is taken, and the legalizer places it.
+# buffer and from every leaf driver that feeds one.
+# Taken down the leaf driver's column regardless of where its SRAM lies
+# (run P), rate bank 3's buffer stood 21.6 um from its leaf driver on the
+# side away from the bank's clock pin; its longer output wire took two slew
+# split buffers, and at FF the bank was clocked 101 ps after the register
+# launching its address, 10.3 ps short of hold. So the candidates are the
+# points of a grid of half the spacing within VFV_CTS_SRAM_REACH um of the
+# leaf driver, and of those in the core, clear of every macro and its halo
+# and far enough from the buffers already placed, the one nearest its SRAM's
+# clock pin is taken; the legalizer places it. Only where none is free does
+# the reach grow, a spacing at a time, with a warning.
 # The project's IR map at 1.0 times the peak (scripts/ir_map.tcl) read VSS
 # 15.4 mV on run N's final database, 4.5 mV of it in M4 to M1 and their vias,
 # and 12.9 mV (2.5 mV there) with the four buffers moved 3.2 to 18.4 um down
@@ -26,6 +33,7 @@ set sram_master [[ord::get_db] findMaster $::env(VFV_CTS_SRAM_CELL)]
 # This file is sourced inside a procedure of the flow, so what its own
 # procedures share is global.
 set ::vfv_sram_spacing [ord::microns_to_dbu $::env(VFV_CTS_SRAM_SPACING)]
+set ::vfv_sram_reach   [ord::microns_to_dbu $::env(VFV_CTS_SRAM_REACH)]
 set ::vfv_sram_core    [$block getCoreArea]
 set macro_halo         [ord::microns_to_dbu $::env(VFV_MACRO_HALO)]
 set ::vfv_sram_macros  {}
@@ -65,18 +73,34 @@ proc vfv_sram_site_free {x y} {
     return 1
 }
 
-proc vfv_sram_site {leaf_x leaf_y} {
-    set mid_y   [expr {([$::vfv_sram_core yMin] + [$::vfv_sram_core yMax]) / 2}]
+# the free point nearest (pin_x, pin_y) within reach of the leaf driver
+proc vfv_sram_site {leaf_x leaf_y pin_x pin_y} {
     set spacing $::vfv_sram_spacing
-    set toward [expr {$leaf_y > $mid_y ? -1 : 1}]
-    for {set step 1} {$step <= 24} {incr step} {
-        set d [expr {$step * $spacing}]
-        foreach {dx dy} [list 0 [expr {$toward * $d}] 0 [expr {-$toward * $d}] [expr {-$d}] 0 $d 0] {
-            set x [expr {$leaf_x + $dx}]
-            set y [expr {$leaf_y + $dy}]
-            if {[vfv_sram_site_free $x $y]} {
-                return [list $x $y]
+    set step    [expr {$spacing / 2}]
+    for {set reach $::vfv_sram_reach} {$reach <= 24 * $spacing} {incr reach $spacing} {
+        set best {}
+        set count [expr {$reach / $step}]
+        for {set i -$count} {$i <= $count} {incr i} {
+            for {set j -$count} {$j <= $count} {incr j} {
+                set dx [expr {$i * $step}]
+                set dy [expr {$j * $step}]
+                if {hypot($dx, $dy) > $reach} continue
+                set x [expr {$leaf_x + $dx}]
+                set y [expr {$leaf_y + $dy}]
+                if {![vfv_sram_site_free $x $y]} continue
+                set to_pin [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$best eq "" || $to_pin < [lindex $best 0]} {
+                    set best [list $to_pin $x $y]
+                }
             }
+        }
+        if {$best ne ""} {
+            if {$reach > $::vfv_sram_reach} {
+                utl::warn FLW 908 [format "no free site within %.1f um of the leaf driver at (%.2f, %.2f) um, taken within %.1f um" \
+                    [ord::dbu_to_microns $::vfv_sram_reach] [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y] \
+                    [ord::dbu_to_microns $reach]]
+            }
+            return [lrange $best 1 2]
         }
     }
     return {}
@@ -85,8 +109,8 @@ proc vfv_sram_site {leaf_x leaf_y} {
 # An SRAM clock pin loads 25 fF, more than a whole leaf of registers, so it
 # gets a buffer of its own, driven from the input of the leaf driver of the
 # nearest register that shared the SRAM's clock net, so the SRAM is clocked
-# with that leaf and the leaf keeps its own load. The buffer is placed beside
-# the leaf driver. At the SRAM pin its input wire lengthened the branch net
+# with that leaf and the leaf keeps its own load. The buffer is placed near
+# the leaf driver, as above. At the SRAM pin its input wire lengthened the branch net
 # by up to 40 um a macro, and the branch feeding four SRAMs reached 185 ps of
 # slew at SS. A BUFx12f there drove its 25 fF and up to 37 um of wire at
 # 98 ps on the placement estimate (explore e16), hence the BUFx24.
@@ -133,7 +157,7 @@ dict for {name source} $::vfv_sram_clocks {
     if {[lsearch -exact $::vfv_sram_taken [list $leaf_x $leaf_y]] < 0} {
         lappend ::vfv_sram_taken [list $leaf_x $leaf_y]
     }
-    set site [vfv_sram_site $leaf_x $leaf_y]
+    set site [vfv_sram_site $leaf_x $leaf_y $pin_x $pin_y]
     if {$site eq ""} {
         utl::error FLW 994 "$name: no site $::env(VFV_CTS_SRAM_SPACING) um clear of the other SRAM clock buffers"
     }
@@ -141,7 +165,8 @@ dict for {name source} $::vfv_sram_clocks {
     lappend ::vfv_sram_taken $site
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 907 [format "%s on its own %s from %s, %.1f um from its register, at (%.2f, %.2f) um, %.1f um from the leaf driver" \
+    utl::info FLW 907 [format "%s on its own %s from %s, %.1f um from its register, at (%.2f, %.2f) um, %.1f um from the leaf driver, %.1f um from its clock pin" \
         $name [$sram_master getName] [$branch_net getName] [ord::dbu_to_microns $distance] \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]]
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {hypot($x - $leaf_x, $y - $leaf_y)}]] \
+        [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
 }

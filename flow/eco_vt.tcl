@@ -342,8 +342,11 @@ utl::info FLW 974 "Slew swaps: $slew_swaps drivers of $slew_pins pins within 5% 
 # in the kit). Run J's global route left four media SRAM data and address
 # pins 0.3 to 7.7 ps above zero, under the 10 ps margin, because buffers
 # there took setup back. The launch clock can be made later: the clock
-# buffers above the launching register, from its leaf up to
-# VFV_ECO_CLK_LEVELS levels, take their LVT twin one at a time. A swap
+# buffers and clock gates above the launching register, from its leaf up
+# to VFV_ECO_CLK_LEVELS levels, take their LVT twin one at a time. Run P's
+# one hold miss (-10.3 ps at FF, into rate bank 3's address) was launched
+# from a register under a clock gate copy, and a walk through buffers alone
+# stopped at that gate and tried nothing. A swap
 # stays only if the endpoint's hold improves by 0.5 ps or more, worst hold
 # does not fall, worst setup stays at or above 1 ps (or where it was), the
 # port registers stay within the limit of the capture clock swaps and the
@@ -377,8 +380,13 @@ foreach end_pin $hold_ends {
             set inst [$driver getInst]
             set name [$inst getName]
             set master [[$inst getMaster] getName]
-            if {![string match BUF*_ASAP7_75t_SL $master]} break
-            set input [[$inst findITerm A] getNet]
+            if {[string match BUF*_ASAP7_75t_SL $master]} {
+                set input [[$inst findITerm A] getNet]
+            } elseif {[string match ICG*_ASAP7_75t_SL $master]} {
+                set input [[$inst findITerm CLK] getNet]
+            } else {
+                break
+            }
             if {[lsearch -exact $launch_tried $name] < 0 && [lsearch -exact $tried $name] < 0} {
                 lappend launch_tried $name
                 regsub {_SL$} $master {_L} twin

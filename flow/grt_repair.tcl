@@ -70,18 +70,40 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # The slew buffers take hold back (run N: +4.7 to -3.9 ps), so hold is
-# repaired once more.
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -min
+# repaired once more, and the hold buffers take slew back: run P's last hold
+# round left _127125_/B1 at 331.7 ps on global routes (334.8 ps at
+# sign-off), and ten scan enable pins of the egress gate copies read
+# 330.4 ps at FF at sign-off. So a slew round with the wider margin follows
+# the hold round, and hold and slew rounds alternate until a slew round
+# leaves hold at half its margin or more, or a hold round after the first
+# leaves no pin over a limit, at most three times each.
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_worst_slack -min
+    set violators [vfv_limit_violators]
+    utl::info FLW 993 [format "Hold round %d: worst hold %.2f ps, %d pins over a slew, capacitance or fanout limit on global routes" \
+        $round [expr {[sta::worst_slack_cmd min] * 1e12}] $violators]
+    if {!$violators && $round > 1} break
+
+    global_route -start_incremental
+    repair_design -slew_margin $::env(VFV_GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    utl::info FLW 995 [format "Slew round after hold round %d: worst hold %.2f ps, %d pins over a slew, capacitance or fanout limit on global routes" \
+        $round $hold [vfv_limit_violators]]
+    if {$hold >= 0.5 * $::env(HOLD_SLACK_MARGIN)} break
+}
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set violators [sta::redirect_string_end]
 puts $violators
-utl::info FLW 993 "Pins over a slew, capacitance or fanout limit on global routes after hold repair: [regexp -all -line {\(VIOLATED\)$} $violators]"
+utl::info FLW 996 "Pins over a slew, capacitance or fanout limit on global routes after the last round: [regexp -all -line {\(VIOLATED\)$} $violators]"
 
 check_placement -verbose
 

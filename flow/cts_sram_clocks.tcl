@@ -167,6 +167,6 @@ dict for {name source} $::vfv_sram_clocks {
     $buffer setPlacementStatus PLACED
     utl::info FLW 907 [format "%s on its own %s from %s, %.1f um from its register, at (%.2f, %.2f) um, %.1f um from the leaf driver, %.1f um from its clock pin" \
         $name [$sram_master getName] [$branch_net getName] [ord::dbu_to_microns $distance] \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {hypot($x - $leaf_x, $y - $leaf_y)}]] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {int(round(hypot($x - $leaf_x, $y - $leaf_y)))}]] \
         [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
 }

@@ -18,14 +18,18 @@ set sram_master [[ord::get_db] findMaster $::env(VFV_CTS_SRAM_CELL)]
 # buffer and from every leaf driver that feeds one.
 # Taken down the leaf driver's column regardless of where its SRAM lies
 # (run P), rate bank 3's buffer stood 21.6 um from its leaf driver on the
-# side away from the bank's clock pin; its longer output wire took two slew
-# split buffers, and at FF the bank was clocked 101 ps after the register
-# launching its address, 10.3 ps short of hold. So the candidates are the
+# side away from the bank's clock pin; its output wire took two slew split
+# buffers, and at FF the bank was clocked 101 ps after the register
+# launching its address, 10.3 ps short of hold. The leaf driver of rate
+# banks 2 and 3 and dialog ways 2 and 3 stands in a channel 6 um wide, with
+# room for few buffers at that spacing, and the clock pins of dialog way 3
+# and rate bank 3 face the next channel east. So the candidates are the
 # points of a grid of half the spacing within VFV_CTS_SRAM_REACH um of the
-# leaf driver, and of those in the core, clear of every macro and its halo
-# and far enough from the buffers already placed, the one nearest its SRAM's
-# clock pin is taken; the legalizer places it. Only where none is free does
-# the reach grow, a spacing at a time, with a warning.
+# leaf driver, in the core, clear of every macro and its halo and far enough
+# from the buffers already placed, and the one nearest the SRAM's clock pin
+# is taken, unless it lies farther from that pin than the leaf driver does
+# by more than a spacing; then the same grid around the clock pin is
+# searched for the point nearest the leaf driver. The legalizer places it.
 # The project's IR map at 1.0 times the peak (scripts/ir_map.tcl) read VSS
 # 15.4 mV on run N's final database, 4.5 mV of it in M4 to M1 and their vias,
 # and 12.9 mV (2.5 mV there) with the four buffers moved 3.2 to 18.4 um down
@@ -73,33 +77,55 @@ proc vfv_sram_site_free {x y} {
     return 1
 }
 
-# the free point nearest (pin_x, pin_y) within reach of the leaf driver
-proc vfv_sram_site {leaf_x leaf_y pin_x pin_y} {
-    set spacing $::vfv_sram_spacing
-    set step    [expr {$spacing / 2}]
-    for {set reach $::vfv_sram_reach} {$reach <= 24 * $spacing} {incr reach $spacing} {
-        set best {}
-        set count [expr {$reach / $step}]
-        for {set i -$count} {$i <= $count} {incr i} {
-            for {set j -$count} {$j <= $count} {incr j} {
-                set dx [expr {$i * $step}]
-                set dy [expr {$j * $step}]
-                if {hypot($dx, $dy) > $reach} continue
-                set x [expr {$leaf_x + $dx}]
-                set y [expr {$leaf_y + $dy}]
-                if {![vfv_sram_site_free $x $y]} continue
-                set to_pin [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                if {$best eq "" || $to_pin < [lindex $best 0]} {
-                    set best [list $to_pin $x $y]
-                }
+# the free point of the grid within reach of (x0, y0) that lies nearest
+# (x1, y1), as {distance x y}, or empty
+proc vfv_sram_nearest {x0 y0 reach x1 y1} {
+    set step  [expr {$::vfv_sram_spacing / 2}]
+    set count [expr {$reach / $step}]
+    set best  {}
+    for {set i -$count} {$i <= $count} {incr i} {
+        for {set j -$count} {$j <= $count} {incr j} {
+            set dx [expr {$i * $step}]
+            set dy [expr {$j * $step}]
+            if {hypot($dx, $dy) > $reach} continue
+            set x [expr {$x0 + $dx}]
+            set y [expr {$y0 + $dy}]
+            if {![vfv_sram_site_free $x $y]} continue
+            set distance [expr {abs($x - $x1) + abs($y - $y1)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $x $y]
             }
         }
+    }
+    return $best
+}
+
+# The site of one SRAM clock buffer: near its leaf driver, on the side of
+# its SRAM's clock pin, unless every free site there lies farther from the
+# pin than the leaf driver plus one spacing; then near the pin, on the side
+# of the leaf driver; and only where neither has a free site, farther from
+# the leaf driver, a spacing at a time, with a warning.
+proc vfv_sram_site {leaf_x leaf_y pin_x pin_y} {
+    set reach   $::vfv_sram_reach
+    set spacing $::vfv_sram_spacing
+    set leaf_to_pin [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    set best [vfv_sram_nearest $leaf_x $leaf_y $reach $pin_x $pin_y]
+    if {$best ne "" && [lindex $best 0] <= $leaf_to_pin + $spacing} {
+        return [lrange $best 1 2]
+    }
+    set near_pin [vfv_sram_nearest $pin_x $pin_y $reach $leaf_x $leaf_y]
+    if {$near_pin ne ""} {
+        return [lrange $near_pin 1 2]
+    }
+    if {$best ne ""} {
+        return [lrange $best 1 2]
+    }
+    for {set far [expr {$reach + $spacing}]} {$far <= 24 * $spacing} {incr far $spacing} {
+        set best [vfv_sram_nearest $leaf_x $leaf_y $far $pin_x $pin_y]
         if {$best ne ""} {
-            if {$reach > $::vfv_sram_reach} {
-                utl::warn FLW 908 [format "no free site within %.1f um of the leaf driver at (%.2f, %.2f) um, taken within %.1f um" \
-                    [ord::dbu_to_microns $::vfv_sram_reach] [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y] \
-                    [ord::dbu_to_microns $reach]]
-            }
+            utl::warn FLW 908 [format "no free site within %.1f um of the leaf driver at (%.2f, %.2f) um or of the SRAM clock pin, taken within %.1f um" \
+                [ord::dbu_to_microns $reach] [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y] \
+                [ord::dbu_to_microns $far]]
             return [lrange $best 1 2]
         }
     }
@@ -110,9 +136,9 @@ proc vfv_sram_site {leaf_x leaf_y pin_x pin_y} {
 # gets a buffer of its own, driven from the input of the leaf driver of the
 # nearest register that shared the SRAM's clock net, so the SRAM is clocked
 # with that leaf and the leaf keeps its own load. The buffer is placed near
-# the leaf driver, as above. At the SRAM pin its input wire lengthened the branch net
-# by up to 40 um a macro, and the branch feeding four SRAMs reached 185 ps of
-# slew at SS. A BUFx12f there drove its 25 fF and up to 37 um of wire at
+# the leaf driver or near its SRAM, as above. Put at the SRAM pin, its input
+# wire lengthened the branch net by up to 40 um a macro, and the branch
+# feeding four SRAMs reached 185 ps of slew at SS. A BUFx12f there drove its 25 fF and up to 37 um of wire at
 # 98 ps on the placement estimate (explore e16), hence the BUFx24.
 dict for {name source} $::vfv_sram_clocks {
     lassign $source net_name registers

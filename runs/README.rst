@@ -125,6 +125,12 @@ P          4ada1a4   route                                                0     
 P          4ada1a4   eco      +7.2        0          -10.3                                   sram_clock_spacing.rst
 Ps         4ada1a4   signoff  +7.2                   -10.3                                   sram_clock_spacing.rst
 P          4ada1a4   signoff  +7.2        0          -10.3                      15,590       sram_clock_spacing.rst
+Q          a6dddc2   place                                                                   sram_clock_side.rst
+Q          a82b0c0   cts                                                                     sram_clock_side.rst
+Q          a82b0c0   grt      -1.2        -2         +6.9       0                            sram_clock_side.rst
+Q          a82b0c0   route                                                0                  sram_clock_side.rst
+Q          a82b0c0   eco                             +1.8                                    sram_clock_side.rst
+Qs         a82b0c0   signoff  +5.5                   +4.4                                    sram_clock_side.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -236,3 +242,10 @@ database at ``f4131e0`` and ``4ada1a4``. Its row ``Ps`` is sign-off's slack
 and electrical checks alone on its final database, which failed hold at FF
 (rate bank 3 ``addr_in[1]``) and slew (11 pins); its sign-off row is the
 whole ``make signoff`` in its clone, which failed those two checks only.
+
+Run ``Q`` is ``make NUM_CORES=8 ROUTE_CORES=14 final`` from a clean clone,
+synthesis and placement at ``a6dddc2`` and the tree stage onwards at
+``a82b0c0``, with each SRAM clock buffer on its SRAM's side. Its row ``Qs``
+is sign-off's slack, electrical and ir checks alone on its final database:
+slack and ir pass, and electrical fails on 27 scan enable pins at FF. The
+whole sign-off run was not made on it.

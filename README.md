@@ -12,57 +12,40 @@ seed and the counters.
 
 ## Status
 
-Release 1.1 (run `L`) is still the hand-off; no later run is signed off.
+Release 1.1 (run `L`, commit `1440ddb`) is still the hand-off; no later run
+is signed off. Its RTL still has the four faults below, each mended on
+`main` with its tests, and none of the mends is in a signed-off layout yet:
 
-Run `P` is the latest layout: `make NUM_CORES=8 ROUTE_CORES=14 final` from a
-clean clone, with synthesis and placement at commit `0e948a9` and the tree
-stage onwards at commit `4ada1a4`, which keeps the SRAM clock buffers
-5.4 um from each other and from the leaf drivers that feed them
-(`flow/cts_sram_clocks.tcl`). It carries the same RTL and constraints as
-run `N`. Detailed routing ended with 0 violations (1 h 2 min at 14
-threads, 41.2 GB peak). Its sign-off run (`make NUM_CORES=8 ROUTE_CORES=14
-signoff` in the clone) gave
+| Fault in release 1.1 | Mend on `main` | Tests |
+|---|---|---|
+| Distinct Call-IDs of ordinary patterns share one dialog key, so a second call is dropped or replaces the first call's media endpoint | `2a0578a` (the hash of interface section 3.8) | `callid_pairs`, `callid_counter`, `callid_keys_model` |
+| A null byte inside a SIP payload ends the line, so an SDP address is malformed and a Call-ID cut short | `2a0578a` | `null_bytes` |
+| After a burst of SIP messages with three media updates each, RTP first beats leave 11 to 34 cycles after acceptance | `101f503` | `burst_latency_12`, `burst_latency_24` |
+| The ingress stalls when RTP hits and SIP media updates share one media way | `7ddc616` | `way0_flood` |
 
-    SIGNOFF FAIL vfv (not signed off): 26 passed; failed: slack, electrical;
-    not applicable: lock, frozen, antenna, rebuilt, levels, faults
+The last finished layout of the current RTL and constraints is run `Q`:
+`make NUM_CORES=8 ROUTE_CORES=14 final` from a clean clone, synthesis and
+placement at commit `a6dddc2`, the tree stage onwards at commit `a82b0c0`,
+which places each SRAM clock buffer on its SRAM's side of its leaf driver
+(`flow/cts_sram_clocks.tcl`). Detailed routing ended with 0 violations (2 h
+9 min at 14 threads, 40.3 GB peak). Sign-off's slack, electrical and ir
+checks alone (`signoff run --only slack,electrical,ir`) gave
 
-The static drop at the workload now passes, VDD 1.69% and VSS 2.25%
-against 2.4%. Hold misses by 10.3 ps at FF in both modes, from
-`u_rate_table.pending_index[1]` to rate bank 3 `addr_in[1]` (2 of 42,506
-endpoints), and 11 pins are over the 320 ps slew limit (`_127125_/B1` at
-334.8 ps at SS, ten `SE` pins of one scan enable net at 330.4 ps at FF).
-The hold miss comes from the buffer placement itself: rate bank 3's SRAM
-clock buffer stands 21.6 um from its leaf driver, its output wire took two
-slew-split buffers, and the bank is clocked 101.5 ps after the launching
-register at FF. Setup (+7.2 ps), power (76.5 mW), DRC, LVS, equivalence,
-the bench (16 of 16), coverage (98.9% of lines), mutants, clocks and the
-record pass. Of the own checks, check-final, scan-sim, xprop-sim,
-slvt-share (11.29%) and clock-arrival (latest `clk` register 287.0 ps at
-SS) pass, and clock-slew fails (3 tree pins over 60 ps at SS, worst
-66.7 ps, no register clock pin). The IR map at 1.25 times the peak passes
-(VDD 1.78%, VSS 2.24%, against 3%). The views of run `P` and the
-integrator's check had not ended when this was written; views of a run not
-signed off carry SIGNOFF FAIL in their manifest and are no hand-off. Record: `runs/sram_clock_spacing.rst`.
+    SIGNOFF FAIL vfv (not signed off): 2 passed; failed: electrical
 
-Run `N` (layout at commit `9ecb359`, sign-off run `make
-SIGNOFF_ARGS=--record signoff` at commit `16a470a`) lays out the same RTL
-with the SRAM clock buffers beside their leaf drivers. Its sign-off run gave
+Slack passes in both modes at SS, TT and FF with the fakeram check derate
+(setup +5.5 ps, hold +4.4 ps), and the static drop at the workload passes
+(VDD 1.68%, VSS 2.26%, against 2.4%). Slew fails on the `SE` pins of the
+egress gate copies: 27 pins over 320 ps at FF (worst 333.5 ps), 7 at TT,
+none at SS. The rest of sign-off, the own checks, the IR map at 1.25 times
+the peak, the views and the integrator's check were not run on run `Q`.
+Record: `runs/sram_clock_side.rst`.
 
-    SIGNOFF FAIL vfv (not signed off): 26 passed; failed: ir; not applicable:
-    lock, frozen, antenna, rebuilt, levels, faults, record
-
-The one failed item is the static drop on VSS at the workload, 2.57%
-against 2.4% (18.0 mV), where the SRAM clock buffers of four macros stood
-in adjacent rows at the east end of the channel between dialog way 2 and
-rate bank 2; VDD passes at 1.82%. Setup (+7.6 ps), hold (+2.9 ps, with
-the fakeram check derate), slew (worst 308.4 ps against 320 ps), clocks,
-DRC, LVS, equivalence, the bench (16 of 16), coverage (98.9% of lines),
-mutants (29 of 30, 19 of 20) and power (76.4 mW) pass in both modes at SS,
-TT and FF. Of the own checks, clock-slew fails with 3 tree pins over 60 ps
-at SS (worst 84.2 ps, no register clock pin); check-final, scan-sim,
-xprop-sim, slvt-share (11.17%), clock-arrival (latest `clk` register
-294.3 ps at SS against 300 ps) and the IR map at 1.25 times the peak (VDD
-1.96%, VSS 2.75%, against 3%) pass. Record: `runs/way_flood.rst`.
+The last whole sign-off run of the current RTL is run `P` (layout at
+commit `4ada1a4`): `SIGNOFF FAIL vfv (not signed off): 26 passed; failed:
+slack, electrical`, with the bench (16 of 16 items, the tests above among
+them), coverage (98.9% of lines), mutants, power (76.5 mW), DRC, LVS and
+equivalence passing. Record: `runs/sram_clock_spacing.rst`.
 
 ![Routed layout of run N](runs/routed.png)
 
@@ -113,13 +96,13 @@ its record. No ECO script or metal patch exists outside the flow: the
 threshold and clock swaps on the routed database are the flow's own
 `flow/eco_vt.tcl`, which every release ran.
 
-| Item | Run `P` (not a release) | Run `N` (not a release) | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|
-| Commit | `0e948a9` (synthesis, placement), `4ada1a4` (tree stage onwards) | `9ecb359` (layout), `16a470a` (sign-off run) | `1440ddb` | `97cf357` |
-| Run | `make NUM_CORES=8 ROUTE_CORES=14 final`: tree stage 17 min, global route 40 min, detailed routing 1 h 2 min at 14 threads (0 violations, 41.2 GB peak); `make NUM_CORES=8 ROUTE_CORES=14 signoff` | `make NUM_CORES=8 ROUTE_CORES=14 final`: synthesis to placement 19 min, tree stage 16 min, global route 45 min, detailed routing 1 h 5 min at 14 threads (0 violations, 40.3 GB peak), final stage about 15 min; `make SIGNOFF_ARGS=--record signoff` | `L`: `make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff`, 4 h 11 min | `K`: `make NUM_CORES=8 SIGNOFF_ARGS=--release signoff` |
-| Record | `runs/sram_clock_spacing.rst` | `runs/way_flood.rst` | `runs/closure_8.rst` | `runs/closure_7.rst` |
-| Sign-off | `SIGNOFF FAIL vfv: 26 passed; failed: slack, electrical` | `SIGNOFF FAIL vfv: 26 passed; failed: ir` | `SIGNOFF PASS vfv: 28 passed` | `SIGNOFF PASS vfv: 28 passed` |
-| Own checks failing | clock-slew (3 tree pins over 60 ps at SS) | clock-slew (3 tree pins over 60 ps at SS) | clock-arrival (444.6 ps), clock-slew (23 pins) | the same, and integrator-check |
+| Item | Run `Q` (not a release) | Run `P` (not a release) | Run `N` (not a release) | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|
+| Commit | `a6dddc2` (synthesis, placement), `a82b0c0` (tree stage onwards) | `0e948a9` (synthesis, placement), `4ada1a4` (tree stage onwards) | `9ecb359` (layout), `16a470a` (sign-off run) | `1440ddb` | `97cf357` |
+| Run | `make NUM_CORES=8 ROUTE_CORES=14 final`: tree stage 27 min, global route 1 h 10 min, detailed routing 2 h 9 min at 14 threads (0 violations, 40.3 GB peak); `signoff run --only slack,electrical,ir` | `make NUM_CORES=8 ROUTE_CORES=14 final`: tree stage 17 min, global route 40 min, detailed routing 1 h 2 min at 14 threads (0 violations, 41.2 GB peak); `make NUM_CORES=8 ROUTE_CORES=14 signoff` | `make NUM_CORES=8 ROUTE_CORES=14 final`: synthesis to placement 19 min, tree stage 16 min, global route 45 min, detailed routing 1 h 5 min at 14 threads (0 violations, 40.3 GB peak), final stage about 15 min; `make SIGNOFF_ARGS=--record signoff` | `L`: `make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff`, 4 h 11 min | `K`: `make NUM_CORES=8 SIGNOFF_ARGS=--release signoff` |
+| Record | `runs/sram_clock_side.rst` | `runs/sram_clock_spacing.rst` | `runs/way_flood.rst` | `runs/closure_8.rst` | `runs/closure_7.rst` |
+| Sign-off | `SIGNOFF FAIL vfv: 2 passed; failed: electrical` (three checks run) | `SIGNOFF FAIL vfv: 26 passed; failed: slack, electrical` | `SIGNOFF FAIL vfv: 26 passed; failed: ir` | `SIGNOFF PASS vfv: 28 passed` | `SIGNOFF PASS vfv: 28 passed` |
+| Own checks failing | not run | clock-slew (3 tree pins over 60 ps at SS) | clock-slew (3 tree pins over 60 ps at SS) | clock-arrival (444.6 ps), clock-slew (23 pins) | the same, and integrator-check |
 
 ## RTL freeze
 
@@ -212,19 +195,15 @@ as well.
 
 ## Open items
 
-* Run `P` misses hold at FF by 10.3 ps at rate bank 3 `addr_in[1]` (2
-  endpoints): the SRAM clock buffer placement of commit `0e948a9` put the
-  bank's buffer 21.6 um from its leaf driver, away from the bank's clock
-  pin, and the tree stage split its output wire twice. The threshold ECO's
-  launch clock swaps walk up through buffers only and stop at the
-  launching register's gate copy. Next: keep each buffer on the side of
-  its leaf driver that faces its SRAM's clock pin, with a cap on the
-  distance, and let the walk step over a gate copy.
-* Run `P` misses slew at 11 pins: `_127125_/B1` (334.8 ps at SS, 41 um of
-  wire from an INVx1, over after the global-route stage's last hold round,
-  which no slew round follows) and ten `SE` pins of one scan enable net
-  (330.4 ps at FF).
-* Clock-tree slew: 3 tree pins over 60 ps at SS in run `P` (worst 66.7 ps
+* Run `Q` misses slew at the `SE` pins of the egress gate copies: 27 pins
+  over 320 ps at FF (worst 333.5 ps at `u_egress.g_entry[14].u_gate.u_icg/SE`),
+  7 at TT. Global routes read these scan enable nets inside the limit after
+  every repair round, and the threshold ECO's slew swaps find their drivers
+  at BUFx24 already. Next: find the cause of the gap between the estimate
+  and extraction at FF, and repair or split these nets at global route.
+* Run `Q` has had only sign-off's slack, electrical and ir checks; the
+  whole sign-off run and the own checks were not run on it.
+* Clock-tree slew (not run on run `Q`): 3 tree pins over 60 ps at SS in run `P` (worst 66.7 ps
   at `clkbuf_3_2_0_clk_tree_clkslew2_1/A`), none a register clock pin.
   Sign-off's clock pin slew passes.
 * After the global-route stage's last hold round, setup read -53.5 ps on
@@ -261,5 +240,5 @@ as well.
 * Size: 85,934 cells without buffers and ties in run `N` against the
   estimate of 50,000 (specification, section 10).
 * Release 1.1 (run `L`) misses clock insertion (444.6 ps at SS) and meets
-  hold without the fakeram check derate only; run `N` meets both but is
-  not signed off, and run `P` misses hold (above).
+  hold without the fakeram check derate only; runs `N` and `Q` meet both
+  but are not signed off.

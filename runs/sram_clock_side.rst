@@ -120,10 +120,17 @@ gatesim, power, DRC, LVS, equivalence, clocks, record and the others), and
 the project's own checks, the IR map at 1.25 times the peak, the views and
 the integrator's check.
 
+The two worst nets, read from run ``Q``'s final database: ``net23725``
+from the BUFx24 ``wire23726`` feeds 55 ``SE`` pins of ICGx5 gate copies
+over 51 by 49 um, and ``net23745`` from the BUFx24 ``load_slew23746`` feeds
+50 over 35 by 48 um. One BUFx24 drives each, so their slew rests on load and
+wire that no swap changes.
+
 4. Next
 -------
 
 * Find why the scan enable nets of the egress gate copies read up to 4%
   over the limit at FF on extraction while global routes read them inside
   it, and repair them at global route against the fast corner with a
-  margin that covers that step, or split them by gate copy.
+  margin that covers that step, or split each into groups of a few gate
+  copies with a fanout limit on the scan enable nets.

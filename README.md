@@ -199,7 +199,8 @@ as well.
   over 320 ps at FF (worst 333.5 ps at `u_egress.g_entry[14].u_gate.u_icg/SE`),
   7 at TT. Global routes read these scan enable nets inside the limit after
   every repair round, and the threshold ECO's slew swaps find their drivers
-  at BUFx24 already. Next: find the cause of the gap between the estimate
+  at BUFx24 already; each of the two worst nets feeds 50 or more gate
+  copies over about 50 by 49 um from one BUFx24. Next: find the cause of the gap between the estimate
   and extraction at FF, and repair or split these nets at global route.
 * Run `Q` has had only sign-off's slack, electrical and ir checks; the
   whole sign-off run and the own checks were not run on it.

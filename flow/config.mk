@@ -176,6 +176,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export VFV_CTS_GATE_SPAN      = 16
 export VFV_CTS_GATE_SINKS     = 16
 export VFV_CTS_GATE_CELL      = ICGx5_ASAP7_75t_SL
+# Scan enable of the gates and their copies: a buffer for each group of gate
+# SE pins within this span and count (flow/pre_cts.tcl)
+export VFV_CTS_SE_SPAN        = 16
+export VFV_CTS_SE_SINKS       = 12
+export VFV_CTS_SE_CELL        = BUFx4f_ASAP7_75t_L
 export VFV_CTS_FREE_CELL      = BUFx12f_ASAP7_75t_SL
 export VFV_CTS_GATE_CLUSTER   = 8 30
 export VFV_CTS_SRAM_CELL      = BUFx24_ASAP7_75t_SL

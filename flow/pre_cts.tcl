@@ -135,6 +135,83 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 925 "clock gates: $resized made $::env(VFV_CTS_GATE_CELL)"
 
+# -----------------------------------------------------------------------------
+# Scan enable of the clock gates
+# -----------------------------------------------------------------------------
+
+# Each copy takes its gate's scan enable net, so one net reaches the SE pins
+# of many copies spread over the gate's registers. Global routes read such
+# many-pin nets well short of their extracted slew (run Q: 27 SE pins of the
+# egress gate copies at up to 333.5 ps at FF, against 320 ps, on nets that
+# global routes read inside the limit). The gate SE pins of each net are
+# grouped here like the registers, VFV_CTS_SE_SINKS pins within
+# VFV_CTS_SE_SPAN um, each group behind a buffer at its centroid; where a net
+# then has more buffers than that, they are grouped again over three times
+# the span. The enable is held by case analysis in both modes, so these
+# buffers are on no timed path.
+proc vfv_sinks_fit {sinks span most} {
+    if {[llength $sinks] > $most} { return 0 }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $span &&
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span}]
+}
+
+set se_master [[ord::get_db] findMaster $::env(VFV_CTS_SE_CELL)]
+if {$se_master eq "NULL"} {
+    utl::error FLW 936 "Scan enable buffer cell $::env(VFV_CTS_SE_CELL) not found."
+}
+set se_span  [ord::microns_to_dbu $::env(VFV_CTS_SE_SPAN)]
+set se_sinks $::env(VFV_CTS_SE_SINKS)
+
+set se_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} { dict set se_nets [$net getName] $net }
+}
+set se_pins    0
+set se_buffers 0
+set se_levels  0
+dict for {name net} $se_nets {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getName] ne "SE"} continue
+        if {![string match ICG* [[[$term getInst] getMaster] getName]]} continue
+        lassign [$term getAvgXY] found x y
+        lappend loads [list $term [expr {int($x)}] [expr {int($y)}]]
+    }
+    incr se_pins [llength $loads]
+    set span $se_span
+    for {set level 1} {$level <= 2 && ![vfv_sinks_fit $loads $span $se_sinks]} {incr level} {
+        set next {}
+        foreach group [vfv_split_sinks $loads $span $se_sinks] {
+            incr se_buffers
+            set buffer [odb::dbInst_create $block $se_master vfv_scan_enable_$se_buffers]
+            set output [odb::dbNet_create $block vfv_scan_enable_net_$se_buffers]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach sink $group {
+                set term [lindex $sink 0]
+                $term disconnect
+                $term connect $output
+            }
+            lassign [vfv_centroid $group] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list [$buffer findITerm A] $x $y]
+        }
+        set loads $next
+        set span [expr {3 * $span}]
+        set se_levels [expr {max($se_levels, $level)}]
+    }
+}
+utl::info FLW 938 "scan enable: $se_pins gate SE pins on [dict size $se_nets] nets, $se_buffers buffers in up to $se_levels levels"
+
 # The leaf drivers are the tree's sinks. Its leaf buffers take at most
 # VFV_CTS_GATE_CLUSTER drivers within a diameter in um. The default of four
 # within 84 um gave leaf wires of up to 47 ps at SS ahead of each gate.

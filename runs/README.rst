@@ -131,6 +131,9 @@ Q          a82b0c0   grt      -1.2        -2         +6.9       0               
 Q          a82b0c0   route                                                0                  sram_clock_side.rst
 Q          a82b0c0   eco                             +1.8                                    sram_clock_side.rst
 Qs         a82b0c0   signoff  +5.5                   +4.4                                    sram_clock_side.rst
+R          f37e00c   place    +1.5        0                                                  scan_enable_split.rst
+R          3c18582   cts                                                                     scan_enable_split.rst
+R          3c18582   grt      +2.5        0          +7.3       0                            scan_enable_split.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off

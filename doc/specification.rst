@@ -658,7 +658,10 @@ Leaf drivers
     Every clock gate is copied for each group of its registers that fits in
     16 um and 16 registers, with the same clock, enable and scan enable. Each
     copy is an ICGx5 SLVT at the centroid of its group and drives the group
-    directly. The 157 gates of the RTL become 2,471 gates in trial ``t6``. The ungated
+    directly. The gates' SE pins on each scan enable net are grouped the same
+    way, up to 12 pins within 16 um, each group behind a BUFx4f LVT at its
+    centroid, and those buffers again, up to 12 within 48 um, where a net's
+    buffers do not fit one such group. The 157 gates of the RTL become 2,471 gates in trial ``t6``. The ungated
     registers are grouped in the same way, each group behind a BUFx12f SLVT
     at its centroid (317 groups). The tree builder takes at most 8 leaf
     drivers on a leaf buffer within 30 um. A BUFx12f stage is about 7 ps

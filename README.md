@@ -41,6 +41,12 @@ none at SS. The rest of sign-off, the own checks, the IR map at 1.25 times
 the peak, the views and the integrator's check were not run on run `Q`.
 Record: `runs/sram_clock_side.rst`.
 
+Run `R` carries the mend of that slew miss, scan enable buffers ahead of
+the gates' `SE` pins (commit `3c18582`, tree stage). Its global route read
+0 overflow, setup +2.5 ps, hold +7.3 ps and no pin over a limit; its routed
+database had not been read by sign-off at this commit. Record:
+`runs/scan_enable_split.rst`.
+
 The last whole sign-off run of the current RTL is run `P` (layout at
 commit `4ada1a4`): `SIGNOFF FAIL vfv (not signed off): 26 passed; failed:
 slack, electrical`, with the bench (16 of 16 items, the tests above among
@@ -195,16 +201,15 @@ as well.
 
 ## Open items
 
-* Run `Q` misses slew at the `SE` pins of the egress gate copies: 27 pins
-  over 320 ps at FF (worst 333.5 ps at `u_egress.g_entry[14].u_gate.u_icg/SE`),
-  7 at TT. Global routes read these scan enable nets inside the limit after
-  every repair round, and the threshold ECO's slew swaps find their drivers
-  at BUFx24 already; each of the two worst nets feeds 50 or more gate
-  copies over about 50 by 49 um from one BUFx24. Next: find the cause of the gap between the estimate
-  and extraction at FF, and repair or split these nets at global route.
-* Run `Q` has had only sign-off's slack, electrical and ir checks; the
-  whole sign-off run and the own checks were not run on it.
-* Clock-tree slew (not run on run `Q`): 3 tree pins over 60 ps at SS in run `P` (worst 66.7 ps
+* Slew at the `SE` pins of the egress gate copies, sign-off's electrical
+  check, is listed in `signoff/pending` with run `Q`'s figures: 27 pins over
+  320 ps at FF (worst 333.5 ps at `u_egress.g_entry[14].u_gate.u_icg/SE`)
+  and 7 at TT, in both modes. The tree stage now puts the gates' `SE` pins
+  behind scan enable buffers, up to 12 pins within 16 um each
+  (`flow/pre_cts.tcl`, commit `3c18582`); run `R` carries it, and its
+  routed slew has not been read at this commit (`runs/scan_enable_split.rst`).
+* Runs `Q` and `R` have had no whole sign-off run and no own checks.
+* Clock-tree slew (not run on runs `Q` and `R`): 3 tree pins over 60 ps at SS in run `P` (worst 66.7 ps
   at `clkbuf_3_2_0_clk_tree_clkslew2_1/A`), none a register clock pin.
   Sign-off's clock pin slew passes.
 * After the global-route stage's last hold round, setup read -53.5 ps on

@@ -134,6 +134,8 @@ Qs         a82b0c0   signoff  +5.5                   +4.4                       
 R          f37e00c   place    +1.5        0                                                  scan_enable_split.rst
 R          3c18582   cts                                                                     scan_enable_split.rst
 R          3c18582   grt      +2.5        0          +7.3       0                            scan_enable_split.rst
+R          3c18582   route                                                0                  scan_enable_split.rst
+Rs         3c18582   signoff  +5.2                   +1.5                                    scan_enable_split.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off

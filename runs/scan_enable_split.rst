@@ -64,3 +64,37 @@ own scan enable nets keep up to 8 gate pins where those fit 16 um.
   kept no pin over a limit with hold at +7.3 ps, so the alternating rounds
   ran once. Global routes then read setup +2.5 ps and hold +7.3 ps; six
   tree pins read 55.6 to 65.5 ps at SS (``FLW-0990``).
+* Detailed routing: 1 h 48 min 5 s at 14 threads, 0 violations, 40.9 GB
+  peak (passes: 51,808, 11,611, 10,591, 702, then down to 0).
+* Threshold ECO: no slew or clock swap needed; 2 endpoints under 1 ps of
+  hold before it (worst -2.89 ps on its extraction).
+
+Sign-off's slack, electrical and ir checks alone on the final database
+(``signoff run signoff/vfv.toml -j 8 -D variant=base --only
+slack,electrical,ir --out build/signoff/r-only``), with four pending rows of
+the slew items at TT and FF still in place:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 17 items passed, 617 s
+           fail pending/slew/func/FF: nothing fails under the pending row vfv:electrical:slew/func/FF: remove the row
+           (the same for func/TT, shift/FF, shift/TT)
+   PASS  slack        36 of 36 items passed, 620 s
+   PASS  ir           2 of 2 items passed, 916 s
+   figures: period_ns=0.8888 setup_slack_ns=0.005188 hold_slack_ns=0.001513
+
+* Slew passes at every corner in both modes: worst 286.7 ps at SS
+  (``_126981_/A3``), 289.6 ps at TT and 304.5 ps at FF (``_140470_/A``),
+  against 320 ps; no ``SE`` pin is among the worst. The four pending rows
+  are removed.
+* Slack: setup +5.2 ps (SS, ``u_dialog_table.captured_as_posted[2]`` to
+  ``entry[22]``), hold +1.5 ps (FF, ``s_axis_tuser[107]`` to
+  ``u_ingress.port_user[107]``), with the fakeram check derate.
+* IR drop at the workload: VDD 1.67%, VSS 2.26% (15.8 mV at rate bank 3's
+  SRAM clock buffer), against 2.4%.
+* Own checks: check-final, slvt-share (11.24%) and clock-arrival pass;
+  clock-slew fails, 3 tree pins over 60 ps at SS (worst 65.4 ps at
+  ``clkbuf_leaf_233_clk_tree/A``), 1 at TT, 2 at FF, no register pin.
+
+Not run on run ``R``: the rest of sign-off, scan-sim, xprop-sim, the IR map
+at 1.25 times the peak, the views and the integrator's check.

@@ -23,7 +23,7 @@ is signed off. Its RTL still has the four faults below, each mended on
 | After a burst of SIP messages with three media updates each, RTP first beats leave 11 to 34 cycles after acceptance | `101f503` | `burst_latency_12`, `burst_latency_24` |
 | The ingress stalls when RTP hits and SIP media updates share one media way | `7ddc616` | `way0_flood` |
 
-The last finished layout of the current RTL and constraints is run `Q`:
+Run `Q` is the layout before the mend of run `R` below:
 `make NUM_CORES=8 ROUTE_CORES=14 final` from a clean clone, synthesis and
 placement at commit `a6dddc2`, the tree stage onwards at commit `a82b0c0`,
 which places each SRAM clock buffer on its SRAM's side of its leaf driver
@@ -41,10 +41,24 @@ none at SS. The rest of sign-off, the own checks, the IR map at 1.25 times
 the peak, the views and the integrator's check were not run on run `Q`.
 Record: `runs/sram_clock_side.rst`.
 
-Run `R` carries the mend of that slew miss, scan enable buffers ahead of
-the gates' `SE` pins (commit `3c18582`, tree stage). Its global route read
-0 overflow, setup +2.5 ps, hold +7.3 ps and no pin over a limit; its routed
-database had not been read by sign-off at this commit. Record:
+Run `R`, the last finished layout of the current RTL, constraints and flow, carries the mend of that slew miss: the tree stage puts the gates'
+`SE` pins behind scan enable buffers, up to 12 pins within 16 um each
+(commit `3c18582`, `flow/pre_cts.tcl`). It is `make NUM_CORES=8
+ROUTE_CORES=14 final` from an empty `build/` folder, synthesis and
+floorplan at `f37e00c`, placement onwards with the files of `3c18582`;
+detailed routing ended with 0 violations (1 h 48 min at 14 threads, 40.9 GB
+peak). Sign-off's slack, electrical and ir checks alone gave
+
+    SIGNOFF FAIL vfv (not signed off): 2 passed; failed: electrical
+
+and electrical failed only on the four pending rows of the slew items,
+under which nothing failed any more; those rows are now removed. Every slew
+item passes in both modes: worst 286.7 ps at SS, 289.6 ps at TT and
+304.5 ps at FF, against 320 ps. Slack passes with the fakeram check derate
+(setup +5.2 ps at SS, hold +1.5 ps at FF), and the static drop at the
+workload passes (VDD 1.67%, VSS 2.26%, against 2.4%). The own checks
+check-final, slvt-share (11.24%) and clock-arrival pass; clock-slew fails
+(3 tree pins over 60 ps at SS, worst 65.4 ps). Record:
 `runs/scan_enable_split.rst`.
 
 The last whole sign-off run of the current RTL is run `P` (layout at
@@ -201,17 +215,13 @@ as well.
 
 ## Open items
 
-* Slew at the `SE` pins of the egress gate copies, sign-off's electrical
-  check, is listed in `signoff/pending` with run `Q`'s figures: 27 pins over
-  320 ps at FF (worst 333.5 ps at `u_egress.g_entry[14].u_gate.u_icg/SE`)
-  and 7 at TT, in both modes. The tree stage now puts the gates' `SE` pins
-  behind scan enable buffers, up to 12 pins within 16 um each
-  (`flow/pre_cts.tcl`, commit `3c18582`); run `R` carries it, and its
-  routed slew has not been read at this commit (`runs/scan_enable_split.rst`).
-* Runs `Q` and `R` have had no whole sign-off run and no own checks.
-* Clock-tree slew (not run on runs `Q` and `R`): 3 tree pins over 60 ps at SS in run `P` (worst 66.7 ps
-  at `clkbuf_3_2_0_clk_tree_clkslew2_1/A`), none a register clock pin.
-  Sign-off's clock pin slew passes.
+* Run `R` has had only sign-off's slack, electrical and ir checks and the
+  own checks clock-slew, check-final, slvt-share and clock-arrival; the
+  whole sign-off run, scan-sim, xprop-sim, the IR map at 1.25 times the
+  peak, the views and the integrator's check were not run on it.
+* Clock-tree slew (own check, run `R`): 3 tree pins over 60 ps at SS (worst
+  65.4 ps at `clkbuf_leaf_233_clk_tree/A`), 1 at TT, 2 at FF, none a
+  register clock pin. Sign-off's clock pin slew passes.
 * After the global-route stage's last hold round, setup read -53.5 ps on
   global routes (a path into dialog way 1 `addr_in[6]` carried four of its
   buffers) and -76.6 ps on extraction, before the threshold ECO brought it

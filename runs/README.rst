@@ -136,6 +136,7 @@ R          3c18582   cts                                                        
 R          3c18582   grt      +2.5        0          +7.3       0                            scan_enable_split.rst
 R          3c18582   route                                                0                  scan_enable_split.rst
 Rs         3c18582   signoff  +5.2                   +1.5                                    scan_enable_split.rst
+R          c8eed7c   signoff  +5.2        0          +1.5                       15,607       release_1_2.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -254,3 +255,8 @@ synthesis and placement at ``a6dddc2`` and the tree stage onwards at
 is sign-off's slack, electrical and ir checks alone on its final database:
 slack and ir pass, and electrical fails on 27 scan enable pins at FF. The
 whole sign-off run was not made on it.
+
+The sign-off row of run ``R`` at ``c8eed7c`` is the whole sign-off run on
+its final database, with no stage run again, and the own checks after it
+(``runs/release_1_2.rst``): ``SIGNOFF PASS vfv: 29 passed``; the own checks
+pass but for clock-slew.

@@ -51,21 +51,18 @@ peak). Sign-off's slack, electrical and ir checks alone gave
 
     SIGNOFF FAIL vfv (not signed off): 2 passed; failed: electrical
 
-and electrical failed only on the four pending rows of the slew items,
-under which nothing failed any more; those rows are now removed. Every slew
-item passes in both modes: worst 286.7 ps at SS, 289.6 ps at TT and
-304.5 ps at FF, against 320 ps. Slack passes with the fakeram check derate
-(setup +5.2 ps at SS, hold +1.5 ps at FF), and the static drop at the
-workload passes (VDD 1.67%, VSS 2.26%, against 2.4%). The own checks
-check-final, slvt-share (11.24%) and clock-arrival pass; clock-slew fails
-(3 tree pins over 60 ps at SS, worst 65.4 ps). Record:
-`runs/scan_enable_split.rst`.
+and the whole sign-off run on its final database, at commit `c8eed7c`, then
+gave
 
-The last whole sign-off run of the current RTL is run `P` (layout at
-commit `4ada1a4`): `SIGNOFF FAIL vfv (not signed off): 26 passed; failed:
-slack, electrical`, with the bench (16 of 16 items, the tests above among
-them), coverage (98.9% of lines), mutants, power (76.5 mW), DRC, LVS and
-equivalence passing. Record: `runs/sram_clock_spacing.rst`.
+    SIGNOFF PASS vfv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +5.2 ps at SS and hold +1.5 ps at FF with the fakeram check
+derate, every slew item under 320 ps (worst 304.5 ps at FF), and the static
+drop at the workload at VDD 1.67% and VSS 2.26% against 2.4%. The own checks
+pass but for clock-slew (3 tree pins over 60 ps at SS, worst 65.4 ps), and
+the IR map at 1.25 times the peak reads VDD 1.75% and VSS 2.24% against 3%.
+Its stages ran at two commits, not from one clean clone, so it is not a release.
+Records: `runs/scan_enable_split.rst`, `runs/release_1_2.rst`.
 
 ![Routed layout of run N](runs/routed.png)
 
@@ -215,10 +212,11 @@ as well.
 
 ## Open items
 
-* Run `R` has had only sign-off's slack, electrical and ir checks and the
-  own checks clock-slew, check-final, slvt-share and clock-arrival; the
-  whole sign-off run, scan-sim, xprop-sim, the IR map at 1.25 times the
-  peak, the views and the integrator's check were not run on it.
+* Run `R` passes the whole sign-off but is not a release; its views were
+  written without the IR map, and the integrator's check passed on them.
+* The IR map of run `R` puts the VSS share of M9 and M8 at 13.48 mV, over
+  the 13 mV of the specification's drop budget (section 8.4), while the
+  total (15.66 mV) stays under its 21 mV.
 * Clock-tree slew (own check, run `R`): 3 tree pins over 60 ps at SS (worst
   65.4 ps at `clkbuf_leaf_233_clk_tree/A`), 1 at TT, 2 at FF, none a
   register clock pin. Sign-off's clock pin slew passes.

@@ -137,6 +137,10 @@ R          3c18582   grt      +2.5        0          +7.3       0               
 R          3c18582   route                                                0                  scan_enable_split.rst
 Rs         3c18582   signoff  +5.2                   +1.5                                    scan_enable_split.rst
 R          c8eed7c   signoff  +5.2        0          +1.5                       15,607       release_1_2.rst
+S          c8eed7c   place    +1.5        0                                                  release_1_2.rst
+S          c8eed7c   grt      +2.5        0          +7.3       0                            release_1_2.rst
+S          c8eed7c   route                                                0                  release_1_2.rst
+S          c8eed7c   signoff  +5.2        0          +1.5                       15,607       release_1_2.rst
 =========  ========  =======  ==========  =========  =========  ========  ====  ===========  ==============
 
 Run ``A`` is the first pass from a clean clone to GDS and the whole sign-off
@@ -260,3 +264,9 @@ The sign-off row of run ``R`` at ``c8eed7c`` is the whole sign-off run on
 its final database, with no stage run again, and the own checks after it
 (``runs/release_1_2.rst``): ``SIGNOFF PASS vfv: 29 passed``; the own checks
 pass but for clock-slew.
+
+Run ``S`` is release 1.2: one ``make NUM_CORES=8 ROUTE_CORES=14
+SIGNOFF_ARGS=--release signoff`` from a clean clone of ``c8eed7c`` with an
+empty ``build/`` folder. Its databases repeat run ``R``'s byte for byte,
+and its sign-off row is the release run, ``SIGNOFF PASS vfv: 28 passed``
+(``runs/release_1_2.rst``).

@@ -7,7 +7,7 @@ Whole sign-off of run R, and the release run
 
 Run ``R`` (``runs/scan_enable_split.rst``) had had only sign-off's slack,
 electrical and ir checks. This record gives the whole sign-off run and
-every own check on its final database, and the release run made after it.
+every own check on its final database, and the release run made beside it.
 
 1. Whole sign-off of run R
 --------------------------
@@ -128,3 +128,148 @@ and M8 at 13.48 mV, over the 13 mV that the specification's drop budget
    VSS   M9, M8               13.48     13.00  over
    VSS   M7 to M5              0.72      4.00
    VSS   M4 to M1, vias        1.46      4.00
+
+2. Release run S
+----------------
+
+A clone of ``c8eed7c`` was made with an empty ``build/`` folder (a link to
+a folder outside the clone), and
+
+.. code-block:: text
+
+   make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff
+
+was run in it once, from 18:42 to 00:05 the next day. The whole sign-off of run ``R``
+(section 1) ran beside its first 63 minutes, run ``R``'s own checks beside
+its tree stage and global route, and the CI check of ``63bb4b8`` beside its
+final stage and the start of its sign-off run.
+
+================================================  ===========  ===========
+Stage                                             Time         Peak memory
+================================================  ===========  ===========
+Synthesis to detailed placement                   36 min       1.9 GB
+Tree stage, with the scan enable buffers          26 min       2.7 GB
+Global route and its repairs                      1 h 1 min    4.2 GB
+Detailed routing, 14 threads                      1 h 56 min   40.9 GB
+Final stage with the threshold ECO                18 min       4.0 GB
+Sign-off run with the own checks beside it        47 min
+IR map, views, integrator's check                 17 min
+Whole ``make signoff``                            5 h 23 min
+================================================  ===========  ===========
+
+Run ``S`` repeats run ``R`` exactly. The placed, tree, routed and final
+databases and the final netlist have the same MD5 sums as run ``R``'s
+(``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``, ``6_final.odb``,
+``6_final.v``); the global-route database differs only in the length of
+the folder names it stores (20 bytes), and the global-route log only in
+those names. The GDS differs from run ``R``'s only in the dates of its
+library and structure records. The detailed router went through the same violation counts
+pass by pass (51,808, 11,611, 10,591, 702, 48, 15, 14, 14, 0). The
+threshold ECO swapped the same 108 cells to SLVT (worst setup 5.19 ps after
+it), took none back for hold, and made no slew or clock swap; two hold
+endpoints were within 1 ps before it (worst -2.89 ps on its extraction).
+
+The sign-off run, with the release bars, ended with
+
+.. code-block:: text
+
+   SIGNOFF PASS vfv: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Lock was not applicable because the clone had no locked limits beside it;
+``signoff lock`` in the repository gives ``LOCK PASS``, and the sign-off
+run of section 1 passed its lock check (2 of 2 items). Every figure of
+section 1's table is the same in this run, except the mutants: at the
+release bars they are counted by the design's own bench alone, which
+caught 27 of 30 (at least 85%) and 19 of 20 of the control set. Mutants 22
+(``rtl/vfv_media_table.sv:434``, a constant bit of the count offer on a
+clear) and 29 (``rtl/vfv_media_table.sv:696``, bit 4 of a way count) are
+caught only by the table comparison bench, and mutant 15 by neither; the
+control set's survivor is mutant 108.
+
+The four faults' tests gave in this run's bench the same lines as in
+section 1, on the released RTL:
+
+.. code-block:: text
+
+   burst_latency_12: worst RTP first beat 9 cycles, 0 of 24 over 10
+   burst_latency_24: worst RTP first beat 9 cycles, 0 of 24 over 10
+   null_bytes: 641 null bytes sent, every egress byte compared
+   callid_keys_model: 00000000 to 00099999 give 99998 keys, 2 shared pairs at seed 00000000
+   callid_keys_model: 00000000 to 00099999 give 99999 keys, 1 shared pairs at seed cd5739d1
+   test callid_pairs seed 00000000
+   test callid_pairs seed cd5739d1
+   test callid_counter seed cd5739d1: 300 Call-IDs from 10000@pbx.example.net, 20 left out for full sets
+   way0_flood: 1920 beats accepted of 1920 offered in 1920 cycles, 0 stall cycles
+   way0_flood: worst RTP verdict 9 cycles over 7 with no SIP ahead, 14 over all 840
+   way0_flood: worst SIP verdict 14 cycles over 120
+
+The own checks gave run ``R``'s results to 0.1 ps and 0.01%: check-final,
+scan-sim, xprop-sim, slvt-share (11.24%) and clock-arrival (latest ``clk``
+register 286.6 ps at SS, ``axil_clk`` within 6.1 ps of ``clk``) pass, and
+clock-slew fails with 3 tree pins over 60 ps at SS (65.4 ps at
+``clkbuf_leaf_233_clk_tree/A``), 1 at TT (62.7 ps) and 2 at FF (64.5 ps),
+no register clock pin. The IR map at 1.25 times the peak passed with VDD
+1.75% and VSS 2.24% (estimate), with the same split as in section 1. So
+``make signoff`` ended with ``make signoff: failed: clock-slew``, the one
+row of ``signoff/pending``.
+
+3. Views and the integrator's check
+-----------------------------------
+
+The views step wrote 24 files with their manifest. The manifest names the
+run ``make signoff at c8eed7c``, the commit as clean, the sign-off verdict
+SIGNOFF PASS, and the SHA-256 of the final database (``c0d661e8...``). The
+SDC views carry the fakeram check derate
+(``set_timing_derate -cell_check -early/-late 1.1000`` on both fakeram
+cells) in both modes at every corner.
+
+.. code-block:: text
+
+   vfv.gds                       168370904
+   vfv.v                          13351377
+   vfv_lvs.v                      23237047
+   vfv.lef                          175417
+   vfv.bumps                          1275
+   vfv_ss.lib                       790002   vfv_ss.spef   215291042
+   vfv_tt.lib                       788322   vfv_tt.spef   215291042
+   vfv_ff.lib                       787762   vfv_ff.spef   215291042
+   vfv_func_ss.sdc                  290023   vfv_shift_ss.sdc  290058
+   vfv_func_tt.sdc                  290024   vfv_shift_tt.sdc  290059
+   vfv_func_ff.sdc                  290024   vfv_shift_ff.sdc  290059
+   ir/VDD.voltage.csv, ir/VSS.voltage.csv, ir/ir_tiles.csv, ir/ir_vdd.png,
+   ir/ir_vss.png, ir/summary.txt, ir/vfv.bumps
+
+The integrator's check passed on every item:
+
+.. code-block:: text
+
+   integrator: (a) vfv placed R0 at (25.000, 25.000) um, bump phase (25.000, 25.000) VDD, pitch 50 um
+   integrator: (a) 13 bumps checked at the top level
+   integrator: (b) ss max   worst port slack     51.9 ps at s_axis_tuser[111]
+   integrator: (b) ss min   worst port slack     49.1 ps at scan_in[3]
+   integrator: (b) ff min   worst port slack     19.3 ps at s_axis_tuser[107]
+   integrator: (c) vfv_func_ss.sdc: 4802 object queries
+   integrator: (d) GDS 204935 instances of 153 cells, vfv.v 100081 instances
+   integrator: PASS, top_ss views
+   integrator: PASS, top_tt views
+   integrator: PASS, top_ff views
+   integrator: PASS, netlist views
+   integrator-check: PASS (/var/cache/rel-main/build/views)
+
+4. Layout picture
+-----------------
+
+``runs/routed.png`` was drawn again by ``make layout-picture`` from run
+``S``'s final database.
+
+5. What was not done
+--------------------
+
+* Clock-tree slew (own check) still misses, as listed in
+  ``signoff/pending``; no further tree attempt was made in this round.
+* The VSS share of M9 and M8 in the IR map (13.48 mV against the 13 mV of
+  the specification's drop budget) was not worked on.
+* The surviving mutants 15, 22 and 29 of the media table got no new test.
+* DRC read its sample of 84 of the die's 416 windows only.
+* The bad-input cases of the own checks (``make cases``) were not run on
+  run ``S``'s views.

@@ -12,120 +12,101 @@ seed and the counters.
 
 ## Status
 
-Release 1.1 (run `L`, commit `1440ddb`) is still the hand-off; no later run
-is signed off. Its RTL still has the four faults below, each mended on
-`main` with its tests, and none of the mends is in a signed-off layout yet:
+Release 1.2 (run `S`, commit `c8eed7c`) is the hand-off. It is one
+`make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff` from a
+clean clone of `c8eed7c` with an empty `build/` folder, which rebuilt
+the layout from synthesis to the final database (0 detailed-routing
+violations) and ended its sign-off run with
 
-| Fault in release 1.1 | Mend on `main` | Tests |
-|---|---|---|
-| Distinct Call-IDs of ordinary patterns share one dialog key, so a second call is dropped or replaces the first call's media endpoint | `2a0578a` (the hash of interface section 3.8) | `callid_pairs`, `callid_counter`, `callid_keys_model` |
-| A null byte inside a SIP payload ends the line, so an SDP address is malformed and a Call-ID cut short | `2a0578a` | `null_bytes` |
-| After a burst of SIP messages with three media updates each, RTP first beats leave 11 to 34 cycles after acceptance | `101f503` | `burst_latency_12`, `burst_latency_24` |
-| The ingress stalls when RTP hits and SIP media updates share one media way | `7ddc616` | `way0_flood` |
+    SIGNOFF PASS vfv: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Run `Q` is the layout before the mend of run `R` below:
-`make NUM_CORES=8 ROUTE_CORES=14 final` from a clean clone, synthesis and
-placement at commit `a6dddc2`, the tree stage onwards at commit `a82b0c0`,
-which places each SRAM clock buffer on its SRAM's side of its leaf driver
-(`flow/cts_sram_clocks.tcl`). Detailed routing ended with 0 violations (2 h
-9 min at 14 threads, 40.3 GB peak). Sign-off's slack, electrical and ir
-checks alone (`signoff run --only slack,electrical,ir`) gave
+Setup passes at +5.2 ps (func, SS) and hold at +1.5 ps (FF), with the
+fakeram check derate (`set_timing_derate -cell_check 1.10` on the fakeram
+cells, both modes), which the hand-off SDC carries too. The static drop
+at the workload is VDD 1.67% and VSS 2.26% against 2.4%, and the IR map at
+1.25 times the peak VDD 1.75% and VSS 2.24% against 3% (estimate, on
+the specification's SRAM figures); the grid is the one sized for that
+peak. Of the own checks, check-final, scan-sim, xprop-sim, slvt-share (11.24%) and clock-arrival (latest `clk` register 286.6 ps at SS) pass, and clock-slew fails: 3 clock-tree pins over 60 ps at SS (worst 65.4 ps at `clkbuf_leaf_233_clk_tree/A`), 1 at TT, 2 at FF, none a register clock pin, as listed in
+`signoff/pending`. The views step wrote 24 files with their manifest, and
+the integrator's check passed at SS, TT and FF. Record:
+`runs/release_1_2.rst`.
 
-    SIGNOFF FAIL vfv (not signed off): 2 passed; failed: electrical
+Release 1.2 carries the mends of four faults of release 1.1. The tests
+below ran in the sign-off run's bench on the released RTL:
 
-Slack passes in both modes at SS, TT and FF with the fakeram check derate
-(setup +5.5 ps, hold +4.4 ps), and the static drop at the workload passes
-(VDD 1.68%, VSS 2.26%, against 2.4%). Slew fails on the `SE` pins of the
-egress gate copies: 27 pins over 320 ps at FF (worst 333.5 ps), 7 at TT,
-none at SS. The rest of sign-off, the own checks, the IR map at 1.25 times
-the peak, the views and the integrator's check were not run on run `Q`.
-Record: `runs/sram_clock_side.rst`.
+| Fault in release 1.1 | Mend | Tests | Result on release 1.2 |
+|---|---|---|---|
+| Distinct Call-IDs of ordinary patterns share one dialog key, so a second call is dropped or replaces the first call's media endpoint | `2a0578a` (the hash of interface section 3.8) | `callid_pairs`, `callid_counter`, `callid_keys_model` | pass; 00000000 to 00099999 give 99,998 keys at seed 0 |
+| A null byte inside a SIP payload ends the line, so an SDP address is malformed and a Call-ID cut short | `2a0578a` | `null_bytes` | pass; 641 null bytes, every egress byte compared |
+| After a burst of SIP messages with three media updates each, RTP first beats leave 11 to 34 cycles after acceptance | `101f503` | `burst_latency_12`, `burst_latency_24` | pass; worst RTP first beat 9 cycles, 0 of 24 over 10 |
+| The ingress stalls when RTP hits and SIP media updates share one media way | `7ddc616` | `way0_flood` | pass; 1,920 beats in 1,920 cycles, 0 stall cycles |
 
-Run `R`, the last finished layout of the current RTL, constraints and flow, carries the mend of that slew miss: the tree stage puts the gates'
-`SE` pins behind scan enable buffers, up to 12 pins within 16 um each
-(commit `3c18582`, `flow/pre_cts.tcl`). It is `make NUM_CORES=8
-ROUTE_CORES=14 final` from an empty `build/` folder, synthesis and
-floorplan at `f37e00c`, placement onwards with the files of `3c18582`;
-detailed routing ended with 0 violations (1 h 48 min at 14 threads, 40.9 GB
-peak). Sign-off's slack, electrical and ir checks alone gave
+No ECO script or metal patch lies outside the flow: the threshold and
+clock swaps on the routed database are the flow's own `flow/eco_vt.tcl`,
+which the release run ran (108 cells swapped to SLVT for setup, no slew or clock swap).
 
-    SIGNOFF FAIL vfv (not signed off): 2 passed; failed: electrical
+![Routed layout of release 1.2](runs/routed.png)
 
-and the whole sign-off run on its final database, at commit `c8eed7c`, then
-gave
-
-    SIGNOFF PASS vfv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-with setup +5.2 ps at SS and hold +1.5 ps at FF with the fakeram check
-derate, every slew item under 320 ps (worst 304.5 ps at FF), and the static
-drop at the workload at VDD 1.67% and VSS 2.26% against 2.4%. The own checks
-pass but for clock-slew (3 tree pins over 60 ps at SS, worst 65.4 ps), and
-the IR map at 1.25 times the peak reads VDD 1.75% and VSS 2.24% against 3%.
-Its stages ran at two commits, not from one clean clone, so it is not a release.
-Records: `runs/scan_enable_split.rst`, `runs/release_1_2.rst`.
-
-![Routed layout of run N](runs/routed.png)
-
-The picture shows run `N`'s final database, drawn by
+The picture shows run `S`'s final database, drawn by
 `scripts/layout_picture.py`: standard-cell density per 2.16 um bin, the
 twelve macros, the MAC's notch, pins by edge and the 13 supply bumps at the
 phase (25, 25) um, each over its five M9 pin strips. The supply straps are
 left out; the IR maps show the grid.
 
-The targets of the specification against run `N` (not signed off, commit
-`9ecb359` for the layout) and run `L` (release 1.1, commit `1440ddb`) are
-given in the table below. Run `A`, the first pass, is in
-`runs/signoff_pass_1.rst`.
+The targets of the specification against release 1.2 (run `S`, commit
+`c8eed7c`) and release 1.1 (run `L`, commit `1440ddb`) are given in the
+table below. Run `A`, the first pass, is in `runs/signoff_pass_1.rst`; the
+runs between the two releases are in `runs/README.rst`.
 
-| Target | Limit | Run `N` (not signed off) | Run `L` (release 1.1, sign-off) | State of run `N` |
+| Target | Limit | Release 1.2 (run `S`) | Release 1.1 (run `L`) | State of release 1.2 |
 |---|---|---|---|---|
 | Throughput, 64-byte RTP flood with SIP one in eight | 100% | 100%; way 0 flood: 1,920 beats in 1,920 cycles | 100% | met |
 | RTP verdict, not behind a SIP verdict | 10 cycles | 9 | 9 | met |
 | SIP verdict after the last beat | 14 cycles | 14 | 14 | met |
-| Bench, coverage, mutants | pass | pass (16 of 16 bench items, 98.9% of lines; mutants 29 of 30 and 19 of 20) | pass (16 of 16, 99.0% of lines) | met |
-| Setup, both modes, SS to FF | 0 ps | +7.6 ps (func, SS, `u_sip_scanner.b_digit[27]` to `c_port_low[8]`); -76.6 ps before the threshold ECO | +8.9 ps | met |
-| Hold, both modes, SS to FF | 0 ps | +2.9 ps (FF, rate bank 0 `addr_in[0]`), with the fakeram check derate | +0.6 ps, without the derate | met |
-| Slew | Liberty's 320 ps | 0 over (308.4 ps at FF, a gate copy's `SE`) | 0 over (302.2 ps) | met |
-| Clock pin slew at TT (sign-off) | 60 ps | 42.3 ps, 0 of 19,616 over | 50.1 ps | met |
-| Every clock-tree pin, own check | 60 ps | 3 pins over at SS (84.2 ps), 2 at TT, 3 at FF; no register pin | 23 over at SS (132.3 ps) | **missed** |
+| Bench, coverage, mutants | pass | pass (16 of 16 bench items, 98.9% of lines; mutants 27 of 30 and 19 of 20 by the design's own bench) | pass (16 of 16, 99.0% of lines) | met |
+| Setup, both modes, SS to FF | 0 ps | +5.2 ps (func, SS, `u_dialog_table.captured_as_posted[2]` to `entry[22]`) | +8.9 ps | met |
+| Hold, both modes, SS to FF | 0 ps | +1.5 ps (FF, `s_axis_tuser[107]` to `u_ingress.port_user[107]`), with the fakeram check derate | +0.6 ps, without the derate | met |
+| Slew | Liberty's 320 ps | 0 over (304.5 ps at FF, `_140470_/A`) | 0 over (302.2 ps) | met |
+| Clock pin slew at TT (sign-off) | 60 ps | 39.4 ps, 0 of 19,616 over | 50.1 ps | met |
+| Every clock-tree pin, own check | 60 ps | 3 tree pins over 60 ps at SS (65.4 ps), 1 at TT, 2 at FF; no register pin | 23 over at SS (132.3 ps) | **missed** |
 | Port buffers | every port | every port buffered | every port buffered | met |
-| Static IR drop at the workload | 2.4% | VDD 1.82%, **VSS 2.57%** | VDD 1.58%, VSS 2.11% | **missed** |
-| Static IR drop at 1.25 times the peak | 3% | VDD 1.96%, VSS 2.75% (estimate) | VDD 1.66%, VSS 2.13% | met |
+| Static IR drop at the workload | 2.4% | VDD 1.67%, VSS 2.26% | VDD 1.58%, VSS 2.11% | met |
+| Static IR drop at 1.25 times the peak | 3% | VDD 1.75%, VSS 2.24% (estimate) | VDD 1.66%, VSS 2.13% | met |
 | Power at the workload (TT) | goal | 76.4 mW | 65.1 mW | met |
-| DRC | no error beyond a stock block's | pass (258 rules) | pass | met |
-| clk insertion at SS | under 300 ps | latest 294.3 ps | latest 444.6 ps | met |
-| axil_clk against clk | within 30 ps | +7.3 ps at SS, +1.6 ps at FF | +3.0 ps, +0.3 ps | met |
-| Port registers near the mean arrival | 5% of the period (44.4 ps) | 26.8 ps at SS, 0 of 1,041 over | 31.0 ps | met |
+| DRC | no error beyond a stock block's | pass (258 rules, 84 of 416 windows) | pass | met |
+| clk insertion at SS | under 300 ps | latest 286.6 ps | latest 444.6 ps | met |
+| axil_clk against clk | within 30 ps | +6.1 ps at SS, +2.1 ps at FF | +3.0 ps, +0.3 ps | met |
+| Port registers near the mean arrival | 5% of the period (44.4 ps) | 17.6 ps at SS, 0 of 1,041 over | 31.0 ps | met |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass | met |
 | Routing, LVS, placement, grid, macros | pass | pass (0 router violations) | pass | met |
 | Scan chains, shift simulation | every chain intact | 16 chains intact, shift passes | 16 chains, shift passes | met |
-| SLVT share of cells | at most 28% | 11.17% | 9.37% | met |
-| Utilization of the L | at most 70% placed | 67.7% | 63.9% | met |
+| SLVT share of cells | at most 28% | 11.24% | 9.37% | met |
+| Utilization of the L | at most 70% placed | 67.8% | 63.9% | met |
 | Die area | at most 40,960 um2 | 40,960 um2 | 40,960 um2 | met |
 | Placed instances | about 50,000 | 85,934 cells without buffers and ties (sign-off's count), 93,599 after synthesis | 73,730 cells without buffers and ties | over the estimate |
-| Hand-off views and integrator's check | complete, consistent | 24 files with manifest (SIGNOFF FAIL); integrator's check passes at SS, TT and FF | 24 files with manifest; integrator's check passes | met, on a design not signed off |
+| Hand-off views and integrator's check | complete, consistent | 24 files with their manifest; integrator's check passes at SS, TT and FF | 24 files with manifest; integrator's check passes | met |
 
 ## Releases
 
 Each release was made from a clean clone of the repository with an empty
-`build/` folder. Release 1.1 is the hand-off, and release 1.0 is kept for
-its record. No ECO script or metal patch exists outside the flow: the
-threshold and clock swaps on the routed database are the flow's own
-`flow/eco_vt.tcl`, which every release ran.
+`build/` folder, in one `make signoff` with `SIGNOFF_ARGS=--release`.
+Release 1.2 is the hand-off; releases 1.1 and 1.0 are kept for their
+records.
 
-| Item | Run `Q` (not a release) | Run `P` (not a release) | Run `N` (not a release) | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|---|
-| Commit | `a6dddc2` (synthesis, placement), `a82b0c0` (tree stage onwards) | `0e948a9` (synthesis, placement), `4ada1a4` (tree stage onwards) | `9ecb359` (layout), `16a470a` (sign-off run) | `1440ddb` | `97cf357` |
-| Run | `make NUM_CORES=8 ROUTE_CORES=14 final`: tree stage 27 min, global route 1 h 10 min, detailed routing 2 h 9 min at 14 threads (0 violations, 40.3 GB peak); `signoff run --only slack,electrical,ir` | `make NUM_CORES=8 ROUTE_CORES=14 final`: tree stage 17 min, global route 40 min, detailed routing 1 h 2 min at 14 threads (0 violations, 41.2 GB peak); `make NUM_CORES=8 ROUTE_CORES=14 signoff` | `make NUM_CORES=8 ROUTE_CORES=14 final`: synthesis to placement 19 min, tree stage 16 min, global route 45 min, detailed routing 1 h 5 min at 14 threads (0 violations, 40.3 GB peak), final stage about 15 min; `make SIGNOFF_ARGS=--record signoff` | `L`: `make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff`, 4 h 11 min | `K`: `make NUM_CORES=8 SIGNOFF_ARGS=--release signoff` |
-| Record | `runs/sram_clock_side.rst` | `runs/sram_clock_spacing.rst` | `runs/way_flood.rst` | `runs/closure_8.rst` | `runs/closure_7.rst` |
-| Sign-off | `SIGNOFF FAIL vfv: 2 passed; failed: electrical` (three checks run) | `SIGNOFF FAIL vfv: 26 passed; failed: slack, electrical` | `SIGNOFF FAIL vfv: 26 passed; failed: ir` | `SIGNOFF PASS vfv: 28 passed` | `SIGNOFF PASS vfv: 28 passed` |
-| Own checks failing | not run | clock-slew (3 tree pins over 60 ps at SS) | clock-slew (3 tree pins over 60 ps at SS) | clock-arrival (444.6 ps), clock-slew (23 pins) | the same, and integrator-check |
+| Item | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Commit | `c8eed7c` | `1440ddb` | `97cf357` |
+| Run | `S`: `make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff`, 5 h 23 min | `L`: `make NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_ARGS=--release signoff`, 4 h 11 min | `K`: `make NUM_CORES=8 SIGNOFF_ARGS=--release signoff` |
+| Record | `runs/release_1_2.rst` | `runs/closure_8.rst` | `runs/closure_7.rst` |
+| Sign-off | `SIGNOFF PASS vfv: 28 passed` | `SIGNOFF PASS vfv: 28 passed` | `SIGNOFF PASS vfv: 28 passed` |
+| Own checks failing | clock-slew (3 tree pins over 60 ps at SS (65.4 ps), 1 at TT, 2 at FF) | clock-arrival (444.6 ps), clock-slew (23 pins) | the same, and integrator-check |
+| Faults of release 1.1 (Status) | mended | present | present |
 
 ## RTL freeze
 
 RTL freeze was declared with run `A` at commit `81f8be2`. The dialog table
 was changed after freeze at commit `9830258`, with run `A`'s setup report as
-the reason (`runs/setup_dialog.rst`). Runs `N` and `P` carry later RTL changes, not yet in a release:
+the reason (`runs/setup_dialog.rst`). Release 1.2 carries later RTL changes:
 the media port order (`101f503`), the Call-ID hash and null bytes
 (`2a0578a`), the ingress and scanner timing (`a57a2e9`, `b7a5f79`) and
 removals in the valid flops (`7ddc616`), each with its bench tests
@@ -188,16 +169,16 @@ It runs `signoff run signoff/vfv.toml --only lock,design,bench,coverage,mutants`
 detailed placement, then the floorplan and scan check
 (`scripts/check_floorplan.tcl`, which must fail on two bad inputs: a pin on the
 notch and a cut scan link) beside `signoff run --early` on the placed
-database. It took 22.8 minutes (4 threads for the flow, 4 for the checks
-beside it) from a clean clone of commit `16a470a` with an empty HOME, beside
-run `N`'s sign-off run. Other targets are listed below.
+database. It took 26.6 minutes (4 threads for the flow, 4 for the checks
+beside it) from a clean clone of commit `63bb4b8` with an empty HOME, beside
+run `S`'s final stage and sign-off run. Other targets are listed below.
 
 | Target | Action |
 |---|---|
 | `make bench` | Bench runs on the RTL under `signoff` |
 | `make model` | Both Murphi models (about 3 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, results under `build/flow`; `final` makes the threshold ECO on the routed database first |
-| `make signoff` | Every stage from the committed files to the final database (variant `base`), the whole sign-off run, then the own checks and the views (about 7 hours at `NUM_CORES=8`, most of it in detailed routing; `ROUTE_CORES=14` gives detailed routing alone 14 threads while the stages before it keep `NUM_CORES`, 4 h 11 min in run `L`); `SIGNOFF_ARGS=--release` gives the release run and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Every stage from the committed files to the final database (variant `base`), the whole sign-off run, then the own checks and the views (about 7 hours at `NUM_CORES=8`, most of it in detailed routing; `ROUTE_CORES=14` gives detailed routing alone 14 threads while the stages before it keep `NUM_CORES`, 5 h 23 min in run `S`); `SIGNOFF_ARGS=--release` gives the release run and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-final`, `scan-sim`, `xprop-sim`, `slvt-share`, `clock-arrival`, `clock-slew`, `ir-map` | Own checks on the final database or netlist |
 | `make idle-wrap` | The bench's `test=wrap` across the 14-bit activity wrap, 2^20 core cycles (about 2 minutes at one thread, also in `make ci`) |
 | `make media-drain-proof` | SymbiYosys proof that no media drain is pending in a sweep, and a cover that such a sweep is reached (about 2 minutes) |
@@ -212,28 +193,29 @@ as well.
 
 ## Open items
 
-* Run `R` passes the whole sign-off but is not a release; its views were
-  written without the IR map, and the integrator's check passed on them.
-* The IR map of run `R` puts the VSS share of M9 and M8 at 13.48 mV, over
-  the 13 mV of the specification's drop budget (section 8.4), while the
-  total (15.66 mV) stays under its 21 mV.
-* Clock-tree slew (own check, run `R`): 3 tree pins over 60 ps at SS (worst
-  65.4 ps at `clkbuf_leaf_233_clk_tree/A`), 1 at TT, 2 at FF, none a
-  register clock pin. Sign-off's clock pin slew passes.
-* After the global-route stage's last hold round, setup read -53.5 ps on
-  global routes (a path into dialog way 1 `addr_in[6]` carried four of its
-  buffers) and -76.6 ps on extraction, before the threshold ECO brought it
-  to +7.6 ps with 88 swaps. The flow has no setup round after that hold
-  round.
+* Clock-tree slew (own check, release 1.2): 3 tree pins over 60 ps at SS
+  (worst 65.4 ps at `clkbuf_leaf_233_clk_tree/A`), 1 at TT, 2 at FF, none a
+  register clock pin. Sign-off's clock pin slew passes (39.4 ps at TT).
+* The IR map of release 1.2 puts the VSS share of M9 and M8 at 13.48 mV,
+  over the 13 mV of the specification's drop budget (section 8.4), while
+  the total (15.66 mV) stays under its 21 mV.
+* Slack margins are thin: hold +1.5 ps at FF (`s_axis_tuser[107]` to its
+  port register) and setup +5.2 ps at SS. The flow has no setup round after
+  the global-route stage's last hold round; in release 1.2 global routes
+  read setup +2.5 ps after it, and the threshold ECO swapped 108 cells on
+  the 16 paths within 5 ps of the limit.
+* At the release bar, mutants are counted by the design's own bench alone:
+  27 of 30 caught. Mutants 22 (a constant bit of the count offer on a
+  clear) and 29 (bit 4 of a way count) of the media table are caught only
+  by the table comparison bench; mutant 15 (count entry 6, never loaded)
+  survives both, since no bench run takes more than two rows of the media
+  window, so the window's full flag and rows 3 to 10 are exercised by no
+  test. Control mutant 108 changes no output, since no drain is pending in
+  a sweep (`make media-drain-proof`).
 * One clock gate copy was left without a clock after the tree in run `N`
   (`u_egress.g_entry[5].u_gate.u_icg_split4`); `flow/cts_clock_pins.tcl`
   joins it to its sibling's clock net, but which step drops it is not
   known.
-* No bench run takes more than two rows of the media window with the
-  current RTL, so the window's full flag and rows 3 to 10 are exercised by
-  no test. Mutant 15 (count entry 6, never loaded) survives for the same
-  reason, and mutant 108 changes no output, since no drain is pending in a
-  sweep (`make media-drain-proof`).
 * `make table-compare` fails its `+test=dialogs +tables` run on three
   bucket entries: the rate table takes `BURST` some cycles after a message's
   last beat, the reference model at the last beat, and the interface does
@@ -243,16 +225,18 @@ as well.
 * The port register step of the tree stage can move a gated register only
   to a net under its own gate copy, and with a gate copy for every 16
   registers few such nets exist (design review, K2).
-* Detailed routing peaks at 40.3 GB at 14 threads in run `N` on a machine
+* Detailed routing peaks at 40.9 GB at 14 threads in run `S` on a machine
   of 48 GB, so nothing else heavy may run beside it.
+* DRC reads a sample of 84 of the die's 416 windows in each sign-off run;
+  the whole die was not checked.
+* The release clone has no locked limits beside it, so sign-off's lock
+  check was not applicable there; `signoff lock` in the repository gives
+  `LOCK PASS`, and run `R`'s whole sign-off in the repository passed it.
 * The timing models carry no OCV derate (`write_timing_model` leaves the
   SDC's derates out), so their arcs are about 5% optimistic against sign-off
   (integration notes, section 9.2).
 * The bench's `test=wrap` (review rows E2, E3 and E4's age 16,383) passed on
   the RTL and on run `E`'s final netlist (run `w2`), not on the synthesized
   netlist of the current RTL.
-* Size: 85,934 cells without buffers and ties in run `N` against the
+* Size: 85,934 cells without buffers and ties in release 1.2 against the
   estimate of 50,000 (specification, section 10).
-* Release 1.1 (run `L`) misses clock insertion (444.6 ps at SS) and meets
-  hold without the fakeram check derate only; runs `N` and `Q` meet both
-  but are not signed off.

@@ -17,20 +17,21 @@ fakeram macros on an L-shaped outline whose northeast corner belongs to the
 port's MAC. Its ports and behaviour are given in VFV slice interface and
 behaviour, and its design in the VFV slice specification.
 
-The views are those of run L (release 1.1), written by one ``make signoff``
-from a clean checkout of commit ``1440ddb``. Run L repeats runs J and K
-(release 1.0) in every stage from synthesis to detailed routing, and differs
-from them only in the bump footprints of section 2.3, which the grid stage
-draws from commit ``7d85e30`` on. Every figure below is taken from run L
-unless another run is named.
+The views are those of release 1.2 (run S), written by one ``make signoff``
+from a clean checkout of commit ``c8eed7c``, and the README names it as the
+hand-off. Every figure below is taken from release 1.2 unless another run is
+named. Where a figure was not read on release 1.2, the text says so.
 
-Run L gives SIGNOFF PASS for ``vfv`` in both modes, with 28 sign-off checks
-passed. Two of the project's own checks fail on it. The clock-arrival check
-finds the latest ``clk`` register at 444.6 ps at SS against the 300 ps of the
-specification. The clock-slew check finds 23 clock-tree pins over 60 ps at
-SS, none of them a register clock pin (two are SRAM clock pins). The
-integrator's check of section 10 passes on its views. The README lists the
-open items.
+Release 1.2 gives SIGNOFF PASS for ``vfv`` in both modes, with 28 sign-off
+checks passed. One of the project's own checks fails on it. The clock-arrival
+check passes: the latest ``clk`` register is at 286.6 ps at SS, under the
+300 ps of the specification. The clock-slew check finds 3 clock-tree pins
+over 60 ps at SS (worst 65.4 ps at ``clkbuf_leaf_233_clk_tree/A``), 1 at TT
+and 2 at FF, none of them a register clock pin. These pins break the SDC's
+60 ps limit on clock paths, and the README lists them under the names of
+the sign-off items they fall under. The flow's clock slew ECO mends them,
+but no release carries it yet. The integrator's check of section 10 passes
+on the views. The README lists the open items.
 
 2. Placement in the chip
 ========================
@@ -43,7 +44,7 @@ bump phase of the views all assume it, and a mirrored or rotated slice would
 need its own views. The outline is given below.
 
 =============================  ===========================================
-Item                           Run A
+Item                           Release 1.2
 =============================  ===========================================
 Bounding box                   256 x 160 um
 Notch (MAC)                    (166.4, 88) to (256, 160) um
@@ -75,18 +76,18 @@ chosen from the IR map: rows at y = 25, 75 and 125 um put the last row 35 um
 from the north edge, where the worst drop lay, instead of 45 um, and keep four
 bumps in the arm. A row at 135 um would have left the arm two.
 
-In the views of run L each bump's 20 um footprint is drawn as five M9 strips
-of the bump's own net, 2 um wide on a 3.2 um pitch and centred on the bump,
-each joined by V8 cuts to the M8 straps of its net. The grid's M9 straps of
-both rails stop 1.2 um outside the footprint, so that only the bump's net
-lies under the pad. The five strips are the bump's pins in the layout and
+In the views of release 1.2 each bump's 20 um footprint is drawn as five M9
+strips of the bump's own net, 2 um wide on a 3.2 um pitch and centred on the
+bump, each joined by V8 cuts to the M8 straps of its net. The grid's M9
+straps of both rails stop 1.2 um outside the footprint, so that only the
+bump's net lies under the pad. The five strips are the bump's pins in the layout and
 the abstract, one port a bump. The bump map of the views gives each
 footprint for the final outline and is the reference.
 
-The views of runs D to K (release 1.0 among them) drew each bump as the M9
-straps of its net inside the footprint, with the other rail's straps passing
-between them, so that a pad over the footprint would join the rails. Those
-views are not fit for a chip on that account (section 10.2).
+The views of release 1.0 drew each bump as the M9 straps of its net inside
+the footprint, with the other rail's straps passing between them, so that a
+pad over the footprint would join the rails. Those views are not fit for a
+chip on that account.
 
 =========================  =============================  ======================
 Item                       Value                          Source
@@ -99,11 +100,9 @@ Pins                       five 2 um M9 strips of the     flow settings
                            footprint
 =========================  =============================  ======================
 
-Runs D, H, J, K and L are built at this phase. Run A was built with the earlier
-phase of (25, 15) um and 20 um square pads, which broke M9's width rule. The
-integrator's check of section 10 places the block in a top level whose VDD
-bumps lie at (50 I, 50 J) um with I + J even. With the phase of (25, 25) um
-the block origin goes to (25, 25) um there (with run A's, (25, 35) um).
+Release 1.2 is built at this phase. The integrator's check of section 10
+places the block in a top level whose VDD bumps lie at (50 I, 50 J) um with
+I + J even, so the block origin goes to (25, 25) um there.
 
 3. Pins
 =======
@@ -124,10 +123,10 @@ Ports                                    Edge                        Layers  Pin
 =======================================  ==========================  ======  =====
 
 The ``clk`` pin sits in the channel between media ways 2 and 3, the point of
-the south edge nearest to the root of its tree. In run L's abstract (release
-1.1) it was the first pin of the group under the arm, on M5 at x = 167.1 um.
-The integrator's check reports both clock pins and fails when one is not on
-M7 at the south edge.
+the south edge nearest to the root of its tree. Release 1.1 had it on M5 at
+x = 167.1 um, as the first pin of the group under the arm. The integrator's
+check reports both clock pins and fails when one is not on M7 at the south
+edge, and it passed on release 1.2's views.
 
 Stream pins are in byte-lane order, the eight data bits of a lane followed by
 its keep bit, in the same order on both edges. ``m_axis_tready`` is at the
@@ -161,25 +160,13 @@ clock unit must keep it small and the chip must time it. In scan shift both
 clock ports carry the same 100 MHz shift clock in phase, so the divider must
 be bypassed in that mode.
 
-The insertion delays of run L are listed below. The ranges are those of the
-Liberty models (``min_clock_tree_path`` and ``max_clock_tree_path``), and the
-means are taken over every register of the clock in the sessions that wrote
-the models.
-
-=======  ==================  ===========  ==================  ===========
-Corner   ``clk`` range (ps)  Mean (ps)    ``axil_clk`` range  Mean (ps)
-                                          (ps)
-=======  ==================  ===========  ==================  ===========
-SS       294.9 to 445.1      355.2        330.9 to 356.0      358.2
-TT       235.3 to 365.4      280.2        261.6 to 281.2      281.3
-FF       203.8 to 324.9      241.8        226.7 to 243.4      242.1
-=======  ==================  ===========  ==================  ===========
-
-The latest ``clk`` register arrival of run L (444.6 ps at SS, from the
-project's clock-arrival check) is over the 300 ps of the specification, an
-open item of the clock-tree work. The ``axil_clk`` mean is within 3.0 ps of
-the ``clk`` mean at SS and 0.3 ps at FF, inside the 30 ps to which the trees
-are matched.
+Each timing model gives the range of insertion delays at its corner as
+``min_clock_tree_path`` and ``max_clock_tree_path``. Release 1.2's ranges and
+mean arrivals at each corner were not listed from its views, so the models
+are the reference for them. The project's clock-arrival check read release
+1.2's latest ``clk`` register at 286.6 ps at SS, under the 300 ps of the
+specification, and the ``axil_clk`` mean within 6.1 ps of the ``clk`` mean at
+SS and 2.1 ps at FF, inside the 30 ps to which the trees are matched.
 
 5. Resets
 =========
@@ -247,16 +234,11 @@ the budgets allow 30 ps for it at SS, so the block holds its latest ``clk``
 register under 300 ps (VFV slice specification, section 5.3).
 
 The hand-off SDC gives each budget as a number at its corner, the budget plus
-the clock arrival at a reference register near the mean. The reference
-arrivals of run L are given below (early for ``-min``, late for ``-max``).
-
-=======  =====================  =====================
-Corner   ``clk`` (ps)           ``axil_clk`` (ps)
-=======  =====================  =====================
-SS       327.9, 382.4           332.1, 384.1
-TT       258.8, 301.6           261.4, 301.2
-FF       224.2, 259.4           225.5, 258.7
-=======  =====================  =====================
+the clock arrival at a reference register near the mean (early for ``-min``,
+late for ``-max``). Release 1.2's reference arrivals were not listed from its
+views. In an SDC view an input's ``-min`` delay is the early arrival, since
+the minimum delay is 0, and its ``-max`` delay is its budget plus the late
+arrival.
 
 7. Scan
 =======
@@ -274,8 +256,11 @@ Port             Direction  Width  Function
 ``scan_out``     out        16     Chain outputs, same clocks
 ===============  =========  =====  ==============================================
 
-Run L keeps run D's chains. Chains 0 to 14 hold 1,251 or 1,252 flops each and
-chain 15 holds 189, which with a 100 MHz shift clock gives 12.5 us a load.
+Release 1.2's chain lengths were not listed from its views. The chain list
+of run T, which rebuilt release 1.2's flow and repeats run S up to the routed
+database, gives chains 0 to 14 of 1,295 or 1,296 flops each and chain 15 of
+189, which with a 100 MHz shift clock gives 13.0 us a load. Release 1.2's
+shift simulation passed through every chain.
 Every clock gate is open while ``scan_en`` is 1. The chip's test controller
 must:
 
@@ -304,34 +289,29 @@ Supply current at 0.7 V            163 mA
 =================================  ==========
 
 The grid takes the supply from the M9 bump pads through M8 and M9 straps down
-to the rails. The static IR map of run L, at 1.25 times the peak of the
+to the rails. The static IR map of release 1.2, at 1.25 times the peak of the
 testbench's sustained workload, gave the results below. The SRAM power rests
 on the specification's estimates and the typical-only fakeram views, so every
-figure that includes it is an estimate.
+figure that includes it is an estimate. The power figures of that map (logic
+and clock, SRAM and the solved current) were not listed from release 1.2's
+views.
 
 =================================  ====================================
-Item                               Run L
+Item                               Release 1.2
 =================================  ====================================
-Logic and clock at the peak        27.0 mW
-SRAM at the peak                   31.2 mW (estimate)
-Peak                               58.2 mW (estimate)
-Solved at 1.25 times the peak      72.8 mW, 104.0 mA (estimate)
-VDD drop                           11.60 mV, 1.66% (estimate)
-VSS drop                           14.89 mV, 2.13% (estimate)
+VDD drop                           12.27 mV, 1.75% (estimate)
+VSS drop                           15.66 mV, 2.24% (estimate)
 Limit                              3% a rail, 21 mV
 =================================  ====================================
 
-M9 and M8 take 7.89 mV of the VDD drop and 10.64 mV of the VSS drop in run
-L, against the 13 mV of the specification's split. Sign-off's IR check of run
-L gave 1.58% (VDD) and 2.11% (VSS) at the workload (65.1 mW at TT) against
-2.4%. The bump footprints of section 2.3 cut the M9 straps through each
-footprint, so each bump's current reaches the grid through the M8 straps
-under it; with the earlier drawing (run K) the figures were 1.18% and 1.66%
-in the map and 1.23% and 1.68% at sign-off.
-Run A's figures (4.93% and 5.29%) came from the earlier grid and a map that
-counted the cells' Liberty power twice. The chip's share of the IR drop adds
-to the block's, so the chip must budget its own drop beside the 3% of the
-block.
+M9 and M8 take 9.07 mV of the VDD drop and 13.48 mV of the VSS drop. The
+VSS share is over the 13 mV of the split of the drop (VFV slice
+specification, section 8.4), an open item of the README, while the VSS total stays under 21 mV. The bump
+footprints of section 2.3 cut the M9 straps through each footprint, so each
+bump's current reaches the grid through the M8 straps under it. Sign-off's
+IR check of release 1.2 gave 1.67% (VDD) and 2.26% (VSS) at the workload
+(76.4 mW at TT) against 2.4%. The chip's share of the IR drop adds to the
+block's, so the chip must budget its own drop beside the 3% of the block.
 
 9. Hand-off views
 =================
@@ -378,10 +358,11 @@ records for ``6_final.odb`` the SHA-256 of the database that the views came
 from. ``make views-case`` runs the target on a variant that has
 no final database and expects it to fail.
 
-Run L's views were written by its ``make signoff`` on its final database.
-They are 24 files with the manifest, which names the run as ``make signoff``
-at commit ``1440ddb``, the commit as clean, and the verdict as SIGNOFF PASS.
-The IR map, the views and the integrator's check took 9 minutes together.
+Release 1.2's views were written by its ``make signoff`` on its final
+database. They are 24 files with the manifest, which names the run as
+``make signoff`` at commit ``c8eed7c``, the commit as clean, the verdict as
+SIGNOFF PASS, and the SHA-256 of the final database (``c0d661e8...``). The
+IR map, the views and the integrator's check took 17 minutes together.
 
 9.2 Timing models
 -----------------
@@ -418,8 +399,9 @@ the first, the third and the last.
 * The scan ports are timed in the functional mode only. Shift timing at the
   chip level needs the netlist, the parasitics and the shift SDC.
 * ``VDD`` and ``VSS`` appear as pins without arcs.
-* Hold at the inputs was less pessimistic than sign-off's, by 22 to 42 ps, in
-  run A's views.
+* Hold at the inputs of release 1.2's models was not compared with
+  sign-off's. In run A's views the models' hold was less pessimistic than
+  sign-off's, by 22 to 42 ps.
 * The fakeram views are typical only, so the arcs through a macro are
   estimates, at SS and FF most of all.
 
@@ -452,8 +434,8 @@ as references to empty cells (``fakeram_256x64``, ``fakeram7_256x32``), and
 the chip must merge their layout. Both netlists are written from the final
 database. ``vfv.v`` leaves out the taps, fillers and decaps, which have no
 function. ``vfv_lvs.v`` keeps them, with the supply pins of every cell, for
-LVS. In run L the GDS and ``vfv_lvs.v`` hold 199,422 instances of 151 cells,
-and ``vfv.v`` holds 91,535.
+LVS. In release 1.2 the GDS and ``vfv_lvs.v`` hold 204,935 instances of 153
+cells, and ``vfv.v`` holds 100,081.
 
 9.6 Bump map and IR map
 -----------------------
@@ -510,49 +492,35 @@ d     Cells of the GDS against the netlists. The GDS has the one top cell
       layout must be a macro of the configuration.
 ====  ===========================================================================
 
-10.2 Results on run L
----------------------
+10.2 Results on release 1.2
+---------------------------
 
-The check ran on run L's views in run L's ``make signoff``, and every item
-passed at SS, TT and FF. The worst port slacks of item b are given below.
+The check ran on release 1.2's views in its ``make signoff``, and every item
+passed at SS, TT and FF. Item b timed 948 ports against their budgets at each
+corner. Its worst port slacks are given below. The release's run record
+keeps three of them, and the others were not listed.
 
 =======  ==================================  ==================================
 Corner   Worst setup (ps)                    Worst hold (ps)
 =======  ==================================  ==================================
-SS       +21.7 (``m_axis_tready``)           +72.8 (``s_axil_wvalid``)
-TT       +105.7 (``m_axis_tready``)          +45.4 (``s_axil_wvalid``)
-FF       +147.9 (``m_axis_tready``)          +28.3 (``s_axil_wvalid``)
+SS       +51.9 (``s_axis_tuser[111]``)       +49.1 (``scan_in[3]``)
+TT       not listed                          not listed
+FF       not listed                          +19.3 (``s_axis_tuser[107]``)
 =======  ==================================  ==================================
 
-Item b was corrected before run J to time the model with propagated clocks
-and to read each port at its worst capturing clock. In its earlier form, with
-ideal clocks, it read ``rst_n`` 3.1 ps short of its hold budget at FF on run
-H's views, because it took the ``clk`` tree off an arc to ``axil_clk``.
-Sign-off itself gave ``rst_n`` +15.5 ps of hold to ``clk`` and +42.1 ps to
-``axil_clk`` at FF on run H. These two figures were not read on run L.
-
-Item c matched the 4,798 object queries of each of the six SDC files. Item d
-found the instance counts of section 9.5 in the GDS and ``vfv.v``. Item a
-placed the block at (25, 25) um and found all 13 bumps on the top's array,
-each on a bump of its net and on its own M9 strips.
-
-Item a failed at 9 of the 13 bumps on the views of runs D, H, J and K
-(release 1.0), whose footprints covered M9 straps of both rails at a 3.2 um
-interleave: at 4 bumps the centre landed on a strap of the other rail, and
-at 5 between strips, so a 20 um pad there would have joined VDD and VSS.
-Pads on the kit's Pad layer were tried on run D's final database (variant
-``pads``) and passed item a, but sign-off's routing check failed because
-both supply nets then reached above M9, the top supply layer of the
-specification, so they were not taken. The drawing of section 2.3, in the
-grid stage from commit ``7d85e30``, was first tried on run J's final
-database (variant ``bumps``) and is built by run L's flow from synthesis on.
+Item c matched every object query of each SDC view (4,802 in
+``vfv_func_ss.sdc``). Item d found the
+instance counts of section 9.5 in the GDS and ``vfv.v``. Item a placed the
+block at (25, 25) um and found all 13 bumps on the top's array, each on a
+bump of its net and on its own M9 strips.
 
 10.3 Bad inputs
 ---------------
 
 ``make integrator-check-case`` makes each bad input below from a copy of the
 good views, with a script in ``tests/cases``, and expects the check to fail on
-it with the fault named. Each of them failed as expected on run L's views.
+it with the fault named. These cases were not run on release 1.2's views; they
+last ran on release 1.1's views, where each failed with its fault named.
 ``make views-bump-case`` gives one bump of the flow's map the other rail and
 expects the views to stop on it.
 
@@ -561,17 +529,17 @@ Bad input                               Item  Fault reported
 ======================================  ====  =================================================
 LEF pin ``irq`` renamed ``irq_alarm``   a     LEF pin ``irq_alarm`` is not in ``vfv_ss.lib``
 Bump ``VSS_1_0`` moved 10 um east       a     Bump off the top's bump array
-``irq`` clock-to-output 1 ns longer     b     ``irq`` misses its budget by 326.0 ps (SS, setup)
+``irq`` clock-to-output 1 ns longer     b     ``irq`` misses its budget (SS, setup)
 at SS
 SDC naming port ``m_axis_tspare``       c     The query matches nothing in ``vfv.v``
-One ``BUFx16f_ASAP7_75t_SL`` left out   d     2,475 instances in the GDS, 2,476 in
-of the GDS                                    ``vfv_lvs.v``
+One ``BUFx16f_ASAP7_75t_SL`` left out   d     One instance of the cell fewer in the GDS
+of the GDS                                    than in ``vfv_lvs.v``
 ======================================  ====  =================================================
 
 11. Not checked
 ===============
 
-The following were not checked for the hand-off of run L.
+The following were not checked for the hand-off, release 1.2.
 
 * Shift timing at the chip level. The models hold the functional mode only.
 * The chip's own placement rules for the notch, which the abstract cannot
@@ -581,5 +549,6 @@ The following were not checked for the hand-off of run L.
 * Slow and fast extraction corners. The platform's extraction rules hold one.
 * The SRAM timing and power at SS and FF, which rest on typical-only views.
 * Placement of the slice in any orientation but R0.
-* DRC of the whole die. Sign-off's DRC reads 84 of the die's 416 windows;
-  four samples (the default seed, 7, 3 and 11) passed on run L.
+* DRC of the whole die. Sign-off's DRC read one sample of 84 of the die's
+  416 windows on release 1.2, and no other sample was run on it.
+* The bad inputs of section 10.3 on release 1.2's views.

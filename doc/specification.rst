@@ -769,8 +769,9 @@ links. After the clock tree is built, they are stitched again leaf by leaf,
 so that each link stays on one leaf net where the chain lengths allow, and a
 link between leaves runs from a later to an earlier leaf where possible.
 The SI pins that still miss hold are then given delay buffers of their own,
-and no driver of a functional path is touched. Chains 0 to 14 are on ``clk``, of 1,250 or 1,251 flops, and
-chain 15 on ``axil_clk`` holds its 189 flops. The flow writes the chain list
+and no driver of a functional path is touched. Chains 0 to 14 are on ``clk``, of 1,295 or 1,296
+flops in the flow of release 1.2 (run ``T``), and chain 15 on ``axil_clk``
+holds its 189 flops. The flow writes the chain list
 (``scan_chains.txt``, one flop a line in shift order) beside the database. The
 SDFH flop has QN only, so each stage inverts and a chain of odd length inverts
 its pattern. Every clock gate is an ICG cell whose SE pin is driven by
@@ -1243,21 +1244,18 @@ queries, which the way choice at the SIP decision needs.
 11. Open items
 ==============
 
-The first whole pass (run ``A``) met every function, logic and layout check
-but five. The dialog table's RTL, the supply grid and bumps, the clock trees,
-the scan chains and the repair stages have changed since. Run ``D``, the
-second whole pass, passes every sign-off check but two, and the items below
-are those still open, with their figures in the run records (run ``E`` is
-run ``D`` with the repairs at global route, runs ``G`` and ``H`` add the port
-register step and the threshold ECO, and run ``J`` the step's macro rule;
-runs ``K`` and ``L`` are the releases, each one ``make signoff`` from a clean
-checkout).
+Release 1.2 (run ``S`` of the run records, one ``make signoff`` from a clean
+checkout) is the latest whole pass. It passes sign-off (setup +5.2 ps at SS,
+hold +1.5 ps at FF, clock pin slew 39.4 ps at TT, port registers within
+17.6 ps), its latest ``clk`` register arrives at 286.6 ps at SS, under the
+300 ps of section 5.3, and its views pass the integrator's check. Its open
+items are listed below.
 
-* Run ``L`` (release 1.1), with the port register step's macro rule of
-  section 9.3, the launch clock swaps of section 9.4 and the bump drawing of
-  section 8.1, passes sign-off (setup +8.9 ps at SS, hold +0.6 ps at FF,
-  clock pin slew 50.1 ps at TT, port registers within 31.0 ps), and its
-  views pass the integrator's check.
-* The ``clk`` tree reaches 425 to 445 ps at its latest register at SS
-  against 300 ps, and 23 tree pins exceed 60 ps of slew at SS (runs ``H``
-  to ``L``).
+* Three clock-tree pins exceed the 60 ps slew limit of section 9.4 at SS
+  (worst 65.4 ps at ``clkbuf_leaf_233_clk_tree/A``), one at TT and two at
+  FF, all loads of one tree net that the split on global routes left whole.
+  The flow's clock slew ECO on the routed database (section 9.4) mends them
+  (run ``U``: worst tree pin 54.0 ps at SS), but no release carries it yet.
+* The IR map at 1.25 times the peak gives M9 and M8 13.48 mV of the VSS
+  drop, over their 13 mV share of section 8.4, while the VSS total
+  (15.66 mV) stays under 21 mV.

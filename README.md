@@ -206,7 +206,7 @@ run `S`'s final stage and sign-off run. Other targets are listed below.
 |---|---|
 | `make bench` | Bench runs on the RTL under `signoff` |
 | `make model` | Both Murphi models (about 3 minutes, outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, results under `build/flow`; `final` makes the threshold ECO on the routed database first |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages, results under `build/flow`; `final` makes the clock slew ECO and then the threshold ECO on the routed database first |
 | `make signoff` | Every stage from the committed files to the final database (variant `base`), the whole sign-off run, then the own checks and the views (about 7 hours at `NUM_CORES=8`, most of it in detailed routing; `ROUTE_CORES=14` gives detailed routing alone 14 threads while the stages before it keep `NUM_CORES`, 5 h 23 min in run `S`); `SIGNOFF_ARGS=--release` gives the release run and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-final`, `scan-sim`, `xprop-sim`, `slvt-share`, `clock-arrival`, `clock-slew`, `ir-map` | Own checks on the final database or netlist |
 | `make idle-wrap` | The bench's `test=wrap` across the 14-bit activity wrap, 2^20 core cycles (about 2 minutes at one thread, also in `make ci`) |
